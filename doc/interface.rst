@@ -1,0 +1,540 @@
+=====================================
+monowai-sic interface specification
+=====================================
+
+1 Design
+========
+
+monowai-sic is a four-stage successive interference canceller for the reverse
+link of a cdma2000 1x base station. Samples from four antennas arrive at two
+samples per chip. Stage k despreads a group of up to 8 users (4 fingers each),
+decides their symbols, regenerates their received signal and subtracts it from
+its input, so that stage k+1 sees a residual without that group. The core
+clock runs at 117.9648 MHz, which is 96 cycles per chip at the chip rate of
+1.2288 Mchip/s.
+
+The top level ``monowai_sic`` holds the PLL ``u_pll``, the clock and reset
+logic, the crossing FIFOs, the AXI4-Lite register file, two rise-over-thermal
+meters, the north and south spines and four instances ``u_stage0`` to
+``u_stage3`` of the hardened partition ``sic_stage``.
+
+This document gives every port, word format, register and rule that is seen
+at the ports. Section 6 defines the arithmetic exactly, and the reference model
+(``model/sic_model.py``) follows it bit for bit.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. clk_mdmn, clk_mdms and clk_core are asynchronous
+to each other. clk_axi is clk_core divided by two and is timed with it.
+
+============  ==============================  ===========  ======  ========================================
+Clock         Source                          Period (ns)  Mode    Registers
+============  ==============================  ===========  ======  ========================================
+clk_core      pin CLK of u_pll                8.477        func    stages, spines, core side of each FIFO
+clk_axi       clk_core divided by 2           16.954       func    AXI4-Lite slave and register file
+clk_mdmn      port clk_mdmn                   25.431       func    write side of sample and estimate FIFOs
+clk_mdms      port clk_mdms                   25.431       func    read side of residual and symbol FIFOs
+clk_axi_out   port clk_axi_out (forwarded)    16.954       func    none, the host's AXI clock
+clk_ref       port clk_ref                    50.862       func    PLL reference pin only
+clk_scan      port clk_scan                   40.0         shift   every register, through clock muxes
+============  ==============================  ===========  ======  ========================================
+
+The PLL multiplies clk_ref by 6. Its output is passed by a glitch-free clock
+gate only while the PLL reports lock, synchronized on the PLL's own clock.
+clk_axi_out is the AXI clock taken at the leaf level of its tree, and the AXI
+ports are timed against it at the pin.
+
+2.2 Modes
+---------
+
+In ``func`` (test_mode = 0) the PLL drives clk_core. In ``shift``
+(test_mode = 1, scan_en = 1) one clock mux per domain (core, AXI, clk_mdmn,
+clk_mdms) selects clk_scan, and every internal reset is held inactive.
+
+2.3 Resets
+----------
+
+Every reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in the domain it resets. The table gives what a reset of
+one domain alone does and its minimum length.
+
+============  ==========  ===================================================================
+Reset         Minimum     Effect of this reset alone
+============  ==========  ===================================================================
+rst_pll_n     210 ns      PLL restarts and loses lock; the clock gate shuts, so clk_core and
+                          clk_axi stop and the core and AXI domains are held in reset until
+                          lock returns (32 clk_ref cycles after release in the PLL model)
+rst_core_n    110 ns      core domain and all four stages reset; each FIFO with a core side
+                          is flushed on both sides; AXI registers keep their values, and
+                          clk_axi and clk_axi_out keep running
+rst_axi_n     110 ns      AXI slave and register file reset; core traffic continues
+rst_mdmn_n    110 ns      sample and estimate FIFOs flushed on both sides
+rst_mdms_n    110 ns      residual and symbol FIFOs flushed on both sides
+============  ==========  ===================================================================
+
+The minimum lengths are 4 cycles of clk_ref for rst_pll_n and 4 cycles of the
+slowest clock of the crossing FIFOs (39.3216 MHz, rounded up) for the others.
+Each reset may be asserted at any time, also in the middle of a transfer
+between clocks.
+
+No port accepts a transfer while the logic behind it is in reset:
+est_ready and every AXI ready are low, sample words are dropped, and
+res_valid and sym_valid are low. After any reset of the core or clk_mdmn
+side, the sample FIFO drops words until the next word with smp_sync, which
+restarts the system chip count at 0.
+
+3 Ports
+=======
+
+3.1 Top level
+-------------
+
+The ports of ``monowai_sic`` are these. The die edge is given for each.
+
+===================  =====  =====  ===========  =======================================
+Port                 Dir    Width  Clock        Function
+===================  =====  =====  ===========  =======================================
+clk_ref              in     1      -            PLL reference, 19.6608 MHz (west)
+clk_scan             in     1      -            scan shift clock (west)
+clk_mdmn             in     1      -            modem clock from the searcher (north, west end)
+clk_mdms             in     1      -            modem clock from the decoder (south, east end)
+clk_axi_out          out    1      -            forwarded AXI clock (west)
+rst_pll_n            in     1      -            PLL reset (west)
+rst_core_n           in     1      -            core reset (west)
+rst_axi_n            in     1      -            AXI reset (west)
+rst_mdmn_n           in     1      -            clk_mdmn reset (west)
+rst_mdms_n           in     1      -            clk_mdms reset (west)
+test_mode            in     1      -            selects clk_scan in every domain (west)
+scan_en              in     1      -            scan shift enable (west)
+scan_in              in     8      clk_scan     scan chain inputs (west)
+scan_out             out    8      clk_scan     scan chain outputs (west)
+smp_valid            in     1      clk_mdmn     sample word valid (west)
+smp_sync             in     1      clk_mdmn     word is half-chip 0 of chip 0 (west)
+smp_data             in     64     clk_mdmn     sample word, section 4.1 (west)
+est_valid            in     1      clk_mdmn     spine word valid (north, west end)
+est_ready            out    1      clk_mdmn     estimate FIFO can take a word (north, west end)
+est_tag              in     9      clk_mdmn     spine tag, section 4.2 (north, west end)
+est_data             in     64     clk_mdmn     spine data, section 4.2 (north, west end)
+axi_awvalid          in     1      clk_axi_out  AXI4-Lite write address (west)
+axi_awready          out    1      clk_axi_out
+axi_awaddr           in     12     clk_axi_out
+axi_wvalid           in     1      clk_axi_out  AXI4-Lite write data (west)
+axi_wready           out    1      clk_axi_out
+axi_wdata            in     32     clk_axi_out
+axi_wstrb            in     4      clk_axi_out
+axi_bvalid           out    1      clk_axi_out  AXI4-Lite write response (west)
+axi_bready           in     1      clk_axi_out
+axi_bresp            out    2      clk_axi_out
+axi_arvalid          in     1      clk_axi_out  AXI4-Lite read address (west)
+axi_arready          out    1      clk_axi_out
+axi_araddr           in     12     clk_axi_out
+axi_rvalid           out    1      clk_axi_out  AXI4-Lite read data (west)
+axi_rready           in     1      clk_axi_out
+axi_rdata            out    32     clk_axi_out
+axi_rresp            out    2      clk_axi_out
+res_valid            out    1      clk_mdms     residual word valid (east)
+res_sync             out    1      clk_mdms     word is half-chip 0 of chip 0 (east)
+res_data             out    64     clk_mdms     residual word after stage 3 (east)
+sym_valid            out    1      clk_mdms     soft symbol valid (south, east end)
+sym_data             out    22     clk_mdms     soft symbol word, section 4.4 (south, east end)
+===================  =====  =====  ===========  =======================================
+
+The supplies are VDD and VSS (TopMetal2 grid) and VDDPLL and VSSPLL
+(TopMetal1, west edge, PLL only). No other port begins with smp, est, axi,
+res or sym.
+
+3.2 Partition
+-------------
+
+The ports of ``sic_stage`` are these. All are on clk. Because every copy is
+placed in one orientation, res_out on the east edge lies at the height of
+res_in on the west edge.
+
+=================  =====  =====  =====  ==============================================
+Port               Dir    Width  Edge   Function
+=================  =====  =====  =====  ==============================================
+clk                in     1      north  core clock
+rst_n              in     1      north  core reset, synchronized at the top
+stage_id           in     2      north  stage number, tied at the top
+nsp_valid          in     1      north  spine word valid
+nsp_strobe         in     1      north  chip strobe, starts a chip period
+nsp_tag            in     9      north  spine tag, section 4.2
+nsp_data           in     64     north  spine data, section 4.2
+res_in_valid       in     1      west   residual word from upstream
+res_in_sync        in     1      west   word is half-chip 0 of chip 0
+res_in_data        in     64     west   residual word, section 4.1
+res_out_valid      out    1      east   residual word to downstream
+res_out_sync       out    1      east   word is half-chip 0 of chip 0
+res_out_data       out    64     east   residual word, section 4.1
+sym_valid          out    1      south  soft symbol valid
+sym_data           out    22     south  soft symbol word, section 4.4
+scan_en            in     1      south  scan shift enable
+scan_in            in     4      south  scan chain inputs
+scan_out           out    4      south  scan chain outputs
+=================  =====  =====  =====  ==============================================
+
+4 Word formats
+==============
+
+4.1 Sample and residual words
+-----------------------------
+
+A sample word (smp_data, res_in_data, res_out_data, res_data) holds one
+half-chip sample of the four antennas, each as signed 8-bit I and Q.
+
+=======  ================  =============
+Bits     Field             Format
+=======  ================  =============
+7:0      antenna 0, I      signed 8 bit
+15:8     antenna 0, Q      signed 8 bit
+23:16    antenna 1, I      signed 8 bit
+31:24    antenna 1, Q      signed 8 bit
+39:32    antenna 2, I      signed 8 bit
+47:40    antenna 2, Q      signed 8 bit
+55:48    antenna 3, I      signed 8 bit
+63:56    antenna 3, Q      signed 8 bit
+=======  ================  =============
+
+Words come in pairs: half-chip 0 (on time) then half-chip 1 of each chip. The
+half-chip position p of a word counts from the word flagged by sync (p = 0),
+and chip c holds positions 2c and 2c + 1. The sync flag marks the first word
+of a PN period (32,768 chips), so it is expected every 65,536 words.
+
+4.2 Spine words
+---------------
+
+A spine word carries a 9-bit tag and 64 bits of data. It arrives on est_*
+from the searcher or is pushed from the AXI registers CFG_DATA_LO,
+CFG_DATA_HI and CFG_PUSH. The tag is laid out as follows.
+
+=======  =========  ==============================================
+Bits     Field      Meaning
+=======  =========  ==============================================
+8:7      stage      target stage, 0 to 3
+6:5      type       0 estimate, 1 delay, 2 user settings, 3 commit
+4:0      index      finger f (types 0 and 1) or user u (type 2, bits 2:0)
+=======  =========  ==============================================
+
+The data of each type is defined below. Unlisted bits are ignored.
+
+=====  ===========  =======  ==========================================================
+Type   Word         Bits     Field
+=====  ===========  =======  ==========================================================
+0      estimate     63:0     h(f, a) for antennas a = 0..3, laid out as a sample word
+                             (signed 8-bit I and Q of antenna a at bits 16a+15:16a)
+1      delay        6:0      D(f), finger delay in half-chips, 0 to 127
+2      settings     41:0     long-code mask M(u)
+2      settings     47:42    Walsh index W(u)
+2      settings     49:48    spreading factor: 0 for 16, 1 for 32, 2 and 3 for 64
+2      settings     53:50    pilot gain Gp(u), unsigned
+2      settings     57:54    data gain Gd(u), unsigned
+2      settings     58       enable E(u)
+3      commit       14:0     chip C of the PN period at which the stage swaps sets
+=====  ===========  =======  ==========================================================
+
+Finger f belongs to user u = f div 4. A stage takes the tag's stage field
+against its stage_id and ignores words for other stages.
+
+4.3 Banks and commits
+---------------------
+
+Every estimate, delay and settings entry of a stage exists twice (banks 0 and
+1). After reset bank 0 is in force for every entry, every settings entry reads
+0 (users disabled) and every delay reads 0. A word of type 0, 1 or 2 writes the
+entry's bank that is not in force and marks the entry as written.
+
+A commit at chip C makes every entry written since the previous commit change
+banks, and leaves every other entry in the bank it was in. The change applies
+by chip: despreading, spreading and regeneration of a chip c < C use the old
+set, and of a chip c >= C the new set. Entries that were not rewritten keep
+their values for every chip. C should be a multiple of 64 chips, so that no
+symbol spans the change. A stage keeps three bank selects per entry (for
+despreading, spreading and regeneration), and they swap at chip counts
+n = C + 64, C + 128 and C + 256 (section 5).
+
+The top forwards no spine word for a stage from the commit until that stage's
+chip count n has passed C + 256, that is until the period with n = C + 257. The
+words for that stage are held in order; words for other stages from the other
+source pass. When the top forwards a commit whose C is less than 2 chips ahead
+of the stage's despreading chip n - 64 (or behind it, taken modulo 32,768 with
+a forward window of 16,384 chips), it replaces C with the smallest multiple of
+64 that is at least 2 chips ahead, and sets STATUS.COMMIT_LATE.
+
+4.4 Soft symbol words
+---------------------
+
+=======  ======  ==========================================================
+Bits     Field   Meaning
+=======  ======  ==========================================================
+15:0     soft    soft symbol, signed 16 bit (section 6.3)
+16       hard    hard decision, 1 for -1
+19:17    user    user u
+21:20    stage   stage k
+=======  ======  ==========================================================
+
+The symbols of one user of one stage leave in symbol order. The order between
+users and stages is free.
+
+5 Timing of a stage
+===================
+
+5.1 Chip periods and counts
+---------------------------
+
+The top issues one chip strobe per chip period. A period lasts 96 cycles of
+clk_core, or 95 or 97 while the sample FIFO level is outside its band
+(section 7.2), so that the core follows clk_mdmn. Every slot of the table
+below lies in cycles 0 to 94, where cycle 0 is the cycle in which the
+partition's north port register holds the strobe. The strobe reaches every
+partition in the same cycle.
+
+Each stage keeps a chip count n, the chip that it writes into its input buffer
+in the period. The count starts at 0 in the period in which the word flagged
+by res_in_sync is written, and increases by one each period, modulo 32,768.
+Later sync flags are not used by the stages. Stage k's count is 192k behind
+the top's count n0 of the chip that it sends into stage 0 in the same period.
+In a period with count n a stage:
+
+- writes chip n into its input buffer,
+- despreads chip n - 64,
+- spreads chip n - 128 into its history,
+- cancels and sends out chip n - 192 on its east port.
+
+A word therefore leaves a stage's east port register exactly 192 periods after
+it left the upstream east port register, and the residual leaves the top 768
+chips (1,536 words) after the samples entered stage 0. A stage sends no
+residual word before n reaches 192 after the first sync, and flags with
+res_out_sync the word of position 0 of each PN period.
+
+5.2 Slot table
+--------------
+
+The table gives every SRAM access of a stage in a period. Pass 1 reads take
+place only while a commit is pending.
+
+=======  =====================  ===================  ===================  ===================  ===========================
+Cycle    u_ib (512 x 64)        u_est0 (64 x 64)     u_est1 (64 x 64)     u_hist (256 x 32)    Ports
+=======  =====================  ===================  ===================  ===================  ===========================
+0        read 2(n-192)                                                                         north port holds the strobe
+1        read 2(n-192)+1        write (type 0)       write (type 0)
+2-33     read, finger t-2       read, finger t-2     read pass 0,         read pass 0,
+         (despreading)                               finger t-2           finger t-2
+34-65                                                read pass 1,         read pass 1,
+                                                     finger t-34          finger t-34
+66                                                                        write chip n-128
+80                                                                                             east port, half-chip 0
+82                                                                                             east port, half-chip 1
+83       write 2n
+85       write 2n+1
+1+3j                                                                                           south port, j = 8k + u
+=======  =====================  ===================  ===================  ===================  ===========================
+
+The input write of a chip comes 3 cycles after the upstream east port slot of
+the same half-chip, so both chain registers lie inside one period. Accesses
+per period: u_ib 36, u_est0 33, u_est1 65, u_hist 65, each of at most 95.
+
+Address maps: u_ib at position p mod 512; u_est0 and u_est1 at 32b + f for
+bank b and finger f; u_hist at chip c mod 256, bits 4u+3:4u for user u
+(section 6.4).
+
+A soft symbol decided in one period leaves in the stage's slot of that user in
+the next period.
+
+6 Arithmetic
+============
+
+All values are two's complement. Sums are exact (no overflow) unless a
+saturation is stated. ``sat(x, w)`` limits x to the signed w-bit range.
+``>>>`` is an arithmetic shift right (rounding towards minus infinity).
+
+6.1 Codes
+---------
+
+Sign bits stand for values: bit 0 for +1 and bit 1 for -1, so a product of
+signs is the XOR of their bits. For chip c, let k = c mod 32,768.
+
+Short PN. I(k) and Q(k) come from 15-bit sequences with
+i(j+15) = i(j) xor i(j+5) xor i(j+7) xor i(j+8) xor i(j+9) xor i(j+13) and
+q(j+15) = q(j) xor q(j+3) xor q(j+4) xor q(j+5) xor q(j+9) xor q(j+10)
+xor q(j+11) xor q(j+12), each with i(0) = q(0) = 1 and i(1..14) = q(1..14)
+= 0. I(k) = i(k) and Q(k) = q(k) for k up to 32,766, and I(32,767) =
+Q(32,767) = 0.
+
+Long code. A 42-bit sequence l with l(j+42) equal to the XOR of l(j+e) for
+e in {0, 1, 2, 3, 5, 6, 7, 10, 16, 17, 18, 19, 21, 22, 25, 26, 27, 31, 33, 35},
+with l(0) = 1 and l(1..41) = 0, restarted at k = 0. The state at chip c is
+S(k) = sum of l(k+j) * 2^j for j = 0..41, and user u's long-code bit is
+L(u, c) = parity(S(k) and M(u)).
+
+Walsh. For spreading factor F and index W, w(u, c) = parity((W mod F) and
+(c mod F)).
+
+User u's chip signs are a(u, c) = I(k) xor L(u, c) and b(u, c) = Q(k) xor
+L(u, c), written A = (-1)^a and B = (-1)^b.
+
+6.2 Despreading
+---------------
+
+Chip c is despread with the set in force at c. For finger f of user u with
+delay D and estimates h(f, a), take the word X at position p = 2c + D and for
+each antenna a its samples xI, xQ and estimates hI, hQ:
+
+- zr = sum over a of (xI * hI + xQ * hQ)
+- zi = sum over a of (xQ * hI - xI * hQ)
+- y(f, c) = (zi * A - zr * B) * (-1)^w(u, c)
+
+6.3 Decisions
+-------------
+
+A user's symbols start at chip 0 after the sync and last F chips. The
+accumulator of user u sums y(f, c) over its 4 fingers and the F chips of the
+symbol. At the symbol's last chip (c mod F = F - 1), if E(u) = 1 in the set of
+that chip, the stage sends soft = sat(acc >>> 6, 16) and hard = 1 if acc < 0,
+else 0. The accumulator then restarts at 0.
+
+6.4 Spreading
+-------------
+
+For chip c >= 0 the stage writes user u's history bits, with the set in force
+at c: bit 0 = a(u, c), bit 1 = b(u, c), bit 2 = w(u, c) xor hard, where hard
+is the decision of the symbol that contains c, and bit 3 = E(u). Chips before
+the sync have all history bits 0.
+
+The regenerated chip of user u is, with H = bit 3, A and B from bits 0 and 1
+and S = (-1)^bit 2, and with the gains in force at c:
+
+- xr(u, c) = H * (Gp * A - Gd * S * B)
+- xi(u, c) = H * (Gp * B + Gd * S * A)
+
+6.5 Regeneration and cancellation
+---------------------------------
+
+For output position o and antenna a, with t(0) = 2 and t(-1) = t(1) = 1, and
+with the delay D(f, c) and estimate h(f, a, c) in force at chip c:
+
+- RI(a, o) = sum over f and over chips c >= 0 with |o - 2c - D(f, c)| <= 1 of
+  t(o - 2c - D) * (hI * xr - hQ * xi)
+- RQ(a, o) the same with (hI * xi + hQ * xr)
+
+The residual of antenna a at position o is
+sat(in_I - (RI >>> 7), 8) and sat(in_Q - (RQ >>> 7), 8), where in is the
+stage's input word at position o.
+
+7 Top units
+===========
+
+7.1 Crossing FIFOs
+------------------
+
+Four FIFOs of 8 words with Gray-coded pointers cross the clocks. Each is
+flushed on both sides while either side is in reset.
+
+=======  ===============  ===========  ==================  ===================================
+FIFO     From             To           Word                Full or empty
+=======  ===============  ===========  ==================  ===================================
+sample   clk_mdmn         clk_core     64 data, sync       full: word dropped, SMP_OVERFLOW
+estimate clk_mdmn         clk_core     64 data, 9 tag      est_ready low while full
+residual clk_core         clk_mdms     64 data, sync       full: word dropped, RES_OVERFLOW
+symbol   clk_core         clk_mdms     22 data             full: word dropped, SYM_OVERFLOW
+=======  ===============  ===========  ==================  ===================================
+
+The residual and symbol FIFOs send a word as soon as they hold one, at most
+one per clk_mdms cycle.
+
+7.2 Sample path and chip strobe
+-------------------------------
+
+The sample FIFO starts its read side once it holds 4 words after a sync word
+was written. From then on it sends two words per period into stage 0, in the
+east port slots of the table in section 5.2, and the top counts n0 from 0 at
+the sync word. If fewer than 2 words are present, the missing words are sent
+as zero and SMP_UNDERFLOW is set. A sync word at a position other than
+0 mod 65,536 sets SYNC_ERROR and is otherwise ignored.
+
+At each strobe the top reads the FIFO level L. The next period lasts 97 cycles
+if L <= 2, 95 if L >= 6, and 96 otherwise.
+
+7.3 North spine
+---------------
+
+The spine forwards at most one word per period, with the strobe, to all four
+partitions. It takes the word from the estimate FIFO or from the AXI
+configuration register, alternating when both have a word that may go. A
+word whose stage has a commit pending waits at the head of its source. A word
+leaves the FIFO's read register at edge 0 and is registered at spine register A
+(edge 1) and B (edge 2), and at the partition's north port (edge 3); the
+estimate copies are written at edge 4.
+
+7.4 South spine
+---------------
+
+The spine collects each partition's soft symbols in the partition's own slots
+and writes them into the symbol FIFO.
+
+7.5 Rise-over-thermal meters
+----------------------------
+
+The meter before cancellation reads the words sent into stage 0; the meter
+after cancellation reads the words leaving stage 3. Each sums
+P = sum over words and antennas of (I^2 + Q^2) over windows of 2,048 words,
+starting with the sync word, back to back. At the end of each window it
+latches P and ROT = Lg(P) - NOISE, where NOISE is the register NOISE_PRE or
+NOISE_POST and Lg(P) = 256e + f, with e the position of P's leading one and f
+the 8 bits below it (zero-filled where e < 8). Lg(0) = 0. ROT is a signed
+16-bit number in units of 1/256 of an octave (about 0.0118 dB).
+
+8 Registers
+===========
+
+The AXI4-Lite slave decodes 12-bit byte addresses with 32-bit data. An access
+to an unmapped address, a write to a read-only register and a push to CFG_PUSH
+while the previous word is still waiting or while the core is in reset get
+SLVERR (2'b10) and change nothing; reads of unmapped addresses return 0. Byte
+strobes apply to read-write registers.
+
+=======  ============  ======  ==========  ==================================================
+Offset   Register      Access  Reset       Content
+=======  ============  ======  ==========  ==================================================
+0x000    ID            RO      0x53494301  design identifier
+0x004    STATUS        RO/W1C  0           status bits below
+0x008    CFG_DATA_LO   RW      0           spine word data, bits 31:0
+0x00C    CFG_DATA_HI   RW      0           spine word data, bits 63:32
+0x010    CFG_PUSH      RW      0           write: push word with tag wdata[8:0]; read: bit 31
+                                           word waiting, bits 8:0 last tag pushed
+0x014    NOISE_PRE     RW      0           bits 12:0, noise floor for ROT_PRE
+0x018    NOISE_POST    RW      0           bits 12:0, noise floor for ROT_POST
+0x01C    POWER_PRE     RO      0           P of the last window before cancellation
+0x020    ROT_PRE       RO      0           bits 15:0 ROT, bit 31 a window has ended
+0x024    POWER_POST    RO      0           P of the last window after cancellation
+0x028    ROT_POST      RO      0           bits 15:0 ROT, bit 31 a window has ended
+0x02C    CHIP          RO      0           bits 14:0 count n0, bit 31 chip count running
+0x030    PENDING       RO      0           bit k: stage k has a commit pending
+=======  ============  ======  ==========  ==================================================
+
+The STATUS bits are listed below. Sticky bits are cleared by writing 1. An
+event in the same cycle as the clearing write leaves the bit set.
+
+=====  =============  ======  ===============================================
+Bit    Name           Kind    Set by
+=====  =============  ======  ===============================================
+0      PLL_LOCK       live    synchronized PLL lock
+1      SMP_OVERFLOW   sticky  sample word dropped at a full FIFO
+2      SMP_UNDERFLOW  sticky  fewer than 2 sample words at a period
+3      RES_OVERFLOW   sticky  residual word dropped
+4      SYM_OVERFLOW   sticky  soft symbol dropped
+5      COMMIT_LATE    sticky  commit chip replaced (section 4.3)
+6      SYNC_ERROR     sticky  sync word off position 0 mod 65,536
+8      RUNNING        live    chip count running
+=====  =============  ======  ===============================================
+
+A write is accepted in the cycle in which both AWVALID and WVALID are high and
+no response is waiting: AWREADY and WREADY are high together for that cycle,
+and BVALID follows in the next cycle until BREADY. A read is accepted when
+ARVALID is high and no read data is waiting, and RVALID follows in the next
+cycle until RREADY. When a write and a read of the same register are accepted
+in the same cycle, the read returns the value before the write. Writes and
+reads to different registers do not interact.
