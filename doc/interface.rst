@@ -252,12 +252,15 @@ banks, and leaves every other entry in the bank it was in. The change applies
 by chip: despreading, spreading and regeneration of a chip c < C use the old
 set, and of a chip c >= C the new set. Entries that were not rewritten keep
 their values for every chip. C should be a multiple of 64 chips, so that no
-symbol spans the change. A stage keeps three bank selects per entry (for
+symbol spans the change. A user with E(u) = 0 is still despread and decided,
+and only its soft symbols are not sent. A stage keeps three bank selects per entry (for
 despreading, spreading and regeneration), and they swap at chip counts
 n = C + 64, C + 128 and C + 256 (section 5).
 
-The top forwards no spine word for a stage from the commit until that stage's
-chip count n has passed C + 256, that is until the period with n = C + 257. The
+The top forwards spine words only while its chip count runs. It forwards no
+spine word for a stage from the commit until that stage's chip count n has
+passed C + 256, that is until the period with n = C + 257, and PENDING bit k
+reads 1 up to and including the period with n = C + 256. The
 words for that stage are held in order; words for other stages from the other
 source pass. When the top forwards a commit whose C is less than 2 chips ahead
 of the stage's despreading chip n - 64 (or behind it, taken modulo 32,768 with
@@ -420,6 +423,9 @@ with the delay D(f, c) and estimate h(f, a, c) in force at chip c:
   t(o - 2c - D) * (hI * xr - hQ * xi)
 - RQ(a, o) the same with (hI * xi + hQ * xr)
 
+Note that the pilot and a data symbol of hard = 0 are regenerated for every
+enabled user, so an all-zero input gives a non-zero residual.
+
 The residual of antenna a at position o is
 sat(in_I - (RI >>> 7), 8) and sat(in_Q - (RQ >>> 7), 8), where in is the
 stage's input word at position o.
@@ -463,7 +469,9 @@ if L <= 2, 95 if L >= 6, and 96 otherwise.
 
 The spine forwards at most one word per period, with the strobe, to all four
 partitions. It takes the word from the estimate FIFO or from the AXI
-configuration register, alternating when both have a word that may go. A
+configuration register, alternating when both have a word that may go, and
+the estimate FIFO first after reset. The AXI word's data and tag are taken at
+the CFG_PUSH write. A
 word whose stage has a commit pending waits at the head of its source. A word
 leaves the FIFO's read register at edge 0 and is registered at spine register A
 (edge 1) and B (edge 2), and at the partition's north port (edge 3); the
@@ -493,8 +501,10 @@ the 8 bits below it (zero-filled where e < 8). Lg(0) = 0. ROT is a signed
 The AXI4-Lite slave decodes 12-bit byte addresses with 32-bit data. An access
 to an unmapped address, a write to a read-only register and a push to CFG_PUSH
 while the previous word is still waiting or while the core is in reset get
-SLVERR (2'b10) and change nothing; reads of unmapped addresses return 0. Byte
-strobes apply to read-write registers.
+SLVERR (2'b10) and change nothing; reads of unmapped addresses return 0.
+Addresses that are not a multiple of 4 are unmapped. Byte strobes apply to
+read-write registers, and a write to STATUS or CFG_PUSH acts on the whole
+word. Unused register bits read as 0.
 
 =======  ============  ======  ==========  ==================================================
 Offset   Register      Access  Reset       Content

@@ -1,0 +1,61 @@
+=====================
+Design review record
+=====================
+
+1 Findings
+==========
+
+The plan was worked through against the requirements with concrete cases:
+chip counts across the chain, bank swaps around a commit, delay jumps,
+resets of one domain, clock arrival at the port registers, scan shift across
+domains and SRAM hold. The table lists each fault that a case showed, with
+its severity, the fix taken into the specification and the test or run that
+covers it. Runs named ``test=...`` are runs of the top-level testbench.
+
+=====  ==========================================================  ========  ==========================================================  ===========================================
+Id     Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ===========================================
+R1     With one slot table in every stage and the input written     high      The 192 chips run from east port register to east port      test=delay_extremes (sync word 1,536 words
+       before cancellation, a downstream stage writes a word one              register, and each input write is 3 cycles after the        later, D = 0 and D = 127 through all
+       period late, so each stage adds a chip and stage k                     upstream output slot inside the same period                 four stages)
+       despreads k chips off the code
+R2     After a commit at chip C, despreading swaps at once but      high      Three bank selects per entry (despreading, spreading,       test=commit
+       regeneration reaches C up to 192 chips later; the next                 regeneration); the top forwards nothing to the stage
+       update overwrites a bank still in use                                  until its count passes C + 256
+R3     A change of Walsh code, gain or mask at C spreads chips      medium    Spreading selects its set by the chip it spreads, under     test=commit (gain and Walsh change at a
+       near C with the wrong set whichever select it follows                  the same pending rule                                       commit)
+R4     A finger moved from D = 120 to D = 8 has old and new chips   medium    Two regeneration passes per finger and period, old set for  test=delay_jump
+       landing on the same output positions, and one pass leaves              chips before C and new set from C
+       about 56 chips uncancelled
+R5     Fingers that despread their own arrival chip mix symbols     medium    All fingers despread chip n - 64 at position 2c + D; the    test=delay_extremes
+       in one accumulator                                                     decision has 64 chips of budget
+R6     A core reset that also reset the PLL stopped clk_axi in      high      Own PLL reset, glitch-free lock gate, core and AXI held in  test=resets_alone
+       the middle of an AXI read                                              reset while the gate is shut
+R7     AXI budgets counted from clk_axi at the registers hide an    medium    clk_axi_out from the leaf level of the AXI tree; AXI ports  sign-off timing in func at both corners;
+       input hold failure of up to 3 ns                                       timed against clk_axi_out at the pin                        clock latency script
+R8     In shift, one chain through several clock trees misses hold  medium    One top chain per domain, lockup latches at every change    sign-off timing in shift; scan shift
+       at every change of tree                                                of tree, shift hold repaired in the flow                    simulation
+R9     Top registers balanced to the partition pins sit 1.6 ns      medium    The top's tree takes each partition clock pin as a sink     flat timing and flat skew scripts
+       ahead of the partition registers, so skew reaches 1.3 ns               with the partition's own insertion
+R10    One delay cell per SRAM input leaves SRAM hold 0.24 ns       low       Two delay cells per SRAM input, or a falling-edge launch    sign-off hold at slow and fast
+       short at slow
+S1     A commit that rewrites only the estimates swapped the        high      Each entry keeps its own bank select, and a commit swaps    test=partial_update
+       whole set back to a bank whose delays and settings were                only the entries written since the previous commit
+       never written
+S2     A commit held behind another stage's word arrives after its  high      When forwarding a commit, the top moves a C that is less    test=late_commit
+       chip, so despreading and regeneration swap at different                than 2 chips ahead of the stage's despreading chip to the
+       chips and later writes hit a live bank                                 next multiple of 64 and sets STATUS.COMMIT_LATE
+S3     Chip periods of exactly 96 cycles cannot follow samples on   high      The chip period lasts 95, 96 or 97 cycles from the sample   test=rate
+       an asynchronous modem clock; 20 ppm overflows an 8-word                FIFO level; the slot table ends by cycle 94 and the stage
+       FIFO within a second                                                   delay is 192 periods
+=====  ==========================================================  ========  ==========================================================  ===========================================
+
+2 Budgets recomputed
+====================
+
+These budgets were recomputed and close: SRAM accesses per period (u_ib 36,
+u_est0 33, u_est1 65, u_hist 65, each of at most 95), the depths of the input
+buffer (reads span positions w - 384 to w - 1 of 512) and of the history
+(chips n - 256 to n - 128 of 256), the u_ib read path (1.30 ns left for
+setup, wire and skew at slow), the estimate word at 4 edges of the limit of
+5, and the clock insertion of 4.6 ns against 5.1 ns.

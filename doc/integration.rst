@@ -1,0 +1,50 @@
+=========================
+Integration notes
+=========================
+
+1 Hand-off
+==========
+
+monowai-sic is delivered as a hard block for the channel-card modem, which
+carries one block per carrier. ``make handoff`` builds the views below from a
+clean checkout into build/handoff/.
+
+=======================  ===========================================================
+View                     Content
+=======================  ===========================================================
+monowai_sic.gds          merged layout, partitions and SRAMs included, PLL as an
+                         empty cell of the analog team's outline
+monowai_sic.lef          abstract with pins, supply pins and obstructions
+monowai_sic_*.lib        timing views at slow, typical and fast
+monowai_sic.v            flat netlist of both levels
+monowai_sic_*.spef       parasitics of both levels, per corner
+monowai_sic_func.sdc     constraints by mode
+monowai_sic_shift.sdc
+sic_pll.lef, sic_pll_*   the PLL's abstract, Liberty and behavioural model
+budgets.rst              port budgets of the block and of the partition
+=======================  ===========================================================
+
+2 Placement in the chip
+=======================
+
+The block lies between the searcher on its north side and the channel
+decoder on its south side. The sample, AXI, reset, test and reference pins
+are on the west edge, the estimate port and clk_mdmn at the west end of the
+north edge, the residual port on the east edge and the soft symbols and
+clk_mdms at the east end of the south edge.
+
+The core supplies VDD and VSS are taken on TopMetal2 from the north and south
+edges. VDDPLL and VSSPLL enter on TopMetal1 at the west edge, next to the
+PLL, and must be joined to the analog supply only. The 20 um around the PLL
+holds no wiring of the block.
+
+3 Clocks and resets
+===================
+
+clk_ref must be running before rst_pll_n is released. The core and AXI
+domains leave reset by themselves once the PLL reports lock. The host times
+the AXI port from clk_axi_out, which the block drives. The modem clocks are
+taken as asynchronous to the core and to each other.
+
+Each reset may be applied alone. The minimum lengths and the effect of each
+are listed in the interface specification, section 2.3.

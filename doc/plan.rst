@@ -1,0 +1,128 @@
+====================================
+monowai-sic implementation plan
+====================================
+
+1 Design
+========
+
+monowai-sic cancels the strongest groups of users from the reverse-link
+samples of a cdma2000 1x carrier, one group of up to 8 users in each of four
+identical stages. The ports, words, registers and arithmetic are given in the
+interface specification (doc/interface.rst). This document gives the
+physical plan: the levels, the floorplan, the clock and power structure and
+the timing budgets, with the derivation of each main size.
+
+The design has two levels. The partition ``sic_stage`` is hardened once and
+placed four times in one orientation. The top ``monowai_sic`` holds the PLL
+black box ``sic_pll``, the clock root, the crossings, the register file, both
+meters and the spines.
+
+2 Partition
+===========
+
+2.1 Memories
+------------
+
+Each stage holds four single-port SRAMs of the kit. None is rotated, and each
+faces its pin edge towards the logic that uses it.
+
+========  ===============================  ==================  ===========  =================
+Instance  Macro                            Size (um)           Orientation  Pins face
+========  ===============================  ==================  ===========  =================
+u_ib      RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34     MX           band A (north)
+u_est0    RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36      R0           band A (south)
+u_est1    RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36      MX           band B (north)
+u_hist    RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78     R0           band B (south)
+========  ===============================  ==================  ===========  =================
+
+2.2 Floorplan
+-------------
+
+The macros fill the west 800 um of the partition. u_ib lies on the south
+edge, u_est0 and u_est1 back to back in the middle, and u_hist on the north
+edge. Band A, between u_ib and u_est0, holds the despreading multipliers and
+the capture registers of both macros, so the 512-word read reaches the four
+multipliers over less than 100 um. Band B, between u_est1 and u_hist, holds
+regeneration. The east column holds the spine capture, the estimate writes,
+the code generators, cancellation and the south port logic.
+
+The partition's core area A follows from the cell area of the first
+synthesis at a utilization of 52%, counted over the core less the macros:
+
+    A = A_macros + A_cells / 0.52
+
+The outline is square, so that four partitions and their channels fill the
+4:1 die. The figures of the first synthesis and the resulting outline are
+recorded in runs/ and in section 6.
+
+2.3 Pins
+--------
+
+res_in on the west edge and res_out on the east edge lie at the same heights,
+bit for bit, so the chain between neighbours is a straight wire across a
+channel of at most 25 um. The clock pin is in the middle of the north edge,
+east of u_hist, below the top's clock trunk. The spine pins are on the north
+edge and the symbol and scan pins on the south edge.
+
+3 Top level
+===========
+
+The die is 4:1, about 5,040 x 1,260 um. The PLL sits against the west edge,
+with a keep-out of 20 um that holds no cell, core net or core grid. The west
+end (about 600 um) holds the clock root, the sample and estimate FIFOs, the
+AXI slave and the first meter. The four partitions follow west to east in R0
+with channels of 25 um. The north channel (about 100 um) holds the estimate
+spine and the clock trunk, the south channel (about 100 um) the symbol spine,
+and the east end (about 125 um) the egress FIFOs and the second meter.
+
+The estimate spine has register A above the gap between partitions 0 and 1
+and register B above the gap between partitions 2 and 3. A word leaves the
+FIFO read register at edge 0 and is written into both estimate copies of the
+farthest partition at edge 4, one cycle inside the limit of 5.
+
+4 Clocks
+========
+
+The PLL output (at most 40 fF) drives only the func/scan clock mux beside the
+keep-out. The core trunk runs east in the north channel to the middle of the
+row and splits into a balanced two-level tree to the four partition clock
+pins. The insertion budget from the PLL pin is 3.0 ns to the partition pins
+and 1.6 ns inside a partition, against the limit of 5.1 ns, and the skew over
+all core registers, measured flat, is at most 0.8 ns. The top's tree takes
+each partition clock pin as a sink with the partition's own insertion, so the
+top's registers are balanced to the partition registers at about 4.6 ns.
+
+clk_axi is divided from the core root, and clk_axi_out is taken from the leaf
+level of the AXI tree, within 0.34 ns (2% of its period) of the AXI port
+registers.
+
+In shift mode one mux per domain selects clk_scan. The top has one scan chain
+per domain and four chains through the partitions, with a lockup latch at
+every change of tree.
+
+5 Power
+=======
+
+The partition grid is Metal5 (horizontal, crossing the SRAMs' Metal4 supply
+pins) and TopMetal1 (vertical), with the partition's supply pins on
+TopMetal1. The top grid is TopMetal1 and TopMetal2, cut out over the PLL and
+its keep-out, and joins the partitions from TopMetal2. The top is fed at the
+north and south die edges. The core drop limit of 3% is shared as 2.0% inside
+a partition and 1.0% at the top, since the drops add. The PLL's own supply
+VDDPLL and VSSPLL reaches only its pins over TopMetal1 straps from the west
+die edge, held to 1.0% at 4 mA within its own limit of 2%.
+
+6 Timing budgets
+================
+
+The tightest paths at the slow corner are these.
+
+=========================================  ==================================================
+Path                                       Budget
+=========================================  ==================================================
+u_ib clock to A_DOUT into a register       8.477 - 0.25 - 6.6 x 1.05 leaves 1.30 ns for setup,
+                                           wire and skew
+SRAM input hold                            two delay cells per input, or a falling-edge launch
+Estimate FIFO to the farthest SRAM         4 edges, limit 5
+Residual chain across a 25 um channel      register to register, hold set by partition skew
+=========================================  ==================================================
