@@ -1,0 +1,177 @@
+// ============================================================================
+// sic_clock_reset.sv  Clock root, lock gate and reset synchronizers
+// ============================================================================
+
+module sic_clock_reset (
+  input  logic pll_clk,
+  input  logic pll_lock,
+  input  logic clk_scan,
+  input  logic clk_mdmn,
+  input  logic clk_mdms,
+  input  logic rst_pll_n,
+  input  logic rst_core_n,
+  input  logic rst_axi_n,
+  input  logic rst_mdmn_n,
+  input  logic rst_mdms_n,
+  input  logic test_mode,
+
+  output logic clk_core,
+  output logic clk_axi,
+  output logic clk_axi_out,
+  output logic clk_mdmn_root,
+  output logic clk_mdms_root,
+  output logic lock,
+
+  output logic core_reset_n,
+  output logic axi_reset_n,
+  output logic north_core_reset_n,
+  output logic north_mdmn_reset_n,
+  output logic south_core_reset_n,
+  output logic south_mdms_reset_n
+);
+
+  logic clk_core_ungated;
+  logic lock_clear_n;
+  logic root_reset_n;
+  logic axi_divider;
+  logic core_raw_n;
+  logic axi_raw_n;
+  logic north_raw_n;
+  logic south_raw_n;
+
+  // ---------------------------------------------------------------------------
+  // Core clock: scan mux, lock synchronizer, lock gate
+  // ---------------------------------------------------------------------------
+
+  // The mux comes before the gate so that the lock synchronizer runs on
+  // clk_scan in test mode and can sit on a scan chain.
+  sic_clock_mux u_core_mux (
+    .clk0    (pll_clk),
+    .clk1    (clk_scan),
+    .select  (test_mode),
+    .clk_out (clk_core_ungated)
+  );
+
+  // LOCK is low whenever rst_pll_n is released and the PLL clock is stopped
+  // during its reset, so the raw release needs no synchronizing.
+  assign lock_clear_n = rst_pll_n | test_mode;
+
+  sic_sync2 u_lock_sync (
+    .clk     (clk_core_ungated),
+    .reset_n (lock_clear_n),
+    .d       (pll_lock),
+    .q       (lock)
+  );
+
+  sic_clock_gate u_core_gate (
+    .clk         (clk_core_ungated),
+    .enable      (lock),
+    .test_enable (test_mode),
+    .gated_clk   (clk_core)
+  );
+
+  // ---------------------------------------------------------------------------
+  // AXI clock: divide by two, scan mux, forwarded copy
+  // ---------------------------------------------------------------------------
+
+  // The divider follows lock only, so a core reset keeps clk_axi running
+  assign root_reset_n = lock | test_mode;
+
+  always_ff @(posedge clk_core or negedge root_reset_n) begin
+    if (!root_reset_n) begin
+      axi_divider <= 1'b0;
+    end else begin
+      axi_divider <= ~axi_divider;
+    end
+  end
+
+  sic_clock_mux u_axi_mux (
+    .clk0    (axi_divider),
+    .clk1    (clk_scan),
+    .select  (test_mode),
+    .clk_out (clk_axi)
+  );
+
+  sic_clock_buffer u_axi_out_buffer (
+    .clk          (clk_axi),
+    .buffered_clk (clk_axi_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Modem clocks
+  // ---------------------------------------------------------------------------
+
+  sic_clock_mux u_mdmn_mux (
+    .clk0    (clk_mdmn),
+    .clk1    (clk_scan),
+    .select  (test_mode),
+    .clk_out (clk_mdmn_root)
+  );
+
+  sic_clock_mux u_mdms_mux (
+    .clk0    (clk_mdms),
+    .clk1    (clk_scan),
+    .select  (test_mode),
+    .clk_out (clk_mdms_root)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Reset sources
+  // ---------------------------------------------------------------------------
+
+  // Core and AXI are held in reset while the gate is shut. Each FIFO pair
+  // takes the AND of both of its sides, so either reset flushes both. A
+  // sample-side reset also restarts the core, because the chip counts of the
+  // stages must start again from the next sync word.
+  assign core_raw_n  = rst_core_n & rst_mdmn_n & lock;
+  assign axi_raw_n   = rst_axi_n & lock;
+  assign north_raw_n = core_raw_n & rst_mdmn_n;
+  assign south_raw_n = core_raw_n & rst_mdms_n;
+
+  // ---------------------------------------------------------------------------
+  // Reset synchronizers
+  // ---------------------------------------------------------------------------
+
+  sic_reset_sync u_core_reset_sync (
+    .clk          (clk_core),
+    .reset_n      (core_raw_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (core_reset_n)
+  );
+
+  sic_reset_sync u_axi_reset_sync (
+    .clk          (clk_axi),
+    .reset_n      (axi_raw_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (axi_reset_n)
+  );
+
+  sic_reset_sync u_north_core_reset_sync (
+    .clk          (clk_core),
+    .reset_n      (north_raw_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (north_core_reset_n)
+  );
+
+  sic_reset_sync u_north_mdmn_reset_sync (
+    .clk          (clk_mdmn_root),
+    .reset_n      (north_raw_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (north_mdmn_reset_n)
+  );
+
+  sic_reset_sync u_south_core_reset_sync (
+    .clk          (clk_core),
+    .reset_n      (south_raw_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (south_core_reset_n)
+  );
+
+  sic_reset_sync u_south_mdms_reset_sync (
+    .clk          (clk_mdms_root),
+    .reset_n      (south_raw_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (south_mdms_reset_n)
+  );
+
+endmodule

@@ -1,0 +1,247 @@
+// ============================================================================
+// sic_register_file.sv  AXI4-Lite slave and register map
+// ============================================================================
+
+module sic_register_file (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [11:0] axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [11:0] axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  input  logic        pll_lock,
+  input  logic        core_ready,
+  input  logic        running,
+  input  logic [14:0] chip,
+  input  logic [3:0]  pending,
+  input  logic [28:0] power_pre,
+  input  logic [15:0] rot_pre,
+  input  logic        window_pre,
+  input  logic [28:0] power_post,
+  input  logic [15:0] rot_post,
+  input  logic        window_post,
+  input  logic [5:0]  events,
+
+  input  logic        push_acknowledge,
+  output logic        push_request,
+  output logic [8:0]  push_tag,
+  output logic [63:0] push_data,
+  output logic [12:0] noise_pre,
+  output logic [12:0] noise_post
+);
+
+  // ---------------------------------------------------------------------------
+  // Register map (word index of the byte address)
+  // ---------------------------------------------------------------------------
+
+  localparam logic [9:0]  INDEX_ID          = 10'h000;
+  localparam logic [9:0]  INDEX_STATUS      = 10'h001;
+  localparam logic [9:0]  INDEX_CFG_DATA_LO = 10'h002;
+  localparam logic [9:0]  INDEX_CFG_DATA_HI = 10'h003;
+  localparam logic [9:0]  INDEX_CFG_PUSH    = 10'h004;
+  localparam logic [9:0]  INDEX_NOISE_PRE   = 10'h005;
+  localparam logic [9:0]  INDEX_NOISE_POST  = 10'h006;
+  localparam logic [9:0]  INDEX_POWER_PRE   = 10'h007;
+  localparam logic [9:0]  INDEX_ROT_PRE     = 10'h008;
+  localparam logic [9:0]  INDEX_POWER_POST  = 10'h009;
+  localparam logic [9:0]  INDEX_ROT_POST    = 10'h00A;
+  localparam logic [9:0]  INDEX_CHIP        = 10'h00B;
+  localparam logic [9:0]  INDEX_PENDING     = 10'h00C;
+
+  localparam logic [31:0] DESIGN_ID         = 32'h5349_4301;
+  localparam logic [1:0]  RESPONSE_OKAY     = 2'b00;
+  localparam logic [1:0]  RESPONSE_SLVERR   = 2'b10;
+
+  logic        active;
+  logic        core_ready_synced;
+  logic [31:0] cfg_data_lo;
+  logic [31:0] cfg_data_hi;
+  logic [12:0] noise_pre_next;
+  logic [12:0] noise_post_next;
+  logic [8:0]  push_tag_next;
+  logic [31:0] cfg_data_lo_next;
+  logic [31:0] cfg_data_hi_next;
+  logic [6:1]  sticky;
+  logic [6:1]  sticky_clear;
+  logic [31:0] status;
+
+  logic        write_accept;
+  logic [9:0]  write_index;
+  logic        write_error;
+  logic        write_done;
+  logic        read_accept;
+  logic [9:0]  read_index;
+  logic        read_error;
+  logic [31:0] read_value;
+
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
+    logic [31:0] result;
+    for (int lane = 0; lane < 4; lane++) begin
+      result[8 * lane +: 8] = strobe[lane] ? new_value[8 * lane +: 8] : old_value[8 * lane +: 8];
+    end
+    return result;
+  endfunction
+
+  // Core reset asserts asynchronously to clk_axi
+  sic_sync2 u_core_ready_sync (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .d       (core_ready),
+    .q       (core_ready_synced)
+  );
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write channel
+  // ---------------------------------------------------------------------------
+
+  // Address and data are taken together in one cycle, so both readies follow
+  // both valids without a register.
+  assign write_accept = active & axi_awvalid & axi_wvalid & ~axi_bvalid;
+  assign axi_awready  = write_accept;
+  assign axi_wready   = write_accept;
+  assign write_index  = axi_awaddr[11:2];
+
+  always_comb begin
+    case (write_index)
+      INDEX_STATUS,
+      INDEX_CFG_DATA_LO,
+      INDEX_CFG_DATA_HI,
+      INDEX_NOISE_PRE,
+      INDEX_NOISE_POST: write_error = 1'b0;
+      INDEX_CFG_PUSH:   write_error = push_request | ~core_ready_synced;
+      default:          write_error = 1'b1;
+    endcase
+  end
+
+  assign write_done       = write_accept & ~write_error;
+  assign cfg_data_lo_next = merge_bytes(cfg_data_lo, axi_wdata, axi_wstrb);
+  assign cfg_data_hi_next = merge_bytes(cfg_data_hi, axi_wdata, axi_wstrb);
+  assign noise_pre_next   = 13'(merge_bytes({19'd0, noise_pre}, axi_wdata, axi_wstrb));
+  assign noise_post_next  = 13'(merge_bytes({19'd0, noise_post}, axi_wdata, axi_wstrb));
+  assign push_tag_next    = 9'(merge_bytes({23'd0, push_tag}, axi_wdata, axi_wstrb));
+  assign sticky_clear     = (write_done & (write_index == INDEX_STATUS) & axi_wstrb[0]) ? axi_wdata[6:1] : '0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      axi_bvalid  <= 1'b0;
+      axi_bresp   <= RESPONSE_OKAY;
+      cfg_data_lo <= '0;
+      cfg_data_hi <= '0;
+      noise_pre   <= '0;
+      noise_post  <= '0;
+      sticky      <= '0;
+    end else begin
+      if (write_accept) begin
+        axi_bvalid <= 1'b1;
+        axi_bresp  <= write_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      end else if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+
+      if (write_done) begin
+        case (write_index)
+          INDEX_CFG_DATA_LO: cfg_data_lo <= cfg_data_lo_next;
+          INDEX_CFG_DATA_HI: cfg_data_hi <= cfg_data_hi_next;
+          INDEX_NOISE_PRE:   noise_pre   <= noise_pre_next;
+          INDEX_NOISE_POST:  noise_post  <= noise_post_next;
+          default:           ;
+        endcase
+      end
+
+      // An event in the cycle of a clearing write leaves its bit set
+      sticky <= (sticky & ~sticky_clear) | events;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration push
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      push_request <= 1'b0;
+      push_tag     <= '0;
+      push_data    <= '0;
+    end else begin
+      if (write_done & (write_index == INDEX_CFG_PUSH)) begin
+        push_request <= 1'b1;
+        push_tag     <= push_tag_next;
+        push_data    <= {cfg_data_hi, cfg_data_lo};
+      end else if (push_acknowledge | ~core_ready_synced) begin
+        push_request <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read channel
+  // ---------------------------------------------------------------------------
+
+  assign read_accept = active & axi_arvalid & ~axi_rvalid;
+  assign axi_arready = active & ~axi_rvalid;
+  assign read_index  = axi_araddr[11:2];
+  assign status      = {23'd0, running, 1'b0, sticky, pll_lock};
+
+  always_comb begin
+    read_error = 1'b0;
+    case (read_index)
+      INDEX_ID:          read_value = DESIGN_ID;
+      INDEX_STATUS:      read_value = status;
+      INDEX_CFG_DATA_LO: read_value = cfg_data_lo;
+      INDEX_CFG_DATA_HI: read_value = cfg_data_hi;
+      INDEX_CFG_PUSH:    read_value = {push_request, 22'd0, push_tag};
+      INDEX_NOISE_PRE:   read_value = {19'd0, noise_pre};
+      INDEX_NOISE_POST:  read_value = {19'd0, noise_post};
+      INDEX_POWER_PRE:   read_value = {3'd0, power_pre};
+      INDEX_ROT_PRE:     read_value = {window_pre, 15'd0, rot_pre};
+      INDEX_POWER_POST:  read_value = {3'd0, power_post};
+      INDEX_ROT_POST:    read_value = {window_post, 15'd0, rot_post};
+      INDEX_CHIP:        read_value = {running, 16'd0, chip};
+      INDEX_PENDING:     read_value = {28'd0, pending};
+      default: begin
+        read_value = '0;
+        read_error = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      axi_rvalid <= 1'b0;
+      axi_rdata  <= '0;
+      axi_rresp  <= RESPONSE_OKAY;
+    end else begin
+      if (read_accept) begin
+        axi_rvalid <= 1'b1;
+        axi_rdata  <= read_value;
+        axi_rresp  <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      end else if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
