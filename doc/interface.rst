@@ -7,11 +7,16 @@ monowai-sic interface specification
 
 monowai-sic is a four-stage successive interference canceller for the reverse
 link of a cdma2000 1x base station. Samples from four antennas arrive at two
-samples per chip. Stage k despreads a group of up to 8 users (4 fingers each),
+samples per chip. Stage k despreads a group of USERS users (4 fingers each),
 decides their symbols, regenerates their received signal and subtracts it from
 its input, so that stage k+1 sees a residual without that group. The core
 clock runs at 117.9648 MHz, which is 96 cycles per chip at the chip rate of
 1.2288 Mchip/s.
+
+The parameter USERS of ``sic_stage`` is 6. It was set at the first synthesis
+to the value within the accepted range of 6 to 8 that comes nearest the
+estimated partition size (runs/first_synthesis.rst). The partition has
+F = 4 x USERS = 24 fingers, while its memories keep room for 32.
 
 The top level ``monowai_sic`` holds the PLL ``u_pll``, the clock and reset
 logic, the crossing FIFOs, the AXI4-Lite register file, two rise-over-thermal
@@ -72,7 +77,9 @@ rst_core_n    110 ns      core domain and all four stages reset; each FIFO with 
                           is flushed on both sides; AXI registers keep their values, and
                           clk_axi and clk_axi_out keep running
 rst_axi_n     110 ns      AXI slave and register file reset; core traffic continues
-rst_mdmn_n    110 ns      sample and estimate FIFOs flushed on both sides
+rst_mdmn_n    110 ns      sample and estimate FIFOs flushed on both sides; the core domain
+                          and the stages are reset as by rst_core_n, because the stages'
+                          chip counts must restart with the sample stream
 rst_mdms_n    110 ns      residual and symbol FIFOs flushed on both sides
 ============  ==========  ===================================================================
 
@@ -216,7 +223,8 @@ Bits     Field      Meaning
 =======  =========  ==============================================
 8:7      stage      target stage, 0 to 3
 6:5      type       0 estimate, 1 delay, 2 user settings, 3 commit
-4:0      index      finger f (types 0 and 1) or user u (type 2, bits 2:0)
+4:0      index      finger f (types 0 and 1) or user u (type 2, bits 2:0);
+                    a word for a finger or user beyond the stage's own is ignored
 =======  =========  ==============================================
 
 The data of each type is defined below. Unlisted bits are ignored.
@@ -245,7 +253,8 @@ against its stage_id and ignores words for other stages.
 Every estimate, delay and settings entry of a stage exists twice (banks 0 and
 1). After reset bank 0 is in force for every entry, every settings entry reads
 0 (users disabled) and every delay reads 0. A word of type 0, 1 or 2 writes the
-entry's bank that is not in force and marks the entry as written.
+entry's bank that is not in force and marks the entry as written. An
+estimate that was never written reads 0.
 
 A commit at chip C makes every entry written since the previous commit change
 banks, and leaves every other entry in the bank it was in. The change applies
@@ -324,9 +333,9 @@ Cycle    u_ib (512 x 64)        u_est0 (64 x 64)     u_est1 (64 x 64)     u_hist
 =======  =====================  ===================  ===================  ===================  ===========================
 0        read 2(n-192)                                                                         north port holds the strobe
 1        read 2(n-192)+1        write (type 0)       write (type 0)
-2-33     read, finger t-2       read, finger t-2     read pass 0,         read pass 0,
+2-25     read, finger t-2       read, finger t-2     read pass 0,         read pass 0,
          (despreading)                               finger t-2           finger t-2
-34-65                                                read pass 1,         read pass 1,
+34-57                                                read pass 1,         read pass 1,
                                                      finger t-34          finger t-34
 66                                                                        write chip n-128
 80                                                                                             east port, half-chip 0
@@ -337,8 +346,10 @@ Cycle    u_ib (512 x 64)        u_est0 (64 x 64)     u_est1 (64 x 64)     u_hist
 =======  =====================  ===================  ===================  ===================  ===========================
 
 The input write of a chip comes 3 cycles after the upstream east port slot of
-the same half-chip, so both chain registers lie inside one period. Accesses
-per period: u_ib 36, u_est0 33, u_est1 65, u_hist 65, each of at most 95.
+the same half-chip, so both chain registers lie inside one period. The
+finger slots end at cycle 1 + F and 33 + F, so the table holds up to 32
+fingers. Accesses per period with F = 24: u_ib 28, u_est0 25, u_est1 49,
+u_hist 49, each of at most 95.
 
 Address maps: u_ib at position p mod 512; u_est0 and u_est1 at 32b + f for
 bank b and finger f; u_hist at chip c mod 256, bits 4u+3:4u for user u

@@ -27,7 +27,7 @@ AXI_OFFSETS   = (-4, 0, 4)
 EARLIEST_OFFER = 8
 OP_WRITE       = 1
 OP_READ        = 2
-USERS          = 8
+USERS          = 6
 NOISE_SIGMA    = 1.0
 
 # Estimate amplitude per stage, strongest group first

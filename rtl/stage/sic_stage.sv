@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sic_stage #(
-  parameter int USERS = 8
+  parameter int USERS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
