@@ -552,10 +552,11 @@ Bit    Name           Kind    Set by
 8      RUNNING        live    chip count running
 =====  =============  ======  ===============================================
 
-A write is accepted in the cycle in which both AWVALID and WVALID are high and
-no response is waiting: AWREADY and WREADY are high together for that cycle,
-and BVALID follows in the next cycle until BREADY. A read is accepted when
-ARVALID is high and no read data is waiting, and RVALID follows in the next
-cycle until RREADY. When a write and a read of the same register are accepted
+AWREADY and WREADY rise together for one cycle, in the cycle after the slave
+sees both AWVALID and WVALID high with no write response waiting, and the
+write is accepted in that cycle. BVALID follows in the next cycle until
+BREADY. ARREADY is high whenever no read data is waiting, so a read is
+accepted in the first cycle of ARVALID, and RVALID follows in the next cycle
+until RREADY. No AXI output depends on an AXI input within the same cycle. When a write and a read of the same register are accepted
 in the same cycle, the read returns the value before the write. Writes and
 reads to different registers do not interact.

@@ -81,6 +81,7 @@ module sic_register_file (
   logic [31:0] status;
 
   logic        write_accept;
+  logic        write_ready;
   logic [9:0]  write_index;
   logic        write_error;
   logic        write_done;
@@ -117,11 +118,19 @@ module sic_register_file (
   // Write channel
   // ---------------------------------------------------------------------------
 
-  // Address and data are taken together in one cycle, so both readies follow
-  // both valids without a register.
-  assign write_accept = active & axi_awvalid & axi_wvalid & ~axi_bvalid;
-  assign axi_awready  = write_accept;
-  assign axi_wready   = write_accept;
+  // Both readies rise together one cycle after both valids are seen, so no
+  // path runs from an AXI input to an AXI output inside one clock period.
+  assign write_accept = write_ready & axi_awvalid & axi_wvalid;
+  assign axi_awready  = write_ready;
+  assign axi_wready   = write_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_ready <= 1'b0;
+    end else begin
+      write_ready <= active & axi_awvalid & axi_wvalid & ~axi_bvalid & ~write_ready;
+    end
+  end
   assign write_index  = axi_awaddr[11:2];
 
   always_comb begin

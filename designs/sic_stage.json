@@ -1,0 +1,96 @@
+{
+  "top": "sic_stage",
+  "files": [
+    "rtl/common/sic_clock_buffer.sv",
+    "rtl/common/sic_clock_gate.sv",
+    "rtl/common/sic_clock_mux.sv",
+    "rtl/common/sic_reset_sync.sv",
+    "rtl/common/sic_sram_256x32.sv",
+    "rtl/common/sic_sram_512x64.sv",
+    "rtl/common/sic_sram_64x64.sv",
+    "rtl/common/sic_sync2.sv",
+    "rtl/stage/sic_stage_codegen.sv",
+    "rtl/stage/sic_stage_despread.sv",
+    "rtl/stage/sic_stage_east.sv",
+    "rtl/stage/sic_stage_input.sv",
+    "rtl/stage/sic_stage_north.sv",
+    "rtl/stage/sic_stage_regen.sv",
+    "rtl/stage/sic_stage_sequencer.sv",
+    "rtl/stage/sic_stage_south.sv",
+    "rtl/stage/sic_stage_spread.sv",
+    "rtl/stage/sic_stage.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.477,
+      "target_ns": 8.477
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "monowai_sic_tb",
+    "files": [
+      "rtl/models/sic_pll_model.sv",
+      "rtl/top/sic_async_fifo.sv",
+      "rtl/top/sic_chip_timer.sv",
+      "rtl/top/sic_clock_reset.sv",
+      "rtl/top/sic_event_stretch.sv",
+      "rtl/top/sic_north_spine.sv",
+      "rtl/top/sic_register_file.sv",
+      "rtl/top/sic_residual_egress.sv",
+      "rtl/top/sic_rot_meter.sv",
+      "rtl/top/sic_sample_path.sv",
+      "rtl/top/sic_south_spine.sv",
+      "rtl/top/monowai_sic.sv",
+      "tb/monowai_sic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_stage0",
+    "plusargs": [
+      "+test=workload",
+      "+test=delay_extremes",
+      "+test=commit",
+      "+test=delay_jump",
+      "+test=partial_update",
+      "+test=late_commit",
+      "+test=axi",
+      "+test=resets_alone",
+      "+test=reset_edges",
+      "+test=reset_sweep",
+      "+test=shift",
+      "+test=rate"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sic_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sic_stage.cfg",
+    "sdc": [
+      "constraints/sic_stage_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_chip",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,119 @@
+# ============================================================================
+# monowai_sic.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/monowai_sic.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/monowai_sic/synth.v"
+def   = "build/monowai_sic/final.def"
+gds   = "build/monowai_sic/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name  = "sic_pll"
+lef   = "views/sic_pll.lef"
+lib   = { slow = "views/sic_pll_slow.lib", typical = "views/sic_pll_typ.lib", fast = "views/sic_pll_fast.lib" }
+model = ["rtl/models/sic_pll_model.sv"]
+
+[[macro]]
+name = "sic_stage"
+lef  = "build/sic_stage/views/sic_stage.lef"
+gds  = "build/sic_stage/final.gds"
+lib  = { slow = "build/sic_stage/views/sic_stage_slow.lib", typical = "build/sic_stage/views/sic_stage_typ.lib", fast = "build/sic_stage/views/sic_stage_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/monowai_sic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/monowai_sic_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_pll_n", "rst_core_n", "rst_axi_n", "rst_mdmn_n", "rst_mdms_n"]
+reason = "test_mode holds every internal reset inactive in shift"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_pll_n", "rst_core_n", "rst_axi_n", "rst_mdmn_n", "rst_mdms_n", "u_clock_reset.u_lock_sync.q"]
+reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in its domain; the core and AXI resets also follow the synchronized PLL lock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_path.u_sample_fifo.write_gray", "u_sample_path.u_sample_fifo.read_gray",
+          "u_estimate_fifo.write_gray", "u_estimate_fifo.read_gray",
+          "u_residual_egress.u_residual_fifo.write_gray", "u_residual_egress.u_residual_fifo.read_gray",
+          "u_south_spine.u_symbol_fifo.write_gray", "u_south_spine.u_symbol_fifo.read_gray"]
+reason = "Gray-coded pointers of the four crossing FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_path.overflow_toggle"]
+reason = "sample FIFO overflow as a toggle; clk_mdmn is slower than clk_core, so every level is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pll"]
+reason = "PLL lock flag from the reference side of the PLL"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_path.u_sample_fifo.memory", "u_estimate_fifo.memory",
+          "u_residual_egress.u_residual_fifo.memory", "u_south_spine.u_symbol_fifo.memory"]
+reason = "FIFO words held in the write side and read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "held by the tester for a whole mode and set by case analysis in each"
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL ties scan_out low"

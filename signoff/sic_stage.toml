@@ -1,0 +1,63 @@
+# ============================================================================
+# sic_stage.toml  Sign-off configuration of the stage partition
+# ============================================================================
+
+include = "signoff/sic_stage.limits.toml"
+design  = "designs/sic_stage.json"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/sic_stage/synth.v"
+def   = "build/sic_stage/final.def"
+gds   = "build/sic_stage/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sic_stage_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sic_stage_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "*"
+against    = "pin"
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 65.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
+
+# ----------------------------------------------------------------------------
+# Crossings and inserted logic
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan_en is held by the tester for a whole mode and set by case analysis in each"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
