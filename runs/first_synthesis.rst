@@ -16,7 +16,7 @@ USERS  Cells   Area (um2)     Registers  Buffers   Synthesis WNS
 8      30,039  806,709        5,266      1,731     -0.21 ns
 =====  ======  =============  =========  ========  ================
 
-The area includes the four SRAMs (350,568 um2). USERS = 6 comes nearest the
+The area includes the four SRAMs (300,569 um2). USERS = 6 comes nearest the
 estimate of 17,000 cells and was set in the RTL. The count hardly depends on
 USERS, because most of the partition does not scale with it: the four
 complex multipliers of despreading, the eight complex products of

@@ -1,0 +1,244 @@
+# ============================================================================
+# Makefile  Implementation flow from RTL to placed layout
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# ----------------------------------------------------------------------------
+# Level and folders
+# ----------------------------------------------------------------------------
+LEVEL    ?= sic_stage
+THREADS  ?= 8
+BUILD    ?= build/$(LEVEL)
+CFG      ?= flow/$(LEVEL).cfg
+SDC      ?= constraints/$(LEVEL)_func.sdc
+STAMPS   := build/stamps
+PYTHON   ?= python3
+comma    := ,
+space    := $(subst ,, )
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+CELL_LIB_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ  := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# ----------------------------------------------------------------------------
+# Sources and views of each level
+# ----------------------------------------------------------------------------
+STAGE_BUILD ?= build/sic_stage
+STAGE_VIEWS := $(STAGE_BUILD)/views
+
+ifeq ($(LEVEL),monowai_sic)
+RTL         ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/stage/*.sv) $(wildcard rtl/top/*.sv)
+BLACKBOXES  := sic_stage sic_pll
+MACRO_LEFS  := $(STAGE_VIEWS)/sic_stage.lef views/sic_pll.lef
+macro_libs   = $(STAGE_VIEWS)/sic_stage_$(1).lib views/sic_pll_$(1).lib
+else
+RTL         ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/stage/*.sv)
+BLACKBOXES  :=
+MACRO_LEFS  := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+macro_libs   = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
+endif
+
+# Standard cells first, because the first library sets the units.
+libs = $(CELL_LIB_$(1)) $(call macro_libs,$(1))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage depends on the digests of its inputs, which change only with their
+# content, so a rewritten but identical input reruns nothing.
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(filter-out /%,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Environment of the stages
+# ----------------------------------------------------------------------------
+export LEVEL THREADS MACRO_LEFS
+export FLOW_CFG   = $(CFG)
+export BUILD_DIR  = $(BUILD)
+export SDC_FILE   = $(SDC)
+export LIB_FILES  = $(call libs,slow)
+
+LAYOUT_COMMON := flow/common.tcl $(CFG) $(filter-out /%,$(MACRO_LEFS))
+sdc_misses     = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/synth.v: $(call stamp,$(RTL) $(SDC) $(CFG) tools/synth.tcl $(MACRO_LEFS) $(call macro_libs,slow))
+	@mkdir -p $(BUILD)/logs
+	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(BUILD) SYNTH_SDC=$(SDC) SYNTH_BLACKBOXES="$(BLACKBOXES)" \
+	SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(call libs,slow)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	$(call synth,$(BUILD)/logs/1_synth.log)
+	@grep -E '^ +[0-9]+ +[0-9.]+ cells' $(BUILD)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, pins and scan flops
+# ----------------------------------------------------------------------------
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/check_macros.tcl flow/scan_swap.tcl \
+                    flow/macro_place.py flow/pins.py flow/settings.py
+
+$(BUILD)/2_floorplan.odb: $(call stamp,$(BUILD)/synth.v $(LAYOUT_COMMON) $(FLOORPLAN_INPUTS))
+	$(PYTHON) flow/macro_place.py --level $(LEVEL) --settings $(CFG) --stat $(BUILD)/synth_stat.txt \
+	  --lef $(MACRO_LEFS) --tcl $(BUILD)/macros.tcl --json $(BUILD)/floorplan.json | tee $(BUILD)/floorplan.txt
+	$(PYTHON) flow/pins.py --settings $(CFG) --netlist $(BUILD)/synth.v --top $(LEVEL) \
+	  --floorplan $(BUILD)/floorplan.json --tcl $(BUILD)/pins.tcl | tee -a $(BUILD)/floorplan.txt
+	$(call layout,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+$(BUILD)/3_pdn.odb: $(call stamp,$(BUILD)/2_floorplan.odb $(LAYOUT_COMMON) flow/pdn.tcl flow/check_supplies.tcl)
+	$(call layout,flow/pdn.tcl,$(BUILD)/logs/3_pdn.log)
+
+# ----------------------------------------------------------------------------
+# Placement with scan stitching
+# ----------------------------------------------------------------------------
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/check_supplies.tcl
+
+$(BUILD)/4_place.odb: $(call stamp,$(BUILD)/3_pdn.odb $(LAYOUT_COMMON) $(SDC) $(PLACE_INPUTS))
+	$(call layout,flow/place.tcl,$(BUILD)/logs/4_place.log)
+	$(call sdc_misses,$(BUILD)/logs/4_place.log)
+	@awk '/GRT-0096/ {on = 1} on && /^Total/ {printf "%-34s %s\n", "global route overflow (tracks)", $$NF; exit}' \
+	  $(BUILD)/logs/4_place.log >> $(BUILD)/place_report.txt
+	@awk '/^Net +:/ {net = $$3} /^Percentage drop/ {printf "%-34s %s\n", "static drop " net " (%)", $$4}' \
+	  $(BUILD)/logs/4_place.log >> $(BUILD)/place_report.txt
+	@cat $(BUILD)/place_report.txt
+
+$(BUILD)/4_place.def: $(BUILD)/4_place.odb
+
+$(BUILD)/place.png: $(call stamp,$(BUILD)/4_place.def flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/picture.log; false)
+
+# ----------------------------------------------------------------------------
+# Partition views for the top, one corner a session
+# ----------------------------------------------------------------------------
+VIEW_CORNERS := slow typ fast
+
+$(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/4_place.odb $(LAYOUT_COMMON) $(SDC) flow/views.tcl)
+	@mkdir -p $(BUILD)/views
+	CORNER=$* LIB_FILES="$(call libs,$*)" $(call layout,flow/views.tcl,$(BUILD)/logs/5_views_$*.log)
+
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views/$(LEVEL)_slow.lib
+
+STAGE_VIEW_FILES := $(STAGE_VIEWS)/sic_stage.lef $(foreach corner,$(VIEW_CORNERS),$(STAGE_VIEWS)/sic_stage_$(corner).lib)
+
+ifeq ($(LEVEL),monowai_sic)
+$(STAGE_VIEW_FILES): stage-views ;
+.PHONY: stage-views
+stage-views:
+	$(MAKE) LEVEL=sic_stage BUILD=$(STAGE_BUILD) views
+endif
+
+# ----------------------------------------------------------------------------
+# Equivalence of the netlists with the RTL
+# ----------------------------------------------------------------------------
+# The synthesized netlist is proved against the RTL, and the placed netlist
+# register by register against the synthesized one. The placed netlist is
+# compared in functional mode, with the scan enable held and the scan outputs
+# left out of both.
+EQUIV       := $(BUILD)/equiv
+EQUIV_LIBS   = $(call libs,slow)
+ifeq ($(LEVEL),monowai_sic)
+EQUIV_CLOCKS := clk_ref clk_scan clk_mdmn clk_mdms
+EQUIV_HELD   := scan_en test_mode
+else
+EQUIV_CLOCKS := clk
+EQUIV_HELD   := scan_en
+endif
+
+$(EQUIV)/synth.pass: $(call stamp,$(BUILD)/synth.v $(RTL) tools/tools.mk)
+	@mkdir -p $(EQUIV)/synth
+	$(call equiv_reference,$(EQUIV)/synth,$(LEVEL),$(EQUIV_LIBS),$(BLACKBOXES),,$(RTL))
+	cp $(BUILD)/synth.v $(EQUIV)/synth/net.v
+	$(call equiv_job,$(EQUIV)/synth/job.yaml,$(LEVEL),equiv/synth,$(EQUIV_LIBS),$(EQUIV_CLOCKS),,rtl)
+	$(call equivalence,$(BUILD),equiv/synth/job.yaml,equiv/synth/check.log)
+	touch $@
+
+$(EQUIV)/place.pass: $(call stamp,$(BUILD)/4_place.odb $(BUILD)/synth.v tools/tools.mk)
+	@mkdir -p $(EQUIV)/place
+	$(call equiv_reference,$(EQUIV)/place,$(LEVEL),$(EQUIV_LIBS),$(BLACKBOXES),scan_out,$(BUILD)/synth.v)
+	cp $(BUILD)/4_place_func.v $(EQUIV)/place/net.v
+	$(call equiv_job,$(EQUIV)/place/job.yaml,$(LEVEL),equiv/place,$(EQUIV_LIBS),$(EQUIV_CLOCKS),$(EQUIV_HELD),paired)
+	$(call equivalence,$(BUILD),equiv/place/job.yaml,equiv/place/check.log)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan pdn place picture views equivalence ci-place versions
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb $(BUILD)/place.png
+picture:   $(BUILD)/place.png
+views:     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib)
+equivalence: $(EQUIV)/synth.pass $(EQUIV)/place.pass
+
+sic_stage-% monowai_sic-%:
+	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+
+# ----------------------------------------------------------------------------
+# Checks for continuous integration
+# ----------------------------------------------------------------------------
+# The partition at full size through global placement, with every check of the
+# flow but the slow repair steps, then each check once on a bad input.
+CI_BUILD    := build/ci/sic_stage
+CI_NEGATIVE := build/ci/negative
+CASES       := tests/cases/flow
+
+ci-place:
+	$(MAKE) LEVEL=sic_stage BUILD=$(CI_BUILD) PLACE_STOP=global $(CI_BUILD)/4_place.odb
+	$(MAKE) LEVEL=sic_stage ci-negative
+
+# $(1) case folder, $(2) stage script, $(3) message that the stage must stop
+# with, $(4) settings of the case
+expect_stop = ( ! $(4) $(call layout,$(2),$(1)/stage.log) ) && grep -q '$(3)' $(1)/stage.log \
+              && echo "stopped as expected: $(3)"
+
+.PHONY: ci-negative
+ci-negative:
+	rm -rf $(CI_NEGATIVE) && mkdir -p $(addprefix $(CI_NEGATIVE)/,macro grid open unmatched chain)
+	cp $(CI_BUILD)/synth.v $(CI_BUILD)/pins.tcl $(CI_NEGATIVE)/macro/
+	cat $(CI_BUILD)/macros.tcl $(CASES)/macro_off_grid.tcl > $(CI_NEGATIVE)/macro/macros.tcl
+	$(call expect_stop,$(CI_NEGATIVE)/macro,flow/floorplan.tcl,MACRO-FAULT u_est0.u_mem is off the placement grid,\
+	  BUILD_DIR=$(CI_NEGATIVE)/macro)
+	cp $(CI_BUILD)/2_floorplan.odb $(CI_NEGATIVE)/grid/
+	$(call expect_stop,$(CI_NEGATIVE)/grid,flow/pdn.tcl,PSM-0069,\
+	  FLOW_CFG=$(CASES)/grid_open.cfg BUILD_DIR=$(CI_NEGATIVE)/grid)
+	cp $(CI_BUILD)/3_pdn.odb $(CI_NEGATIVE)/open/
+	$(call expect_stop,$(CI_NEGATIVE)/open,flow/place.tcl,unconstrained endpoints: sym_valid,\
+	  SDC_FILE=$(CASES)/unconstrained.sdc BUILD_DIR=$(CI_NEGATIVE)/open PLACE_STOP=global)
+	cp $(CI_BUILD)/3_pdn.odb $(CI_NEGATIVE)/unmatched/
+	SDC_FILE=$(CASES)/unmatched.sdc BUILD_DIR=$(CI_NEGATIVE)/unmatched PLACE_STOP=global \
+	  $(call layout,flow/place.tcl,$(CI_NEGATIVE)/unmatched/stage.log)
+	! $(call sdc_misses,$(CI_NEGATIVE)/unmatched/stage.log) && echo "stopped as expected: a constraint that matches nothing"
+	cp $(CI_BUILD)/4_place.odb $(CI_NEGATIVE)/chain/
+	awk 'NR == 3 {held = $$0; next} NR == 4 {print; print held; next} {print}' \
+	  $(CI_BUILD)/scan_chains.txt > $(CI_NEGATIVE)/chain/scan_chains.txt
+	$(call expect_stop,$(CI_NEGATIVE)/chain,flow/scan_trace.tcl,SCAN-FAULT,BUILD_DIR=$(CI_NEGATIVE)/chain)
+
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,92 @@
+# ============================================================================
+# floorplan.tcl  Die, macros, rows, pins and scan flops
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_verilog $build/synth.v
+link_design $level
+set block [ord::get_db_block]
+
+proc find_macro {pattern master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "${pattern}*" [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $pattern of $master: [llength $found] instances found"
+  }
+  return [lindex $found 0]
+}
+
+# ----------------------------------------------------------------------------
+# Die, core and tracks
+# ----------------------------------------------------------------------------
+source $build/macros.tcl
+
+# These pitches follow the cells' pin grid, which the platform's own tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# Macro check and rows
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/check_macros.tcl
+
+if {[info exists pll_keepout]} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $pll_keepout {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach name $fp_keepout_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x0 $y0 $x1 $y1
+  }
+}
+cut_rows -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
+
+# The row cutter passes over blockages, so rows in the keep-out are cut here
+# to leave it without cells and without rails.
+if {[info exists pll_keepout]} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set pieces {}
+    set left [expr {($x0 - $origin_x) / $width}]
+    if {$left > 0} {
+      lappend pieces $origin_x $left
+    }
+    set start [expr {$origin_x + (($x1 - $origin_x + $width - 1) / $width) * $width}]
+    set right [expr {([$box xMax] - $start) / $width}]
+    if {$right > 0} {
+      lappend pieces $start $right
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach {x count} $pieces {
+      odb::dbRow_create $block ${name}_$part $site $x $origin_y $orient HORIZONTAL $count $width
+      incr part
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+source $build/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/scan_swap.tcl
+
+write_db $build/2_floorplan.odb
