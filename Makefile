@@ -242,3 +242,4 @@ ci-negative:
 
 versions:
 	@$(TOOL_VERSIONS)
+include ci.mk

@@ -1,0 +1,62 @@
+# ============================================================================
+# ci.mk  Checks run on every landing
+# ============================================================================
+
+CI_OUT     := build/ci
+CI_SIGNOFF := $(CI_OUT)/signoff
+CI_CHECK   := $(CI_OUT)/floorplan_check
+CHECK_LEFS  = $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+.PHONY: ci ci-model ci-function ci-equivalence ci-floorplan ci-early
+ci: ci-model ci-function ci-place ci-equivalence ci-floorplan ci-early
+	@echo "ci: every check passed"
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+ci-model:
+	@mkdir -p $(CI_OUT)
+	$(PYTHON) model/test_model.py
+	rm -rf $(CI_OUT)/cases
+	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/gen_cases.log
+	for folder in $(CI_OUT)/cases/*; do diff -r tests/cases/$$(basename $$folder) $$folder || exit 1; done
+	@echo "vectors: the committed cases equal the generator's output"
+
+# ----------------------------------------------------------------------------
+# Lock, design, testbench and mutants of both levels
+# ----------------------------------------------------------------------------
+ci-function:
+	signoff run signoff/sic_stage.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/sic_stage_function
+	signoff run signoff/monowai_sic.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/monowai_sic_function
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed partition with the RTL
+# ----------------------------------------------------------------------------
+ci-equivalence: ci-place
+	$(MAKE) LEVEL=sic_stage BUILD=$(CI_BUILD) equivalence
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed partition
+# ----------------------------------------------------------------------------
+# The check must also stop once on a partition with a rotated macro and a
+# moved east pin.
+ci-floorplan: ci-place
+	@mkdir -p $(CI_CHECK)
+	$(PYTHON) flow/check_floorplan.py --level sic_stage --def $(CI_BUILD)/4_place.def --settings flow/sic_stage.cfg \
+	  --chains $(CI_BUILD)/scan_chains.txt --lef $(CHECK_LEFS)
+	sed -e '/- u_est0.u_mem RM_/s/) N ;/) FS ;/' \
+	    -e '/^ *- res_out_data\[5\] /,/FIXED/s/FIXED ( \([0-9]*\) \([0-9]*\) )/FIXED ( \1 1000 )/' \
+	    $(CI_BUILD)/4_place.def > $(CI_CHECK)/bad.def
+	! $(PYTHON) flow/check_floorplan.py --level sic_stage --def $(CI_CHECK)/bad.def --settings flow/sic_stage.cfg \
+	  --chains $(CI_BUILD)/scan_chains.txt --lef $(CHECK_LEFS) > $(CI_CHECK)/bad.log 2>&1
+	grep -q 'FLOORPLAN-FAULT macro u_est0.u_mem is FS' $(CI_CHECK)/bad.log
+	grep -q 'FLOORPLAN-FAULT pin res_in_data\[5\] and its east twin' $(CI_CHECK)/bad.log
+	@echo "stopped as expected: a rotated macro and a moved pin"
+
+# ----------------------------------------------------------------------------
+# Early sign-off of both levels
+# ----------------------------------------------------------------------------
+ci-early: ci-place
+	signoff run signoff/sic_stage.toml --early $(CI_BUILD)/4_place.def --out $(CI_SIGNOFF)/sic_stage_early
+	$(MAKE) LEVEL=monowai_sic synth
+	signoff run signoff/monowai_sic.toml --early build/monowai_sic/synth.v --out $(CI_SIGNOFF)/monowai_sic_early
