@@ -9,5 +9,7 @@ file.
 =====  ==========  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
 Run    Level       Commit         Stage reached     WNS     TNS     Hold    Overflow  DRC    Area (um2)  Record
 =====  ==========  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
-1      sic_stage   (see record)   synthesis         -0.57   -3.00   -       -         -      766,465     first_synthesis.rst
+1      sic_stage   f54eb24        synthesis         -0.57   -3.00   -       -         -      766,465     first_synthesis.rst
+2      sic_stage   2718663        placement         +1.135  0.000   -       0         -      857,383     placement.rst
+2      monowai_sic 2718663        placement         +0.452  0.000   -       0         -      364,473     placement.rst
 =====  ==========  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
