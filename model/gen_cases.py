@@ -323,8 +323,30 @@ def case_axi():
     return case
 
 
+def case_early_commit():
+    case = Case("early_commit", chips=1000, seed=808)
+
+    # Stage 0 commit for chip -24, forwarded near n0 = 26 while chips before
+    # the sync are still being despread, so the new set covers chip 0 on
+    case.configure(8, 0, (0,), factor=16)
+    for finger in range(20, 24):
+        case.estimate(8, 0, finger, case.random_estimate(0))
+        case.delay(8, 0, finger, case.rng.randrange(128))
+    settings = case.random_settings(16)
+    case.settings(8, 0, 5, settings._replace(walsh=settings.walsh | 2))
+    case.commit(8, 0, model.PN_CHIPS - 24)
+
+    # Finger 2 changes delay alone and reads bank 0 from chip 512
+    case.delay(480, 0, 2, case.rng.randrange(128))
+    case.commit(480, 0, 512)
+
+    case.read(1960, model.STATUS_ADDRESS, STATUS_MASK, STATUS_IDLE)
+    case.read(1960, model.PENDING_ADDRESS, 0xF, 0x0)
+    return case
+
+
 CASES = (case_workload, case_delay_extremes, case_commit, case_delay_jump,
-         case_partial_update, case_late_commit, case_axi)
+         case_partial_update, case_late_commit, case_axi, case_early_commit)
 
 
 # ----------------------------------------------------------------------------
