@@ -32,8 +32,10 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Equivalence of the placed partition with the RTL
 # ----------------------------------------------------------------------------
-ci-equivalence: ci-place
-	$(MAKE) LEVEL=sic_stage BUILD=$(CI_BUILD) equivalence
+# The quick placement stops before the functional netlist is written, so the
+# partition is placed once more in full for the proof.
+ci-equivalence:
+	$(MAKE) LEVEL=sic_stage BUILD=$(CI_OUT)/sic_stage_placed equivalence
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed partition

@@ -107,7 +107,7 @@ The partition grid is Metal5 (horizontal, crossing the SRAMs' Metal4 supply
 pins) and TopMetal1 (vertical), with the partition's supply pins on
 TopMetal1. The top grid is TopMetal1 and TopMetal2, cut out over the PLL and
 its keep-out, and joins the partitions from TopMetal2. The top is fed at the
-north and south die edges. The core drop limit of 3% is shared as 2.0% inside
+north and south die edges. The core drop limit of 3% is divided as 2.0% inside
 a partition and 1.0% at the top, since the drops add. The PLL's own supply
 VDDPLL and VSSPLL reaches only its pins over TopMetal1 straps from the west
 die edge, held to 1.0% at 4 mA within its own limit of 2%.

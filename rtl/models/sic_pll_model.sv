@@ -21,9 +21,11 @@ module sic_pll (
   bit      edge_seen;
   int      edge_count;
 
+  // LOCK starts high and falls at the first reset, because a two-state
+  // simulator resets the lock-gated synchronizers only on an edge.
   initial begin
     CLK        = 1'b0;
-    LOCK       = 1'b0;
+    LOCK       = 1'b1;
     edge_seen  = 1'b0;
     edge_count = 0;
     ref_period = 0.0;
