@@ -132,22 +132,28 @@ module sic_clock_reset (
   // Reset synchronizers
   // ---------------------------------------------------------------------------
 
+  // The synchronizers of the core-derived domains run on the clock ahead of
+  // the lock gate, which runs while they are held in reset, so they reach
+  // their reset state before the gate opens. The AXI one holds two more
+  // cycles so that the first edges of clk_axi still see it.
   sic_reset_sync u_core_reset_sync (
-    .clk          (clk_core),
+    .clk          (clk_core_ungated),
     .reset_n      (core_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (core_reset_n)
   );
 
-  sic_reset_sync u_axi_reset_sync (
-    .clk          (clk_axi),
+  sic_reset_sync #(
+    .STAGES (4)
+  ) u_axi_reset_sync (
+    .clk          (clk_core_ungated),
     .reset_n      (axi_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (axi_reset_n)
   );
 
   sic_reset_sync u_north_core_reset_sync (
-    .clk          (clk_core),
+    .clk          (clk_core_ungated),
     .reset_n      (north_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (north_core_reset_n)
@@ -161,7 +167,7 @@ module sic_clock_reset (
   );
 
   sic_reset_sync u_south_core_reset_sync (
-    .clk          (clk_core),
+    .clk          (clk_core_ungated),
     .reset_n      (south_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (south_core_reset_n)
