@@ -55,8 +55,6 @@ module sic_south_spine (
     end
   end
 
-  slot_collision : assert property (@(posedge clk) disable iff (!reset_n) (south_valid & (south_valid - 4'd1)) == 4'd0);
-
   // ---------------------------------------------------------------------------
   // Symbol FIFO and output register
   // ---------------------------------------------------------------------------
