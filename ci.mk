@@ -26,8 +26,8 @@ ci-model:
 # Lock, design, testbench and mutants of both levels
 # ----------------------------------------------------------------------------
 ci-function:
-	signoff run signoff/sic_stage.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/sic_stage_function
-	signoff run signoff/monowai_sic.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/monowai_sic_function
+	signoff run signoff/sic_stage.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/sic_stage_function
+	signoff run signoff/monowai_sic.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/monowai_sic_function
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed partition with the RTL
