@@ -143,6 +143,11 @@ module sic_register_file (
       INDEX_CFG_PUSH:   write_error = push_request | ~core_ready_synced;
       default:          write_error = 1'b1;
     endcase
+
+    // Addresses off a word boundary are unmapped
+    if (axi_awaddr[1:0] != 2'd0) begin
+      write_error = 1'b1;
+    end
   end
 
   assign write_done       = write_accept & ~write_error;
@@ -235,6 +240,11 @@ module sic_register_file (
         read_error = 1'b1;
       end
     endcase
+
+    if (axi_araddr[1:0] != 2'd0) begin
+      read_value = '0;
+      read_error = 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
