@@ -79,6 +79,9 @@ export FLOW_CFG   = $(CFG)
 export BUILD_DIR  = $(BUILD)
 export SDC_FILE   = $(SDC)
 export LIB_FILES  = $(call libs,slow)
+export LIB_FILES_slow = $(call libs,slow)
+export LIB_FILES_typ  = $(call libs,typ)
+export LIB_FILES_fast = $(call libs,fast)
 
 LAYOUT_COMMON := flow/common.tcl $(CFG) $(filter-out /%,$(MACRO_LEFS))
 sdc_misses     = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
@@ -129,15 +132,67 @@ $(BUILD)/4_place.odb: $(call stamp,$(BUILD)/3_pdn.odb $(LAYOUT_COMMON) $(SDC) $(
 $(BUILD)/4_place.def: $(BUILD)/4_place.odb
 
 $(BUILD)/place.png: $(call stamp,$(BUILD)/4_place.def flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	PICTURE_DEF=$(BUILD)/4_place.def PICTURE_WIDTH=2000 PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/picture.log; false)
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair in the slow and fast corners
+# ----------------------------------------------------------------------------
+MODE_SDCS := $(wildcard constraints/$(LEVEL)_*.sdc)
+CTS_INPUTS := flow/cts.tcl flow/forward_clock.tcl flow/scan_clock.tcl flow/check_supplies.tcl
+
+$(BUILD)/5_cts.odb: $(call stamp,$(BUILD)/4_place.odb $(LAYOUT_COMMON) $(MODE_SDCS) $(CTS_INPUTS))
+	CORNERS="slow fast" $(call layout,flow/cts.tcl,$(BUILD)/logs/5_cts.log)
+	$(call sdc_misses,$(BUILD)/logs/5_cts.log)
+	@cat $(BUILD)/cts_report.txt
+
+# ----------------------------------------------------------------------------
+# Routing, fill and the routed netlist
+# ----------------------------------------------------------------------------
+$(BUILD)/6_route.odb: $(call stamp,$(BUILD)/5_cts.odb $(LAYOUT_COMMON) $(MODE_SDCS) flow/route.tcl flow/check_supplies.tcl)
+	CORNERS="slow fast" $(call layout,flow/route.tcl,$(BUILD)/logs/6_route.log)
+	$(call sdc_misses,$(BUILD)/logs/6_route.log)
+	@awk '/GRT-0096/ {on = 1} on && /^Total/ {printf "%-40s %s\n", "global route overflow (tracks)", $$NF; exit}' \
+	  $(BUILD)/logs/6_route.log >> $(BUILD)/route_report.txt
+	@printf "%-40s %s\n" "router violations" "$$(grep -c '^violation type' $(BUILD)/route_drc.rpt || true)" \
+	  >> $(BUILD)/route_report.txt
+	@cat $(BUILD)/route_report.txt
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/6_route.odb
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+ifeq ($(LEVEL),monowai_sic)
+LEVEL_GDS := $(CELL_GDS) $(STAGE_BUILD)/final.gds
+else
+LEVEL_GDS := $(CELL_GDS) $(SRAM_GDS)
+endif
+GDS_OUTLINES = $(shell sed -n 's/^set gds_outline_cells *{\(.*\)}/\1/p' $(CFG))
+
+$(BUILD)/final.gds: $(call stamp,$(BUILD)/final.def flow/gds.py flow/settings.py $(filter-out /%,$(LEVEL_GDS)))
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --lyt $(PLATFORM)/sg13g2.lyt --top $(LEVEL) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(LEVEL_GDS) --outline $(GDS_OUTLINES) \
+	  --out $@ > $(BUILD)/logs/7_gds.log 2>&1 || (tail -20 $(BUILD)/logs/7_gds.log; false)
+	@tail -1 $(BUILD)/logs/7_gds.log
+
+$(BUILD)/final.png: $(call stamp,$(BUILD)/final.def flow/picture.tcl)
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/picture_final.log; false)
+
+PICTURE_WIDTH_sic_stage   := 600
+PICTURE_WIDTH_monowai_sic := 1000
 
 # ----------------------------------------------------------------------------
 # Partition views for the top, one corner a session
 # ----------------------------------------------------------------------------
 VIEW_CORNERS := slow typ fast
 
-$(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/4_place.odb $(LAYOUT_COMMON) $(SDC) flow/views.tcl)
+$(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/6_route.odb $(LAYOUT_COMMON) $(SDC) flow/views.tcl)
 	@mkdir -p $(BUILD)/views
 	CORNER=$* LIB_FILES="$(call libs,$*)" $(call layout,flow/views.tcl,$(BUILD)/logs/5_views_$*.log)
 
@@ -147,9 +202,26 @@ STAGE_VIEW_FILES := $(STAGE_VIEWS)/sic_stage.lef $(foreach corner,$(VIEW_CORNERS
 
 ifeq ($(LEVEL),monowai_sic)
 $(STAGE_VIEW_FILES): stage-views ;
-.PHONY: stage-views
+$(STAGE_BUILD)/final.gds: stage-gds ;
+.PHONY: stage-views stage-gds
 stage-views:
 	$(MAKE) LEVEL=sic_stage BUILD=$(STAGE_BUILD) views
+stage-gds:
+	$(MAKE) LEVEL=sic_stage BUILD=$(STAGE_BUILD) $(STAGE_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Core clock over both levels, flat
+# ----------------------------------------------------------------------------
+$(STAGE_BUILD)/final.v: stage-gds ;
+
+$(BUILD)/flat_clock.txt: $(call stamp,$(BUILD)/6_route.odb $(STAGE_BUILD)/final.v $(SDC) flow/flat_clock.tcl)
+	FLAT_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/sic_pll.lef" \
+	FLAT_LIBS="$(CELL_LIB_slow) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(SRAM_CORNER_slow).lib) views/sic_pll_slow.lib" \
+	FLAT_PARTITIONS="u_stage0 u_stage1 u_stage2 u_stage3" FLAT_CLOCK=clk_core STAGE_BUILD=$(STAGE_BUILD) \
+	  $(call layout,flow/flat_clock.tcl,$(BUILD)/logs/8_flat_clock.log)
+	@cat $@
+
+flat: $(BUILD)/flat_clock.txt
 endif
 
 # ----------------------------------------------------------------------------
@@ -188,11 +260,14 @@ $(EQUIV)/place.pass: $(call stamp,$(BUILD)/4_place.odb $(BUILD)/synth.v tools/to
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn place picture views equivalence ci-place versions
+.PHONY: synth floorplan pdn place cts route finish flat picture views equivalence ci-place versions
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb $(BUILD)/place.png
+cts:       $(BUILD)/5_cts.odb
+route:     $(BUILD)/6_route.odb
+finish:    $(BUILD)/final.gds $(BUILD)/final.png
 picture:   $(BUILD)/place.png
 views:     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib)
 equivalence: $(EQUIV)/synth.pass $(EQUIV)/place.pass

@@ -49,6 +49,21 @@ foreach first $macros {
   }
 }
 
+# Channels between neighbouring copies of a partition
+if {[info exists fp_stage_channel]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set copies [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+                [lmap inst $macros {expr {[[$inst getMaster] getName] eq [lindex $fp_macro_stage 1] ? $inst : [continue]}}]]
+  foreach west [lrange $copies 0 end-1] east [lrange $copies 1 end] {
+    set channel [expr {double([[$east getBBox] xMin] - [[$west getBBox] xMax]) / $dbu}]
+    if {$channel > $fp_stage_channel + 1e-6} {
+      puts [format "MACRO-FAULT channel %.2f um between [$west getName] and [$east getName] is over %.2f um" \
+              $channel $fp_stage_channel]
+      incr faults
+    }
+  }
+}
+
 if {$faults} {
   error "$faults macro placement faults"
 }

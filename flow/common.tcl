@@ -16,16 +16,32 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# The clock tree and routing stages load the slow and fast corners together,
+# while the views and the earlier stages load one.
+set corners {}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(LIB_FILES_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Design with its constraints and wire values
 # ----------------------------------------------------------------------------
-proc load_design {odb} {
+proc load_design {odb {tree_built 0}} {
   read_db $odb
-  set ::clock_tree_built 0
+  set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
   set_routing_layers -signal $::place_routing_layers
@@ -40,4 +56,87 @@ proc load_design {odb} {
     }
   }
   puts "cells kept as instantiated: $kept"
+}
+
+# Constraints of every mode with the tree built. The functional mode keeps
+# the corners of the session, and each other mode gets a scene per corner.
+proc load_modes {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  # The scenes come first, because budgets at the mean register arrival are
+  # worked out while the constraints are read.
+  foreach mode [lrange $::timing_modes 1 end] {
+    set_mode $mode
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env(LIB_FILES_$corner)
+    }
+    read_sdc -mode $mode [string map [list _func.sdc _$mode.sdc] $::env(SDC_FILE)]
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Budgets at the mean register arrival pick their reference pin when the
+# constraints are read, so they are read again once the wires are estimated
+# or extracted, as the sign-off does.
+proc reread_modes {} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    read_sdc -mode $mode [string map [list _func.sdc _$mode.sdc] $::env(SDC_FILE)]
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# ----------------------------------------------------------------------------
+# Stage report
+# ----------------------------------------------------------------------------
+proc open_report {path} {
+  set ::report [open $path w]
+}
+
+proc note {name value} {
+  puts $::report [format "%-40s %s" $name $value]
+  flush $::report
+}
+
+# Worst setup and hold slack and setup TNS of each loaded corner. The timer
+# returns these in seconds.
+proc note_slack {stage} {
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set setup [expr {[sta::worst_slack_scene $corner max] * 1e9}]
+    set tns   [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}]
+    set hold  [expr {[sta::worst_slack_scene $corner min] * 1e9}]
+    note "setup WNS $name, $stage (ns)" [format %.3f $setup]
+    note "setup TNS $name, $stage (ns)" [format %.3f $tns]
+    note "hold WNS $name, $stage (ns)"  [format %.3f $hold]
+  }
+}
+
+# Cell count, cell area and utilization over the core less the macros; fill,
+# decap and antenna cells stay out of both.
+proc note_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+    } elseif {![$master isFiller] && ![string match {sg13g2_decap_*} [$master getName]]
+              && [$master getName] ne "sg13g2_antennanp"} {
+      incr count
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  note "standard cells"                    $count
+  note "standard cell area (um2)"          [format %.1f $area]
+  note "utilization, cells over free core" [format %.3f [expr {$area / ($core_area - $macro_area)}]]
 }

@@ -89,4 +89,59 @@ source $build/pins.tcl
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/scan_swap.tcl
 
+# ----------------------------------------------------------------------------
+# Cells fixed beside a macro pin
+# ----------------------------------------------------------------------------
+# Each cell goes just east of the keep-out, on the row of the pin, so that
+# the pin drives only this cell over a short wire.
+set dbu [$block getDbUnitsPerMicron]
+foreach {name macro pin} $fp_pinned_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "pinned cell $name is not in the netlist"
+  }
+  set owner [$block findInst $macro]
+  set rect [[lindex [[[$owner getMaster] findMTerm $pin] getMPins] 0] getBBox]
+  [$owner getTransform] apply $rect
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_x [[$row getSite] getWidth]
+  set site_y [[$row getSite] getHeight]
+  set x [expr {round([lindex $pll_keepout 2] * $dbu)}]
+  set x [expr {[$core xMin] + (($x - [$core xMin] + $site_x - 1) / $site_x) * $site_x}]
+  set y [expr {[$core yMin] + (([$rect yCenter] - [$core yMin]) / $site_y) * $site_y}]
+  $inst setOrient [expr {(($y - [$core yMin]) / $site_y) % 2 ? "MX" : "R0"}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "pinned cell %s at %.2f %.2f um beside %s/%s" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $macro $pin]
+}
+
+# ----------------------------------------------------------------------------
+# Cells fixed at a place of the plan
+# ----------------------------------------------------------------------------
+# The cells that match each pattern stand side by side on one row from the
+# given point. This comes after the scan swap, which makes every flop anew.
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+foreach {pattern x y} $fp_fixed_cells {
+  set x [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+  set y [expr {[$core yMin] + round(($y * $dbu - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  set orient [expr {(($y - [$core yMin]) / [$site getHeight]) % 2 ? "MX" : "R0"}]
+  set found 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "fixed cell %s at %.2f %.2f um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set x [expr {$x + [[$inst getMaster] getWidth] + 2 * [$site getWidth]}]
+    incr found
+  }
+  if {!$found} {
+    error "no cell matches the fixed cell pattern $pattern"
+  }
+}
+
 write_db $build/2_floorplan.odb

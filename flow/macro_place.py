@@ -53,8 +53,15 @@ def stage_plan(settings, lefs, stat_path):
     margin_y = snap_up(number(settings, "fp_margin"), ROW_HEIGHT)
     halo = number(settings, "fp_macro_halo")
 
-    # Square core from the cell area at the target utilization
-    core_area = cell_area / utilization + macro_area
+    # Square core from the cell area expected after routing at the target
+    # utilization. Scan, placement repair, the clock tree and hold repair
+    # all come after synthesis:
+    #   A_final = A_synth * growth + A_tree_hold
+    #   A_core  = A_macros + A_final / utilization
+    growth = number(settings, "fp_place_growth")
+    tree_hold = number(settings, "fp_tree_hold_area")
+    final_area = cell_area * growth + tree_hold
+    core_area = final_area / utilization + macro_area
     side = math.sqrt(core_area)
     widest = max(block["width"] for block in blocks)
     least_width = widest + halo + number(settings, "fp_east_column_min")
@@ -82,13 +89,16 @@ def stage_plan(settings, lefs, stat_path):
     band_a = (ib_y + ib["height"] + halo, est0_y - halo)
     band_b = (est1_y + est1["height"] + halo, hist_y - halo)
     east_column = (x0 + widest + halo, x1)
-    used = cell_area / (core_width * core_height - macro_area)
+    used = final_area / (core_width * core_height - macro_area)
 
     print(f"standard cells          {cell_count:10d}")
     print(f"standard cell area      {cell_area:12.1f} um2")
     print(f"macro area              {macro_area:12.1f} um2")
+    print(f"placement growth        {growth:12.3f}")
+    print(f"tree and hold cells     {tree_hold:12.1f} um2")
+    print(f"expected final area     {final_area:12.1f} um2 (synthesis x growth + tree and hold)")
     print(f"target utilization      {utilization:12.3f}")
-    print(f"core area needed        {core_area:12.1f} um2 (cells / utilization + macros)")
+    print(f"core area needed        {core_area:12.1f} um2 (final area / utilization + macros)")
     print(f"square side             {side:12.2f} um")
     print(f"core                    {core_width:9.2f} x {core_height:.2f} um")
     print(f"die                     {die_width:9.2f} x {die_height:.2f} um")
@@ -105,6 +115,7 @@ def stage_plan(settings, lefs, stat_path):
         "east_column": east_column,
         "halo": halo,
         "cell_area": cell_area,
+        "final_area": final_area,
         "utilization": used,
     }
 
@@ -122,8 +133,8 @@ def top_plan(settings, lefs):
     margin_y = snap_up(number(settings, "fp_margin"), ROW_HEIGHT)
     keepout = number(settings, "fp_pll_keepout")
 
-    # Partitions in a row, channels rounded up to the site and row grids
-    pitch = snap_up(stage["width"] + channel, SITE_WIDTH)
+    # Partitions in a row on the site grid, the channels at most the setting
+    pitch = snap_down(stage["width"] + channel, SITE_WIDTH)
     stage_x0 = snap_up(west, SITE_WIDTH)
     stage_y0 = snap_up(south, ROW_HEIGHT)
     die_width = snap_up(stage_x0 + (count - 1) * pitch + stage["width"] + east, SITE_WIDTH)

@@ -23,7 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
+if {[llength $pdn_pin_layers]} {
+  define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
+} else {
+  define_pdn_grid -name core -voltage_domains CORE
+}
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_rail_width -followpins
 foreach strap $pdn_core_straps {
   lassign $strap layer width pitch offset
@@ -83,6 +87,53 @@ foreach {net kind} $pdn_own_supplies {
     error "$net of $pdn_own_supply_instance has $shapes pin shapes on $pdn_own_supply_layer, one expected"
   }
   puts "own supply $net strapped to the west die edge"
+}
+
+# ----------------------------------------------------------------------------
+# Supply pins at the die edges
+# ----------------------------------------------------------------------------
+# Where the level is fed at some edges only, each strap that reaches such an
+# edge gets a pin there, and no other grid shape is a pin.
+set die [$block getDieArea]
+set pin_length [expr {round($pdn_edge_pin_length * $dbu)}]
+foreach net [expr {[llength $pdn_edge_pins] ? {VDD VSS} : {}}] {
+  set supply [$block findNet $net]
+  foreach port [$supply getBTerms] {
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set pins 0
+  foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $pdn_edge_pin_layer} {
+        continue
+      }
+      foreach edge $pdn_edge_pins {
+        if {$edge eq "north" && [$box yMax] == [$die yMax]} {
+          set y0 [expr {[$box yMax] - $pin_length}]
+          set y1 [$box yMax]
+        } elseif {$edge eq "south" && [$box yMin] == [$die yMin]} {
+          set y0 [$box yMin]
+          set y1 [expr {[$box yMin] + $pin_length}]
+        } else {
+          continue
+        }
+        set port [odb::dbBTerm_create $supply "${net}_${edge}_$pins"]
+        $port setIoType INOUT
+        $port setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+        $port setSpecial
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1
+        $pin setPlacementStatus FIRM
+        incr pins
+      }
+    }
+  }
+  puts "$net: $pins edge pins on $pdn_edge_pin_layer ($pdn_edge_pins)"
+  if {!$pins} {
+    error "$net has no strap at the $pdn_edge_pins edges"
+  }
 }
 
 # ----------------------------------------------------------------------------

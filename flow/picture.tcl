@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Image of a placed level
+# picture.tcl  Image of a placed or routed level
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -8,5 +8,5 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(BUILD_DIR)/4_place.def
-save_image -width 2000 $::env(BUILD_DIR)/place.png
+read_def $::env(PICTURE_DEF)
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)

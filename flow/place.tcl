@@ -24,7 +24,7 @@ proc timing_note {stage tag} {
 # Global placement
 # ----------------------------------------------------------------------------
 set start [clock seconds]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}[expr {$place_routability_driven ? "-routability_driven" : ""}] -density $place_density
 note "global placement (s)" [expr {[clock seconds] - $start}]
 
 # ----------------------------------------------------------------------------
@@ -85,6 +85,7 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 set enable_port [get_ports $scan_enable]
 unset_case_analysis $enable_port
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 repair_design
 set_case_analysis 0 $enable_port
 timing_note "global placement" global
@@ -181,6 +182,16 @@ if {$place_route_estimate} {
 # tells only whether the grid is near its budget.
 set_pdnsim_net_voltage -net VDD -voltage $place_supply_voltage
 set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+# A hardened block's timing view carries no power, so its own run's figure
+# is given to each copy.
+foreach {master watts} $place_macro_power {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    }
+  }
+}
 analyze_power_grid -net VDD
 analyze_power_grid -net VSS
 

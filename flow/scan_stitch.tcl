@@ -212,6 +212,25 @@ set latches  0
 foreach domain $scan_domains {
   lassign $domain root ports
   set order [serpentine [dict get $members $root] $scan_column_width]
+
+  # Each branch of the tree is shifted in one run, the smaller ones first, so
+  # that a domain needs a lockup only where its chain changes branch. A run
+  # never ends on the first stage of a synchronizer, which may feed nothing
+  # but its second stage and its scan successor.
+  set runs [dict create]
+  foreach inst $order {
+    dict lappend runs [clock_tree $inst] $inst
+  }
+  set order {}
+  foreach tree [lsort -command {apply {{a b} {
+      expr {[llength [dict get $::runs $a]] - [llength [dict get $::runs $b]]}}}} [dict keys $runs]] {
+    set run [dict get $runs $tree]
+    set first [lsearch -exact [lmap inst $run {first_stage $inst}] 0]
+    if {[first_stage [lindex $run end]] && $first >= 0} {
+      set run [concat [lreplace $run $first $first] [list [lindex $run $first]]]
+    }
+    lappend order {*}$run
+  }
   set count [expr {[llength $ports] / 2}]
   set length [expr {int(ceil(double([llength $order]) / $count))}]
   foreach {scan_in scan_out} $ports {
@@ -256,7 +275,7 @@ foreach {scan_in scan_out index} $scan_partition_chains {
   set previous ""
   foreach name $scan_partitions {
     set part [$block findInst $name]
-    if {$previous ne ""} {
+    if {$previous ne "" && $scan_partition_lockups} {
       set net [lockup $net [[$previous findITerm clk] getNet] "${index}_$name" $part]
     }
     set pin [$part findITerm "scan_in\[$index\]"]

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Abstract and timing view of a placed partition
+# views.tcl  Abstract and timing view of a routed partition
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -9,8 +9,11 @@ file mkdir $build/views
 # The constraints leave the port driving cells out for this session, which
 # would add the clock driver's delay to every arc of the view.
 set ::sdc_for_views 1
-load_design $build/4_place.odb
-estimate_parasitics -placement
+load_design $build/6_route.odb 1
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/views/${level}_$corner.spef
+read_spef $build/views/${level}_$corner.spef
 
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {

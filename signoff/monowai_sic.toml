@@ -112,8 +112,13 @@ reason = "held by the tester for a whole mode and set by case analysis in each"
 # Inserted logic
 # ----------------------------------------------------------------------------
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that the layout inserts where a scan chain passes between clock tree branches, transparent while the upstream clock is low"
+
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_stage*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL ties scan_out low"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL ties scan_out low, and the chains through the partitions rewire their scan inputs, which each partition ignores with scan_en low"

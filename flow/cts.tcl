@@ -1,0 +1,137 @@
+# ============================================================================
+# cts.tcl  Clock tree and timing repair in both corners
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+load_design $build/4_place.odb
+set block [ord::get_db_block]
+set_dont_use $cts_dont_use
+open_report $build/cts_report.txt
+
+proc clock_figures {stage} {
+  set clock [lindex $::cts_clocks 0]
+  report_clock_latency -clock $clock -digits 3 > $::build/cts_latency_$stage.txt
+  report_clock_skew -clock $clock -digits 3 >> $::build/cts_latency_$stage.txt
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+estimate_parasitics -placement
+set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
+                    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+                    -max_skew $cts_max_skew -apply_ndr none]
+clock_tree_synthesis {*}$tree_options
+note "clock tree (s)" [expr {[clock seconds] - $start}]
+
+# ----------------------------------------------------------------------------
+# Pins that drive their one load directly
+# ----------------------------------------------------------------------------
+# The tree puts its root buffer on the clock source. A source that may drive
+# only one cell gets that cell back on its own net, and the buffers between
+# them go.
+foreach {name pin} $cts_direct_pins {
+  set net [[[$block findInst $name] findITerm $pin] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "$name/$pin drives [llength $loads] pins, one expected"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set buffered [[$inst findITerm X] getNet]
+    foreach iterm [$buffered getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set kept [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      [$iterm getInst] setDoNotTouch $kept
+    }
+    note "root buffer removed" "[$inst getName] after $name/$pin"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Forwarded clocks
+# ----------------------------------------------------------------------------
+if {[llength $cts_forwarded_clocks]} {
+  source [file dirname [info script]]/forward_clock.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree built
+# ----------------------------------------------------------------------------
+# Port budgets that count from the mean register arrival take their
+# reference pin only now, so the constraints are read again.
+load_modes
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan clock balance
+# ----------------------------------------------------------------------------
+if {[llength $cts_scan_muxes]} {
+  source [file dirname [info script]]/scan_clock.tcl
+}
+
+estimate_parasitics -placement
+reread_modes
+clock_figures tree
+note_slack "clock tree"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The scan enable is left free, so that hold on the shift paths is repaired
+# in the same pass as the functional paths.
+set start [clock seconds]
+set enable_port [get_ports $scan_enable]
+unset_case_analysis $enable_port
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+set_case_analysis 0 $enable_port
+note "timing repair (s)" [expr {[clock seconds] - $start}]
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+source [file dirname [info script]]/check_supplies.tcl
+
+estimate_parasitics -placement
+reread_modes
+clock_figures repaired
+note_slack "after repair"
+
+set tree_cells 0
+set delay_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_dlygate* $master]} {
+    incr delay_cells
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr tree_cells
+  }
+}
+note "clock nets"                        $tree_cells
+note "hold delay cells"                  $delay_cells
+note_cells
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/cts_paths_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/cts_paths_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.txt
+
+write_db $build/5_cts.odb
+close $report
