@@ -12,9 +12,9 @@ domains and SRAM hold. The table lists each fault that a case showed, with
 its severity, the fix taken into the specification and the test or run that
 covers it. Runs named ``test=...`` are runs of the top-level testbench.
 
-=====  ==========================================================  ========  ==========================================================  ===========================================
-Id     Failing case                                                Severity  Fix                                                         Covered by
-=====  ==========================================================  ========  ==========================================================  ===========================================
+=====  ===========================================================  ========  ==========================================================  ===========================================
+Id     Failing case                                                 Severity  Fix                                                         Covered by
+=====  ===========================================================  ========  ==========================================================  ===========================================
 R1     With one slot table in every stage and the input written     high      The 192 chips run from east port register to east port      test=delay_extremes (sync word 1,536 words
        before cancellation, a downstream stage writes a word one              register, and each input write is 3 cycles after the        later, D = 0 and D = 127 through all
        period late, so each stage adds a chip and stage k                     upstream output slot inside the same period                 four stages)
@@ -48,7 +48,7 @@ S2     A commit held behind another stage's word arrives after its  high      Wh
 S3     Chip periods of exactly 96 cycles cannot follow samples on   high      The chip period lasts 95, 96 or 97 cycles from the sample   test=rate
        an asynchronous modem clock; 20 ppm overflows an 8-word                FIFO level; the slot table ends by cycle 94 and the stage
        FIFO within a second                                                   delay is 192 periods
-=====  ==========================================================  ========  ==========================================================  ===========================================
+=====  ===========================================================  ========  ==========================================================  ===========================================
 
 2 Budgets recomputed
 ====================

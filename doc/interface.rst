@@ -64,7 +64,7 @@ clk_mdms) selects clk_scan, and every internal reset is held inactive.
 ----------
 
 Every reset is active low, asserted asynchronously and released through a
-two-flop synchronizer in the domain it resets. The table gives what a reset of
+synchronizer of two flops (four for the AXI domain) in the domain it resets. The table gives what a reset of
 one domain alone does and its minimum length.
 
 ============  ==========  ===================================================================
@@ -102,9 +102,9 @@ restarts the system chip count at 0.
 
 The ports of ``monowai_sic`` are these. The die edge is given for each.
 
-===================  =====  =====  ===========  =======================================
+===================  =====  =====  ===========  ===============================================
 Port                 Dir    Width  Clock        Function
-===================  =====  =====  ===========  =======================================
+===================  =====  =====  ===========  ===============================================
 clk_ref              in     1      -            PLL reference, 19.6608 MHz (west)
 clk_scan             in     1      -            scan shift clock (west)
 clk_mdmn             in     1      -            modem clock from the searcher (north, west end)
@@ -148,7 +148,7 @@ res_sync             out    1      clk_mdms     word is half-chip 0 of chip 0 (e
 res_data             out    64     clk_mdms     residual word after stage 3 (east)
 sym_valid            out    1      clk_mdms     soft symbol valid (south, east end)
 sym_data             out    22     clk_mdms     soft symbol word, section 4.4 (south, east end)
-===================  =====  =====  ===========  =======================================
+===================  =====  =====  ===========  ===============================================
 
 The supplies are VDD and VSS (TopMetal2 grid) and VDDPLL and VSSPLL
 (TopMetal1, west edge, PLL only). No other port begins with smp, est, axi,
@@ -218,14 +218,14 @@ A spine word carries a 9-bit tag and 64 bits of data. It arrives on est_*
 from the searcher or is pushed from the AXI registers CFG_DATA_LO,
 CFG_DATA_HI and CFG_PUSH. The tag is laid out as follows.
 
-=======  =========  ==============================================
+=======  =========  =============================================================
 Bits     Field      Meaning
-=======  =========  ==============================================
+=======  =========  =============================================================
 8:7      stage      target stage, 0 to 3
 6:5      type       0 estimate, 1 delay, 2 user settings, 3 commit
 4:0      index      finger f (types 0 and 1) or user u (type 2, bits 2:0);
                     a word for a finger or user beyond the stage's own is ignored
-=======  =========  ==============================================
+=======  =========  =============================================================
 
 The data of each type is defined below. Unlisted bits are ignored.
 
@@ -430,7 +430,7 @@ and S = (-1)^bit 2, and with the gains in force at c:
 For output position o and antenna a, with t(0) = 2 and t(-1) = t(1) = 1, and
 with the delay D(f, c) and estimate h(f, a, c) in force at chip c:
 
-- RI(a, o) = sum over f and over chips c >= 0 with |o - 2c - D(f, c)| <= 1 of
+- RI(a, o) = sum over f and over chips c >= 0 with abs(o - 2c - D(f, c)) <= 1 of
   t(o - 2c - D) * (hI * xr - hQ * xi)
 - RQ(a, o) the same with (hI * xi + hQ * xr)
 
@@ -450,14 +450,14 @@ stage's input word at position o.
 Four FIFOs of 8 words with Gray-coded pointers cross the clocks. Each is
 flushed on both sides while either side is in reset.
 
-=======  ===============  ===========  ==================  ===================================
-FIFO     From             To           Word                Full or empty
-=======  ===============  ===========  ==================  ===================================
-sample   clk_mdmn         clk_core     64 data, sync       full: word dropped, SMP_OVERFLOW
-estimate clk_mdmn         clk_core     64 data, 9 tag      est_ready low while full
-residual clk_core         clk_mdms     64 data, sync       full: word dropped, RES_OVERFLOW
-symbol   clk_core         clk_mdms     22 data             full: word dropped, SYM_OVERFLOW
-=======  ===============  ===========  ==================  ===================================
+=================  ===============  ===========  ==================  ===================================
+FIFO               From             To           Word                Full or empty
+=================  ===============  ===========  ==================  ===================================
+sample             clk_mdmn         clk_core     64 data, sync       full: word dropped, SMP_OVERFLOW
+estimate clk_mdmn                   clk_core     64 data, 9 tag      est_ready low while full
+residual clk_core                   clk_mdms     64 data, sync       full: word dropped, RES_OVERFLOW
+symbol             clk_core         clk_mdms     22 data             full: word dropped, SYM_OVERFLOW
+=================  ===============  ===========  ==================  ===================================
 
 The residual and symbol FIFOs send a word as soon as they hold one, at most
 one per clk_mdms cycle.

@@ -88,7 +88,11 @@ def read_def(path):
                     for x, y in coordinates:
                         xs.append(xs[-1] if x == "*" else int(x) / design["scale"])
                         ys.append(ys[-1] if y == "*" else int(y) / design["scale"])
-                    design["special"].append((net, layer, min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+                    # Special wires take their width across their run only
+                    across_x = half if min(xs) == max(xs) else 0.0
+                    across_y = half if min(ys) == max(ys) else 0.0
+                    design["special"].append((net, layer, min(xs) - across_x, min(ys) - across_y,
+                                              max(xs) + across_x, max(ys) + across_y))
     return design
 
 

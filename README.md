@@ -2,28 +2,30 @@
 
 monowai-sic is a four-stage successive interference canceller for the reverse link of a cdma2000 1x base station, in IHP SG13G2 at 117.9648 MHz (96 core cycles per chip). Samples from four antennas enter at the west end; each of four identical hardened stage partitions (`sic_stage`, four SRAMs each) despreads its group of users with four complex multipliers, decides their symbols, regenerates their signal through a 3-tap half-chip pulse and subtracts it, and passes the residual east. The top (`monowai_sic`) holds the PLL black box, the clock and reset logic, the crossings to the two modem clocks, an AXI4-Lite register file, two rise-over-thermal meters and the spines.
 
-![Placed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_place.png)
+![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-The picture shows the placed top level of the run in runs/placement.rst. The figures below come from the runs named in the last column, on commit `see git log for "Flow through placement for both levels"` and later; the design is **not signed off**.
+The picture shows the routed top level of run 3 (runs/first_signoff.rst). The figures below come from the runs named in the last column, on the flow of commit d2eefbc; the design is **not signed off**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | placed WNS +1.135 ns (partition), +0.452 ns (top), ideal clocks | runs/placement.rst |
+| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.484 ns (partition), -0.061 ns (top, 5 AXI-to-core endpoints) | sign-off, runs/first_signoff.rst |
+| Hold | 0.05 ns uncertainty, slow and fast | +0.021 ns (partition), +0.083 ns (top) | sign-off |
 | Throughput | at most 96 core cycles per chip | 96 | testbench run test=workload |
-| Partition size | about 17,000 cells (USERS 6 to 8) | 29,248 cells at USERS = 6 | runs/first_synthesis.rst |
-| Top size | about 13,000 cells | 14,973 cells | runs/placement.rst |
-| Partition utilization | 52% | 62.0% after placement (open) | runs/placement.rst |
-| Channels between partitions | at most 25 um | 25.44 um (open) | runs/placement.rst |
-| PLL keep-out | 20 um, no cell, core net or grid | clean at placement | flow/check_floorplan.py |
-| Core clock insertion, skew | 5.1 ns, 0.8 ns | not built yet (open) | |
-| Static IR drop | 3% core (2% partition, 1% top), PLL 2% at 4 mA | 0.70% partition, 0.59% top (placement estimate); PLL not measured | runs/placement.rst |
-| Routing layers | signals Metal1 to Metal5 | set; not routed yet | flow/*.cfg |
+| Partition size | about 17,000 cells (USERS 6 to 8) | 27,783 logic cells at USERS = 6 | runs/first_synthesis.rst, sign-off size |
+| Top size | about 13,000 cells | 13,725 logic cells | sign-off size |
+| Partition utilization | 52% | 51.8% (routed) | runs/first_signoff.rst |
+| Outline | 4:1, channels at most 25 um | 5688.48 x 1428.84 um (3.98:1), channels 24.96 um | runs/first_signoff.rst |
+| Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns | 4.17 ns, 0.55 ns over all core registers (flow's flat check) | runs/first_signoff.rst |
+| Static IR drop | 2% partition, 1% top, PLL 2% at 4 mA | 0.04% partition; 2.22% VDD, 2.50% VSS top (open); PLL not measured | sign-off ir |
+| PLL keep-out | 20 um, no cell, core net or grid | no cell or TopMetal strap inside; one Metal1 VDD wire crosses it (open) | flow/check_floorplan.py on the routed top |
+| Routing | signals Metal1 to Metal5 | 0 router violations, DRC and LVS pass at both levels | sign-off |
+| Coverage, mutants | 90% lines and branches; bars of the sign-off | 99.8% / 98.5%; mutants 27 of 30 (partition), 23 of 30 (top, open) | CI |
 
 ## Status
 
-Closed: the specification, the reference model, the RTL of both levels, the testbench (twelve runs, `signoff run --only lock,design,bench` passes at both levels), the constraints by mode, synthesis and placement of both levels at full size, and the placed partition's equivalence with the RTL.
+Closed: the specification and its review record, the reference model, the RTL of both levels, the testbench, constraints by mode, synthesis, placement, clock trees, routing and GDS of both levels. The partition's whole sign-off passes every check but record (run 3); a recorded run is the next step.
 
-Open: mutants (20 of 30 caught at the top), the clock trees, routing, GDS and the whole sign-off runs, the partition utilization and the channel width, and the project's own checks named in signoff/pending. doc/design_review.rst lists the review findings and the runs that cover them.
+Open, each with its figure in signoff/pending: the top's setup slack on AXI-to-core paths (-0.061 ns), its static drop (2.2% and 2.5% against 1%), one unbuffered port, two crossing entries for rst_pll_n, and its mutant bar (23 of 30). The project's own checks that the sign-off command does not make (flat timing across the levels, scan shift simulation, the PLL supply drop, clk_axi_out's latency) are not written yet. RTL is not frozen. doc/design_review.rst lists the review findings and the runs that cover them.
 
 ## Use
 
@@ -31,9 +33,9 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test and vectors, lock, design, testbench and mutants of both levels, the partition through global placement with equivalence, floorplan checks and early sign-off of both levels |
+| `make ci` | the test command: model self-test and vectors, lock, design, testbench, coverage and mutants of both levels, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
-| `make sic_stage-place`, `make monowai_sic-place` | synthesis, floorplan, power grid, scan and placement of a level in build/ |
+| `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis, floorplan, grid, scan, placement, clock tree, routing) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of a level |
 
 ## Layout of the repository
