@@ -52,8 +52,16 @@ synthesis at a utilization of 52%, counted over the core less the macros:
     A = A_macros + A_cells / 0.52
 
 The outline is square, so that four partitions and their channels fill the
-4:1 die. The figures of the first synthesis and the resulting outline are
-recorded in runs/ and in section 6.
+4:1 die. Scan, the clock tree and timing repair add to the synthesized area,
+so the flow sizes the core from the area expected after routing:
+
+    A_final = 1.204 x A_synthesis + 33,600 um2
+    A       = A_macros + A_final / 0.52
+
+With the 465,895 um2 of the first synthesis this gives a core of
+1,443,912 um2 and a die of 1222.08 x 1224.72 um, which routed at 51.8%
+(runs/first_signoff.rst). The top then measures 5688.48 x 1428.84 um
+(3.98:1) with channels of 24.96 um.
 
 2.3 Pins
 --------
