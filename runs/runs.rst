@@ -15,4 +15,5 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 3      sic_stage            d2eefbc        sign-off          +0.484  0.000   +0.021  54        0      890,909     first_signoff.rst
 3      monowai_sic d2eefbc                 sign-off          -0.061  -0.200  +0.083  1         0      -           first_signoff.rst
 4      sic_stage            3d05900        gatesim           -       -       -       -         -      -           gatesim_reset.rst
+5      sic_stage            d2eefbc        sign-off PASS     +0.484  0.000   +0.021  54        0      892,809     partition_signoff.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
