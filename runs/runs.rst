@@ -11,9 +11,9 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
 1      sic_stage            f54eb24        synthesis         -0.57   -3.00   -       -         -      766,465     first_synthesis.rst
 2      sic_stage            2718663        placement         +1.135  0.000   -       0         -      857,383     placement.rst
-2      monowai_sic 2718663                 placement         +0.452  0.000   -       0         -      364,473     placement.rst
+2      monowai_sic          2718663        placement         +0.452  0.000   -       0         -      364,473     placement.rst
 3      sic_stage            d2eefbc        sign-off          +0.484  0.000   +0.021  54        0      890,909     first_signoff.rst
-3      monowai_sic d2eefbc                 sign-off          -0.061  -0.200  +0.083  1         0      -           first_signoff.rst
+3      monowai_sic          d2eefbc        sign-off          -0.061  -0.200  +0.083  1         0      -           first_signoff.rst
 4      sic_stage            3d05900        gatesim           -       -       -       -         -      -           gatesim_reset.rst
 5      sic_stage            d2eefbc        sign-off PASS     +0.484  0.000   +0.021  54        0      892,809     partition_signoff.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
