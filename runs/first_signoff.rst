@@ -81,3 +81,12 @@ top grid needs a denser TopMetal2 mesh over the partitions. The unread
 address bits were fixed in the RTL (4337c3b: unaligned addresses now get
 SLVERR); the port buffer and the two crossing entries are configuration
 fixes. None of these was rerun in this session.
+
+5 Crossing entries
+==================
+
+After the run, the shift-mode entry for the asynchronous resets was narrowed
+to rst_pll_n, the only reset that still acts in shift, and rst_pll_n got an
+entry of its own for the PLL's RST_N pin, which is a macro pin. ``signoff run
+signoff/monowai_sic.toml --only crossings`` on the netlist of this run then
+passed (10 of 10 items), and both crossing rows left signoff/pending.

@@ -70,8 +70,15 @@ output_ns = [0.0, 16.0]
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_pll_n", "rst_core_n", "rst_axi_n", "rst_mdmn_n", "rst_mdms_n"]
-reason = "test_mode holds every internal reset inactive in shift"
+from   = ["rst_pll_n"]
+reason = "test_mode holds every internal reset inactive in shift; rst_pll_n still reaches the PLL and clears the lock synchronizer, which shift does not use"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_pll_n"]
+to     = ["u_pll"]
+reason = "the PLL's own reset pin is a macro pin with recovery and removal checks against REF in its Liberty view, not a flip-flop"
 
 [[crossing]]
 scheme = "reset"
