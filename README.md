@@ -25,7 +25,7 @@ The picture shows the routed top level of run 3 (runs/first_signoff.rst). The fi
 
 Closed: the specification and its review record, the reference model, the RTL of both levels, the testbench, constraints by mode, synthesis, placement, clock trees, routing and GDS of both levels. The partition `sic_stage` is signed off: its whole run with `--record` gave SIGNOFF PASS (runs/partition_signoff.rst, figures in runs/signoff.csv). The top `monowai_sic` is not signed off.
 
-Open, each with its figure in signoff/pending: the top's setup slack on AXI-to-core paths (-0.061 ns), its static drop (2.2% and 2.5% against 1%), one unbuffered port, and its mutant bar (23 of 30). The project's own checks that the sign-off command does not make (flat timing across the levels, scan shift simulation, the PLL supply drop, clk_axi_out's latency) are not written yet. RTL is not frozen. doc/design_review.rst lists the review findings and the runs that cover them.
+Open, each with its figure in signoff/pending: the top's setup slack on AXI-to-core paths (-0.061 ns), its static drop (2.2% and 2.5% against 1%), one unbuffered port, one Metal1 supply wire through the PLL keep-out, and its mutant bar (23 of 30). The project's own checks that the sign-off command does not make (flat timing across the levels, scan shift simulation, the PLL supply drop, clk_axi_out's latency) are not written yet. RTL is not frozen. doc/design_review.rst lists the review findings and the runs that cover them.
 
 ## Use
 
