@@ -75,6 +75,14 @@ load_modes
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Divided clocks
+# ----------------------------------------------------------------------------
+if {[llength $cts_divider_taps]} {
+  source [file dirname [info script]]/divider_tap.tcl
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Scan clock balance
 # ----------------------------------------------------------------------------
 if {[llength $cts_scan_muxes]} {
@@ -95,7 +103,7 @@ set start [clock seconds]
 set enable_port [get_ports $scan_enable]
 unset_case_analysis $enable_port
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
+repair_timing -setup {*}$repair_setup_flags -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_case_analysis 0 $enable_port
 note "timing repair (s)" [expr {[clock seconds] - $start}]

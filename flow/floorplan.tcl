@@ -37,22 +37,54 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/check_macros.tcl
 
+# The keep-out is closed to routing on every layer but for a corridor from
+# the PLL's signal pins, on the side that they face, to the keep-out's edge.
 if {[info exists pll_keepout]} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $pll_keepout {expr {round($value * $dbu)}}] x0 y0 x1 y1
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+
+  set pll [$block findInst [lindex $fp_macro_pll 0]]
+  set pll_box [$pll getBBox]
+  set pins [odb::Rect]
+  $pins mergeInit
+  foreach iterm [$pll getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      $pins merge [$iterm getBBox]
+    }
+  }
+  set margin [expr {round($fp_keepout_corridor * $dbu)}]
+  if {[$pins xMax] == [$pll_box xMax]} {
+    set corridor [list [$pins xMin] [expr {[$pins yMin] - $margin}] $x1 [expr {[$pins yMax] + $margin}]]
+  } elseif {[$pins xMin] == [$pll_box xMin]} {
+    set corridor [list $x0 [expr {[$pins yMin] - $margin}] [$pins xMax] [expr {[$pins yMax] + $margin}]]
+  } elseif {[$pins yMax] == [$pll_box yMax]} {
+    set corridor [list [expr {[$pins xMin] - $margin}] [$pins yMin] [expr {[$pins xMax] + $margin}] $y1]
+  } else {
+    set corridor [list [expr {[$pins xMin] - $margin}] $y0 [expr {[$pins xMax] + $margin}] [$pins yMax]]
+  }
+  lassign $corridor cx0 cy0 cx1 cy1
+  set pieces [list [list $x0 $y0 $x1 $cy0] [list $x0 $cy1 $x1 $y1] [list $x0 $cy0 $cx0 $cy1] [list $cx1 $cy0 $x1 $cy1]]
   foreach name $fp_keepout_layers {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x0 $y0 $x1 $y1
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      if {$px1 > $px0 && $py1 > $py0} {
+        odb::dbObstruction_create $block $layer $px0 $py0 $px1 $py1
+      }
+    }
   }
 }
 cut_rows -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
 
 # The row cutter passes over blockages, so rows in the keep-out are cut here
-# to leave it without cells and without rails.
+# to leave it without cells and without rails. A rail is centred on a row
+# edge, so a row within half a rail of the keep-out is cut as well.
 if {[info exists pll_keepout]} {
+  set rail [expr {round($pdn_rail_width / 2.0 * $dbu)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+    if {[$box yMax] <= $y0 - $rail || [$box yMin] >= $y1 + $rail || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
       continue
     }
     set site [$row getSite]

@@ -92,8 +92,8 @@ foreach {net kind} $pdn_own_supplies {
 # ----------------------------------------------------------------------------
 # Supply pins at the die edges
 # ----------------------------------------------------------------------------
-# Where the level is fed at some edges only, each strap that reaches such an
-# edge gets a pin there, and no other grid shape is a pin.
+# Where the level is fed at its edges, each strap on an edge's layer that
+# reaches that edge gets a pin there, and no other grid shape is a pin.
 set die [$block getDieArea]
 set pin_length [expr {round($pdn_edge_pin_length * $dbu)}]
 foreach net [expr {[llength $pdn_edge_pins] ? {VDD VSS} : {}}] {
@@ -106,17 +106,25 @@ foreach net [expr {[llength $pdn_edge_pins] ? {VDD VSS} : {}}] {
   set pins 0
   foreach swire [$supply getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $pdn_edge_pin_layer} {
+      if {[$box isVia]} {
         continue
       }
-      foreach edge $pdn_edge_pins {
-        if {$edge eq "north" && [$box yMax] == [$die yMax]} {
-          set y0 [expr {[$box yMax] - $pin_length}]
-          set y1 [$box yMax]
-        } elseif {$edge eq "south" && [$box yMin] == [$die yMin]} {
-          set y0 [$box yMin]
-          set y1 [expr {[$box yMin] + $pin_length}]
-        } else {
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach {edge layer} $pdn_edge_pins {
+        if {[[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        switch $edge {
+          north {set reaches [expr {$y1 == [$die yMax]}]; set pin_box [list $x0 [expr {$y1 - $pin_length}] $x1 $y1]}
+          south {set reaches [expr {$y0 == [$die yMin]}]; set pin_box [list $x0 $y0 $x1 [expr {$y0 + $pin_length}]]}
+          east  {set reaches [expr {$x1 == [$die xMax]}]; set pin_box [list [expr {$x1 - $pin_length}] $y0 $x1 $y1]}
+          west  {set reaches [expr {$x0 == [$die xMin]}]; set pin_box [list $x0 $y0 [expr {$x0 + $pin_length}] $y1]}
+          default {error "unknown die edge $edge"}
+        }
+        if {!$reaches} {
           continue
         }
         set port [odb::dbBTerm_create $supply "${net}_${edge}_$pins"]
@@ -124,16 +132,20 @@ foreach net [expr {[llength $pdn_edge_pins] ? {VDD VSS} : {}}] {
         $port setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
         $port setSpecial
         set pin [odb::dbBPin_create $port]
-        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1
+        odb::dbBox_create $pin [$box getTechLayer] {*}$pin_box
         $pin setPlacementStatus FIRM
+        dict incr edge_pins $edge
         incr pins
       }
     }
   }
-  puts "$net: $pins edge pins on $pdn_edge_pin_layer ($pdn_edge_pins)"
-  if {!$pins} {
-    error "$net has no strap at the $pdn_edge_pins edges"
+  foreach {edge layer} $pdn_edge_pins {
+    if {![dict exists $edge_pins $edge]} {
+      error "$net has no $layer strap at the $edge edge"
+    }
+    puts "$net: [dict get $edge_pins $edge] pins on $layer at the $edge edge"
   }
+  unset edge_pins
 }
 
 # ----------------------------------------------------------------------------

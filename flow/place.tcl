@@ -86,6 +86,7 @@ set enable_port [get_ports $scan_enable]
 unset_case_analysis $enable_port
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
+
 repair_design
 set_case_analysis 0 $enable_port
 timing_note "global placement" global
@@ -96,7 +97,7 @@ timing_note "global placement" global
 detailed_placement
 if {$place_repair_timing} {
   estimate_parasitics -placement
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup {*}$repair_setup_flags
   detailed_placement
 }
 improve_placement
