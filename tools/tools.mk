@@ -54,4 +54,15 @@ equiv_job = printf '%s\n' \
 # $(2) job file there, $(3) log file.
 equivalence = cd $(realpath $(1)) && $(EQUIV_TOOL) --config $(2) > $(3) 2>&1 || (tail -20 $(3); false)
 
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+# Four states from X with the kit's cell models, their specify blocks off.
+# $(1) file list, $(2) testbench, $(3) top, $(4) log file, $(5) time limit in
+# seconds, $(6) threads, $(7) macros. The exit status is written beside the
+# log (.status) and the recipe goes on, so that its report judges a failed,
+# killed or missing run alike.
+gate_sim = timeout $(5) $(SIM_TOOL) sim -f $(1) $(2) --top $(3) -nospecify --seed 1 --threads $(6) \
+           $(addprefix -D,$(7)) > $(4) 2>&1; echo $$? > $(4).status
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
