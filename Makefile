@@ -212,16 +212,7 @@ stage-gds:
 # ----------------------------------------------------------------------------
 # Core clock over both levels, flat
 # ----------------------------------------------------------------------------
-$(STAGE_BUILD)/final.v: stage-gds ;
-
-$(BUILD)/flat_clock.txt: $(call stamp,$(BUILD)/6_route.odb $(STAGE_BUILD)/final.v $(SDC) flow/flat_clock.tcl)
-	FLAT_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/sic_pll.lef" \
-	FLAT_LIBS="$(CELL_LIB_slow) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(SRAM_CORNER_slow).lib) views/sic_pll_slow.lib" \
-	FLAT_PARTITIONS="u_stage0 u_stage1 u_stage2 u_stage3" FLAT_CLOCK=clk_core STAGE_BUILD=$(STAGE_BUILD) \
-	  $(call layout,flow/flat_clock.tcl,$(BUILD)/logs/8_flat_clock.log)
-	@cat $@
-
-flat: $(BUILD)/flat_clock.txt
+flat: check-clocks
 endif
 
 # ----------------------------------------------------------------------------
@@ -317,4 +308,6 @@ ci-negative:
 
 versions:
 	@$(TOOL_VERSIONS)
+
 include ci.mk
+include $(wildcard checks/*.mk)

@@ -1,0 +1,88 @@
+# ============================================================================
+# flat_timing.tcl  Setup and hold slack over both levels, flat
+# ============================================================================
+
+source [file dirname [info script]]/flat_design.tcl
+
+# ----------------------------------------------------------------------------
+# Worst slack of each path group
+# ----------------------------------------------------------------------------
+proc group_slacks {delay} {
+  with_output_to_variable text {report_checks -path_delay $delay -format slack_only -digits 3}
+  set slacks {}
+  set table 0
+  foreach line [split $text "\n"] {
+    if {[string match ---* $line]} {
+      set table 1
+    } elseif {$table && [string trim $line] ne ""} {
+      if {![regexp {^(\S.*\S)\s+(-?[0-9]+\.[0-9]+)$} $line -> group slack]} {
+        fail "slack table line not understood: $line"
+      }
+      dict set slacks $group $slack
+    }
+  }
+  if {![dict size $slacks]} {
+    fail "no $delay path found"
+  }
+  return $slacks
+}
+
+set setup [group_slacks max]
+set hold  [group_slacks min]
+foreach group $::env(FLAT_GROUPS) {
+  foreach {side slacks} [list setup $setup hold $hold] {
+    if {![dict exists $slacks $group]} {
+      fail "path group $group has no $side path"
+    }
+  }
+}
+
+# The table and the timer's own worst slack must agree.
+set worst_setup [tcl::mathfunc::min {*}[dict values $setup]]
+set worst_hold  [tcl::mathfunc::min {*}[dict values $hold]]
+foreach {side worst delay} [list setup $worst_setup max hold $worst_hold min] {
+  set timer [expr {[sta::worst_slack_cmd $delay] * 1e9}]
+  if {abs($timer - $worst) > 0.0015} {
+    fail "worst $side slack $worst in the table, [format %.4f $timer] from the timer"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+set name flat_${mode}_$corner
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/${name}_hold.rpt
+
+proc worst_endpoint {delay} {
+  with_output_to_variable text {report_checks -path_delay $delay -format end -group_path_count 1 -sort_by_slack}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) .*\s-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> endpoint]} {
+      return $endpoint
+    }
+  }
+  fail "no endpoint in the $delay report"
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+set row [open $out/$name.txt w]
+puts $row [format "%-6s %-5s %-5s %8.3f %8s  %s" $mode $corner setup $worst_setup \
+             [expr {$worst_setup < 0 ? "FAIL" : "pass"}] [worst_endpoint max]]
+puts $row [format "%-6s %-5s %-5s %8.3f %8s  %s" $mode $corner hold $worst_hold \
+             [expr {$worst_hold < 0 ? "FAIL" : "pass"}] [worst_endpoint min]]
+close $row
+
+set groups [open $out/${name}_groups.txt w]
+puts $groups [format "%-16s %8s %8s" group setup hold]
+foreach group [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
+  puts $groups [format "%-16s %8s %8s" $group \
+                  [expr {[dict exists $setup $group] ? [dict get $setup $group] : "-"}] \
+                  [expr {[dict exists $hold $group] ? [dict get $hold $group] : "-"}]]
+}
+close $groups
+
+if {$worst_setup < 0 || $worst_hold < 0} {
+  fail "negative slack in $mode at $corner: setup $worst_setup, hold $worst_hold ns"
+}

@@ -1,0 +1,158 @@
+# ============================================================================
+# timing.mk  Flat timing and clock checks over both levels
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs and limits
+# ----------------------------------------------------------------------------
+TIMING_OUT       ?= build/checks/timing
+TIMING_THREADS   := 4
+TIMING_TIME_OUT  := 600
+
+FLAT_TOP_BUILD     ?= build/monowai_sic
+FLAT_STAGE_BUILD   ?= build/sic_stage
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_BUILD)/final.v
+FLAT_TOP_SPEF      ?= $(FLAT_TOP_BUILD)/final.spef
+FLAT_STAGE_NETLIST ?= $(FLAT_STAGE_BUILD)/final.v
+FLAT_STAGE_SPEF    ?= $(FLAT_STAGE_BUILD)/final.spef
+FLAT_PARTITIONS    := u_stage0 u_stage1 u_stage2 u_stage3
+
+# The flow extracts once for all corners. An extraction of the corner's own,
+# such as the sign-off's, can be given in its place.
+FLAT_TOP_SPEF_slow   ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_fast   ?= $(FLAT_TOP_SPEF)
+FLAT_STAGE_SPEF_slow ?= $(FLAT_STAGE_SPEF)
+FLAT_STAGE_SPEF_fast ?= $(FLAT_STAGE_SPEF)
+
+FLAT_MODES           ?= func shift
+FLAT_CORNERS         ?= slow fast
+FLAT_SDC_func        ?= constraints/monowai_sic_func.sdc
+FLAT_SDC_shift       ?= constraints/monowai_sic_shift.sdc
+FLAT_STAGE_SDC_func  ?= constraints/sic_stage_func.sdc
+FLAT_STAGE_SDC_shift ?= constraints/sic_stage_shift.sdc
+FLAT_GROUPS_func     ?= clk_core clk_axi clk_axi_out clk_mdmn clk_mdms
+FLAT_GROUPS_shift    ?= clk_scan
+
+CLOCK_CORNERS         ?= slow fast
+CLOCK_CORE            ?= clk_core
+CLOCK_ROOT            ?= u_pll/CLK
+CLOCK_DIVIDERS        ?= u_clock_reset.axi_divider*
+CLOCK_FORWARDED       ?= clk_axi_out
+CLOCK_FORWARDED_PORTS ?= axi_*
+CLOCK_INSERTION_LIMIT ?= 5.1
+CLOCK_SKEW_LIMIT      ?= 0.8
+CLOCK_FORWARDED_LIMIT ?= 0.34
+
+# Cells, SRAMs and the PLL of one corner, cells first for the units
+flat_libs = $(CELL_LIB_$(1)) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(SRAM_CORNER_$(1)).lib) \
+            views/sic_pll_$(1).lib
+
+# ----------------------------------------------------------------------------
+# One timer session
+# ----------------------------------------------------------------------------
+# $(1) script, $(2) mode, $(3) corner, $(4) output folder
+flat_session = FLAT_TOP=monowai_sic FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) \
+  FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_STAGE_SDC=$(FLAT_STAGE_SDC_$(2)) \
+  FLAT_GROUPS="$(FLAT_GROUPS_$(2))" FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
+  FLAT_STAGE_NETLIST=$(FLAT_STAGE_NETLIST) FLAT_STAGE_SPEF=$(FLAT_STAGE_SPEF_$(3)) \
+  CLOCK_CORE=$(CLOCK_CORE) CLOCK_ROOT=$(CLOCK_ROOT) CLOCK_DIVIDERS='$(CLOCK_DIVIDERS)' CLOCK_FORWARDED=$(CLOCK_FORWARDED) \
+  CLOCK_FORWARDED_PORTS='$(CLOCK_FORWARDED_PORTS)' CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_FORWARDED_LIMIT=$(CLOCK_FORWARDED_LIMIT) \
+  $(call layout,$(1),$(4)/$(basename $(notdir $(1)))_$(2)_$(3).log)
+
+# $(1) result file, $(2) rows that must pass, $(3) log
+flat_rows = if [ -s $(1) ]; then cat $(1); [ "$$(grep -c ' pass ' $(1))" -ge $(2) ] || status=1; \
+            ! grep -q ' FAIL ' $(1) || status=1; else echo "no result, see $(3)"; status=1; fi;
+
+# The top's tree was balanced against the partition views of its own build.
+stale_note = [ ! $(FLAT_STAGE_NETLIST) -nt $(FLAT_TOP_NETLIST) ] \
+             || echo "note: $(FLAT_STAGE_NETLIST) is newer than $(FLAT_TOP_NETLIST)";
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+FLAT_TIMING_OUT := $(TIMING_OUT)/flat
+
+.PHONY: check-flat-timing check-clocks check-timing-negative
+check-flat-timing check-clocks: override THREADS := $(TIMING_THREADS)
+check-flat-timing check-clocks: LAYOUT_TOOL := timeout $(TIMING_TIME_OUT) $(LAYOUT_TOOL)
+
+check-flat-timing:
+	@rm -rf $(FLAT_TIMING_OUT) && mkdir -p $(FLAT_TIMING_OUT)
+	@status=0; start=$$SECONDS; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,checks/flat_timing.tcl,$(mode),$(corner),$(FLAT_TIMING_OUT)) || status=1;)) \
+	printf '%-6s %-5s %-5s %8s %8s  %s\n' mode corner check "slack" result "worst endpoint"; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_rows,$(FLAT_TIMING_OUT)/flat_$(mode)_$(corner).txt,2,$(FLAT_TIMING_OUT)/flat_timing_$(mode)_$(corner).log))) \
+	echo "slack in ns, limit 0; paths in $(FLAT_TIMING_OUT); $$((SECONDS - start)) s"; \
+	$(stale_note) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Core clock and forwarded AXI clock, functional mode
+# ----------------------------------------------------------------------------
+CLOCK_CHECK_OUT := $(TIMING_OUT)/clocks
+
+check-clocks:
+	@rm -rf $(CLOCK_CHECK_OUT) && mkdir -p $(CLOCK_CHECK_OUT)
+	@status=0; start=$$SECONDS; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  $(call flat_session,checks/clock_tree.tcl,func,$(corner),$(CLOCK_CHECK_OUT)) || status=1;) \
+	printf '%-5s %-30s %8s %6s %5s  %s\n' corner figure "ns" limit result note; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  $(call flat_rows,$(CLOCK_CHECK_OUT)/clock_$(corner).txt,1,$(CLOCK_CHECK_OUT)/clock_tree_func_$(corner).log)) \
+	echo "arrivals from $(CLOCK_ROOT), late, func; $$((SECONDS - start)) s"; \
+	$(stale_note) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Each check on a bad input
+# ----------------------------------------------------------------------------
+# Each case runs a check on a bad copy of one input, or with a tighter
+# limit, and must fail with the expected fault in its log.
+TIMING_NEGATIVE := $(TIMING_OUT)/negative
+
+# $(1) case, $(2) target, $(3) fault, $(4) settings
+timing_expect_fault = ( ! $(MAKE) --no-print-directory $(2) TIMING_OUT=$(TIMING_NEGATIVE)/$(1) $(4) \
+                        > $(TIMING_NEGATIVE)/$(1).log 2>&1 ) \
+                      && grep -rqF -- '$(3)' $(TIMING_NEGATIVE)/$(1) \
+                      && echo "failed as expected, $(1): $(3)" \
+                      || { echo "did not fail as expected, $(1)"; tail -20 $(TIMING_NEGATIVE)/$(1).log; false; }
+
+# Netlist copy with the cell that drives a top net swapped for a delay cell.
+# $(1) copy, $(2) net
+slow_clock_cell = awk -v net='$(2)' '/^ *sg13g2_/ {head = NR} index($$0, ".X(" net ")") {print head; exit}' \
+  $(FLAT_TOP_NETLIST) > $(1).line && test -s $(1).line && \
+  awk -v at="$$(cat $(1).line)" 'NR == at {sub(/sg13g2_buf_[0-9]+/, "sg13g2_dlygate4sd3_1")} {print}' \
+  $(FLAT_TOP_NETLIST) > $(1) && ! cmp -s $(1) $(FLAT_TOP_NETLIST)
+
+# Top net on the clock pin of the last partition
+stage_clock_net = $(shell sed -n 's/^ *sic_stage $(lastword $(FLAT_PARTITIONS)) (\.clk(\([^)]*\)).*/\1/p' $(FLAT_TOP_NETLIST))
+
+check-timing-negative:
+	@rm -rf $(TIMING_NEGATIVE) && mkdir -p $(TIMING_NEGATIVE)/input
+	@sed '/create_clock -name clk_core/s/-period 8.477/-period 8.0/' $(FLAT_SDC_func) > $(TIMING_NEGATIVE)/input/short_period.sdc
+	@sed 's/set_clock_uncertainty -hold  0.05/set_clock_uncertainty -hold  1.0/' $(FLAT_SDC_func) > $(TIMING_NEGATIVE)/input/hold_margin.sdc
+	@! cmp -s $(FLAT_SDC_func) $(TIMING_NEGATIVE)/input/short_period.sdc
+	@! cmp -s $(FLAT_SDC_func) $(TIMING_NEGATIVE)/input/hold_margin.sdc
+	@{ cat $(FLAT_STAGE_SDC_shift); echo 'set_false_path -from [get_ports rst_n]'; } > $(TIMING_NEGATIVE)/input/stage_exception.sdc
+	@$(call timing_expect_fault,setup,check-flat-timing,negative slack in func at slow,\
+	  FLAT_MODES=func FLAT_CORNERS=slow FLAT_SDC_func=$(TIMING_NEGATIVE)/input/short_period.sdc)
+	@$(call timing_expect_fault,hold,check-flat-timing,negative slack in func at fast,\
+	  FLAT_MODES=func FLAT_CORNERS=fast FLAT_SDC_func=$(TIMING_NEGATIVE)/input/hold_margin.sdc)
+	@$(call timing_expect_fault,missing,check-flat-timing,missing input: $(TIMING_NEGATIVE)/input/final.spef,\
+	  FLAT_MODES=shift FLAT_CORNERS=slow FLAT_STAGE_SPEF=$(TIMING_NEGATIVE)/input/final.spef)
+	@$(call timing_expect_fault,exception,check-flat-timing,partition SDC holds set_false_path,\
+	  FLAT_MODES=shift FLAT_CORNERS=fast FLAT_STAGE_SDC_shift=$(TIMING_NEGATIVE)/input/stage_exception.sdc)
+	@$(call slow_clock_cell,$(TIMING_NEGATIVE)/input/slow_leaf.v,$(stage_clock_net))
+	@$(call timing_expect_fault,skew,check-clocks,core skew over the limit at slow,\
+	  CLOCK_CORNERS=slow FLAT_TOP_NETLIST=$(TIMING_NEGATIVE)/input/slow_leaf.v)
+	@$(call timing_expect_fault,insertion,check-clocks,core insertion over the limit at slow,\
+	  CLOCK_CORNERS=slow CLOCK_INSERTION_LIMIT=4.0)
+	@$(call slow_clock_cell,$(TIMING_NEGATIVE)/input/slow_forward.v,$(CLOCK_FORWARDED))
+	@$(call timing_expect_fault,forwarded,check-clocks,clk_axi_out to AXI registers over the limit at fast,\
+	  CLOCK_CORNERS=fast FLAT_TOP_NETLIST=$(TIMING_NEGATIVE)/input/slow_forward.v)
+	@$(call timing_expect_fault,registers,check-clocks,core registers: ,\
+	  CLOCK_CORNERS=slow CLOCK_CORE=clk_mdmn)
