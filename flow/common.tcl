@@ -90,6 +90,35 @@ proc reread_modes {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock arrivals at the first corner of the session
+# ----------------------------------------------------------------------------
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene [lindex $::corners 0] -digits 4 $pin}
+  if {![regexp {\([^)]+ \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Partition clock pins are left out, since their registers lie behind them.
+proc mean_register_arrival {clock} {
+  set blocks [lmap inst [$::block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+  set count 0
+  set total 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $blocks} {
+      continue
+    }
+    set total [expr {$total + [rise_arrival $pin]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# ----------------------------------------------------------------------------
 # Stage report
 # ----------------------------------------------------------------------------
 proc open_report {path} {

@@ -8,32 +8,6 @@
 # source tree to the buffer output whose arrival leaves the two groups of
 # registers at the same mean arrival.
 
-proc rise_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene [lindex $::corners 0] -digits 4 $pin}
-  if {![regexp {\([^)]+ \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
-  return $late
-}
-
-# Partition clock pins are left out, since their registers lie behind them.
-proc mean_register_arrival {clock} {
-  set blocks [lmap inst [$::block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
-  set count 0
-  set total 0.0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_full_name [get_cells -of_objects $pin]] in $blocks} {
-      continue
-    }
-    set total [expr {$total + [rise_arrival $pin]}]
-    incr count
-  }
-  if {!$count} {
-    error "no register of $clock"
-  }
-  return [expr {$total / $count}]
-}
-
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
