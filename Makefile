@@ -140,7 +140,7 @@ $(BUILD)/place.png: $(call stamp,$(BUILD)/4_place.def flow/picture.tcl)
 # Clock tree and repair in the slow and fast corners
 # ----------------------------------------------------------------------------
 MODE_SDCS := $(wildcard constraints/$(LEVEL)_*.sdc)
-CTS_INPUTS := flow/cts.tcl flow/clock_trunk.tcl flow/trunk_balance.tcl flow/divider_tap.tcl flow/forward_clock.tcl \
+CTS_INPUTS := flow/cts.tcl flow/divider_tap.tcl flow/forward_clock.tcl \
               flow/scan_clock.tcl flow/check_supplies.tcl
 
 $(BUILD)/5_cts.odb: $(call stamp,$(BUILD)/4_place.odb $(LAYOUT_COMMON) $(MODE_SDCS) $(CTS_INPUTS))

@@ -22,12 +22,7 @@ estimate_parasitics -placement
 set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
                     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
                     -max_skew $cts_max_skew -apply_ndr none]
-if {[llength $cts_trunk_root]} {
-  source [file dirname [info script]]/clock_trunk.tcl
-  clock_tree_synthesis {*}$tree_options -clk_nets [lmap net $trunk_clock_nets {$net getName}]
-} else {
-  clock_tree_synthesis {*}$tree_options
-}
+clock_tree_synthesis {*}$tree_options
 note "clock tree (s)" [expr {[clock seconds] - $start}]
 
 # ----------------------------------------------------------------------------
@@ -78,13 +73,6 @@ if {[llength $cts_forwarded_clocks]} {
 # reference pin only now, so the constraints are read again.
 load_modes
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Top registers against the partitions' registers
-# ----------------------------------------------------------------------------
-if {[llength $cts_trunk_root]} {
-  source [file dirname [info script]]/trunk_balance.tcl
-}
 
 # ----------------------------------------------------------------------------
 # Divided clocks
