@@ -310,5 +310,64 @@ ci-negative:
 versions:
 	@$(TOOL_VERSIONS)
 
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Both levels from the RTL to GDS, the sign-off command on each, then the
+# project's own checks, with flat timing on the sign-off's own extraction of
+# each corner. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_OUT    ?= build/signoff
+SIGNOFF_FLAGS  ?=
+OWN_CHECKS     := check-flat-timing check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state
+SIGNOFF_SPEF    = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=sic_stage finish views
+	$(MAKE) LEVEL=monowai_sic finish
+	@failed=""; \
+	for level in sic_stage monowai_sic; do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)_$$level.log 2>&1 || failed="$$failed $$level"; \
+	  tail -3 $(SIGNOFF_OUT)_$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check \
+	    FLAT_TOP_SPEF_slow=$(call SIGNOFF_SPEF,monowai_sic,slow) \
+	    FLAT_TOP_SPEF_fast=$(call SIGNOFF_SPEF,monowai_sic,fast) \
+	    FLAT_STAGE_SPEF_slow=$(call SIGNOFF_SPEF,sic_stage,slow) \
+	    FLAT_STAGE_SPEF_fast=$(call SIGNOFF_SPEF,sic_stage,fast) \
+	    > $(SIGNOFF_OUT)_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)_$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the block
+# ----------------------------------------------------------------------------
+HANDOFF := build/handoff
+TOP     := build/monowai_sic
+
+.PHONY: handoff
+handoff:
+	$(MAKE) LEVEL=sic_stage finish views
+	$(MAKE) LEVEL=monowai_sic finish views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/monowai_sic.gds
+	cp $(TOP)/views/monowai_sic.lef $(HANDOFF)/monowai_sic.lef
+	for corner in $(VIEW_CORNERS); do cp $(TOP)/views/monowai_sic_$$corner.lib $(HANDOFF)/; done
+	cat $(STAGE_BUILD)/final.v $(TOP)/final.v > $(HANDOFF)/monowai_sic.v
+	cp $(TOP)/final.spef $(HANDOFF)/monowai_sic.spef
+	cp $(STAGE_BUILD)/final.spef $(HANDOFF)/sic_stage.spef
+	cp constraints/monowai_sic_func.sdc constraints/monowai_sic_shift.sdc $(HANDOFF)/
+	cp views/sic_pll.lef views/sic_pll_*.lib rtl/models/sic_pll_model.sv $(HANDOFF)/
+	cp doc/integration.rst doc/constraints.rst $(HANDOFF)/
+	cd $(HANDOFF) && md5sum * > MD5SUMS
+	@echo "hand-off views in $(HANDOFF): $$(ls $(HANDOFF) | wc -l) files"
+
 include ci.mk
 include $(wildcard checks/*.mk)

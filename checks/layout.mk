@@ -121,3 +121,18 @@ check-pll-negative:
 	  --out $(LAYOUT_NEGATIVE)/pll_unparsed/pll_supply --report $(LAYOUT_NEGATIVE)/pll_unparsed/pll_supply.txt
 	grep -q 'ERROR IR report of VDDPLL lacks drop' $(LAYOUT_NEGATIVE)/pll_unparsed/pll_supply.txt
 	@echo "failed as expected (pll_unparsed): IR report of VDDPLL lacks drop"
+
+# ----------------------------------------------------------------------------
+# Floorplan targets of both routed levels
+# ----------------------------------------------------------------------------
+FLOORPLAN_LEFS_sic_stage   = $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+FLOORPLAN_LEFS_monowai_sic = $(CELL_LEF) $(STAGE_VIEWS)/sic_stage.lef views/sic_pll.lef
+
+.PHONY: check-floorplan
+check-floorplan:
+	@$(call layout_inputs,build/sic_stage/final.def build/monowai_sic/final.def \
+	  build/sic_stage/scan_chains.txt build/monowai_sic/scan_chains.txt)
+	$(PYTHON) flow/check_floorplan.py --level sic_stage --def build/sic_stage/final.def --settings flow/sic_stage.cfg \
+	  --chains build/sic_stage/scan_chains.txt --lef $(FLOORPLAN_LEFS_sic_stage)
+	$(PYTHON) flow/check_floorplan.py --level monowai_sic --def build/monowai_sic/final.def --settings flow/monowai_sic.cfg \
+	  --chains build/monowai_sic/scan_chains.txt --lef $(FLOORPLAN_LEFS_monowai_sic)
