@@ -5,6 +5,7 @@
 import argparse
 import re
 import sys
+from simulation_run import read_run
 
 SEQUENCES = ["power-up", "rst_core_n", "rst_axi_n", "rst_mdmn_n", "rst_mdms_n", "rst_pll_n"]
 PORTS = ["est_ready", "axi_awready", "axi_wready", "axi_bvalid", "axi_bresp", "axi_arready",
@@ -23,20 +24,8 @@ class CheckError(Exception):
 # Report
 # ----------------------------------------------------------------------------
 def write_report(args):
-    faults = []
-    try:
-        with open(args.status) as handle:
-            status = handle.read().strip()
-    except OSError:
-        status = "missing"
-    if status != "0":
-        faults.append(f"the simulator ended with status {status}")
-    try:
-        with open(args.log, errors="replace") as handle:
-            log = [line.strip() for line in handle]
-    except OSError:
-        log = []
-        faults.append("no simulation log")
+    faults, log = read_run(args.status, args.log)
+    log = [line.strip() for line in log]
 
     values = {}
     alive = {}

@@ -6,6 +6,7 @@ import argparse
 import json
 import re
 import sys
+from simulation_run import read_run
 
 PERIOD     = 40.0
 WALK_ONE   = 16
@@ -353,20 +354,7 @@ def write_bench(args):
 def write_report(args):
     with open(args.plan) as handle:
         plan = json.load(handle)
-    faults = []
-    try:
-        with open(args.status) as handle:
-            status = handle.read().strip()
-    except OSError:
-        status = "missing"
-    if status != "0":
-        faults.append(f"the simulator ended with status {status}")
-    try:
-        with open(args.log, errors="replace") as handle:
-            log = handle.read().splitlines()
-    except OSError:
-        log = []
-        faults.append("no simulation log")
+    faults, log = read_run(args.status, args.log)
 
     results = {}
     problems = {}
