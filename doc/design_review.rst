@@ -32,10 +32,10 @@ R5     Fingers that despread their own arrival chip mix symbols     medium    Al
 R6     A core reset that also reset the PLL stopped clk_axi in      high      Own PLL reset, glitch-free lock gate, core and AXI held in  test=resets_alone
        the middle of an AXI read                                              reset while the gate is shut
 R7     AXI budgets counted from clk_axi at the registers hide an    medium    clk_axi_out from the leaf level of the AXI tree; AXI ports  sign-off timing in func at both corners;
-       input hold failure of up to 3 ns                                       timed against clk_axi_out at the pin                        clock latency script
+       input hold failure of up to 3 ns                                       timed against clk_axi_out at the pin                        make check-clocks
 R8     In shift, one chain through several clock trees misses hold  medium    One top chain per domain, lockup latches at every change    sign-off timing in shift; scan shift
-       at every change of tree                                                of tree, shift hold repaired in the flow                    simulation
-R9     Top registers balanced to the partition pins sit 1.6 ns      medium    The top's tree takes each partition clock pin as a sink     flat timing and flat skew scripts
+       at every change of tree                                                of tree, shift hold repaired in the flow                    simulation (make check-scan-shift)
+R9     Top registers balanced to the partition pins sit 1.6 ns      medium    The top's tree takes each partition clock pin as a sink     make check-clocks, make check-flat-timing
        ahead of the partition registers, so skew reaches 1.3 ns               with the partition's own insertion
 R10    One delay cell per SRAM input leaves SRAM hold 0.24 ns       low       Two delay cells per SRAM input, or a falling-edge launch    sign-off hold at slow and fast
        short at slow

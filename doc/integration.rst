@@ -13,16 +13,24 @@ clean checkout into build/handoff/.
 View                     Content
 =======================  ===========================================================
 monowai_sic.gds          merged layout, partitions and SRAMs included, PLL as an
-                         empty cell of the analog team's outline
+                         empty cell of its outline
 monowai_sic.lef          abstract with pins, supply pins and obstructions
-monowai_sic_*.lib        timing views at slow, typical and fast
-monowai_sic.v            flat netlist of both levels
-monowai_sic_*.spef       parasitics of both levels, per corner
+monowai_sic_*.lib        timing views at slow, typical and fast, each written with
+                         only its own corner loaded
+monowai_sic.v            netlist of both levels (the partition's module first)
+monowai_sic.spef         parasitics of the top, extracted with the kit's nominal rules
+sic_stage.spef           parasitics of the partition, the same way
 monowai_sic_func.sdc     constraints by mode
 monowai_sic_shift.sdc
 sic_pll.lef, sic_pll_*   the PLL's abstract, Liberty and behavioural model
-budgets.rst              port budgets of the block and of the partition
+constraints.rst          the constraints and port budgets, with their reasons
+integration.rst          these notes
+MD5SUMS                  checksums of the files above
 =======================  ===========================================================
+
+The constraints take the port budgets that count from the mean register
+arrival from the sign-off tool's SDC helper (``/opt/signoff/sdc.tcl``), which
+an integration flow without it must replace by fixed delays.
 
 2 Placement in the chip
 =======================
@@ -33,10 +41,13 @@ are on the west edge, the estimate port and clk_mdmn at the west end of the
 north edge, the residual port on the east edge and the soft symbols and
 clk_mdms at the east end of the south edge.
 
-The core supplies VDD and VSS are taken on TopMetal2 from the north and south
-edges. VDDPLL and VSSPLL enter on TopMetal1 at the west edge, next to the
-PLL, and must be joined to the analog supply only. The 20 um around the PLL
-holds no wiring of the block.
+The core supplies VDD and VSS have pins at all four edges: the ends of the
+TopMetal1 straps at the north and south edges and of the TopMetal2 straps at
+the east and west edges. The chip's ring must join at least the TopMetal2
+pins at the east and west edges, which sign-off's static drop assumes.
+VDDPLL and VSSPLL enter on TopMetal1 at the west edge, next to the PLL, and
+must be joined to the analog supply only. The 20 um around the PLL holds no
+wiring of the block.
 
 3 Clocks and resets
 ===================

@@ -27,6 +27,12 @@ This document gives every port, word format, register and rule that is seen
 at the ports. Section 6 defines the arithmetic exactly, and the reference model
 (``model/sic_model.py``) follows it bit for bit.
 
+The RTL is frozen at commit 4337c3b, the last change to rtl/. A later change
+to the RTL needs a reason from a report, a review finding or a failing test,
+named in its commit. The outline that the frozen RTL gives is derived in the
+implementation plan (doc/plan.rst, section 2.2): a partition of
+1222.08 x 1224.72 um and a top of 5688.48 x 1428.84 um.
+
 2 Clocks, modes and resets
 ==========================
 

@@ -58,10 +58,17 @@ so the flow sizes the core from the area expected after routing:
     A_final = 1.204 x A_synthesis + 33,600 um2
     A       = A_macros + A_final / 0.52
 
-With the 465,895 um2 of the first synthesis this gives a core of
-1,443,912 um2 and a die of 1222.08 x 1224.72 um, which routed at 51.8%
-(runs/first_signoff.rst). The top then measures 5688.48 x 1428.84 um
-(3.98:1) with channels of 24.96 um.
+With the 465,895 um2 of the first synthesis this gives
+
+    A_final = 1.204 x 465,895 + 33,600 = 594,538 um2
+    A       = 300,569 + 594,538 / 0.52 = 1,443,912 um2
+
+a core of 1201.92 x 1202.04 um inside a margin of 10 um, so a die of
+1222.08 x 1224.72 um. The routed partition of the frozen RTL holds
+592,240 um2 of cells, 51.76% of the free core (``make check-utilization``).
+The top is then 600 um (west end) + 4 x 1222.08 um + 3 x 24.96 um (channels)
++ 125 um (east end) wide and 1224.72 um + two channels of about 102 um high,
+5688.48 x 1428.84 um (3.98:1).
 
 2.3 Pins
 --------
@@ -75,8 +82,10 @@ edge and the symbol and scan pins on the south edge.
 3 Top level
 ===========
 
-The die is 4:1, about 5,040 x 1,260 um. The PLL sits against the west edge,
-with a keep-out of 20 um that holds no cell, core net or core grid. The west
+The die is 5688.48 x 1428.84 um (3.98:1). The PLL sits against the west
+edge, with a keep-out of 20 um that holds no cell, core net or core grid. Its
+rows are removed, and routing on every layer is blocked there except for a
+corridor from the PLL's signal pins to the keep-out's east edge. The west
 end (about 600 um) holds the clock root, the sample and estimate FIFOs, the
 AXI slave and the first meter. The four partitions follow west to east in R0
 with channels of 25 um. The north channel (about 100 um) holds the estimate
@@ -92,17 +101,29 @@ farthest partition at edge 4, one cycle inside the limit of 5.
 ========
 
 The PLL output (at most 40 fF) drives only the func/scan clock mux beside the
-keep-out. The core trunk runs east in the north channel to the middle of the
-row and splits into a balanced two-level tree to the four partition clock
-pins. The insertion budget from the PLL pin is 3.0 ns to the partition pins
-and 1.6 ns inside a partition, against the limit of 5.1 ns, and the skew over
-all core registers, measured flat, is at most 0.8 ns. The top's tree takes
-each partition clock pin as a sink with the partition's own insertion, so the
-top's registers are balanced to the partition registers at about 4.6 ns.
+keep-out, and the core clock gate follows it. The core tree is the tree
+builder's balanced tree from the gate. It takes each partition clock pin as
+a sink with the insertion that the partition's timing view states, so the
+top's registers are balanced to the partition registers. The limits from the
+PLL pin are 5.1 ns of insertion and 0.8 ns of skew over all core registers of
+both levels, measured flat (``make check-clocks``).
 
-clk_axi is divided from the core root, and clk_axi_out is taken from the leaf
-level of the AXI tree, within 0.34 ns (2% of its period) of the AXI port
-registers.
+A designed trunk was also tried: placed buffers from the gate through the
+north channel to the middle of the row, a two-level H-tree to the four
+partition clock pins, a like tree in the south channel, and the top's
+registers in nine regions with local trees. It brought the partition
+registers within 0.16 ns of each other, but the regions' trees, padded to the
+partitions on placement estimates, spread by 0.87 ns after extraction, so
+the tool's tree was kept (runs/clock_trunk.rst).
+
+clk_axi is divided from clk_core. The tree builder balances the divider
+register with the core leaves, which would clock the AXI registers one AXI
+tree later than the core registers. The flow therefore moves the divider's
+clock pin up the core tree to the level at which the AXI registers' mean
+arrival equals the core registers', and gives the divider's data loads a
+buffered net so that hold repair can reach them. clk_axi_out is taken from
+the leaf level of the AXI tree, within 0.34 ns (2% of its period) of the AXI
+port registers.
 
 In shift mode one mux per domain selects clk_scan. The top has one scan chain
 per domain and four chains through the partitions, with a lockup latch at
@@ -114,8 +135,16 @@ every change of tree.
 The partition grid is Metal5 (horizontal, crossing the SRAMs' Metal4 supply
 pins) and TopMetal1 (vertical), with the partition's supply pins on
 TopMetal1. The top grid is TopMetal1 and TopMetal2, cut out over the PLL and
-its keep-out, and joins the partitions from TopMetal2. The top is fed at the
-north and south die edges. The core drop limit of 3% is divided as 2.0% inside
+its keep-out, and joins the partitions from TopMetal2. The partitions block
+TopMetal1, so over them current runs north and south only in the 25 um
+channels. The top is therefore fed at all four die edges: the TopMetal1
+straps end in pins at the north and south edges, and the TopMetal2 straps,
+12 um wide at a pitch of 75.6 um, end in pins at the east and west edges,
+outside the PLL's keep-out. Fed at the north and south edges alone, the top
+dropped 2.2% (VDD) and 2.5% (VSS) in sign-off, and with the east and west
+pins 0.54% and 0.51% (runs/top_closure.rst). Sign-off feeds a net over its
+pins on their highest layer only, so those figures leave out the north and
+south pins. The core drop limit of 3% is divided as 2.0% inside
 a partition and 1.0% at the top, since the drops add. The PLL's own supply
 VDDPLL and VSSPLL reaches only its pins over TopMetal1 straps from the west
 die edge, held to 1.0% at 4 mA within its own limit of 2%.
