@@ -320,6 +320,9 @@ versions:
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-flat-timing check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state
+# Each check once on bad inputs, where it must fail
+NEGATIVE_CHECKS := check-timing-negative check-utilization-negative check-pll-negative \
+                   check-scan-shift-negative check-four-state-negative
 SIGNOFF_SPEF    = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
@@ -334,7 +337,7 @@ signoff:
 	    > $(SIGNOFF_OUT)_$$level.log 2>&1 || failed="$$failed $$level"; \
 	  tail -3 $(SIGNOFF_OUT)_$$level.log; \
 	done; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(NEGATIVE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check \
 	    FLAT_TOP_SPEF_slow=$(call SIGNOFF_SPEF,monowai_sic,slow) \
 	    FLAT_TOP_SPEF_fast=$(call SIGNOFF_SPEF,monowai_sic,fast) \

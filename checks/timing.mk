@@ -152,7 +152,7 @@ check-timing-negative:
 	@$(call timing_expect_fault,insertion,check-clocks,core insertion over the limit at slow,\
 	  CLOCK_CORNERS=slow CLOCK_INSERTION_LIMIT=4.0)
 	@$(call slow_clock_cell,$(TIMING_NEGATIVE)/input/slow_forward.v,$(CLOCK_FORWARDED))
-	@$(call timing_expect_fault,forwarded,check-clocks,clk_axi_out to AXI registers over the limit at fast,\
-	  CLOCK_CORNERS=fast FLAT_TOP_NETLIST=$(TIMING_NEGATIVE)/input/slow_forward.v)
+	@$(call timing_expect_fault,forwarded,check-clocks,clk_axi_out to AXI registers over the limit at slow,\
+	  CLOCK_CORNERS=slow FLAT_TOP_NETLIST=$(TIMING_NEGATIVE)/input/slow_forward.v)
 	@$(call timing_expect_fault,registers,check-clocks,core registers: ,\
 	  CLOCK_CORNERS=slow CLOCK_CORE=clk_mdmn)

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 7: trial of a designed clock trunk
-=====================================
+======================================
 
 The plan called for a core clock trunk from the clock gate through the north
 channel to the middle of the row and a balanced two-level tree to the four

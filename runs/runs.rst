@@ -16,4 +16,9 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 3      monowai_sic          d2eefbc        sign-off          -0.061  -0.200  +0.083  1         0      -           first_signoff.rst
 4      sic_stage            3d05900        gatesim           -       -       -       -         -      -           gatesim_reset.rst
 5      sic_stage            d2eefbc        sign-off PASS     +0.484  0.000   +0.021  54        0      892,809     partition_signoff.rst
+6      monowai_sic          599bd5b        slack, ir         +0.026  0.000   +0.054  0         -      -           top_closure.rst
+7      monowai_sic          a29f3de        routing (trial)   +0.102  0.000   +0.098  0         0      -           clock_trunk.rst
+8      sic_stage            0f9894d        sign-off PASS     +0.484  0.000   +0.021  54        0      892,809     level_signoff.rst
+9      monowai_sic          0f9894d        sign-off OPEN     +0.026  0.000   +0.054  0         0      -           level_signoff.rst
+10     both, flat           0f9894d        own checks        +0.053  0.000   +0.021  -         -      -           own_checks.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

@@ -4,28 +4,34 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-The picture shows the routed top level of run 3 (runs/first_signoff.rst). The figures below come from the runs named in the last column, on the flow of commit d2eefbc; the partition is signed off and the top, so the design, is **not signed off**.
+The picture shows the routed top level of runs 8 and 9. The figures below come from the runs named in the last column, on the flow of commit 0f9894d and the RTL of commit 4337c3b. The partition is signed off. The top passes every sign-off check but the mutant bar, so the top, and with it the design, is **not signed off**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.484 ns (partition), -0.061 ns (top, 5 AXI-to-core endpoints) | sign-off, runs/first_signoff.rst |
-| Hold | 0.05 ns uncertainty, slow and fast | +0.021 ns (partition), +0.083 ns (top) | sign-off |
+| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.484 ns (partition), +0.026 ns (top), +0.053 ns (both levels flat) | sign-off, runs 8 to 10 |
+| Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.021 ns (partition), +0.054 ns (top), +0.021 ns (flat) | sign-off, runs 8 to 10 |
 | Throughput | at most 96 core cycles per chip | 96 | testbench run test=workload |
-| Partition size | about 17,000 cells (USERS 6 to 8) | 27,783 logic cells at USERS = 6 | runs/first_synthesis.rst, sign-off size |
-| Top size | about 13,000 cells | 13,725 logic cells | sign-off size |
-| Partition utilization | 52% | 51.8% (routed) | runs/first_signoff.rst |
-| Outline | 4:1, channels at most 25 um | 5688.48 x 1428.84 um (3.98:1), channels 24.96 um | runs/first_signoff.rst |
-| Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns | 4.17 ns, 0.55 ns over all core registers (flow's flat check) | runs/first_signoff.rst |
-| Static IR drop | 2% partition, 1% top, PLL 2% at 4 mA | 0.04% partition; 2.22% VDD, 2.50% VSS top (open); PLL not measured | sign-off ir |
-| PLL keep-out | 20 um, no cell, core net or grid | no cell or TopMetal strap inside; one Metal1 VDD wire crosses it (open) | flow/check_floorplan.py on the routed top |
-| Routing | signals Metal1 to Metal5 | 0 router violations, DRC and LVS pass at both levels | sign-off |
-| Coverage, mutants | 90% lines and branches; bars of the sign-off | 99.8% / 98.5%; mutants 27 of 30 (partition), 23 of 30 (top, open) | CI |
+| Partition size | about 17,000 cells (USERS 6 to 8), at most 34,000 | 27,783 logic cells at USERS = 6 | sign-off size, run 8 |
+| Top size | about 13,000 cells, at most 26,000 | 13,726 logic cells (23,490 placed with tree, hold and port buffers) | sign-off size, run 9 |
+| Partition utilization | 52% | 51.76% (routed) | make check-utilization, run 10 |
+| Outline | 4:1, channels at most 25 um | 5688.48 x 1428.84 um (3.98:1), channels 24.96 um | doc/plan.rst 2.2 |
+| Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns | 4.894 ns, 0.511 ns over all core registers of both levels | make check-clocks, run 10 |
+| clk_axi_out | within 0.34 ns of the AXI port registers | 0.171 ns (slow), 0.071 ns (fast) | make check-clocks, run 10 |
+| Static IR drop | 2% partition, 1% top | 0.04% partition; 0.54% VDD, 0.51% VSS top | sign-off ir, runs 8 and 9 |
+| PLL supply | 2% at 4 mA, reaches only the PLL | 0.028%; VDDPLL and VSSPLL only on the PLL's pins | make check-pll, run 10 |
+| PLL keep-out | 20 um, no cell, core net or grid | none inside | make check-pll, run 10 |
+| Routing | signals Metal1 to Metal5 | 0 router violations, DRC and LVS pass at both levels | sign-off, runs 8 and 9 |
+| Scan | every chain shifts | 4 chains of the partition, 8 of the top, all pass | make check-scan-shift, run 10 |
+| Four-state | no control output unknown after reset | 0 of 11 after each of 6 reset sequences | make check-four-state, run 10 |
+| Coverage, mutants | 90% lines and branches; the sign-off's bars | 99.8% / 98.5% (top), 100% / 97.9% (partition); mutants 27 of 30 (partition), **23 of 30 (top, 26 needed)** | sign-off, runs 8 and 9 |
 
 ## Status
 
-Closed: the specification and its review record, the reference model, the RTL of both levels, the testbench, constraints by mode, synthesis, placement, clock trees, routing and GDS of both levels. The partition `sic_stage` is signed off: its whole run with `--record` gave SIGNOFF PASS (runs/partition_signoff.rst, figures in runs/signoff.csv). The top `monowai_sic` is not signed off.
+Closed: the specification and its review record, the reference model, the RTL of both levels, the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing and GDS of both levels, and the project's own checks. The RTL is frozen at commit 4337c3b (doc/interface.rst, section 1), with the outline derived in doc/plan.rst, section 2.2. The partition `sic_stage` is signed off: its whole run with `--record` gave SIGNOFF PASS (runs/level_signoff.rst, figures in runs/signoff.csv). The top's whole run with `--record` gave SIGNOFF OPEN, with every check passed but mutants.
 
-Open, each with its figure in signoff/pending: the top's setup slack on AXI-to-core paths (-0.061 ns), its static drop (2.2% and 2.5% against 1%), one unbuffered port, one Metal1 supply wire through the PLL keep-out, and its mutant bar (23 of 30). The project's own checks that the sign-off command does not make (flat timing across the levels, scan shift simulation, the PLL supply drop, clk_axi_out's latency) are not written yet. RTL is not frozen. doc/design_review.rst lists the review findings and the runs that cover them.
+Open, in signoff/pending: the top's mutant bar, 23 of 30 caught against 26. Of the seven survivors, five leave every port unchanged and two move only clock phase, which the specification does not fix, so no test that follows the specification can catch them (the reasons are in the pending row). The hand-off views are built by `make handoff`, from the layout that is not signed off.
+
+Weaknesses: hold at the partition's fast corner is thin (+0.021 ns), and so is the top's setup on the reset into the partitions (+0.026 ns). The nets that cross a partition's edge have no antenna values in its abstract, and the kit's stricter antenna deck was not run on them. Metal density is not checked. A designed clock trunk was tried and missed the skew limit (runs/clock_trunk.rst), so the core tree is the tree builder's. The flow extracts once at nominal, which reads the top's shift hold 0.07 ns worse than the sign-off's extraction. doc/design_review.rst lists the review findings and what covers them.
 
 ## Use
 
@@ -36,6 +42,9 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | `make ci` | the test command: model self-test and vectors, lock, design, testbench, coverage and mutants of both levels, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis, floorplan, grid, scan, placement, clock tree, routing) |
+| `make signoff` | both levels to GDS, the sign-off command on each, then every project check and its negative cases |
+| `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state` | one project check on the routed levels in build/ |
+| `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of a level |
 
 ## Layout of the repository
@@ -48,5 +57,6 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | model/ | the bit-exact reference model |
 | constraints/, views/ | SDC by level and mode; the PLL's LEF and Liberty |
 | flow/, tools/ | layout scripts and settings; the tool include and synthesis script |
+| checks/ | the project's own checks: flat timing, clocks, utilization, PLL, scan shift and four-state simulation |
 | signoff/, designs/, design.json | sign-off configuration, the specification's limits and pending items |
 | runs/ | run table and run records |
