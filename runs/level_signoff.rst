@@ -92,7 +92,12 @@ hold and port buffers) against 26,000. Its check lines:
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN monowai_sic (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
 
+The command's antenna check reads the partitions by their abstracts. The
+partition's abstract gives the gate area of each input pin, so the top's
+repair saw those gates. To confirm it on the layout itself, the kit's KLayout
+antenna deck was also run on the top's merged GDS in a copy that counts a
+diode only where it joins the net below the layer under test (30 minutes):
+it reported no marker on any layer.
+
 Not run or not judged here: metal density (the command leaves it out unless
-asked), the kit's stricter antenna deck on the nets that cross a partition's
-edge (its abstract carries no antenna values), and the typical corner in the
-project's own flat timing.
+asked) and the typical corner in the project's own flat timing.

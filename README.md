@@ -31,7 +31,7 @@ Closed: the specification and its review record, the reference model, the RTL of
 
 Open, in signoff/pending: the top's mutant bar, 23 of 30 caught against 26. Of the seven survivors, five leave every port unchanged and two move only clock phase, which the specification does not fix, so no test that follows the specification can catch them (the reasons are in the pending row). The hand-off views are built by `make handoff`, from the layout that is not signed off.
 
-Weaknesses: hold at the partition's fast corner is thin (+0.021 ns), and so is the top's setup on the reset into the partitions (+0.026 ns). The nets that cross a partition's edge have no antenna values in its abstract, and the kit's stricter antenna deck was not run on them. Metal density is not checked. A designed clock trunk was tried and missed the skew limit (runs/clock_trunk.rst), so the core tree is the tree builder's. The flow extracts once at nominal, which reads the top's shift hold 0.07 ns worse than the sign-off's extraction. doc/design_review.rst lists the review findings and what covers them.
+Weaknesses: hold at the partition's fast corner is thin (+0.021 ns), and so is the top's setup on the reset into the partitions (+0.026 ns). Metal density is not checked. The antenna check was also run with a stricter copy of the kit's deck on the merged top GDS, with no marker (runs/level_signoff.rst). A designed clock trunk was tried and missed the skew limit (runs/clock_trunk.rst), so the core tree is the tree builder's. The flow extracts once at nominal, which reads the top's shift hold 0.07 ns worse than the sign-off's extraction. doc/design_review.rst lists the review findings and what covers them.
 
 ## Use
 
