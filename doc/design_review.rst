@@ -50,6 +50,30 @@ S3     Chip periods of exactly 96 cycles cannot follow samples on   high      Th
        FIFO within a second                                                   delay is 192 periods
 =====  ===========================================================  ========  ==========================================================  ===========================================
 
+The changes of the plan's sections 3 to 5 (the PLL keep-out closed on every
+routing layer, the AXI divider tap and the top fed at all four edges) were
+reviewed in the same way. Cases that closed: the corridor to the PLL's pins
+(four Metal3 nets, about 10 fF on the PLL output, and no room for any other
+net or cell), hold across the divider tap at the fast corner and in shift,
+and the grid joined at the east and west edges alone (0.66% by hand against
+the 1% share; the north and south edges alone fail). The findings are these.
+
+=====  ===========================================================  ========  ==========================================================  ===========================================
+Id     Failing case                                                 Severity  Fix                                                         Covered by
+=====  ===========================================================  ========  ==========================================================  ===========================================
+S4     Shift with the PLL stopped or in reset: if the lock gate     medium    None needed in the RTL, whose gate has test_mode as its     make check-scan-shift (every chain with all
+       followed lock alone, the core and partition chains would               test enable; the specification and plan now say so          resets held, rst_pll_n included)
+       get no clock
+S5     The divider register is a clk_core register clocked about    medium    The plan defines the skew set and leaves the divider out    make check-clocks (divider reported apart)
+       1.3 ns before the latest core register, so a skew over all             with its reason; the stale reason of the route stage's
+       of them fails                                                          setup margin is replaced
+S6     Insertion and skew stated without corner and derate; with    medium    The plan states the measurement: slow corner, 5% late       make check-clocks (4.894 ns, 0.511 ns)
+       the late derate the latest register could pass 5.1 ns                  derate, late arrivals of the rising edge
+S7     The integration notes said the 20 um round the PLL holds no  medium    The notes name the supply straps and the corridor and ask   doc/integration.rst, section 2
+       wiring, though the PLL's supply and signal nets cross it,              the chip to keep its own wiring outside the die there
+       and the zone reaches within 0.2 um of the west edge
+=====  ===========================================================  ========  ==========================================================  ===========================================
+
 2 Budgets recomputed
 ====================
 

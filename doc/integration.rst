@@ -46,8 +46,11 @@ TopMetal1 straps at the north and south edges and of the TopMetal2 straps at
 the east and west edges. The chip's ring must join at least the TopMetal2
 pins at the east and west edges, which sign-off's static drop assumes.
 VDDPLL and VSSPLL enter on TopMetal1 at the west edge, next to the PLL, and
-must be joined to the analog supply only. The 20 um around the PLL holds no
-wiring of the block.
+must be joined to the analog supply only. Within 20 um of the PLL the block
+holds no cell and no wiring but the PLL's own supply straps and the four nets
+to its signal pins, which leave through a 2 um corridor on its east side. The
+PLL stands 20.16 um from the west edge, so the zone ends inside the die, and
+the chip's own cells and wiring must stay outside the die there.
 
 3 Clocks and resets
 ===================

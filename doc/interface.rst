@@ -64,7 +64,9 @@ ports are timed against it at the pin.
 
 In ``func`` (test_mode = 0) the PLL drives clk_core. In ``shift``
 (test_mode = 1, scan_en = 1) one clock mux per domain (core, AXI, clk_mdmn,
-clk_mdms) selects clk_scan, and every internal reset is held inactive.
+clk_mdms) selects clk_scan, and every internal reset is held inactive. The
+core clock gate is held open by test_mode, so the core domain and the
+partitions shift whether or not the PLL runs or reports lock.
 
 2.3 Resets
 ----------

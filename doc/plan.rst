@@ -101,12 +101,19 @@ farthest partition at edge 4, one cycle inside the limit of 5.
 ========
 
 The PLL output (at most 40 fF) drives only the func/scan clock mux beside the
-keep-out, and the core clock gate follows it. The core tree is the tree
-builder's balanced tree from the gate. It takes each partition clock pin as
-a sink with the insertion that the partition's timing view states, so the
-top's registers are balanced to the partition registers. The limits from the
-PLL pin are 5.1 ns of insertion and 0.8 ns of skew over all core registers of
-both levels, measured flat (``make check-clocks``).
+keep-out, and the core clock gate follows it. The gate's test enable is
+test_mode, so in shift the core clock passes without lock. The core tree is
+the tree builder's balanced tree from the gate. It takes each partition clock
+pin as a sink with the insertion that the partition's timing view states, so
+the top's registers are balanced to the partition registers.
+
+The limits from the PLL pin are 5.1 ns of insertion and 0.8 ns of skew. Both
+are measured flat over both levels (``make check-clocks``) at the slow
+corner, with the 5% late derate, on the late arrival of the rising edge at
+every clk_core register and SRAM clock pin. Insertion is the latest such
+arrival, and skew the latest less the earliest. The AXI divider register is
+left out of the skew and reported apart, because it is clocked early on
+purpose (below). Its data loads are timed as any other path.
 
 A designed trunk was also tried: placed buffers from the gate through the
 north channel to the middle of the row, a two-level H-tree to the four
