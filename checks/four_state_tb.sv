@@ -200,6 +200,14 @@ module four_state_tb;
     #37.7;
   endtask
 
+  // One reset alone, at its minimum length, then the check
+  task automatic pulse_reset(ref logic reset_n, input realtime length, input string label);
+    reset_n = 1'b0;
+    #(length);
+    reset_n = 1'b1;
+    settle_and_check(label);
+  endtask
+
   initial begin
     int start_unknown;
     #10.0;
@@ -216,30 +224,11 @@ module four_state_tb;
     rst_pll_n = 1'b1;
     settle_and_check("power-up");
 
-    rst_core_n = 1'b0;
-    #(RESET);
-    rst_core_n = 1'b1;
-    settle_and_check("rst_core_n");
-
-    rst_axi_n = 1'b0;
-    #(RESET);
-    rst_axi_n = 1'b1;
-    settle_and_check("rst_axi_n");
-
-    rst_mdmn_n = 1'b0;
-    #(RESET);
-    rst_mdmn_n = 1'b1;
-    settle_and_check("rst_mdmn_n");
-
-    rst_mdms_n = 1'b0;
-    #(RESET);
-    rst_mdms_n = 1'b1;
-    settle_and_check("rst_mdms_n");
-
-    rst_pll_n = 1'b0;
-    #(PLL_RESET);
-    rst_pll_n = 1'b1;
-    settle_and_check("rst_pll_n");
+    pulse_reset(rst_core_n, RESET, "rst_core_n");
+    pulse_reset(rst_axi_n, RESET, "rst_axi_n");
+    pulse_reset(rst_mdmn_n, RESET, "rst_mdmn_n");
+    pulse_reset(rst_mdms_n, RESET, "rst_mdms_n");
+    pulse_reset(rst_pll_n, PLL_RESET, "rst_pll_n");
 
     for (int index = 0; index < PORTS; index++) begin
       $display("FOUR-STATE-WATCH port %s samples %0d unknown %0d", port_name[index], watched[index], unknown[index]);
