@@ -315,8 +315,9 @@ versions:
 # ----------------------------------------------------------------------------
 # Both levels from the RTL to GDS, the sign-off command on each, then the
 # project's own checks, with flat timing on the sign-off's own extraction of
-# each corner. Every step runs even when an earlier one fails, and the target
-# fails if any did.
+# each corner, and each check's negative cases. Every step runs even when an
+# earlier one fails, and the target fails if any did. A level counts only
+# with SIGNOFF PASS.
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-flat-timing check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state
@@ -334,16 +335,21 @@ signoff:
 	@failed=""; \
 	for level in sic_stage monowai_sic; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)_$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -3 $(SIGNOFF_OUT)_$$level.log; \
+	    > $(SIGNOFF_OUT)_$$level.log 2>&1; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)_$$level.log || failed="$$failed $$level"; \
+	  tail -1 $(SIGNOFF_OUT)_$$level.log; \
 	done; \
-	for check in $(OWN_CHECKS) $(NEGATIVE_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check \
 	    FLAT_TOP_SPEF_slow=$(call SIGNOFF_SPEF,monowai_sic,slow) \
 	    FLAT_TOP_SPEF_fast=$(call SIGNOFF_SPEF,monowai_sic,fast) \
 	    FLAT_STAGE_SPEF_slow=$(call SIGNOFF_SPEF,sic_stage,slow) \
 	    FLAT_STAGE_SPEF_fast=$(call SIGNOFF_SPEF,sic_stage,fast) \
 	    > $(SIGNOFF_OUT)_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)_$$check.log)"; \
+	done; \
+	for check in $(NEGATIVE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)_$$check.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

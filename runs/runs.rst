@@ -21,4 +21,5 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 8      sic_stage            0f9894d        sign-off PASS     +0.484  0.000   +0.021  54        0      892,809     level_signoff.rst
 9      monowai_sic          0f9894d        sign-off OPEN     +0.026  0.000   +0.054  0         0      -           level_signoff.rst
 10     both, flat           0f9894d        own checks        +0.053  0.000   +0.021  -         -      -           own_checks.rst
+11     both                 9d5cc69        make signoff      +0.026  0.000   +0.021  0         0      -           make_signoff.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

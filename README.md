@@ -42,7 +42,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | `make ci` | the test command: model self-test and vectors, lock, design, testbench, coverage and mutants of both levels, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis, floorplan, grid, scan, placement, clock tree, routing) |
-| `make signoff` | both levels to GDS, the sign-off command on each, then every project check and its negative cases |
+| `make signoff` | both levels to GDS, the sign-off command on each, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 11: from a clean checkout, the partition PASS, the top OPEN on mutants, every check passed) |
 | `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state` | one project check on the routed levels in build/ |
 | `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of a level |
