@@ -5,6 +5,13 @@
 include = "signoff/monowai_sic.limits.toml"
 design  = "design.json"
 
+# The top holds the four partitions' RTL and its own, about five times the
+# partition's.  At the default patience the mutant proofs and the RAM set-aside
+# analysis stop undecided after about a minute here, where the partition's
+# finish; proof effort grows faster than size, so every time-out is doubled
+# again on top of the factor of five.
+patience = 10
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
