@@ -170,3 +170,73 @@ SRAM input hold                            two delay cells per input, or a falli
 Estimate FIFO to the farthest SRAM         4 edges, limit 5
 Residual chain across a 25 um channel      register to register, hold set by partition skew
 =========================================  ==================================================
+
+7 Size
+======
+
+The specification estimates the partition at 17,000 cells and the top at
+13,000, and limits each to twice its estimate. The flat synthesis of the
+frozen RTL, as counted by the sign-off's size check of runs 8 and 9, gives
+27,783 logic cells for the partition at USERS = 6 and 13,726 for the top.
+Logic cells are the synthesized standard cells less buffers and tie cells.
+These figures replace the estimates as the planned sizes. The partition
+grows by about 400 cells a user (run 1), so USERS = 8 stays near 28,600 and
+inside the limit of 34,000.
+
+The units were counted in a second synthesis of each level with every unit
+kept as a module and logic still optimised over the borders
+(``make report-unit-sizes``, on commit 8d4192b with the RTL of commit
+4337c3b). Cells and area are standard cells only, each unit with the units
+inside it. The level's own logic is what synthesis left outside every unit.
+
+7.1 Partition
+-------------
+
+The partition's units add up to 27,784 logic cells, one more than the flat
+netlist. The 109 more buffers of this run lie at the unit borders and are
+not logic cells. The units are listed below.
+
+====================  ======  ===========  =========  ==========
+Unit                  Cells   Logic cells  Registers  Area (um2)
+====================  ======  ===========  =========  ==========
+u_regen               9,865   9,467        1,388      147,656
+u_despread            7,389   7,047        861        104,012
+u_north               3,775   3,635        1,378      91,662
+u_east                3,042   2,927        418        46,376
+u_despread_code       1,002   913          90         15,611
+u_spread_code         1,001   913          90         15,597
+u_input               635     578          204        13,813
+u_south               612     570          137        10,959
+u_spread              355     337          80         6,685
+u_sequencer           111     107          32         2,299
+SRAM wrappers (4)     109     0            0          791
+level logic           1,458   1,290        0          11,230
+total                 29,354  27,784       4,678      466,692
+====================  ======  ===========  =========  ==========
+
+The four SRAMs (300,569 um2) come on top of the area in the table.
+
+7.2 Top level
+-------------
+
+The top's units add up to 13,621 logic cells, 105 fewer than the flat
+netlist, because synthesis maps each kept unit apart. The partitions and the
+PLL are black boxes and are not counted. The units are listed below.
+
+====================  ======  ===========  =========  ==========
+Unit                  Cells   Logic cells  Registers  Area (um2)
+====================  ======  ===========  =========  ==========
+u_residual_egress     2,762   2,459        686        51,747
+u_sample_path         2,507   2,227        643        48,139
+u_estimate_fifo       2,063   1,853        617        42,279
+u_north_spine         1,978   1,835        463        37,047
+u_meter_pre           1,587   1,495        296        26,091
+u_meter_post          1,594   1,504        296        26,082
+u_south_spine         1,112   1,008        348        23,946
+u_register_file       949     881          212        16,932
+u_chip_timer          46      46           14         963
+u_clock_reset         32      31           17         1,051
+u_event_stretch       6       6            6          294
+level logic           304     276          0          2,910
+total                 14,940  13,621       3,598      277,482
+====================  ======  ===========  =========  ==========
