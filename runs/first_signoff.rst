@@ -80,7 +80,8 @@ the channels; a trial with wider channel straps did not move it, so the
 top grid needs a denser TopMetal2 mesh over the partitions. The unread
 address bits were fixed in the RTL (4337c3b: unaligned addresses now get
 SLVERR); the port buffer and the two crossing entries are configuration
-fixes. None of these was rerun in this session.
+fixes. None of these fixes was in run 3. Runs 8 and 9, on the flow of
+commit 0f9894d and the RTL of commit 4337c3b, include all of them.
 
 5 Crossing entries
 ==================

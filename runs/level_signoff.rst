@@ -99,5 +99,5 @@ antenna deck was also run on the top's merged GDS in a copy that counts a
 diode only where it joins the net below the layer under test (30 minutes):
 it reported no marker on any layer.
 
-Not run or not judged here: metal density (the command leaves it out unless
-asked) and the typical corner in the project's own flat timing.
+Not run or not judged in runs 8 and 9: metal density (the command leaves it
+out unless asked) and the typical corner in the project's own flat timing.
