@@ -160,7 +160,52 @@ $(BUILD)/6_route.odb: $(call stamp,$(BUILD)/5_cts.odb $(LAYOUT_COMMON) $(MODE_SD
 	  >> $(BUILD)/route_report.txt
 	@cat $(BUILD)/route_report.txt
 
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/6_route.odb
+$(BUILD)/6_route.def: $(BUILD)/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Extraction at the sign-off's RC corners
+# ----------------------------------------------------------------------------
+RC_CORNERS := slow typ fast
+extract = EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) openroad -exit -no_splash flow/extract.tcl > $(3) 2>&1 || (tail -20 $(3); false)
+
+$(BUILD)/route_parasitics/slow.spef: $(call stamp,$(BUILD)/6_route.def $(LAYOUT_COMMON) flow/extract.tcl)
+	$(call extract,$(BUILD)/6_route.def,$(BUILD)/route_parasitics,$(BUILD)/logs/6_extract.log)
+
+$(BUILD)/parasitics/slow.spef: $(call stamp,$(BUILD)/final.def $(LAYOUT_COMMON) flow/extract.tcl)
+	$(call extract,$(BUILD)/final.def,$(BUILD)/parasitics,$(BUILD)/logs/7_extract.log)
+
+$(foreach corner,typ fast,$(BUILD)/route_parasitics/$(corner).spef): $(BUILD)/route_parasitics/slow.spef ;
+$(foreach corner,typ fast,$(BUILD)/parasitics/$(corner).spef): $(BUILD)/parasitics/slow.spef ;
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+ECO_PARASITICS := $(foreach corner,slow fast,$(BUILD)/route_parasitics/$(corner).spef)
+
+$(BUILD)/7_eco.odb: $(call stamp,$(BUILD)/6_route.odb $(ECO_PARASITICS) $(LAYOUT_COMMON) $(MODE_SDCS) flow/eco.tcl flow/check_supplies.tcl)
+	CORNERS="slow fast" $(call layout,flow/eco.tcl,$(BUILD)/logs/7_eco.log)
+	$(call sdc_misses,$(BUILD)/logs/7_eco.log)
+	@printf "%-40s %s\n" "router violations" "$$(grep -c '^violation type' $(BUILD)/eco_drc.rpt || true)" \
+	  >> $(BUILD)/eco_report.txt
+	@cat $(BUILD)/eco_report.txt
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/7_eco.odb
+
+# ----------------------------------------------------------------------------
+# Final timing, one mode and corner a session
+# ----------------------------------------------------------------------------
+TIMING_MODES := $(patsubst constraints/$(LEVEL)_%.sdc,%,$(MODE_SDCS))
+TIMING_RUNS  := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(RC_CORNERS),$(mode)_$(corner)))
+
+$(BUILD)/timing/%.txt: $(call stamp,$(BUILD)/7_eco.odb $(BUILD)/parasitics/slow.spef $(LAYOUT_COMMON) $(MODE_SDCS) flow/timing.tcl)
+	@mkdir -p $(BUILD)/timing
+	TIMING_ODB=$(BUILD)/7_eco.odb TIMING_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	LIB_FILES="$(call libs,$(lastword $(subst _, ,$*)))" $(call layout,flow/timing.tcl,$(BUILD)/logs/8_timing_$*.log)
+
+$(BUILD)/timing.txt: $(foreach run,$(TIMING_RUNS),$(BUILD)/timing/$(run).txt)
+	@printf "%-8s %-6s %8s %8s\n" mode corner setup hold > $@
+	@cat $^ >> $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # GDS and picture
@@ -193,7 +238,7 @@ PICTURE_WIDTH_monowai_sic := 1000
 # ----------------------------------------------------------------------------
 VIEW_CORNERS := slow typ fast
 
-$(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/6_route.odb $(LAYOUT_COMMON) $(SDC) flow/views.tcl)
+$(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/7_eco.odb $(BUILD)/parasitics/slow.spef $(LAYOUT_COMMON) $(SDC) flow/views.tcl)
 	@mkdir -p $(BUILD)/views
 	CORNER=$* LIB_FILES="$(call libs,$*)" $(call layout,flow/views.tcl,$(BUILD)/logs/5_views_$*.log)
 
@@ -252,14 +297,17 @@ $(EQUIV)/place.pass: $(call stamp,$(BUILD)/4_place.odb $(BUILD)/synth.v tools/to
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn place cts route finish flat picture views equivalence ci-place versions
+.PHONY: synth floorplan pdn place cts route eco parasitics timing finish flat picture views equivalence ci-place versions
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb $(BUILD)/place.png
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
-finish:    $(BUILD)/final.gds $(BUILD)/final.png
+eco:       $(BUILD)/7_eco.odb
+parasitics: $(BUILD)/parasitics/slow.spef
+timing:    $(BUILD)/timing.txt
+finish:    $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/timing.txt
 picture:   $(BUILD)/place.png
 views:     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib)
 equivalence: $(EQUIV)/synth.pass $(EQUIV)/place.pass

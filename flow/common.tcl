@@ -169,3 +169,52 @@ proc note_cells {} {
   note "standard cell area (um2)"          [format %.1f $area]
   note "utilization, cells over free core" [format %.3f [expr {$area / ($core_area - $macro_area)}]]
 }
+
+# ----------------------------------------------------------------------------
+# Extraction at the sign-off's RC corners
+# ----------------------------------------------------------------------------
+# The wire estimates set lower via resistances than the technology LEF gives,
+# and extraction takes them from the database, so each cut layer gets its LEF
+# value back first. The slow corner carries 12% more capacitance and the fast
+# one 12% less, written as the unit of each file.
+set rc_corner_scales {slow 1.12 typ 1 fast 0.88}
+
+proc restore_cut_resistances {} {
+  set tech_lef [open $::platform/lef/sg13g2_tech.lef]
+  set text [read $tech_lef]
+  close $tech_lef
+  set tech [ord::get_db_tech]
+  set layer ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RESISTANCE ([0-9.eE+-]+) ;} $line -> ohms]
+              && [[$tech findLayer $layer] getType] eq "CUT"} {
+      [$tech findLayer $layer] setResistance $ohms
+    }
+  }
+}
+
+proc extract_corners {folder} {
+  file mkdir $folder
+  restore_cut_resistances
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $folder/nominal.spef
+  set source [open $folder/nominal.spef]
+  set text [read $source]
+  close $source
+  foreach {corner scale} $::rc_corner_scales {
+    set spef [open $folder/$corner.spef w]
+    puts -nonewline $spef [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $spef
+  }
+  file delete $folder/nominal.spef
+}
+
+# Scenes of other modes end in their corner's name (shift_slow).
+proc read_corner_spefs {folder} {
+  foreach scene [sta::corners] {
+    set name [$scene name]
+    read_spef -corner $name $folder/[lindex [split $name _] end].spef
+  }
+}

@@ -73,25 +73,6 @@ check_placement -verbose
 source [file dirname [info script]]/check_supplies.tcl
 note_cells
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 write_db $build/6_route.odb
-write_def $build/final.def
-write_verilog -remove_cells [concat $route_decap_cells $route_fill_cells] $build/final.v
-
-# ----------------------------------------------------------------------------
-# Timing after extraction
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $build/final.spef
-}
-reread_modes
-note_slack "extracted"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/route_paths_setup.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/route_paths_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_electrical.txt
-report_clock_latency -digits 3 > $build/route_latency.txt
-report_clock_skew -digits 3 >> $build/route_latency.txt
+write_def $build/6_route.def
 close $report

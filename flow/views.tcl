@@ -9,11 +9,10 @@ file mkdir $build/views
 # The constraints leave the port driving cells out for this session, which
 # would add the clock driver's delay to every arc of the view.
 set ::sdc_for_views 1
-load_design $build/6_route.odb 1
+load_design $build/7_eco.odb 1
+read_spef $build/parasitics/$corner.spef
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/views/${level}_$corner.spef
-read_spef $build/views/${level}_$corner.spef
 
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -1,0 +1,81 @@
+# ============================================================================
+# eco.tcl  Timing repair on the routed layout at sign-off parasitics
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+load_design $build/6_route.odb 1
+load_modes
+set block [ord::get_db_block]
+set_dont_use $cts_dont_use
+open_report $build/eco_report.txt
+set enable_port [get_ports $scan_enable]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed layout
+# ----------------------------------------------------------------------------
+read_corner_spefs $build/route_parasitics
+reread_modes
+note_slack "routed"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+proc placement {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+remove_fillers
+set before [placement]
+global_route -start_incremental
+
+unset_case_analysis $enable_port
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup {*}$repair_setup_flags -setup_margin $eco_setup_margin
+set_case_analysis 0 $enable_port
+detailed_placement
+
+# Nets of every cell that is new, moved or resized lose their wires, and the
+# router draws them again.
+set after [placement]
+set touched {}
+dict for {name place} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "cells changed" [expr {[dict size [dict filter $after script {name place} {
+  expr {![dict exists $before $name] || [dict get $before $name] ne $place}}]]}]
+note "nets routed again" [dict size $touched]
+global_route -end_incremental
+
+filler_placement [concat $route_decap_cells $route_fill_cells]
+global_connect
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $build/eco_drc.rpt -verbose 1
+note "antenna nets after the repair" [check_antennas -report_file $build/eco_antennas.rpt]
+
+# ----------------------------------------------------------------------------
+# Placement, supplies and outputs
+# ----------------------------------------------------------------------------
+check_placement -verbose
+source [file dirname [info script]]/check_supplies.tcl
+note_cells
+
+write_db $build/7_eco.odb
+write_def $build/final.def
+write_verilog -remove_cells [concat $route_decap_cells $route_fill_cells] $build/final.v
+close $report
