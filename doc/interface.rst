@@ -102,6 +102,40 @@ res_valid and sym_valid are low. After any reset of the core or clk_mdmn
 side, the sample FIFO drops words until the next word with smp_sync, which
 restarts the system chip count at 0.
 
+2.4 Modem clock range
+---------------------
+
+clk_mdmn and clk_mdms may each run up to 1% above or below their nominal
+39.3216 MHz, independently of each other and of clk_ref. The sample path
+follows clk_mdmn through the chip period of section 7.2, which can last 95 to
+97 core cycles, so its own limits are 96/97 and 96/95 of the nominal
+frequency (-1.03% and +1.05%). The residual and symbol FIFOs are read at
+every clk_mdms edge that finds a word, so the egress has far more margin.
+
+The table gives what the ports do at each end of the range. The figures come
+from the testbench run test=rate, which holds clk_mdmn 1% fast and clk_mdms
+1% fast, and then both 1% slow.
+
+=========  =====  ==========================================================
+Clock      End    Behaviour
+=========  =====  ==========================================================
+clk_mdmn   +1%    the sample FIFO level stays at the top of its band and most
+                  periods last 95 cycles (95.06 on average), no word dropped
+clk_mdmn   -1%    the level stays at the bottom of its band and the periods
+                  last 97 cycles (97.01 on average), no zero word sent
+clk_mdms   +1%    res_valid and sym_valid pulse as the words arrive, with
+                  more idle clk_mdms cycles between them
+clk_mdms   -1%    the symbol FIFO holds up to a few words during the south
+                  slots, no word dropped
+=========  =====  ==========================================================
+
+Outside its limits clk_mdmn moves the FIFO level out of its band for good.
+A faster clock fills the FIFO, which then drops words and sets SMP_OVERFLOW,
+and a slower one empties it, so that zero words are sent and SMP_UNDERFLOW
+is set. In test=rate with clk_mdmn 1.25% fast or 1.25% slow, the symbols went
+wrong within 1,700 chips. With clk_mdms 20% slow for the whole run test=rate
+still passed, and with 40% slow it lost symbols.
+
 3 Ports
 =======
 
