@@ -1,0 +1,63 @@
+# ============================================================================
+# bench_rules.mk  South spine slot assertion on the RTL
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs and settings
+# ----------------------------------------------------------------------------
+SLOTS_OUT     ?= build/checks/bench_slots
+SLOTS_CASES   := tests/cases/bench_slots
+SLOTS_LIMIT   ?= 300
+SLOTS_THREADS ?= 4
+
+SLOTS_RTL     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLOTS_RUNS    = $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SLOTS_PERIOD  = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SLOTS_SPINE   := rtl/common/sic_sync2.sv rtl/top/sic_async_fifo.sv rtl/top/sic_south_spine.sv tb/sic_south_spine_slots.sv
+SLOTS_TOP     = $(SIM_MODELS) $(SLOTS_RTL) $(SIM_PLL) tb/sic_south_spine_slots.sv tb/sic_south_spine_bind.sv
+
+# $(1) folder, $(2) sources, $(3) testbench, $(4) top, $(5) plusargs
+define slots_run
+mkdir -p $(1)
+printf '%s\n' $(2) $(5) > $(1)/files.f
+$(call gate_sim,$(1)/files.f,$(3),$(4),$(1)/sim.log,$(SLOTS_LIMIT),$(SLOTS_THREADS),$(SIM_MACROS))
+endef
+
+# $(1) folder, $(2) line that a passing run prints
+slots_passed = test "$$(cat $(1)/sim.log.status)" = 0 && grep -q -- '$(2)' $(1)/sim.log \
+               && ! grep -q 'slot_collision' $(1)/sim.log && echo "passed: $(notdir $(1))" \
+               || { echo "SLOTS-FAULT $(notdir $(1)): status $$(cat $(1)/sim.log.status), see $(1)/sim.log"; false; }
+
+# ----------------------------------------------------------------------------
+# Vector cases of the spine and every testbench run with the assertion bound
+# ----------------------------------------------------------------------------
+.PHONY: check-bench-slots
+check-bench-slots:
+	rm -rf $(SLOTS_OUT) && mkdir -p $(SLOTS_OUT)
+	$(call slots_run,$(SLOTS_OUT)/func_slots,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/func_slots.mem)
+	$(call slots_passed,$(SLOTS_OUT)/func_slots,SLOTS END)
+	$(call slots_run,$(SLOTS_OUT)/shift_collision,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/shift_collision.mem)
+	$(call slots_passed,$(SLOTS_OUT)/shift_collision,SLOTS END)
+	@failed=""; for run in $(SLOTS_RUNS); do \
+	  $(MAKE) --no-print-directory slots-bench-run SLOTS_RUN=$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-bench-slots: failed:$$failed"; exit 1; fi; \
+	echo "check-bench-slots: every case and run passed"
+
+.PHONY: slots-bench-run
+slots-bench-run:
+	$(call slots_run,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),$(SLOTS_TOP),tb/monowai_sic_tb.sv,monowai_sic_tb,$(subst $(comma), ,$(SLOTS_RUN)) +period_ns=$(SLOTS_PERIOD))
+	@$(call slots_passed,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),^BENCH PASS)
+
+# ----------------------------------------------------------------------------
+# The assertion once on a bad input
+# ----------------------------------------------------------------------------
+SLOTS_NEGATIVE := $(SLOTS_OUT)_negative
+
+.PHONY: check-bench-slots-negative
+check-bench-slots-negative:
+	rm -rf $(SLOTS_NEGATIVE) && mkdir -p $(SLOTS_NEGATIVE)
+	$(call slots_run,$(SLOTS_NEGATIVE)/func_collision,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/func_collision.mem)
+	test "$$(cat $(SLOTS_NEGATIVE)/func_collision/sim.log.status)" != 0
+	grep -q 'slot_collision: south port valids 0011' $(SLOTS_NEGATIVE)/func_collision/sim.log
+	@echo "failed as expected: func_collision: slot_collision: south port valids 0011"
