@@ -157,7 +157,9 @@ def level_lines(label, path, results):
             window_rule = "-"
         lines.append(f"{name:<10} {result['area']:>12.0f} {result['global'] * 100:>6.1f}% {'/'.join(global_rules):<12} "
                      f"{limits:<9} {global_state:<10} {result['window_min'] * 100:>6.1f}% "
-                     f"{result['window_max'] * 100:>6.1f}% {window_rule:<16} {window_state:<10}")
+                     f"{result['window_max'] * 100:>6.1f}% {window_rule:<16} {window_state:<10} "
+                     f"min at {result['window_min_at'][0]:.0f},{result['window_min_at'][1]:.0f}  "
+                     f"max at {result['window_max_at'][0]:.0f},{result['window_max_at'][1]:.0f}")
     return lines
 
 
