@@ -161,6 +161,15 @@ def read_signoff(path):
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+LATE_CAPTURE = 0.1
+
+
+def late(path):
+    if path["capture_arrival"] is None or path["launch_arrival"] is None:
+        return False
+    return path["capture_arrival"] - path["launch_arrival"] > LATE_CAPTURE
+
+
 def spread(values):
     values = [value for value in values if value is not None]
     if not values:
@@ -204,9 +213,9 @@ def main():
              f"{sum(1 for c in cells.values() if 'dlygate' not in c['kind'])} buffers",
              f"{'class':<22} {'cells':>5} {'delay':>5} {'buf':>4} {'paths':>5} "
              f"{'launch clock arrival':>22} {'capture clock arrival':>22} {'capture - launch':>22} "
-             f"{'slack less hold cells':>22} {'met':>5}",
+             f"{'slack less hold cells':>22} {'met':>5} {'late':>5}",
              f"{'':<22} {'':>5} {'':>5} {'':>4} {'':>5} {'min / median / max ns':>22} "
-             f"{'min / median / max ns':>22} {'min / median / max ns':>22} {'min / median / max ns':>22} {'':>5}"]
+             f"{'min / median / max ns':>22} {'min / median / max ns':>22} {'min / median / max ns':>22} {'':>5} {'':>5}"]
     for label in CLASSES:
         members = groups.get(label, [])
         paths = [cell["path"] for cell in members if cell["path"]]
@@ -219,9 +228,11 @@ def main():
                      f"{spread([p['capture_arrival'] for p in distinct.values()]):>22} "
                      f"{spread(skews):>22} "
                      f"{spread([p['slack'] - p['hold_delay'] for p in distinct.values()]):>22} "
-                     f"{sum(1 for p in paths if p['slack'] - p['hold_delay'] >= 0):>5}")
+                     f"{sum(1 for p in paths if p['slack'] - p['hold_delay'] >= 0):>5} "
+                     f"{sum(1 for p in paths if late(p)):>5}")
 
     lines.append("met: cells whose path still meets hold with every hold cell on it taken off, by delay alone")
+    lines.append(f"late: cells whose path is captured more than {LATE_CAPTURE} ns after its launch clock arrival")
     lines.append("")
     lines.append("clocks and units of each class (launch -> capture, start unit -> end unit)")
     for label in CLASSES:
