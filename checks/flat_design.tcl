@@ -16,8 +16,7 @@ proc fail {message} {
 # Inputs
 # ----------------------------------------------------------------------------
 set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_STAGE_SDC) \
-              $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
-              $::env(FLAT_STAGE_NETLIST) $::env(FLAT_STAGE_SPEF)]
+              $::env(FLAT_NETLIST) $::env(FLAT_SPEF) $::env(FLAT_TOP_NETLIST)]
 foreach path $inputs {
   if {![file isfile $path] || [file size $path] == 0} {
     fail "missing input: $path"
@@ -28,31 +27,65 @@ foreach path [lsort -command {apply {{a b} {expr {[file mtime $b] - [file mtime 
   puts [format "  %s  %s" [clock format [file mtime $path] -format {%Y-%m-%d %H:%M:%S}] $path]
 }
 
+# The hand-off merge names its corner in a comment of the SPEF header, and
+# the RC corners differ in little but their capacitance unit.
+set spef [open $::env(FLAT_SPEF)]
+set spef_corner ""
+for {set line 0} {$line < 40 && [gets $spef text] >= 0} {incr line} {
+  regexp {^// corner (\S+)} $text -> spef_corner
+}
+close $spef
+if {$spef_corner eq ""} {
+  fail "$::env(FLAT_SPEF) names no corner"
+}
+if {$spef_corner ne $corner} {
+  fail "parasitics of corner $spef_corner in a $corner session: $::env(FLAT_SPEF)"
+}
+
 # ----------------------------------------------------------------------------
-# Libraries and netlists
+# Libraries and the flat netlist
 # ----------------------------------------------------------------------------
 # Standard cells first, because the first library sets the units.
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(FLAT_STAGE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-if {![link_design -hier $::env(FLAT_TOP) -no_black_boxes]} {
-  fail "a cell of the netlists is in no library read"
+read_verilog $::env(FLAT_NETLIST)
+if {![link_design $::env(FLAT_TOP) -no_black_boxes]} {
+  fail "a cell of the flat netlist is in no library read"
 }
+
+# Every partition flattened whole, with as many cells as the first
+set stage_cells {}
 foreach name $partitions {
-  if {[get_cells -quiet $name] eq ""} {
-    fail "no partition instance $name"
+  set count [llength [get_cells -quiet $name/*]]
+  if {!$count} {
+    fail "no cell of partition $name in the flat netlist"
   }
+  if {[llength $stage_cells] && $count != [lindex $stage_cells 0]} {
+    fail "partition $name has $count cells, [lindex $partitions 0] has [lindex $stage_cells 0]"
+  }
+  lappend stage_cells $count
+}
+puts "cells of each partition: [lindex $stage_cells 0]"
+
+# Top nets at the partition pins, from the hierarchical top netlist
+set netlist [open $::env(FLAT_TOP_NETLIST)]
+set top_text [read $netlist]
+close $netlist
+proc pin_net {instance port} {
+  if {![regexp "\\m$instance \\((.*?)\\);" $::top_text -> pins]} {
+    fail "no instance $instance in $::env(FLAT_TOP_NETLIST)"
+  }
+  if {![regexp "\\.$port\\((\\S+?) ?\\)" $pins -> net]} {
+    fail "no connection of $instance/$port in $::env(FLAT_TOP_NETLIST)"
+  }
+  return [string trimleft $net \\]
 }
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-read_spef $::env(FLAT_TOP_SPEF)
-foreach name $partitions {
-  read_spef -path $name $::env(FLAT_STAGE_SPEF)
-}
+read_spef $::env(FLAT_SPEF)
 
 # A driver without parasitics is accepted only where its net has no load.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
@@ -93,8 +126,10 @@ puts "drivers without parasitics and without load: $dangling"
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The SDC is read after the parasitics, because the port budgets take their
-# reference pin at the mean register arrival while it is read.
+# The hand-off SDC of the mode and corner holds the reference arrivals of the
+# port budgets as values, measured on the routed top with the partition
+# views as the sign-off measures them. The flat run's own mean would also
+# count the partitions' registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
@@ -114,7 +149,12 @@ foreach line [split [read $stage_sdc] "\n"] {
     fail "partition case analysis not understood: $line"
   }
   foreach name $partitions {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet $name/$port] -filter "direction == input"]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [pin_net $name $port]] -filter "direction == input"] {
+      if {[string match $name/* [get_full_name $pin]]} {
+        lappend loads $pin
+      }
+    }
     if {![llength $loads]} {
       fail "no load on $name/$port"
     }

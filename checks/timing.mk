@@ -9,27 +9,20 @@ TIMING_OUT       ?= build/checks/timing
 TIMING_THREADS   := 4
 TIMING_TIME_OUT  := 600
 
-FLAT_TOP_BUILD     ?= build/monowai_sic
-FLAT_STAGE_BUILD   ?= build/sic_stage
-FLAT_TOP_NETLIST   ?= $(FLAT_TOP_BUILD)/final.v
-FLAT_TOP_SPEF      ?= $(FLAT_TOP_BUILD)/final.spef
-FLAT_STAGE_NETLIST ?= $(FLAT_STAGE_BUILD)/final.v
-FLAT_STAGE_SPEF    ?= $(FLAT_STAGE_BUILD)/final.spef
+FLAT_HANDOFF       ?= build/handoff
+FLAT_NETLIST       ?= $(FLAT_HANDOFF)/netlist/monowai_sic_flat.v
+FLAT_TOP_NETLIST   ?= $(FLAT_HANDOFF)/netlist/monowai_sic.v
 FLAT_PARTITIONS    := u_stage0 u_stage1 u_stage2 u_stage3
 
-# The flow extracts once for all corners. An extraction of the corner's own,
-# such as the sign-off's, can be given in its place.
-FLAT_TOP_SPEF_slow   ?= $(FLAT_TOP_SPEF)
-FLAT_TOP_SPEF_fast   ?= $(FLAT_TOP_SPEF)
-FLAT_STAGE_SPEF_slow ?= $(FLAT_STAGE_SPEF)
-FLAT_STAGE_SPEF_fast ?= $(FLAT_STAGE_SPEF)
-
+# The hand-off views: one flat SPEF for each RC corner and one SDC for each
+# mode and corner, with the partition's budget SDC of the mode.
 FLAT_MODES           ?= func shift
-FLAT_CORNERS         ?= slow fast
-FLAT_SDC_func        ?= constraints/monowai_sic_func.sdc
-FLAT_SDC_shift       ?= constraints/monowai_sic_shift.sdc
-FLAT_STAGE_SDC_func  ?= constraints/sic_stage_func.sdc
-FLAT_STAGE_SDC_shift ?= constraints/sic_stage_shift.sdc
+FLAT_CORNERS         ?= slow typ fast
+$(foreach corner,slow typ fast,$(eval FLAT_SPEF_$(corner) ?= $(FLAT_HANDOFF)/spef/monowai_sic_$(corner).spef))
+$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+  $(eval FLAT_SDC_$(mode)_$(corner) ?= $(FLAT_HANDOFF)/sdc/monowai_sic_$(mode)_$(corner).sdc)))
+FLAT_STAGE_SDC_func  ?= $(FLAT_HANDOFF)/sdc/sic_stage_budgets_func.sdc
+FLAT_STAGE_SDC_shift ?= $(FLAT_HANDOFF)/sdc/sic_stage_budgets_shift.sdc
 FLAT_GROUPS_func     ?= clk_core clk_axi clk_axi_out clk_mdmn clk_mdms
 FLAT_GROUPS_shift    ?= clk_scan
 
@@ -52,10 +45,9 @@ flat_libs = $(CELL_LIB_$(1)) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(S
 # ----------------------------------------------------------------------------
 # $(1) script, $(2) mode, $(3) corner, $(4) output folder
 flat_session = FLAT_TOP=monowai_sic FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) \
-  FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_STAGE_SDC=$(FLAT_STAGE_SDC_$(2)) \
+  FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)_$(3)) FLAT_STAGE_SDC=$(FLAT_STAGE_SDC_$(2)) \
   FLAT_GROUPS="$(FLAT_GROUPS_$(2))" FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
-  FLAT_STAGE_NETLIST=$(FLAT_STAGE_NETLIST) FLAT_STAGE_SPEF=$(FLAT_STAGE_SPEF_$(3)) \
+  FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF_$(3)) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   CLOCK_CORE=$(CLOCK_CORE) CLOCK_ROOT=$(CLOCK_ROOT) CLOCK_DIVIDERS='$(CLOCK_DIVIDERS)' CLOCK_FORWARDED=$(CLOCK_FORWARDED) \
   CLOCK_FORWARDED_PORTS='$(CLOCK_FORWARDED_PORTS)' CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_FORWARDED_LIMIT=$(CLOCK_FORWARDED_LIMIT) \
@@ -65,9 +57,9 @@ flat_session = FLAT_TOP=monowai_sic FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4
 flat_rows = if [ -s $(1) ]; then cat $(1); [ "$$(grep -c ' pass ' $(1))" -ge $(2) ] || status=1; \
             ! grep -q ' FAIL ' $(1) || status=1; else echo "no result, see $(3)"; status=1; fi;
 
-# The top's tree was balanced against the partition views of its own build.
-stale_note = [ ! $(FLAT_STAGE_NETLIST) -nt $(FLAT_TOP_NETLIST) ] \
-             || echo "note: $(FLAT_STAGE_NETLIST) is newer than $(FLAT_TOP_NETLIST)";
+# The hand-off views must come from the layouts in build/.
+stale_note = for layout in build/sic_stage/final.v build/monowai_sic/final.v; do \
+               [ ! $$layout -nt $(FLAT_NETLIST) ] || echo "note: $$layout is newer than $(FLAT_NETLIST)"; done;
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -89,6 +81,18 @@ check-flat-timing:
 	echo "slack in ns, limit 0; paths in $(FLAT_TIMING_OUT); $$((SECONDS - start)) s"; \
 	$(stale_note) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat figures against the sign-off of both levels
+# ----------------------------------------------------------------------------
+FLAT_SIGNOFF_TOP   ?= build/signoff/monowai_sic
+FLAT_SIGNOFF_STAGE ?= build/signoff/sic_stage
+FLAT_SIGNOFF_LIMIT ?= 0.020
+
+.PHONY: check-flat-signoff
+check-flat-signoff:
+	$(PYTHON) checks/flat_versus_signoff.py --flat $(FLAT_TIMING_OUT) --top $(FLAT_SIGNOFF_TOP) \
+	  --stage $(FLAT_SIGNOFF_STAGE) --limit $(FLAT_SIGNOFF_LIMIT)
 
 # ----------------------------------------------------------------------------
 # Core clock and forwarded AXI clock, functional mode
@@ -121,38 +125,48 @@ timing_expect_fault = ( ! $(MAKE) --no-print-directory $(2) TIMING_OUT=$(TIMING_
                       && echo "failed as expected, $(1): $(3)" \
                       || { echo "did not fail as expected, $(1)"; tail -20 $(TIMING_NEGATIVE)/$(1).log; false; }
 
-# Netlist copy with the cell that drives a top net swapped for a delay cell.
-# $(1) copy, $(2) net
+# Flat netlist copy with the cell that drives a top net swapped for a delay
+# cell. $(1) copy, $(2) net
 slow_clock_cell = awk -v net='$(2)' '/^ *sg13g2_/ {head = NR} index($$0, ".X(" net ")") {print head; exit}' \
-  $(FLAT_TOP_NETLIST) > $(1).line && test -s $(1).line && \
+  $(FLAT_NETLIST) > $(1).line && test -s $(1).line && \
   awk -v at="$$(cat $(1).line)" 'NR == at {sub(/sg13g2_buf_[0-9]+/, "sg13g2_dlygate4sd3_1")} {print}' \
-  $(FLAT_TOP_NETLIST) > $(1) && ! cmp -s $(1) $(FLAT_TOP_NETLIST)
+  $(FLAT_NETLIST) > $(1) && ! cmp -s $(1) $(FLAT_NETLIST)
 
 # Top net on the clock pin of the last partition
 stage_clock_net = $(shell sed -n 's/^ *sic_stage $(lastword $(FLAT_PARTITIONS)) (\.clk(\([^)]*\)).*/\1/p' $(FLAT_TOP_NETLIST))
 
 check-timing-negative:
 	@rm -rf $(TIMING_NEGATIVE) && mkdir -p $(TIMING_NEGATIVE)/input
-	@sed '/create_clock -name clk_core/s/-period 8.477/-period 8.0/' $(FLAT_SDC_func) > $(TIMING_NEGATIVE)/input/short_period.sdc
-	@sed 's/set_clock_uncertainty -hold  0.05/set_clock_uncertainty -hold  1.0/' $(FLAT_SDC_func) > $(TIMING_NEGATIVE)/input/hold_margin.sdc
-	@! cmp -s $(FLAT_SDC_func) $(TIMING_NEGATIVE)/input/short_period.sdc
-	@! cmp -s $(FLAT_SDC_func) $(TIMING_NEGATIVE)/input/hold_margin.sdc
+	@sed '/create_clock -name clk_core/s/-period 8.477/-period 8.0/' $(FLAT_SDC_func_slow) > $(TIMING_NEGATIVE)/input/short_period.sdc
+	@sed 's/set_clock_uncertainty -hold 0.05/set_clock_uncertainty -hold 1.0/' $(FLAT_SDC_func_fast) > $(TIMING_NEGATIVE)/input/hold_margin.sdc
+	@! cmp -s $(FLAT_SDC_func_slow) $(TIMING_NEGATIVE)/input/short_period.sdc
+	@! cmp -s $(FLAT_SDC_func_fast) $(TIMING_NEGATIVE)/input/hold_margin.sdc
 	@{ cat $(FLAT_STAGE_SDC_shift); echo 'set_false_path -from [get_ports rst_n]'; } > $(TIMING_NEGATIVE)/input/stage_exception.sdc
+	@awk '$$1 != "wire" && $$2 ~ /^\\$(lastword $(FLAT_PARTITIONS))\// {skip = 1} !skip {print} skip && /\);$$/ {skip = 0}' \
+	  $(FLAT_NETLIST) > $(TIMING_NEGATIVE)/input/partition_missing.v
+	@! cmp -s $(FLAT_NETLIST) $(TIMING_NEGATIVE)/input/partition_missing.v
 	@$(call timing_expect_fault,setup,check-flat-timing,negative slack in func at slow,\
-	  FLAT_MODES=func FLAT_CORNERS=slow FLAT_SDC_func=$(TIMING_NEGATIVE)/input/short_period.sdc)
+	  FLAT_MODES=func FLAT_CORNERS=slow FLAT_SDC_func_slow=$(TIMING_NEGATIVE)/input/short_period.sdc)
 	@$(call timing_expect_fault,hold,check-flat-timing,negative slack in func at fast,\
-	  FLAT_MODES=func FLAT_CORNERS=fast FLAT_SDC_func=$(TIMING_NEGATIVE)/input/hold_margin.sdc)
+	  FLAT_MODES=func FLAT_CORNERS=fast FLAT_SDC_func_fast=$(TIMING_NEGATIVE)/input/hold_margin.sdc)
 	@$(call timing_expect_fault,missing,check-flat-timing,missing input: $(TIMING_NEGATIVE)/input/final.spef,\
-	  FLAT_MODES=shift FLAT_CORNERS=slow FLAT_STAGE_SPEF=$(TIMING_NEGATIVE)/input/final.spef)
+	  FLAT_MODES=shift FLAT_CORNERS=slow FLAT_SPEF_slow=$(TIMING_NEGATIVE)/input/final.spef)
+	@$(call timing_expect_fault,corner,check-flat-timing,parasitics of corner fast in a slow session,\
+	  FLAT_MODES=func FLAT_CORNERS=slow FLAT_SPEF_slow=$(FLAT_SPEF_fast))
+	@$(call timing_expect_fault,partition,check-flat-timing,no cell of partition $(lastword $(FLAT_PARTITIONS)) in the flat netlist,\
+	  FLAT_MODES=func FLAT_CORNERS=typ FLAT_NETLIST=$(TIMING_NEGATIVE)/input/partition_missing.v)
 	@$(call timing_expect_fault,exception,check-flat-timing,partition SDC holds set_false_path,\
 	  FLAT_MODES=shift FLAT_CORNERS=fast FLAT_STAGE_SDC_shift=$(TIMING_NEGATIVE)/input/stage_exception.sdc)
 	@$(call slow_clock_cell,$(TIMING_NEGATIVE)/input/slow_leaf.v,$(stage_clock_net))
 	@$(call timing_expect_fault,skew,check-clocks,core skew over the limit at slow,\
-	  CLOCK_CORNERS=slow FLAT_TOP_NETLIST=$(TIMING_NEGATIVE)/input/slow_leaf.v)
+	  CLOCK_CORNERS=slow FLAT_NETLIST=$(TIMING_NEGATIVE)/input/slow_leaf.v)
 	@$(call timing_expect_fault,insertion,check-clocks,core insertion over the limit at slow,\
 	  CLOCK_CORNERS=slow CLOCK_INSERTION_LIMIT=4.0)
 	@$(call slow_clock_cell,$(TIMING_NEGATIVE)/input/slow_forward.v,$(CLOCK_FORWARDED))
 	@$(call timing_expect_fault,forwarded,check-clocks,clk_axi_out to AXI registers over the limit at slow,\
-	  CLOCK_CORNERS=slow FLAT_TOP_NETLIST=$(TIMING_NEGATIVE)/input/slow_forward.v)
+	  CLOCK_CORNERS=slow FLAT_NETLIST=$(TIMING_NEGATIVE)/input/slow_forward.v)
 	@$(call timing_expect_fault,registers,check-clocks,core registers: ,\
 	  CLOCK_CORNERS=slow CLOCK_CORE=clk_mdmn)
+	@( ! $(MAKE) --no-print-directory check-flat-signoff FLAT_SIGNOFF_LIMIT=0.001 > $(TIMING_NEGATIVE)/signoff.log 2>&1 ) \
+	  && grep -q ' FAIL$$' $(TIMING_NEGATIVE)/signoff.log && echo "failed as expected, signoff: a row over 1 ps" \
+	  || { echo "did not fail as expected, signoff"; tail -20 $(TIMING_NEGATIVE)/signoff.log; false; }
