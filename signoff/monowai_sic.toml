@@ -136,3 +136,19 @@ hold   = { scan_en = 0, "u_stage*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL ties scan_out low, and the chains through the partitions rewire their scan inputs, which each partition ignores with scan_en low"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/views/lef/monowai_sic.lef"
+built     = "build/handoff/lef/monowai_sic.lef"
+
+[[rebuilt]]
+committed = "handoff/views/lib/monowai_sic_*.lib"
+built     = "build/handoff/lib/monowai_sic_*.lib"
+
+[[rebuilt]]
+committed = "handoff/views/sdc/monowai_sic_*.sdc"
+built     = "build/handoff/sdc/monowai_sic_*.sdc"

@@ -61,3 +61,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/views/lef/sic_stage.lef"
+built     = "build/handoff/lef/sic_stage.lef"
+
+[[rebuilt]]
+committed = "handoff/views/lib/sic_stage_*.lib"
+built     = "build/handoff/lib/sic_stage_*.lib"
+
+[[rebuilt]]
+committed = "handoff/views/sdc/sic_stage_budgets_*.sdc"
+built     = "build/handoff/sdc/sic_stage_budgets_*.sdc"
