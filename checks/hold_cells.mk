@@ -28,4 +28,5 @@ report-hold-cells:
 	$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(call hold_session,$(mode),$(corner)) && )) true
 	$(PYTHON) checks/hold_cells.py --paths $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),\
 	  $(mode)_$(corner)=$(HOLD_OUT)/hold_paths_$(mode)_$(corner).txt)) \
+	  --registers $(foreach corner,$(HOLD_CORNERS),$(HOLD_OUT)/registers_func_$(corner).txt) \
 	  --signoff $(HOLD_SIGNOFF) --report $(HOLD_OUT)/hold_cells.txt

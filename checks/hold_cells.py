@@ -103,9 +103,17 @@ def unit_of(name):
     return "port " + name if "/" not in name else name.split("/")[0]
 
 
-# Functional clock of each register, from the paths of the functional views
-def functional_clocks(views):
+# Functional clock of each register, from the timer's register lists and
+# the paths of the functional views
+def functional_clocks(views, lists):
     clocks = {}
+    for path in lists:
+        for line in open(path):
+            fields = line.split()
+            if len(fields) != 2:
+                raise CheckError(f"{path}: unparsed line {line.strip()}")
+            clocks.setdefault(fields[0], set()).add(fields[1])
+    clocks = {name: sorted(found)[0] for name, found in clocks.items() if len(found) == 1}
     for view in views:
         for cell in view.values():
             path = cell["path"]
@@ -181,6 +189,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--paths", nargs="+", required=True, help="VIEW=FILE for each mode and corner")
     parser.add_argument("--signoff", required=True)
+    parser.add_argument("--registers", nargs="+", required=True, help="register clock lists of the functional views")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -203,7 +212,11 @@ def main():
             report.write(f"ERROR {error}\nresult FAIL\n")
         return 1
 
-    clocks = functional_clocks(views)
+    try:
+        clocks = functional_clocks(views, args.registers)
+    except (CheckError, OSError) as error:
+        print(f"ERROR {error}")
+        return 1
     groups = defaultdict(list)
     for cell in cells.values():
         label = classify(cell["path"], clocks) if cell["path"] else "no hold path"

@@ -57,4 +57,15 @@ foreach cell $cells {
   puts $report $text
 }
 close $report
+
+# Functional clock of every register, for paths that bind in shift mode
+if {$::env(HOLD_MODE) eq "func"} {
+  set registers [open $out/registers_$::env(HOLD_VIEW).txt w]
+  foreach clock [all_clocks] {
+    foreach register [all_registers -cells -clock $clock] {
+      puts $registers "[get_full_name $register] [get_name $clock]"
+    }
+  }
+  close $registers
+}
 puts "hold cells traced: [llength $cells]"
