@@ -170,7 +170,38 @@ outputs: res_out_*, sym_*, scan_out (output delay)       35%    5.510      26.0
 A split of 30% for inputs and 40% for outputs would let a sender and a
 receiver that each meet their budget miss the hop by 10% of the period.
 
-6 Electrical limits
+6 Budgets of both levels
+========================
+
+The port budgets of both levels are collected below, as the hand-off SDCs
+hold them. All minimum delays are 0. A budget that counts from the mean
+register arrival is written in the top's hand-off SDC with the arrival of
+the reference register added, so its value there differs by corner.
+
+===========  =====  ==========================================  ===========  ==========  ===========  ==========================
+Level        Mode   Ports                                       Clock        Input (ns)  Output (ns)  Counted from
+===========  =====  ==========================================  ===========  ==========  ===========  ==========================
+monowai_sic  func   smp_*                                       clk_mdmn     10.2        -            mean register arrival
+monowai_sic  func   est_valid, est_tag, est_data                clk_mdmn     12.7        -            mean register arrival
+monowai_sic  func   est_ready                                   clk_mdmn     -           12.7         mean register arrival
+monowai_sic  func   res_*, sym_*                                clk_mdms     -           11.4         mean register arrival
+monowai_sic  func   axi_*                                       clk_axi_out  8.5         7.6          clk_axi_out at the pin
+monowai_sic  func   scan_in, scan_out [0], [4:7]                clk_core     4.239       4.239        mean register arrival
+monowai_sic  func   scan_in, scan_out [1]                       clk_axi      8.477       8.477        mean register arrival
+monowai_sic  func   scan_in, scan_out [2]                       clk_mdmn     12.716      12.716       mean register arrival
+monowai_sic  func   scan_in, scan_out [3]                       clk_mdms     12.716      12.716       mean register arrival
+monowai_sic  shift  every data and scan port                    clk_scan     16.0        16.0         mean register arrival
+sic_stage    func   inputs: rst_n, stage_id, nsp_*, res_in_*,   clk_core     3.815       5.510        clock at the partition pin
+                    scan_in; outputs: res_out_*, sym_*,
+                    scan_out
+sic_stage    shift  the same ports                              clk_scan     18.0        26.0         clock at the partition pin
+===========  =====  ==========================================  ===========  ==========  ===========  ==========================
+
+The partition's output figures are output delays, so an output must leave
+within 35% of the period (2.967 ns in func). The hand-off files are
+sdc/monowai_sic_MODE_CORNER.sdc and sdc/sic_stage_budgets_MODE.sdc.
+
+7 Electrical limits
 ===================
 
 The limits below hold on every net of both levels.
@@ -187,7 +218,7 @@ PLL CLK load         0.04 pF     the PLL's output limit, in its Liberty view
 
 No limit is set on clock-path transitions beyond the sign-off's own.
 
-7 Exceptions
+8 Exceptions
 ============
 
 Each exception stands in the SDC with its reason right above it. The table
@@ -222,7 +253,7 @@ that announces it. The same bound on a reset is far below the shortest reset
 of 110 ns. No clock group or full false path is used, so every crossing keeps
 a bound.
 
-8 PLL views
+9 PLL views
 ===========
 
 The PLL black box sic_pll is 180 x 150 um, of class BLOCK, and is described
