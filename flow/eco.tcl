@@ -32,9 +32,37 @@ remove_fillers
 set before [placement]
 global_route -start_incremental
 
+# A clock buffer whose loads see more than the slew limit is sized up one
+# step. The divider's tap drives a long wire from an upper tree level.
+set buffer_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set step [lsearch $buffer_steps [[$driver getMaster] getName]]
+  if {$step < 0 || $step == [llength $buffer_steps] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [$iterm getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$worst > $eco_clock_slew} {
+    replace_cell [get_cells [$driver getName]] [lindex $buffer_steps [expr {$step + 1}]]
+    note "clock buffer sized up" [format "%s, %.3f ns" [$driver getName] $worst]
+  }
+}
+
+# The global routes that the routing stage repaired on run longer once
+# detailed, so slew and load are repaired again ahead of the slack.
 unset_case_analysis $enable_port
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup {*}$repair_setup_flags -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 $enable_port
 detailed_placement
 

@@ -24,6 +24,8 @@ file mkdir $build/timing
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {slew cap} -digits 3 > $build/timing/${name}_setup.txt
 report_checks -path_delay min -sort_by_slack -group_path_count 3 -fields {slew cap} -digits 3 > $build/timing/${name}_hold.txt
 
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $build/timing/${name}_electrical.txt
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
 set figures [open $build/timing/$name.txt w]
