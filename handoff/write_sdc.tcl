@@ -139,12 +139,14 @@ puts $sdc_out "# [string repeat = 76]"
 if {[dict size $arrivals]} {
   puts $sdc_out ""
   puts $sdc_out "# Port budgets that count from the mean register arrival carry the arrival of"
-  puts $sdc_out "# the register nearest that mean, measured on the routed top in this corner."
+  puts $sdc_out "# the register nearest that mean, measured on the routed top in this corner"
+  puts $sdc_out "# and counted from the clock at its source."
   puts $sdc_out "#"
-  puts $sdc_out [format "# %-12s %-60s %8s %8s" clock "reference pin" early late]
+  set width [tcl::mathfunc::max {*}[lmap values [dict values $arrivals] {string length [lindex $values 0]}]]
+  puts $sdc_out [format "# %-12s %-*s %8s %8s" clock $width "reference pin" early late]
   dict for {clock values} $arrivals {
     lassign $values pin early late
-    puts $sdc_out [format "# %-12s %-60s %8.4f %8.4f" $clock $pin $early $late]
+    puts $sdc_out [format "# %-12s %-*s %8.4f %8.4f" $clock $width $pin $early $late]
   }
 }
 

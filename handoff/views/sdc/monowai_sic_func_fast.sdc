@@ -4,13 +4,14 @@
 # ============================================================================
 
 # Port budgets that count from the mean register arrival carry the arrival of
-# the register nearest that mean, measured on the routed top in this corner.
+# the register nearest that mean, measured on the routed top in this corner
+# and counted from the clock at its source.
 #
-# clock        reference pin                                                   early     late
-# clk_mdmn     u_sample_path.u_sample_fifo.memory[7][58]$_DFFE_PP0P_/CLK      0.4860   0.5379
-# clk_mdms     u_residual_egress.res_data[41]$_DFFE_PP0P_/CLK                 1.5295   1.6916
-# clk_core     u_meter_pre.slot_data[59]$_DFFE_PP0P_/CLK                      1.5677   1.7337
-# clk_axi      u_register_file.axi_bvalid$_DFFE_PP0P_/CLK                     0.3115   0.3452
+# clock        reference pin                                                early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[7][58]$_DFFE_PP0P_/CLK   0.4860   0.5379
+# clk_mdms     u_residual_egress.res_data[41]$_DFFE_PP0P_/CLK              1.5295   1.6916
+# clk_core     u_meter_pre.slot_data[59]$_DFFE_PP0P_/CLK                   1.5677   1.7337
+# clk_axi      u_register_file.axi_bvalid$_DFFE_PP0P_/CLK                  0.3115   0.3452
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks

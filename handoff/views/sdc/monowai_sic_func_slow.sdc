@@ -4,13 +4,14 @@
 # ============================================================================
 
 # Port budgets that count from the mean register arrival carry the arrival of
-# the register nearest that mean, measured on the routed top in this corner.
+# the register nearest that mean, measured on the routed top in this corner
+# and counted from the clock at its source.
 #
-# clock        reference pin                                                   early     late
-# clk_mdmn     u_estimate_fifo.memory[6][13]$_DFFE_PP0P_/CLK                  1.1552   1.2776
+# clock        reference pin                                                                          early     late
+# clk_mdmn     u_estimate_fifo.memory[6][13]$_DFFE_PP0P_/CLK                                         1.1552   1.2776
 # clk_mdms     u_residual_egress.u_residual_fifo.u_write_pointer_sync.first_stage[1]$_DFF_PP0_/CLK   3.4572   3.8215
-# clk_core     scan_lockup_12_scan_in_0_/GATE_N                               3.5781   3.9556
-# clk_axi      u_register_file.cfg_data_lo[9]$_DFFE_PP0P_/CLK                 0.7403   0.8183
+# clk_core     scan_lockup_12_scan_in_0_/GATE_N                                                      3.5781   3.9556
+# clk_axi      u_register_file.cfg_data_lo[9]$_DFFE_PP0P_/CLK                                        0.7403   0.8183
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks

@@ -4,13 +4,14 @@
 # ============================================================================
 
 # Port budgets that count from the mean register arrival carry the arrival of
-# the register nearest that mean, measured on the routed top in this corner.
+# the register nearest that mean, measured on the routed top in this corner
+# and counted from the clock at its source.
 #
-# clock        reference pin                                                   early     late
-# clk_mdmn     u_estimate_fifo.memory[4][1]$_DFFE_PP0P_/CLK                   0.7269   0.8049
-# clk_mdms     u_residual_egress.res_data[41]$_DFFE_PP0P_/CLK                 2.2322   2.4690
-# clk_core     u_clock_reset.u_core_reset_sync.stages[0]$_DFF_PP0_/CLK        2.3051   2.5505
-# clk_axi      u_register_file.noise_post[7]$_DFFE_PP0P_/CLK                  0.4651   0.5158
+# clock        reference pin                                              early     late
+# clk_mdmn     u_estimate_fifo.memory[4][1]$_DFFE_PP0P_/CLK              0.7269   0.8049
+# clk_mdms     u_residual_egress.res_data[41]$_DFFE_PP0P_/CLK            2.2322   2.4690
+# clk_core     u_clock_reset.u_core_reset_sync.stages[0]$_DFF_PP0_/CLK   2.3051   2.5505
+# clk_axi      u_register_file.noise_post[7]$_DFFE_PP0P_/CLK             0.4651   0.5158
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks

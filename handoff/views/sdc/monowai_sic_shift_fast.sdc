@@ -4,10 +4,11 @@
 # ============================================================================
 
 # Port budgets that count from the mean register arrival carry the arrival of
-# the register nearest that mean, measured on the routed top in this corner.
+# the register nearest that mean, measured on the routed top in this corner
+# and counted from the clock at its source.
 #
-# clock        reference pin                                                   early     late
-# clk_scan     u_sample_path.u_sample_fifo.memory[2][6]$_DFFE_PP0P_/CLK       1.7281   1.9108
+# clock        reference pin                                               early     late
+# clk_scan     u_sample_path.u_sample_fifo.memory[2][6]$_DFFE_PP0P_/CLK   1.7281   1.9108
 
 # ----------------------------------------------------------------------------
 # Clocks

@@ -4,9 +4,10 @@
 # ============================================================================
 
 # Port budgets that count from the mean register arrival carry the arrival of
-# the register nearest that mean, measured on the routed top in this corner.
+# the register nearest that mean, measured on the routed top in this corner
+# and counted from the clock at its source.
 #
-# clock        reference pin                                                   early     late
+# clock        reference pin                                                    early     late
 # clk_scan     u_clock_reset.u_south_core_reset_sync.stages[1]$_DFF_PP0_/CLK   4.0775   4.5076
 
 # ----------------------------------------------------------------------------
