@@ -83,8 +83,15 @@ def stage_plan(settings, lefs, stat_path):
     share = number(settings, "fp_band_a_share")
     est0_y = snap_down(ib_y + ib["height"] + halo + share * free - y0, ROW_HEIGHT) + y0
     est1_y = est0_y + snap_up(est0["height"], ROW_HEIGHT)
-    for block, y, orient in ((ib, ib_y, "MX"), (est0, est0_y, "R0"), (est1, est1_y, "MX"), (hist, hist_y, "R0")):
-        placed.append(dict(block, x=round(x0, 3), y=round(y, 3), orient=orient))
+
+    # Both estimate copies take one write word on pins that face opposite
+    # bands, so each write bit and every net between the bands turns round an
+    # end of the pair. The pair stands off the core edge, so that the turn at
+    # the west end gets a channel wider than the die margin.
+    pair_x = x0 + snap_up(number(settings, "fp_pair_west_channel"), SITE_WIDTH)
+    for block, x, y, orient in ((ib, x0, ib_y, "MX"), (est0, pair_x, est0_y, "R0"), (est1, pair_x, est1_y, "MX"),
+                                (hist, x0, hist_y, "R0")):
+        placed.append(dict(block, x=round(x, 3), y=round(y, 3), orient=orient))
 
     band_a = (ib_y + ib["height"] + halo, est0_y - halo)
     band_b = (est1_y + est1["height"] + halo, hist_y - halo)
@@ -106,6 +113,7 @@ def stage_plan(settings, lefs, stat_path):
     print(f"band A                  {band_a[0]:9.2f} to {band_a[1]:.2f} um")
     print(f"band B                  {band_b[0]:9.2f} to {band_b[1]:.2f} um")
     print(f"east column             {east_column[0]:9.2f} to {east_column[1]:.2f} um")
+    print(f"estimate pair           {pair_x - x0:12.2f} um off the west core edge")
     return {
         "die": [0.0, 0.0, die_width, die_height],
         "core": [round(x0, 3), round(y0, 3), round(x1, 3), round(y1, 3)],
