@@ -80,3 +80,11 @@ not repeated), the whole sign-off on these layouts, GDS, LVS and antenna
 checks of the hand-off layout, and the flat netlist against the hierarchical
 one by an equivalence check. The manifest is not compared by the sign-off,
 because it names the commit and so changes with every build.
+
+The layouts were then rebuilt on commit d191518, and the hand-off, the flat
+check and ``signoff run --only slack`` of both levels were repeated on them.
+Every row was again within 20 ps, the largest difference +0.9 ps (func setup
+at slow, flat +0.098 ns against the top's +0.097 ns). The func setup at fast
+no longer ends at a scan output (flat +2.361 ns, sign-off +2.361 ns).
+handoff/views holds the views of this second build. The negative cases were
+not repeated on it.

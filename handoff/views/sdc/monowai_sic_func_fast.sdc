@@ -8,10 +8,10 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                                                early     late
-# clk_mdmn     u_sample_path.u_sample_fifo.memory[7][58]$_DFFE_PP0P_/CLK   0.4860   0.5379
-# clk_mdms     u_residual_egress.res_data[41]$_DFFE_PP0P_/CLK              1.5295   1.6916
-# clk_core     u_meter_pre.slot_data[59]$_DFFE_PP0P_/CLK                   1.5677   1.7337
-# clk_axi      u_register_file.axi_bvalid$_DFFE_PP0P_/CLK                  0.3115   0.3452
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[1][37]$_DFFE_PP0P_/CLK   0.4617   0.5113
+# clk_mdms     u_residual_egress.res_data[37]$_DFFE_PP0P_/CLK              1.5569   1.7222
+# clk_core     u_north_spine.spine_b_data[42]$_DFF_PP0_/CLK                1.6396   1.8132
+# clk_axi      u_register_file.push_data[56]$_DFFE_PP0P_/CLK               0.3497   0.3874
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 10.7379 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.486 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.2379 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.486 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 12.214 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.5379 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.7113 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.4617 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.2113 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.4617 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 12.2383 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.5113 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.8705 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.6916 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.8431 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.7222 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 5.9727 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 1.5677 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.6713 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.7337 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.0522 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 1.6396 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 2.5994 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.8132 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.8222 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.3115 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.1655 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.3452 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.8644 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.3497 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.1273 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.3874 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.2539 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.486 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 12.23 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.5379 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.2273 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.4617 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 12.2543 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.5113 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.4076 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.5295 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 11.1865 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.6916 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.4382 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.5569 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 11.1591 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.7222 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
