@@ -251,9 +251,9 @@ $(STAGE_VIEW_FILES): stage-views ;
 $(STAGE_BUILD)/final.gds: stage-gds ;
 .PHONY: stage-views stage-gds
 stage-views:
-	$(MAKE) LEVEL=sic_stage BUILD=$(STAGE_BUILD) views
+	$(MAKE) LEVEL=sic_stage BUILD=$(STAGE_BUILD) CFG=flow/sic_stage.cfg views
 stage-gds:
-	$(MAKE) LEVEL=sic_stage BUILD=$(STAGE_BUILD) $(STAGE_BUILD)/final.gds
+	$(MAKE) LEVEL=sic_stage BUILD=$(STAGE_BUILD) CFG=flow/sic_stage.cfg $(STAGE_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Core clock over both levels, flat
