@@ -44,7 +44,7 @@ tool's tree. A trunk would need its regions balanced on extracted
 parasitics, which the flow's order (tree before routing) does not give.
 
 =========================================
-Run 12: second trial of the clock trunk
+Run 15: second trial of the clock trunk
 =========================================
 
 Run 7 padded each region to the partitions on placement estimates, and

@@ -1,5 +1,5 @@
 =====================================================
-Run 12: hand-off views and flat timing on them
+Run 13: hand-off views and flat timing on them
 =====================================================
 
 ``make handoff-files`` was run on the layouts of commit 57b4bc0 (flow with

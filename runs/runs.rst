@@ -22,4 +22,12 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 9      monowai_sic          0f9894d        sign-off OPEN     +0.026  0.000   +0.054  0         0      -           level_signoff.rst
 10     both, flat           0f9894d        own checks        +0.053  0.000   +0.021  -         -      -           own_checks.rst
 11     both                 9d5cc69        make signoff      +0.026  0.000   +0.021  0         0      -           make_signoff.rst
+12     sic_stage            d191518        slack, clocks     +0.481  0.000   +0.101  54        -      -           flow_signoff.rst
+12     monowai_sic          d191518        slack, clocks     +0.097  0.000   +0.149  -         -      -           flow_signoff.rst
+13     both, hand-off       4a79392        hand-off views    -       -       -       -         -      -           handoff.rst
+14     sic_stage            6e7feb5        routing           +0.534  0.000   +0.100  0         0      -           partition_overflow.rst
+15     monowai_sic          78c0a07        routing (trial)   +0.000  0.000   +0.123  -         0      -           clock_trunk.rst
+16     monowai_sic          0f9894d        hold cell report  -       -       -       -         -      -           hold_cells.rst
+17     both                 56fca63        metal density     -       -       -       -         -      -           density.rst
+18     monowai_sic          05dee3a        mutants           -       -       -       -         -      -           mutants.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
