@@ -4,12 +4,12 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-The picture shows the routed top level of runs 8 and 9. The figures below come from the runs named in the last column, on the flow of commit 0f9894d and the RTL of commit 4337c3b. The partition is signed off. The top passes every sign-off check but the mutant bar, so the top, and with it the design, is **not signed off**.
+The picture shows the routed top level of runs 8 and 9. The figures below come from the runs named in the last column: the whole sign-off runs 8 and 9 at commit 0f9894d, and run 12 on the layouts of commit d191518 (the flow with extraction at the sign-off's RC corners and repair on the routed layout), which were checked with the sign-off's slack, electrical and clock checks only. At commit 0f9894d the partition was signed off and the top passed every check but the mutant bar. **No whole sign-off has been run since d191518, so nothing at the current commit is signed off.**
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.484 ns (partition), +0.026 ns (top), +0.053 ns (both levels flat) | sign-off, runs 8 to 10 |
-| Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.021 ns (partition), +0.054 ns (top), +0.021 ns (flat) | sign-off, runs 8 to 10 |
+| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.481 ns (partition), +0.097 ns (top); flow within 2 ps of sign-off in every mode and corner | sign-off slack check, run 12 (d191518) |
+| Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.101 ns (partition), +0.149 ns (top) | sign-off slack check, run 12 (d191518) |
 | Throughput | at most 96 core cycles per chip | 96 | testbench run test=workload |
 | Partition size | about 17,000 cells (USERS 6 to 8), at most 34,000 | 27,783 logic cells at USERS = 6 | sign-off size, run 8 |
 | Top size | about 13,000 cells, at most 26,000 | 13,726 logic cells (23,490 placed with tree, hold and port buffers) | sign-off size, run 9 |
@@ -27,11 +27,16 @@ The picture shows the routed top level of runs 8 and 9. The figures below come f
 
 ## Status
 
-Closed: the specification and its review record, the reference model, the RTL of both levels, the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing and GDS of both levels, and the project's own checks. The RTL is frozen at commit 4337c3b (doc/interface.rst, section 1), with the outline derived in doc/plan.rst, section 2.2. The partition `sic_stage` is signed off: its whole run with `--record` gave SIGNOFF PASS (runs/level_signoff.rst, figures in runs/signoff.csv). The top's whole run with `--record` gave SIGNOFF OPEN, with every check passed but mutants.
+Closed: the specification and its review record, the reference model, the RTL of both levels, the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing, repair on the routed layout and GDS of both levels, the hand-off views (`make handoff`, run 13) and the project's own checks. The RTL is frozen at commit 4337c3b (doc/interface.rst, section 1), with the outline derived in doc/plan.rst, section 2.2, and now bound as a goal on die area in both limit files. The last whole sign-off runs (8 and 9, commit 0f9894d) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open only on mutants. Since then the flow extracts at the sign-off's RC corners and repairs on the routed layout (run 12): the partition's fast hold went from +0.021 to +0.101 ns and the top's setup from +0.026 to +0.097 ns, within 2 ps of the sign-off's own slack check, which passed with the electrical and clock checks at both levels.
 
-Open, in signoff/pending: the top's mutant bar, 23 of 30 caught against 26. Of the seven survivors, five leave every port unchanged and two move only clock phase, which the specification does not fix, so no test that follows the specification can catch them (the reasons are in the pending row). The hand-off views are built by `make handoff`, from the layout that is not signed off.
+Open:
+- No whole sign-off, and no `make signoff` from a clean checkout, was run on the layouts of d191518 or later, so DRC, LVS, antenna, drop, gate-level simulation and the record check of the current layouts are unread, and neither level is signed off at the current commit.
+- The top's mutant bar, 23 of 30 caught against 26 (signoff/pending, runs/mutants.rst). With patience 10 the check's proofs kept their 20 s and 45 s CPU limits. The stand-in proofs of the survivors (checks/mutant_standin.py) are not all decided.
+- The partition floorplan change that removes the 54 tracks of global-route overflow (run 14, commit 6e7feb5) came after the checked layouts and has been run through routing only.
+- The second clock trunk trial (run 15) beat the tool's tree on insertion and skew but left setup at 0.000 ns, so the core tree stays the tree builder's.
+- `signoff run --release` was not run on either level.
 
-Weaknesses: hold at the partition's fast corner is thin (+0.021 ns), and so is the top's setup on the reset into the partitions (+0.026 ns). Metal density is not checked. The antenna check was also run with a stricter copy of the kit's deck on the merged top GDS, with no marker (runs/level_signoff.rst). A designed clock trunk was tried and missed the skew limit (runs/clock_trunk.rst), so the core tree is the tree builder's. The flow extracts once at nominal, which reads the top's shift hold 0.07 ns worse than the sign-off's extraction. doc/design_review.rst lists the review findings and what covers them.
+Weaknesses: the top's setup (+0.097 ns) is 3 ps short of the +0.10 ns aim. The top carries 1,779 hold cells (2,127 at run 9), most of them bought at the tree stage's 0.15 ns margin and met without them once routed (runs/hold_cells.rst); a margin of 0.05 ns gave 1,287 in a trial that no sign-off read. Metal density is reported, not filled (runs/density.rst). doc/design_review.rst lists the review findings and what covers them.
 
 ## Use
 
@@ -57,6 +62,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | model/ | the bit-exact reference model |
 | constraints/, views/ | SDC by level and mode; the PLL's LEF and Liberty |
 | flow/, tools/ | layout scripts and settings; the tool include and synthesis script |
-| checks/ | the project's own checks: flat timing, clocks, utilization, PLL, scan shift and four-state simulation |
+| handoff/ | scripts of the hand-off views, and the views the repository holds (handoff/views, refreshed by `make handoff-commit`) |
+| checks/ | the project's own checks: flat timing, clocks, utilization, PLL, scan shift, four-state simulation, metal density, hold cells by class, mutant stand-ins |
 | signoff/, designs/, design.json | sign-off configuration, the specification's limits and pending items |
 | runs/ | run table and run records |
