@@ -61,6 +61,7 @@ def main():
         "[script]",
         f"read -formal {names}",
         f"prep -top {args.top}",
+        "setundef -zero",
         "",
         "[files]",
         *[str(source) for source in sources],

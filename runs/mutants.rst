@@ -79,9 +79,9 @@ the cycle inputs where the module takes them.
 Case                   Module                  Result
 =====================  ======================  ===================================
 late_word_21           sic_stage_input         proved (STANDIN PASS, seconds)
-window_last_reset      sic_stage_north         see section 4
+window_last_reset      sic_stage_north         ERROR, no model (section 4)
 res_out_valid_reset    sic_stage_east          undecided after 600 s, fails
-regen_window_caught    sic_stage_north         negative case, see section 4
+regen_window_caught    sic_stage_north         negative case, ERROR (section 4)
 =====================  ======================  ===================================
 
 The east proof also stayed undecided for 150 s with signal correspondence
@@ -90,15 +90,19 @@ merged, so pdr must find that they stay equal. Survivors 17 and 22 need the
 SRAM with every reader of its data, which is nearly the whole partition, and
 have no stand-in.
 
-4 Runs still open
-=================
+4 Open faults of the stand-in check
+===================================
 
-The negative case regen_window_caught (survivor 97 of the control draw,
-caught by test=delay_jump) and window_last_reset were started at the end of
-this work with a 400 s limit. Their results are not recorded here, so
-neither the north stand-in nor the negative case of the stand-in check has
-been seen to give its answer. Run ``make check-mutants-standin`` and
-``make check-mutants-standin-negative`` before relying on them.
+The north harness does not build a model: window_last_reset and the
+negative case regen_window_caught (survivor 97 of the control draw, caught
+by test=delay_jump) both end in ERROR, because the design still holds x or
+z bits when the AIG is written, with and without ``setundef -zero`` after
+prep. The negative target therefore fails as a target rather than failing as
+it must, and the check has not yet been seen to fail on a mutant that the
+bench catches. As a probe, a patch of sic_stage_input that inverts bit 21
+without the toggle in its hold path was found different (FAIL, a
+counterexample), so the input harness is not empty. That probe patch is in
+build/ only.
 
 5 Pending row
 =============
@@ -111,7 +115,7 @@ Replacement text for the row monowai_sic:mutants in signoff/pending:
     the module analyses none at 45 s (for 2 a difference inside its module
     only). None changes a port of the top. make check-mutants-standin proves
     2 equal at the ports of sic_stage_input; the stand-in of 6 is undecided
-    after 600 s and those of 4, 17 and 22 are not proved. 25 and 26 were
+    after 600 s, that of 4 does not build, and 17 and 22 have none. 25 and 26 were
     decided as different at pins of cut-out cells (A0 of the core clock
     mux, REF of u_pll) and move only clock phase, which the specification
     does not fix for users.
