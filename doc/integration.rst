@@ -272,20 +272,31 @@ The block is handed over without metal fill and leaves the fill to the chip.
 10.1 Metal density
 ------------------
 
-The metal density of each layer is measured by ``make check-density``. The
-figures are not yet entered, and the table below stays open until they are.
+The block is handed over without metal fill, so the chip's fill must bring
+every layer within the kit's density rules over the block. The table gives
+the metal density of each routing layer of the block (the top merged with
+the four partitions), over the whole die and over windows of 800 x 800 um
+stepped by 400 um, with a last row and column of windows flush with the
+upper and right edges. The global limits are those of rules M1.j and M1.k,
+Mn.j and Mn.k, TM1.c and TM1.d, and TM2.c and TM2.d of the kit's layout
+rules, and the window limits those of MnFil.h and MnFil.k, which apply to
+Metal1 to Metal5 only. The figures come from ``make check-density`` on
+commit 56fca63 (runs/density.rst).
 
-==========  ======  ==========  ==========
-Layer       Die     Window min  Window max
-==========  ======  ==========  ==========
-Metal1      open    open        open
-Metal2      open    open        open
-Metal3      open    open        open
-Metal4      open    open        open
-Metal5      open    open        open
-TopMetal1   open    open        open
-TopMetal2   open    open        open
-==========  ======  ==========  ==========
+==========  ======  ==========  ==========  ============  ============
+Layer       Die     Window min  Window max  Global limit  Window limit
+==========  ======  ==========  ==========  ============  ============
+Metal1      38.0%   36.7%       40.7%       35 to 60%     25 to 75%
+Metal2      11.1%   5.9%        17.8%       35 to 60%     25 to 75%
+Metal3      14.0%   6.7%        20.9%       35 to 60%     25 to 75%
+Metal4      10.7%   6.0%        19.6%       35 to 60%     25 to 75%
+Metal5      7.7%    2.6%        13.0%       35 to 60%     25 to 75%
+TopMetal1   9.6%    6.6%        11.8%       25 to 70%     none
+TopMetal2   30.9%   29.0%       31.9%       25 to 70%     none
+==========  ======  ==========  ==========  ============  ============
+
+Metal2 to Metal5 and TopMetal1 are below the kit's minimum, over the die and
+in every window, and Metal1 and TopMetal2 are within their limits.
 
 11 Open items
 =============
