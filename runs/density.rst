@@ -78,7 +78,7 @@ top.
 4 Not checked
 =============
 
-The layouts in build/ were rebuilt by other flow runs during this work. The
+The layouts in build/ were rebuilt by later flow runs around this run. The
 figures above come from the check's run on the GDS files written at 10:51
 (partition) and 10:54 (top), which were rebuilt again at 11:36 and 11:38,
 and the check was not run on those. An earlier run that overlapped the
