@@ -361,25 +361,26 @@ versions:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels from the RTL to GDS, the sign-off command on each, then the
-# project's own checks, with flat timing on the sign-off's own extraction of
-# each corner, and each check's negative cases. Every step runs even when an
+# Both levels from the RTL to GDS with their hand-off views, the sign-off
+# command on each, then the project's own checks, with flat timing on the
+# handed-off netlist and parasitics against the sign-off's figures, and each
+# check's negative cases. Every step runs even when an
 # earlier one fails, and the target fails if any did. A level counts only
 # with SIGNOFF PASS.
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_FLAGS  ?=
-OWN_CHECKS     := check-flat-timing check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state
+OWN_CHECKS     := check-flat-timing check-flat-signoff check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state \
+                  check-density check-bench-slots
 # Each check once on bad inputs, where it must fail
 NEGATIVE_CHECKS := check-timing-negative check-utilization-negative check-pll-negative \
-                   check-scan-shift-negative check-four-state-negative
-SIGNOFF_SPEF    = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+                   check-scan-shift-negative check-four-state-negative check-density-negative \
+                   check-bench-slots-negative
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=sic_stage finish views
-	$(MAKE) LEVEL=monowai_sic finish
+	$(MAKE) handoff
 	@failed=""; \
 	for level in sic_stage monowai_sic; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
@@ -388,12 +389,8 @@ signoff:
 	  tail -1 $(SIGNOFF_OUT)_$$level.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check \
-	    FLAT_TOP_SPEF_slow=$(call SIGNOFF_SPEF,monowai_sic,slow) \
-	    FLAT_TOP_SPEF_fast=$(call SIGNOFF_SPEF,monowai_sic,fast) \
-	    FLAT_STAGE_SPEF_slow=$(call SIGNOFF_SPEF,sic_stage,slow) \
-	    FLAT_STAGE_SPEF_fast=$(call SIGNOFF_SPEF,sic_stage,fast) \
-	    > $(SIGNOFF_OUT)_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check FLAT_SIGNOFF_TOP=$(SIGNOFF_OUT)/monowai_sic \
+	    FLAT_SIGNOFF_STAGE=$(SIGNOFF_OUT)/sic_stage > $(SIGNOFF_OUT)_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)_$$check.log)"; \
 	done; \
 	for check in $(NEGATIVE_CHECKS); do \

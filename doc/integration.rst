@@ -310,5 +310,5 @@ The items below are open at hand-off.
   the reference pin gives the timer on an output, so the hand-off SDCs read an
   output path up to 20 ps worse than the sign-off (19.8 ps on scan_out at
   func, fast, runs/handoff.rst).
-- The antenna checks of section 9 and the metal density of section 10 are
-  still to be run on the hand-off layout.
+- The antenna checks of section 9 are still to be run on the hand-off
+  layout.
