@@ -11,7 +11,7 @@ The picture shows the routed top level of runs 8 and 9. The figures below come f
 | Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.481 ns (partition), +0.097 ns (top); flow within 2 ps of sign-off in every mode and corner | sign-off slack check, run 12 (d191518) |
 | Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.101 ns (partition), +0.149 ns (top) | sign-off slack check, run 12 (d191518) |
 | Throughput | at most 96 core cycles per chip | 96 | testbench run test=workload |
-| Partition size | about 17,000 cells (USERS 6 to 8), at most 34,000 | 27,783 logic cells at USERS = 6 | sign-off size, run 8 |
+| Partition size | at most 34,000 cells (twice the first estimate of 17,000) | 27,783 logic cells at USERS = 6, by unit in doc/plan.rst, section 7 | sign-off size, run 8 |
 | Top size | about 13,000 cells, at most 26,000 | 13,726 logic cells (23,490 placed with tree, hold and port buffers) | sign-off size, run 9 |
 | Partition utilization | 52% | 51.76% (routed) | make check-utilization, run 10 |
 | Outline | 4:1, channels at most 25 um | 5688.48 x 1428.84 um (3.98:1), channels 24.96 um | doc/plan.rst 2.2 |
@@ -35,6 +35,7 @@ Open:
 - The partition floorplan change that removes the 54 tracks of global-route overflow (run 14, commit 6e7feb5) came after the checked layouts and has been run through routing only.
 - The second clock trunk trial (run 15) beat the tool's tree on insertion and skew but left setup at 0.000 ns, so the core tree stays the tree builder's.
 - `signoff run --release` was not run on either level.
+- `make signoff` was changed at commit 6bdbf5b (hand-off views first, flat timing on them against the sign-off, the density and slot checks) and has not been run since.
 
 Weaknesses: the top's setup (+0.097 ns) is 3 ps short of the +0.10 ns aim. The top carries 1,779 hold cells (2,127 at run 9), most of them bought at the tree stage's 0.15 ns margin and met without them once routed (runs/hold_cells.rst); a margin of 0.05 ns gave 1,287 in a trial that no sign-off read. Metal density is reported, not filled (runs/density.rst). doc/design_review.rst lists the review findings and what covers them.
 
