@@ -72,12 +72,26 @@ top hold, shift fast (ns)             +0.054       +0.149
 top hold cells (named by the repair)  2,127        1,779
 ====================================  ===========  ===========
 
-4 Not checked
+4 Whole sign-off of the partition (run 19)
+=========================================
+
+The partition's layout of d191518 then went through the whole sign-off with
+``--record`` (build/signoff/sic_stage, 23 minutes), which renewed its rows of
+runs/signoff.csv::
+
+    PASS  mutants      2 of 2 items passed, 944 s
+    figures: ... setup_slack_ns=0.4813 hold_slack_ns=0.10138 ...
+    SIGNOFF PASS sic_stage: 30 passed; not applicable: frozen, levels, faults, record
+
+Static drop was 0.041%, and DRC, LVS, antenna and gate-level simulation
+passed.
+
+5 Not checked
 =============
 
-The whole sign-off was not run on the d191518 layouts, nor on any later
-commit, so DRC, LVS, antenna, drop, gate-level simulation and the record
-check of these layouts are unread. The top's setup is +0.097 ns, short of
+The top's whole sign-off was not run on the d191518 layout, nor was either
+level's on a later commit, so the top's DRC, LVS, antenna, drop, gate-level
+simulation and record check are unread. The top's setup is +0.097 ns, short of
 the +0.10 ns aim by 3 ps. A trial with the tree's hold margin at 0.05 ns in
 place of 0.15 ns (build/exp/hold, on the d191518 partition) gave 1,287 hold
 cells, setup +0.139 ns and hold +0.096 ns at the flow's final timing; it was

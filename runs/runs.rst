@@ -30,4 +30,5 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 16     monowai_sic          0f9894d        hold cell report  -       -       -       -         -      -           hold_cells.rst
 17     both                 56fca63        metal density     -       -       -       -         -      -           density.rst
 18     monowai_sic          05dee3a        mutants           -       -       -       -         -      -           mutants.rst
+19     sic_stage            d191518        sign-off PASS     +0.481  0.000   +0.101  54        0      592,755     flow_signoff.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

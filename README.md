@@ -4,7 +4,7 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-The picture shows the routed top level of runs 8 and 9. The figures below come from the runs named in the last column: the whole sign-off runs 8 and 9 at commit 0f9894d, and run 12 on the layouts of commit d191518 (the flow with extraction at the sign-off's RC corners and repair on the routed layout), which were checked with the sign-off's slack, electrical and clock checks only. At commit 0f9894d the partition was signed off and the top passed every check but the mutant bar. **No whole sign-off has been run since d191518, so nothing at the current commit is signed off.**
+The picture shows the routed top level of runs 8 and 9. The figures below come from the runs named in the last column: the whole sign-off runs 8 and 9 at commit 0f9894d, and run 12 on the layouts of commit d191518 (the flow with extraction at the sign-off's RC corners and repair on the routed layout), which were checked with the sign-off's slack, electrical and clock checks only. At commit 0f9894d the partition was signed off and the top passed every check but the mutant bar. The partition's d191518 layout then passed the whole sign-off (run 19, SIGNOFF PASS). **The top's whole sign-off was not run on it, so the design is not signed off.**
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The picture shows the routed top level of runs 8 and 9. The figures below come f
 Closed: the specification and its review record, the reference model, the RTL of both levels, the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing, repair on the routed layout and GDS of both levels, the hand-off views (`make handoff`, run 13) and the project's own checks. The RTL is frozen at commit 4337c3b (doc/interface.rst, section 1), with the outline derived in doc/plan.rst, section 2.2, and now bound as a goal on die area in both limit files. The last whole sign-off runs (8 and 9, commit 0f9894d) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open only on mutants. Since then the flow extracts at the sign-off's RC corners and repairs on the routed layout (run 12): the partition's fast hold went from +0.021 to +0.101 ns and the top's setup from +0.026 to +0.097 ns, within 2 ps of the sign-off's own slack check, which passed with the electrical and clock checks at both levels.
 
 Open:
-- No whole sign-off, and no `make signoff` from a clean checkout, was run on the layouts of d191518 or later, so DRC, LVS, antenna, drop, gate-level simulation and the record check of the current layouts are unread, and neither level is signed off at the current commit.
+- The partition's layout of d191518 passed the whole sign-off with `--record` (run 19: setup +0.481 ns, hold +0.101 ns, drop 0.041%, DRC and LVS clean). The top's whole sign-off, and `make signoff` from a clean checkout, were not run on the layouts of d191518 or later, so the top's DRC, LVS, antenna, drop and gate-level simulation at the current commit are unread.
 - The top's mutant bar, 23 of 30 caught against 26 (signoff/pending, runs/mutants.rst). With patience 10 the check's proofs kept their 20 s and 45 s CPU limits. The stand-in proofs of the survivors (checks/mutant_standin.py) are not all decided.
 - The partition floorplan change that removes the 54 tracks of global-route overflow (run 14, commit 6e7feb5) came after the checked layouts and has been run through routing only.
 - The second clock trunk trial (run 15) beat the tool's tree on insertion and skew but left setup at 0.000 ns, so the core tree stays the tree builder's.
