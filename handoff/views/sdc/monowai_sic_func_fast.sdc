@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed top in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                                early     late
-# clk_mdmn     u_sample_path.u_sample_fifo.memory[1][37]$_DFFE_PP0P_/CLK   0.4617   0.5113
-# clk_mdms     u_residual_egress.res_data[37]$_DFFE_PP0P_/CLK              1.5569   1.7222
-# clk_core     u_north_spine.spine_b_data[42]$_DFF_PP0_/CLK                1.6396   1.8132
-# clk_axi      u_register_file.push_data[56]$_DFFE_PP0P_/CLK               0.3497   0.3874
+# clock        reference pin                                       early     late
+# clk_mdmn     u_estimate_fifo.memory[7][1]$_DFFE_PP0P_/CLK       0.5465   0.6047
+# clk_mdms     u_residual_egress.res_data[10]$_DFFE_PP0P_/CLK     1.5398   1.7029
+# clk_core     u_north_spine.spine_extra_data[30]$_DFF_PP0_/CLK   1.6262   1.7987
+# clk_axi      u_register_file.cfg_data_lo[4]$_DFFE_PP0P_/CLK     0.2652   0.2940
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 10.7113 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.4617 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.2113 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.4617 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 12.2383 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.5113 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.8047 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.5465 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.3047 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.5465 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 12.1535 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.6047 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.8431 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.7222 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.8602 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.7029 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.0522 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 1.6396 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.5994 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.8132 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.0377 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 1.6262 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 2.6128 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.7987 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.8644 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.3497 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.1273 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.3874 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.771 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.2652 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.2118 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.294 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.2273 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.4617 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 12.2543 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.5113 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.3207 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.5465 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 12.1695 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.6047 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.4382 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.5569 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 11.1591 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.7222 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.4189 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.5398 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 11.1762 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.7029 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
