@@ -12,20 +12,9 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-foreach path [concat $::env(HOLD_LEFS) $::env(HOLD_LIBS) $::env(HOLD_DEF) $::env(HOLD_SDC) $::env(HOLD_SPEF)] {
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "missing input: $path"
-  }
-}
-
-foreach lef $::env(HOLD_LEFS) {
-  read_lef $lef
-}
-# Standard cells first, because the first library sets the units.
-foreach lib $::env(HOLD_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(HOLD_DEF)
+source [file join [file dirname [info script]] .. flow read_layout.tcl]
+require_inputs [concat $::env(HOLD_LEFS) $::env(HOLD_LIBS) $::env(HOLD_DEF) $::env(HOLD_SDC) $::env(HOLD_SPEF)]
+read_layout $::env(HOLD_LEFS) $::env(HOLD_LIBS) $::env(HOLD_DEF)
 read_sdc $::env(HOLD_SDC)
 
 # Hold repair ran with the scan enable free in the functional mode, so that

@@ -9,23 +9,14 @@ proc fail {message} {
   exit 1
 }
 
-foreach path [concat $::env(ARRIVAL_LEFS) $::env(ARRIVAL_LIBS) $::env(ARRIVAL_DEF) \
-                $::env(ARRIVAL_SPEF) $::env(ARRIVAL_SDC)] {
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "missing input: $path"
-  }
-}
+source [file join [file dirname [info script]] .. flow read_layout.tcl]
+require_inputs [concat $::env(ARRIVAL_LEFS) $::env(ARRIVAL_LIBS) $::env(ARRIVAL_DEF) \
+                  $::env(ARRIVAL_SPEF) $::env(ARRIVAL_SDC)]
 
 # ----------------------------------------------------------------------------
 # Routed top with the partition views of one corner
 # ----------------------------------------------------------------------------
-foreach lef $::env(ARRIVAL_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(ARRIVAL_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(ARRIVAL_DEF)
+read_layout $::env(ARRIVAL_LEFS) $::env(ARRIVAL_LIBS) $::env(ARRIVAL_DEF)
 read_spef $::env(ARRIVAL_SPEF)
 
 # ----------------------------------------------------------------------------
