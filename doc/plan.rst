@@ -40,7 +40,11 @@ u_hist    RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78     R0           band
 
 The macros fill the west 800 um of the partition. u_ib lies on the south
 edge, u_est0 and u_est1 back to back in the middle, and u_hist on the north
-edge. Band A, between u_ib and u_est0, holds the despreading multipliers and
+edge. u_ib and u_hist are flush with the west core edge. The estimate pair
+stands 15.36 um off it, because each write bit and every net between the
+bands turns round an end of the pair, and the 10 um die margin alone left 54
+tracks of global-route overflow at the west end (runs/partition_overflow.rst).
+Band A, between u_ib and u_est0, holds the despreading multipliers and
 the capture registers of both macros, so the 512-word read reaches the four
 multipliers over less than 100 um. Band B, between u_est1 and u_hist, holds
 regeneration. The east column holds the spine capture, the estimate writes,
