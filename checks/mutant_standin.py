@@ -50,6 +50,9 @@ def main():
     sources = [pathlib.Path(source).resolve() for source in args.sources + [args.harness]]
     sources.append(mutant.resolve())
     names = " ".join(source.name for source in sources)
+
+    # An index past the end of a packed array (a finger of 24 to 31) reads 0
+    # in both copies alike, rather than x bits that the AIG cannot hold
     job = out / "standin.sby"
     job.write_text("\n".join([
         "[options]",
@@ -61,6 +64,7 @@ def main():
         "[script]",
         f"read -formal {names}",
         f"prep -top {args.top}",
+        "chtype -set $shift t:$shiftx",
         "setundef -zero",
         "",
         "[files]",
