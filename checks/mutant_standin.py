@@ -4,11 +4,14 @@
 # ============================================================================
 
 import argparse
+import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 
 
 def main():
@@ -20,6 +23,8 @@ def main():
     parser.add_argument("--sources", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--engine", default="abc pdr")
+    parser.add_argument("--frontend", choices=["verilog", "slang"], default="verilog")
+    parser.add_argument("--depth", type=int)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -50,19 +55,24 @@ def main():
     sources = [pathlib.Path(source).resolve() for source in args.sources + [args.harness]]
     sources.append(mutant.resolve())
     names = " ".join(source.name for source in sources)
+    if args.frontend == "slang":
+        read = f"read_slang --top {args.top} {names}"
+    else:
+        read = f"read -formal {names}"
+    options = ["mode prove", f"timeout {args.timeout}"] + ([f"depth {args.depth}"] if args.depth else [])
 
     # An index past the end of a packed array (a finger of 24 to 31) reads 0
     # in both copies alike, rather than x bits that the AIG cannot hold
     job = out / "standin.sby"
     job.write_text("\n".join([
         "[options]",
-        "mode prove",
+        *options,
         "",
         "[engines]",
         args.engine,
         "",
         "[script]",
-        f"read -formal {names}",
+        read,
         f"prep -top {args.top}",
         "chtype -set $shift t:$shiftx",
         "setundef -zero",
@@ -72,17 +82,25 @@ def main():
         "",
     ]))
 
+    # The job's own time-out ends the engines; this one only guards a hung job
+    started = time.monotonic()
+    job_run = subprocess.Popen(["sby", "-f", job.name], cwd=out, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
     try:
-        run = subprocess.run(["sby", "-f", job.name], cwd=out, capture_output=True, text=True,
-                             timeout=args.timeout)
+        log, _ = job_run.communicate(timeout=args.timeout + 300)
     except subprocess.TimeoutExpired:
-        return fault(f"undecided after {args.timeout} s (engine {args.engine})")
-    (out / "sby.log").write_text(run.stdout + run.stderr)
+        os.killpg(job_run.pid, signal.SIGTERM)
+        job_run.communicate()
+        return fault(f"job hung past {args.timeout + 300} s (engine {args.engine})")
+    seconds = round(time.monotonic() - started)
+    (out / "sby.log").write_text(log)
     status_file = out / "standin" / "status"
     status = status_file.read_text().split()[0] if status_file.exists() else "missing"
-    if run.returncode != 0 or status != "PASS":
-        return fault(f"proof ended {status} (exit {run.returncode}), see {out}/sby.log")
-    print(f"STANDIN PASS {args.module}: {args.patch} equal at the ports while rst_n is high")
+    if status in ("TIMEOUT", "UNKNOWN"):
+        return fault(f"undecided after {seconds} s (engine {args.engine}, status {status})")
+    if job_run.returncode != 0 or status != "PASS":
+        return fault(f"proof ended {status} (exit {job_run.returncode}) after {seconds} s, see {out}/sby.log")
+    print(f"STANDIN PASS {args.module}: {args.patch} equal at the ports while rst_n is high ({seconds} s)")
     return 0
 
 

@@ -7,10 +7,13 @@ STANDIN_CASES   := tests/cases/bench_mutants
 STANDIN_TIMEOUT ?= 600
 STANDIN_SEQ     := rtl/stage/sic_stage_sequencer.sv
 
-# $(1) case, $(2) module, $(3) sources, $(4) harness top
+# The basecase must reach step 5, where the negative case fails
+STANDIN_INDUCTION := --frontend slang --engine "smtbmc yices" --depth 8
+
+# $(1) case, $(2) module, $(3) sources, $(4) harness top, $(5) further options
 standin = $(PYTHON) checks/mutant_standin.py --patch $(STANDIN_CASES)/$(1).patch --module $(2) \
           --harness checks/standin/$(4).sv --top $(4) --sources $(3) checks/standin/standin_reset.sv \
-          --out $(STANDIN_OUT)/$(1) --timeout $(STANDIN_TIMEOUT)
+          --out $(STANDIN_OUT)/$(1) --timeout $(STANDIN_TIMEOUT) $(5)
 
 # ----------------------------------------------------------------------------
 # Survivors that change no port of the top
@@ -19,8 +22,8 @@ standin = $(PYTHON) checks/mutant_standin.py --patch $(STANDIN_CASES)/$(1).patch
 check-mutants-standin:
 	@failed=""; \
 	$(call standin,late_word_21,sic_stage_input,$(STANDIN_SEQ) rtl/stage/sic_stage_input.sv,standin_input) || failed="$$failed late_word_21"; \
-	$(call standin,window_last_reset,sic_stage_north,rtl/stage/sic_stage_north.sv,standin_north) || failed="$$failed window_last_reset"; \
-	$(call standin,res_out_valid_reset,sic_stage_east,$(STANDIN_SEQ) rtl/stage/sic_stage_east.sv,standin_east) || failed="$$failed res_out_valid_reset"; \
+	$(call standin,window_last_reset,sic_stage_north,rtl/stage/sic_stage_north.sv,standin_north,$(STANDIN_INDUCTION)) || failed="$$failed window_last_reset"; \
+	$(call standin,res_out_valid_reset,sic_stage_east,$(STANDIN_SEQ) rtl/stage/sic_stage_east.sv,standin_east,$(STANDIN_INDUCTION)) || failed="$$failed res_out_valid_reset"; \
 	if [ -n "$$failed" ]; then echo "check-mutants-standin: failed:$$failed"; exit 1; fi; \
 	echo "check-mutants-standin: every stand-in proved"
 

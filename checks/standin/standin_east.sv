@@ -18,8 +18,9 @@ module standin_east (
   logic        started, step, despread_active, spread_active, regen_active, output_active;
   logic        valid_a, sync_a, valid_b, sync_b;
   logic [63:0] data_a, data_b;
+  logic        unclocked;
 
-  standin_reset u_reset (.clk (clk), .rst_n (rst_n));
+  standin_reset u_reset (.clk (clk), .rst_n (rst_n), .unclocked (unclocked));
 
   sic_stage_sequencer u_sequencer (
     .clk (clk), .rst_n (rst_n), .strobe (strobe), .start (start), .cycle (cycle),
@@ -40,6 +41,21 @@ module standin_east (
     .term (term), .res_out_valid (valid_b), .res_out_sync (sync_b), .res_out_data (data_b)
   );
 
-  always @* if (rst_n) assert ({valid_a, sync_a, data_a} == {valid_b, sync_b, data_b});
+  // --------------------------------------------------------------------------
+  // Properties
+  // --------------------------------------------------------------------------
+
+  // The residual sums of both copies are compared as well, once an edge has
+  // come under rst_n. Without them the port comparison is not inductive.
+  always @* begin
+    if (rst_n) begin
+      port_equal: assert ({valid_a, sync_a, data_a} == {valid_b, sync_b, data_b});
+    end
+    if (!unclocked) begin
+      state_equal: assert (u_original.residual == u_mutant.residual &&
+                           {u_original.res_out_valid, u_original.res_out_sync, u_original.res_out_data} ==
+                           {u_mutant.res_out_valid, u_mutant.res_out_sync, u_mutant.res_out_data});
+    end
+  end
 
 endmodule

@@ -45,8 +45,10 @@ module standin_north #(
   logic regen_window_a, regen_window_b;
   logic window_last_a, window_last_b;
   logic [6:0] window_offset_a, window_offset_b;
+  logic unclocked;
+  logic [USERS-1:0] selects_equal;
 
-  standin_reset u_reset (.clk (clk), .rst_n (rst_n));
+  standin_reset u_reset (.clk (clk), .rst_n (rst_n), .unclocked (unclocked));
 
   sic_stage_north #(.USERS (USERS)) u_original (
     .clk (clk),
@@ -130,7 +132,37 @@ module standin_north #(
     .window_offset (window_offset_b)
   );
 
-  always @* if (rst_n) assert ({strobe_a, estimate_write_a, estimate_address_a, estimate_data_a, despread_delay_a, despread_bank_a, despread_written_a, pass0_delay_a, pass0_bank_a, pass0_written_a, pass1_delay_a, pass1_bank_a, pass1_written_a, despread_mask_a, despread_walsh_a, despread_factor_a, despread_enable_a, spread_mask_a, spread_walsh_a, spread_factor_a, spread_enable_a, pass0_pilot_gain_a, pass0_data_gain_a, pass1_pilot_gain_a, pass1_data_gain_a, regen_window_a, window_last_a, window_offset_a} ==
-                               {strobe_b, estimate_write_b, estimate_address_b, estimate_data_b, despread_delay_b, despread_bank_b, despread_written_b, pass0_delay_b, pass0_bank_b, pass0_written_b, pass1_delay_b, pass1_bank_b, pass1_written_b, despread_mask_b, despread_walsh_b, despread_factor_b, despread_enable_b, spread_mask_b, spread_walsh_b, spread_factor_b, spread_enable_b, pass0_pilot_gain_b, pass0_data_gain_b, pass1_pilot_gain_b, pass1_data_gain_b, regen_window_b, window_last_b, window_offset_b});
+  // --------------------------------------------------------------------------
+  // Whole state of both copies
+  // --------------------------------------------------------------------------
+
+  // Every register of the two copies must match once an edge has come under
+  // rst_n. The port comparison alone is not inductive, and this stronger
+  // property lets the engine close the proof.
+  `define NORTH_STATE(copy) {copy.strobe, copy.word_valid, copy.word_tag, copy.word_data, \
+    copy.commit_chip, copy.pending, copy.despread_swapped, copy.spread_swapped, copy.regen_window, \
+    copy.window_last, copy.window_offset, copy.estimate_data, copy.estimate_current, copy.estimate_marked, \
+    copy.estimate_valid, copy.delay_current, copy.delay_marked, copy.delay_bank, copy.settings_current, \
+    copy.settings_marked, copy.settings_bank}
+
+  for (genvar index = 0; index < USERS; index++) begin : g_user
+    assign selects_equal[index] =
+      {u_original.g_user[index].despread_select, u_original.g_user[index].spread_select} ==
+      {u_mutant.g_user[index].despread_select, u_mutant.g_user[index].spread_select};
+  end
+
+  // --------------------------------------------------------------------------
+  // Properties
+  // --------------------------------------------------------------------------
+
+  always @* begin
+    if (rst_n) begin
+      port_equal: assert ({strobe_a, estimate_write_a, estimate_address_a, estimate_data_a, despread_delay_a, despread_bank_a, despread_written_a, pass0_delay_a, pass0_bank_a, pass0_written_a, pass1_delay_a, pass1_bank_a, pass1_written_a, despread_mask_a, despread_walsh_a, despread_factor_a, despread_enable_a, spread_mask_a, spread_walsh_a, spread_factor_a, spread_enable_a, pass0_pilot_gain_a, pass0_data_gain_a, pass1_pilot_gain_a, pass1_data_gain_a, regen_window_a, window_last_a, window_offset_a} ==
+                          {strobe_b, estimate_write_b, estimate_address_b, estimate_data_b, despread_delay_b, despread_bank_b, despread_written_b, pass0_delay_b, pass0_bank_b, pass0_written_b, pass1_delay_b, pass1_bank_b, pass1_written_b, despread_mask_b, despread_walsh_b, despread_factor_b, despread_enable_b, spread_mask_b, spread_walsh_b, spread_factor_b, spread_enable_b, pass0_pilot_gain_b, pass0_data_gain_b, pass1_pilot_gain_b, pass1_data_gain_b, regen_window_b, window_last_b, window_offset_b});
+    end
+    if (!unclocked) begin
+      state_equal: assert (&selects_equal && `NORTH_STATE(u_original) == `NORTH_STATE(u_mutant));
+    end
+  end
 
 endmodule

@@ -4,9 +4,12 @@
 
 // rst_n is low from the start, is asserted at any time, and is released by
 // the top's two-flop synchronizer, so it stays low for at least two edges.
+// unclocked is high while rst_n is low and no edge has come under it yet,
+// which is when a register without its asynchronous clear may still differ.
 module standin_reset (
-  input logic clk,
-  input logic rst_n
+  input  logic clk,
+  input  logic rst_n,
+  output logic unclocked
 );
 
   logic       first     = 1'b1;
@@ -18,6 +21,8 @@ module standin_reset (
     was_high  <= rst_n;
     low_edges <= rst_n ? 2'd0 : (low_edges == 2'd3) ? 2'd3 : low_edges + 2'd1;
   end
+
+  assign unclocked = !rst_n && (first || was_high);
 
   always @* begin
     if (first) assume (!rst_n);
