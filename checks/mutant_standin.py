@@ -99,6 +99,8 @@ def main():
     if status in ("TIMEOUT", "UNKNOWN"):
         return fault(f"undecided after {seconds} s (engine {args.engine}, status {status})")
     if job_run.returncode != 0 or status != "PASS":
+        for failed in sorted(set(re.findall(r"Assert failed in (.*)$", log, re.M))):
+            print(f"STANDIN-FAULT assertion failed: {failed}")
         return fault(f"proof ended {status} (exit {job_run.returncode}) after {seconds} s, see {out}/sby.log")
     print(f"STANDIN PASS {args.module}: {args.patch} equal at the ports while rst_n is high ({seconds} s)")
     return 0

@@ -33,7 +33,8 @@ check-mutants-standin:
 .PHONY: check-mutants-standin-negative
 check-mutants-standin-negative:
 	mkdir -p $(STANDIN_OUT)
-	! $(call standin,regen_window_caught,sic_stage_north,rtl/stage/sic_stage_north.sv,standin_north) \
+	! $(call standin,regen_window_caught,sic_stage_north,rtl/stage/sic_stage_north.sv,standin_north,$(STANDIN_INDUCTION)) \
 	  > $(STANDIN_OUT)/regen_window_caught.log 2>&1
 	grep -q 'STANDIN-FAULT proof ended FAIL' $(STANDIN_OUT)/regen_window_caught.log
+	grep -q 'STANDIN-FAULT assertion failed: standin_north: port_equal' $(STANDIN_OUT)/regen_window_caught.log
 	@echo "failed as expected: regen_window_caught: a counterexample at the ports"
