@@ -69,40 +69,117 @@ qualify for a stand-in and stay as listed misses.
 
 checks/mutants.mk holds the stand-in proofs. checks/mutant_standin.py copies
 the mutated module's RTL file into build/, applies a patch of
-tests/cases/bench_mutants/, renames the module and proves it against the RTL
-with SBY (abc pdr). The harnesses in checks/standin/ compare every output
-while rst_n is high. rst_n starts low, can fall at any time and is released
-only after two edges, as the top's synchronizer does it. The sequencer drives
-the cycle inputs where the module takes them.
+tests/cases/bench_mutants/, renames the module and proves the mutant against
+the RTL with SBY. The harnesses in checks/standin/ drive the original and the
+mutant from the same inputs.
 
-=====================  ======================  ===================================
-Case                   Module                  Result
-=====================  ======================  ===================================
-late_word_21           sic_stage_input         proved (STANDIN PASS, seconds)
-window_last_reset      sic_stage_north         ERROR, no model (section 4)
-res_out_valid_reset    sic_stage_east          undecided after 600 s, fails
-regen_window_caught    sic_stage_north         negative case, ERROR (section 4)
-=====================  ======================  ===================================
+3.1 What is proved
+------------------
 
-The east proof also stayed undecided for 150 s with signal correspondence
-ahead of pdr on the same AIG. The residual sums of both copies are not
-merged, so pdr must find that they stay equal. Survivors 17 and 22 need the
-SRAM with every reader of its data, which is nearly the whole partition, and
-have no stand-in.
+For every input sequence that meets the reset model, and from any start state
+of the registers, each output of the mutant equals the same output of the
+original in every cycle in which rst_n is high. The reset model
+(standin_reset.sv) holds rst_n low in the first cycle, lets it fall in any
+later cycle and lets it rise only after at least two clock edges with it low,
+as the top's synchronizer releases the core reset. Every other input is free
+in every cycle. The north harness leaves all inputs of sic_stage_north free,
+step, chip_count and fetch_finger among them. The input and east harnesses
+take the cycle inputs from a real sic_stage_sequencer, whose strobe and start
+are free, except that the input harness closes start from the original copy
+as the partition does.
 
-4 Open faults of the stand-in check
-===================================
+Each step of the proof is one edge of clk. An asynchronous clear acts in the
+step in which rst_n is low, so a register with the clear reads its reset
+value there. A read past the end of a packed array gives 0 in both copies
+alike. sic_stage_north makes such reads, because USERS is 6 and a finger
+index runs to 31.
 
-The north harness does not build a model: window_last_reset and the
-negative case regen_window_caught (survivor 97 of the control draw, caught
-by test=delay_jump) both end in ERROR, because the design still holds x or
-z bits when the AIG is written, with and without ``setundef -zero`` after
-prep. The negative target therefore fails as a target rather than failing as
-it must, and the check has not yet been seen to fail on a mutant that the
-bench catches. As a probe, a patch of sic_stage_input that inverts bit 21
-without the toggle in its hold path was found different (FAIL, a
-counterexample), so the input harness is not empty. That probe patch is in
-build/ only.
+The north and east harnesses also assert that every register of the two
+copies is equal in every cycle, except while rst_n is low and no edge has
+come under it yet (output unclocked of the reset model). Their lists hold
+all 1378 register bits of sic_stage_north and all 418 of sic_stage_east, as a
+listing of the flip-flops of each elaborated module showed. This property is
+proved as well. It makes the induction close in one step and adds to what
+is proved, so it cannot turn a difference at the ports into a pass.
+
+late_word_21 is proved by abc pdr. The north and east cases are proved by
+k-induction with smtbmc and yices at depth 8, whose basecase and induction
+run as two processes. The depth lets the basecase reach step 5, where the
+negative case fails.
+
+3.2 Results
+-----------
+
+The table gives each case as ``make check-mutants-standin`` and ``make
+check-mutants-standin-negative`` decided it at commit b19ab81, in
+build/checks/mutants. The seconds are the wall time of each proof job.
+
+=====================  ================  =================================  =======  ===============================
+Case                   Module            Result                             Seconds  Run
+=====================  ================  =================================  =======  ===============================
+late_word_21           sic_stage_input   proved (STANDIN PASS)              2        check-mutants-standin
+window_last_reset      sic_stage_north   proved (STANDIN PASS)              80       check-mutants-standin
+res_out_valid_reset    sic_stage_east    proved (STANDIN PASS)              5        check-mutants-standin
+regen_window_caught    sic_stage_north   FAIL at step 5 on port_equal and   3        check-mutants-standin-negative
+                                         state_equal, as it must
+=====================  ================  =================================  =======  ===============================
+
+regen_window_caught is mutant 97 of the control draw, caught by
+test=delay_jump in the mutant check of build/so_mut10. In its counterexample
+regen_window is 0 in the original and 1 in the mutant at step 5, after a
+commit at step 3 and a chip count 256 or more past the commit chip.
+
+3.3 Other engines and trials
+----------------------------
+
+The following table lists the other proofs run on these cases, in build/h6
+and earlier, with what each gave. None of them is part of the targets.
+
+=====================  ===================================  ====================================  =======
+Case                   Harness and engine                   Result                                Seconds
+=====================  ===================================  ====================================  =======
+res_out_valid_reset    ports only, abc pdr                  undecided at the time-out             600
+res_out_valid_reset    ports only, signal correspondence    undecided                             150
+                       and abc pdr
+res_out_valid_reset    whole state, abc pdr                 proved                                18
+res_out_valid_reset    whole state, smtbmc yices, depth 3   proved                                3
+window_last_reset      ports only, abc pdr                  undecided, stopped by hand            290
+window_last_reset      whole state, abc pdr                 proved                                210
+window_last_reset      whole state, smtbmc yices, depth 3   proved                                53
+regen_window_caught    ports only, abc pdr                  no counterexample, stopped by hand    420
+regen_window_caught    whole state, abc pdr                 no counterexample, stopped by hand    124
+=====================  ===================================  ====================================  =======
+
+abc pdr found no counterexample to regen_window_caught in those times, which
+is why the north cases use k-induction, whose basecase finds it in seconds.
+
+4 Limits of the stand-in check
+==============================
+
+The north harness ended in ERROR until commit 4b2f7b8. Its out-of-range bank
+reads were mapped to x bits after the proof script had set undefined values
+to 0, so no AIG could be written. The script now turns those reads into
+shifts that fill with 0 before that step. A mutant that changed only what an
+out-of-range read returns would therefore not be found.
+
+The east port comparison has not been seen to fail. output_active needs 192
+chip steps of the sequencer, more than 16,000 cycles, which no basecase of
+depth 8 reaches. A probe that moves res_out_sync to chip 193 ended
+undecided (UNKNOWN, 7 s), not FAIL. A probe that adds the terms to the
+residual sums instead of taking them off failed on state_equal at step 3
+(1 s), so the east harness's assumptions are not empty. Both probe patches
+are in build/h6 only. The negative target exercises the north harness alone.
+
+The register lists of the whole-state property are written out in the
+harnesses. A register added to either module later must be added to its
+list, or the induction may stop closing. That ends as undecided, which the
+target fails, never as a pass.
+
+The proofs are cycle based. The time between the assertion of rst_n and the
+next edge is one step, and the top's synchronizer is represented only by the
+rule that rst_n stays low for two edges.
+
+Survivors 17 and 22 are not covered by check-mutants-standin.
 
 5 Pending row
 =============
