@@ -36,11 +36,12 @@ lef   = "views/sic_pll.lef"
 lib   = { slow = "views/sic_pll_slow.lib", typical = "views/sic_pll_typ.lib", fast = "views/sic_pll_fast.lib" }
 model = ["rtl/models/sic_pll_model.sv"]
 
+# The partition as it is handed over (make handoff)
 [[macro]]
 name = "sic_stage"
-lef  = "build/sic_stage/views/sic_stage.lef"
-gds  = "build/sic_stage/final.gds"
-lib  = { slow = "build/sic_stage/views/sic_stage_slow.lib", typical = "build/sic_stage/views/sic_stage_typ.lib", fast = "build/sic_stage/views/sic_stage_fast.lib" }
+lef  = "build/handoff/lef/sic_stage.lef"
+gds  = "build/handoff/gds/sic_stage.gds"
+lib  = { slow = "build/handoff/lib/sic_stage_slow.lib", typical = "build/handoff/lib/sic_stage_typ.lib", fast = "build/handoff/lib/sic_stage_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
