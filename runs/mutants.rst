@@ -18,9 +18,9 @@ No.    Mutant                                        Check's proofs             
                                                      20 s CPU limit; own module: a       stand-in proved
                                                      difference at frame 184
 4      window_last never reset, u_stage2.u_north     no answer at 20 s; own module:      no port of the top moves;
-                                                     no answer at 45 s                   stand-in not decided
+                                                     no answer at 45 s                   stand-in proved
 6      res_out_valid never reset, u_stage3.u_east    no answer at 20 s and 45 s          no port of the top moves;
-                                                                                         stand-in undecided, fails
+                                                                                         stand-in proved
 17     A_REN of u_stage0.u_hist held high            no answer at 20 s and 45 s          no port of the top moves;
                                                                                          no stand-in
 22     A_REN of u_stage2.u_ib held high              no answer at 20 s and 45 s          no port of the top moves;
