@@ -43,10 +43,35 @@ foreach {mux_name mux_pin source_clock divided_clock} $cts_divider_taps {
   set divider_arrival [rise_arrival [get_pins [$divider getName]/CLK]]
   set target [expr {$divider_arrival - ($divided_mean - $source_mean)}]
 
-  # Nets from the divider's clock net up to the tree root, with the arrival
+  # The level that matches can lie a few millimetres away, and its wire alone
+  # then breaks the clock pin's slew limit. The divider therefore takes its
+  # clock from a buffer of its own beside it, and that buffer's input moves up
+  # the tree, aiming at an arrival earlier by the buffer's delay.
+  set leaf_net [$clock_pin getNet]
+  set output_name [[[$divider findITerm Q] getNet] getName]
+  set clock_net [odb::dbNet_create $block "${output_name}_clock"]
+  $clock_net setSigType CLOCK
+  set clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_divider_clock_buffer] \
+                      "${output_name}_clock_buffer"]
+  $clock_buffer setLocation {*}[$divider getLocation]
+  $clock_buffer setPlacementStatus PLACED
+  [$clock_buffer findITerm A] connect $leaf_net
+  [$clock_buffer findITerm X] connect $clock_net
+  set kept [$divider isDoNotTouch]
+  $divider setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $clock_net
+  $divider setDoNotTouch $kept
+  estimate_parasitics -placement
+  set buffer_input [get_pins [$clock_buffer getName]/A]
+  set buffer_delay [expr {[rise_arrival [get_pins [$divider getName]/CLK]] - [rise_arrival $buffer_input]}]
+  set target [expr {$target - $buffer_delay}]
+
+  # Nets from the buffer's input net up to the tree root, with the arrival
   # at each driving buffer output
-  set best_net [$clock_pin getNet]
-  set best_arrival $divider_arrival
+  set best_net $leaf_net
+  set best_arrival [rise_arrival $buffer_input]
+  set divider_arrival $best_arrival
   set net $best_net
   while {1} {
     set driver [$net getFirstOutput]
@@ -70,13 +95,12 @@ foreach {mux_name mux_pin source_clock divided_clock} $cts_divider_taps {
     }
   }
 
-  set kept [$divider isDoNotTouch]
-  $divider setDoNotTouch 0
-  $clock_pin disconnect
-  $clock_pin connect $best_net
-  $divider setDoNotTouch $kept
-  note "divider [$divider getName]" [format "on %s, %.3f ns earlier" [$best_net getName] \
-                                       [expr {$divider_arrival - $best_arrival}]]
+  set buffer_clock [$clock_buffer findITerm A]
+  $buffer_clock disconnect
+  $buffer_clock connect $best_net
+  note "divider [$divider getName]" [format "on %s through %s, %.3f ns earlier, buffer %.3f ns" \
+                                       [$best_net getName] [$clock_buffer getName] \
+                                       [expr {$divider_arrival - $best_arrival}] $buffer_delay]
   note "register arrival $source_clock, $divided_clock (ns)" [format "%.3f %.3f" $source_mean $divided_mean]
 
   # The divider's output is a clock source, which hold repair leaves alone,
