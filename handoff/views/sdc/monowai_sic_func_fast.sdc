@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed top in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                       early     late
-# clk_mdmn     u_estimate_fifo.memory[7][1]$_DFFE_PP0P_/CLK       0.5465   0.6047
-# clk_mdms     u_residual_egress.res_data[10]$_DFFE_PP0P_/CLK     1.5398   1.7029
-# clk_core     u_north_spine.spine_extra_data[30]$_DFF_PP0_/CLK   1.6262   1.7987
-# clk_axi      u_register_file.cfg_data_lo[4]$_DFFE_PP0P_/CLK     0.2652   0.2940
+# clock        reference pin                                                early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[7][44]$_DFFE_PP0P_/CLK   0.5398   0.5974
+# clk_mdms     u_residual_egress.res_data[9]$_DFFE_PP0P_/CLK               1.5276   1.6894
+# clk_core     u_meter_post.square_i[8]$_DFF_PP0_/CLK                      1.6006   1.7703
+# clk_axi      u_register_file.cfg_data_lo[4]$_DFFE_PP0P_/CLK              0.2662   0.2952
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 10.8047 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.5465 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.3047 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.5465 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 12.1535 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.6047 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.7974 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.5398 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.2974 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.5398 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 12.1602 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.5974 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.8602 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.7029 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.8724 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.6894 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.0377 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 1.6262 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.6128 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.7987 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.0093 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 1.6006 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 2.6384 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.7703 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.771 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.2652 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.2118 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.294 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.7722 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.2662 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.2108 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.2952 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.3207 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.5465 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 12.1695 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.6047 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.3134 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.5398 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 12.1762 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.5974 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.4189 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.5398 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 11.1762 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.7029 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.4054 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.5276 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 11.1884 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.6894 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

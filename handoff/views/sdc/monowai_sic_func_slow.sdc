@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed top in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                                     early     late
-# clk_mdmn     u_estimate_fifo.memory[4][72]$_DFFE_PP0P_/CLK                    1.2544   1.3875
-# clk_mdms     u_residual_egress.u_residual_fifo.read_gray[2]$_DFFE_PP0P_/CLK   3.5684   3.9442
-# clk_core     u_meter_post.square_i[12]$_DFF_PP0_/CLK                          3.6942   4.0847
-# clk_axi      u_register_file.push_data[56]$_DFFE_PP0P_/CLK                    0.6253   0.6921
+# clock        reference pin                                                 early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[0][41]$_DFFE_PP0P_/CLK    1.2432   1.3749
+# clk_mdms     u_residual_egress.res_data[3]$_DFFE_PP0P_/CLK                3.5490   3.9228
+# clk_core     u_south_spine.u_symbol_fifo.write_count[0]$_DFFE_PP0P_/CLK   3.6763   4.0644
+# clk_axi      u_register_file.push_data[56]$_DFFE_PP0P_/CLK                0.6308   0.6979
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.5875 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 1.2544 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 14.0875 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 1.2544 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.4456 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -1.3875 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 11.5749 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 1.2432 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 14.0749 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 1.2432 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.4568 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -1.3749 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 7.8316 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -3.9442 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 7.851 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -3.9228 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 8.3237 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 3.6942 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 0.5448 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -4.0847 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 8.3034 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 3.6763 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 0.5627 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -4.0644 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 9.1691 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.6253 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 7.8517 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.6921 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 9.1749 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.6308 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 7.8462 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.6979 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 14.1035 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 1.2544 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.4616 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -1.3875 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 14.0909 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 1.2432 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.4728 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -1.3749 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 16.6602 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 3.5684 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 9.1476 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -3.9442 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 16.6387 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 3.549 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 9.167 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -3.9228 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

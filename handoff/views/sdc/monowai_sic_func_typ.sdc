@@ -8,10 +8,10 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                                                      early     late
-# clk_mdmn     u_sample_path.u_sample_fifo.memory[5][38]$_DFFE_PP0P_/CLK         0.8008   0.8867
-# clk_mdms     u_residual_egress.u_residual_fifo.read_count[1]$_DFFE_PP0P_/CLK   2.2884   2.5309
-# clk_core     u_north_spine.spine_b_tag[2]$_DFF_PP0_/CLK                        2.3723   2.6248
-# clk_axi      u_register_file.noise_post[3]$_DFFE_PP0P_/CLK                     0.3950   0.4384
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[6][35]$_DFFE_PP0P_/CLK         0.7918   0.8768
+# clk_mdms     u_residual_egress.u_residual_fifo.read_count[1]$_DFFE_PP0P_/CLK   2.2731   2.5140
+# clk_core     u_residual_egress.u_residual_fifo.memory[1][47]$_DFFE_PP0P_/CLK   2.3481   2.5980
+# clk_axi      u_register_file.cfg_data_lo[0]$_DFFE_PP0P_/CLK                    0.3978   0.4415
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.0867 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.8008 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.5867 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.8008 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.8992 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.8867 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 11.0768 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.7918 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.5768 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.7918 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.9082 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.8768 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.1116 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -2.5309 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.1269 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -2.514 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.8638 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 2.3723 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.8667 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.6248 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.837 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 2.3481 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 1.8908 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.598 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.9154 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.395 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.082 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.4384 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.9185 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.3978 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.0792 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.4415 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.6027 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.8008 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.9152 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.8867 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.5928 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.7918 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.9242 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.8768 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 15.2469 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 2.2884 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 10.4276 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -2.5309 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 15.23 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 2.2731 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 10.4429 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -2.514 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
