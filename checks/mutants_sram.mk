@@ -1,0 +1,41 @@
+# ============================================================================
+# mutants_sram.mk  Stand-in proofs of the SRAM read enable mutants
+# ============================================================================
+
+SRAM_STANDIN_OUT     ?= build/checks/mutants_sram
+SRAM_STANDIN_TIMEOUT ?= 1200
+SRAM_STANDIN_ENGINE  := --frontend slang --engine "smtbmc yices" --depth 8
+SRAM_STANDIN_MODEL   := checks/standin/standin_sram_model.sv checks/standin/standin_reset.sv
+SRAM_HISTORY_PART    := rtl/stage/sic_stage_sequencer.sv rtl/stage/sic_stage_spread.sv \
+                        rtl/stage/sic_stage_regen.sv rtl/stage/sic_stage_east.sv rtl/common/sic_sram_256x32.sv
+SRAM_BUFFER_PART     := rtl/stage/sic_stage_sequencer.sv rtl/stage/sic_stage_input.sv \
+                        rtl/stage/sic_stage_despread.sv rtl/stage/sic_stage_east.sv rtl/common/sic_sram_512x64.sv
+
+# $(1) case, $(2) SRAM wrapper, $(3) harness top, $(4) sources of the part
+sram_standin = $(PYTHON) checks/mutant_standin.py --patch tests/cases/bench_mutants/$(1).patch --module $(2) \
+               --harness checks/standin/$(3).sv --top $(3) --sources $(4) $(SRAM_STANDIN_MODEL) \
+               --out $(SRAM_STANDIN_OUT)/$(1) --timeout $(SRAM_STANDIN_TIMEOUT) $(SRAM_STANDIN_ENGINE)
+
+# ----------------------------------------------------------------------------
+# Survivors 17 (u_hist) and 22 (u_ib), A_REN held high
+# ----------------------------------------------------------------------------
+.PHONY: check-mutants-standin-sram
+check-mutants-standin-sram:
+	@mkdir -p $(SRAM_STANDIN_OUT); failed=""; \
+	$(call sram_standin,history_read_high,sic_sram_256x32,standin_history,$(SRAM_HISTORY_PART)) || failed="$$failed history_read_high"; \
+	$(call sram_standin,buffer_read_high,sic_sram_512x64,standin_buffer,$(SRAM_BUFFER_PART)) || failed="$$failed buffer_read_high"; \
+	if [ -n "$$failed" ]; then echo "check-mutants-standin-sram: failed:$$failed"; exit 1; fi; \
+	echo "check-mutants-standin-sram: both stand-ins proved"
+
+# ----------------------------------------------------------------------------
+# A_REN of u_hist held low, caught by the testbench, where the proof must fail
+# ----------------------------------------------------------------------------
+.PHONY: check-mutants-standin-sram-negative
+check-mutants-standin-sram-negative:
+	mkdir -p $(SRAM_STANDIN_OUT)
+	! $(call sram_standin,history_read_low,sic_sram_256x32,standin_history,$(SRAM_HISTORY_PART)) \
+	  > $(SRAM_STANDIN_OUT)/history_read_low.log 2>&1
+	grep -q 'STANDIN-FAULT proof ended FAIL' $(SRAM_STANDIN_OUT)/history_read_low.log
+	grep -q 'STANDIN-FAULT assertion failed: standin_history: state_equal' $(SRAM_STANDIN_OUT)/history_read_low.log
+	test -s $(SRAM_STANDIN_OUT)/history_read_low/standin/engine_0/trace.vcd
+	@echo "failed as expected: history_read_low: a counterexample on the read data of a fetch"
