@@ -199,7 +199,7 @@ module standin_buffer #(
                        && (!u_despread_a.address_valid || (u_sequencer.cycle_count >= 7'd1 && u_sequencer.cycle_count <= 7'd24))
                        && (!u_despread_a.stage_valid[2] || buffer_read_a);
 
-  // sample_data differs after the write slots. Despreading takes it only
+  // sample_data can differ after the write slots. Despreading takes it only
   // along a fetch, and east only at cycles 2 and 3, after the reads of
   // cycles 0 and 1. Every other register of both copies is equal.
   always @* begin

@@ -193,7 +193,7 @@ module standin_history #(
                        && (!u_regen_a.stage_valid[2] || hist_read_a);
 
   // The read data and the newer chip are equal only along a fetch. The terms
-  // differ between fetches, where east does not take them. Every other
+  // can differ between fetches, where east does not take them. Every other
   // register of both copies is equal.
   always @* begin
     inner_equal = {u_regen_a.address_valid, u_regen_a.address_pass, u_regen_a.address_finger, u_regen_a.address_delay,
