@@ -196,3 +196,199 @@ Replacement text for the row monowai_sic:mutants in signoff/pending:
     decided as different at pins of cut-out cells (A0 of the core clock
     mux, REF of u_pll) and move only clock phase, which the specification
     does not fix for users.
+
+6 Stand-ins for the SRAM read enable
+=====================================
+
+Survivors 17 and 22 hold A_REN of a single-port SRAM at 1. Every write then
+becomes a write-through, so A_DOUT takes the written word, and a cycle with
+A_MEN high and A_WEN low reads. checks/mutants_sram.mk proves each against
+the original at the ports of the smallest part that holds the SRAM and every
+reader of its data. The patches of tests/cases/bench_mutants/ tie A_REN of
+the wrapper (sic_sram_256x32 or sic_sram_512x64) to 1, and
+checks/mutant_standin.py applies them as in section 3.
+
+6.1 Parts
+---------
+
+u_hist's read data is taken only by sic_stage_regen, which registers it every
+cycle (history_data). Between fetches that word still reaches the terms, so
+the terms of the two copies can differ after the history write at cycle 66,
+and sic_stage_east, which takes them, belongs to the part. u_ib's read data
+is taken only by sic_stage_input, which registers it every cycle as
+sample_data. That word can differ after the writes at cycles 83 and 85 until
+the cancellation read at cycle 0, so its readers sic_stage_despread and
+sic_stage_east belong to the part as well. The table gives each harness of
+checks/standin/ with what it holds twice and what both copies share.
+
+==================  ========  =================================  ====================================
+Harness             Survivor  Held twice (original, mutant)      Shared by both copies
+==================  ========  =================================  ====================================
+standin_history     17        sic_stage_regen, u_hist wrapper,   sic_stage_sequencer,
+                              sic_stage_east                     sic_stage_spread (write slot and
+                                                                 address only)
+standin_buffer      22        sic_stage_input, u_ib wrapper,     sic_stage_sequencer, the north port
+                              sic_stage_despread,                register of the strobe
+                              sic_stage_east
+==================  ========  =================================  ====================================
+
+All other inputs of the parts are free in every cycle. These are the north
+port's fetch settings, gains and window, the estimate read data of u_est0
+and u_est1, the code chips of spreading and despreading, the terms for
+standin_buffer and sample_data for standin_history.
+
+6.2 SRAM model
+--------------
+
+checks/standin/standin_sram_model.sv stands in for
+RM_IHPSG13_1P_256x32_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist in both
+copies. It follows the operation table of the
+macro's datasheet. With A_MEN low, or with A_MEN high and A_REN and A_WEN
+low, nothing happens. A read (A_MEN and A_REN high, A_WEN low) and a
+write-through (all three high) load A_DOUT, a write without A_REN leaves it,
+and A_DOUT holds in every other cycle. The model asserts that the mask is all
+ones, A_DLY is 1 and BIST is off, as both wrappers tie them, because a
+write-through gives the whole of A_DIN only then.
+
+The model keeps no array. A read returns the word on A_DIN in that cycle,
+and the harness connects A_DIN of both copies to one free input (history_word
+or buffer_word) in place of the write data of the partition. This is sound
+for the following reasons.
+
+- The macro ignores A_DIN in a read, and at a write only the mutant's
+  write-through output uses it. So for every contents of a real array and
+  every write data, some choice of the free word gives each read its real
+  word and each write its real data.
+- Both copies get the same word when they read in the same cycle. Real
+  arrays do the same as long as both copies wrote the same data to the same
+  addresses, and the port signals of both copies are part of port_equal.
+- Before the first load A_DOUT is the free word of the first cycle, in which
+  rst_n is low and no port is enabled. That stands for the unknown power-up
+  output, the same in both copies because both are one chip.
+
+The abstraction loses the addresses and the stored words. A mutant that
+changed only where or what is stored would not be found by these harnesses.
+
+6.3 What is proved
+------------------
+
+For every input sequence that meets the assumptions below, each output of the
+mutant part equals the same output of the original in every cycle in which
+rst_n is high (port_equal). The outputs are the estimate port and east port
+for standin_history, and the buffer port, start, estimate port, decisions and
+east port for standin_buffer. port_equal also holds the SRAM port of each
+copy. A second property (state_equal) is proved with it. Every register of
+the two copies is equal, except the words on the read path, which are equal
+only where they are used. These are the SRAM output and history_data
+along a fetch, the newer chip and its products, rotations and selections
+while they are valid, and the terms with term_valid for standin_history. For
+standin_buffer they are the SRAM output, sample_data and the despreading
+pipeline along a fetch, and the SRAM output and sample_data in cycles 1 to 3
+while output_active is set. state_equal also states that a fetch is set only
+in the cycles of the fetch slots, where no write falls, and that each fetch
+reads. It makes the induction close and adds to what is proved, so it cannot
+turn a difference at the ports into a pass.
+
+The assumptions are these.
+
+- rst_n follows the reset model of section 3.1 (standin_reset.sv).
+- standin_history takes cycle, next_cycle, step, started and chip_count from
+  the real sequencer, whose strobe and start are free. The age of the
+  sequencer counts up by one at each step. In this harness it takes any
+  value at each start and each step and holds otherwise, which covers that
+  count, and spread_active, regen_active and output_active come from it with
+  the sequencer's thresholds. So a fetch can come within a few cycles of
+  reset, which the negative case needs.
+- standin_buffer takes every sequencer output from the real sequencer, with
+  start from the original copy. Its strobe comes through the north port
+  register from nsp_strobe, and two nsp_strobe pulses with rst_n high
+  between them are at least 95 cycles apart, the shortest period of the
+  specification. Without that rule an nsp_strobe at cycle 82 or 84 would ask
+  for the cancellation read in a write slot, which wins, and east would load
+  the written word at cycle 2. That case was found by reasoning and was not
+  run.
+- standin_buffer assumes that the 16 product registers of despreading are
+  equal in both copies one cycle after both had equal sample and estimate
+  words. Each product register takes the product of those words of the
+  cycle before, or 0 under reset, so this holds for any two copies of the
+  module and removes no trace. It is given because no solver derived it
+  (section 6.5).
+
+Both proofs are k-induction with smtbmc and yices at depth 8. The lists of
+state_equal were written from the RTL, not checked against a listing of the
+flip-flops. A register left out can only stop the induction from closing,
+which the target fails.
+
+6.4 Results
+-----------
+
+The table gives each case as ``make check-mutants-standin-sram`` and ``make
+check-mutants-standin-sram-negative`` decided it at commit b7ec6d0, in
+build/checks/mutants_sram. The seconds are the wall time of each proof job.
+
+===================  ================  ======================================  =======
+Case                 Harness           Result                                  Seconds
+===================  ================  ======================================  =======
+history_read_high    standin_history   proved (STANDIN PASS)                   65
+buffer_read_high     standin_buffer    proved (STANDIN PASS)                   13
+history_read_low     standin_history   FAIL at step 6 on state_equal, as it    3
+                                       must
+===================  ================  ======================================  =======
+
+history_read_low holds A_REN of u_hist at 0, so the mutant never reads. In
+its counterexample rst_n rises at step 2 with strobe and start high, which
+set the age past the regeneration threshold. A fetch address is set at step
+4 and the original reads at step 5. At step 6 the original's SRAM output
+holds the read word, while the mutant's still holds its first word. The
+testbench catches this mutant. With the patched wrapper in the RTL, 11 of the
+12 runs of the testbench failed in the simulator (build/h7/sim/low), and only
+test=shift passed. The first error of test=workload is ``symbol 0 of stage
+1 user 1 is 1Xxxxx, expected 13ffb6``. The unpatched RTL passed test=workload
+with the same command.
+
+6.5 Other engines and trials
+----------------------------
+
+The following table lists the other proofs run on these cases, in build/h7.
+None of them is part of the targets.
+
+===================  =========================================  ===============================  =======
+Case                 Harness and engine                         Result                           Seconds
+===================  =========================================  ===============================  =======
+history_read_high    ports only, then with some inner           undecided, stopped by hand       up to
+                     equalities, three trials, abc pdr          each time                        380
+history_read_high    real sequencer age, whole state,           proved                           58
+                     smtbmc yices, depth 4
+buffer_read_high     whole state without the product            undecided at the time-out        900
+                     assumption, abc pdr
+buffer_read_high     the same, smtbmc yices, depth 2            undecided at the time-out        900
+buffer_read_high     the same, smtbmc yices, depth 4            undecided at the time-out        1200
+buffer_read_high     without the despreading datapath in the    proved                           5
+                     properties, smtbmc yices, depth 2
+multiplier probe     16 signed 8 by 8 products of two copies,   undecided at the time-out        600,
+                     equal one cycle after equal factors,                                        240,
+                     smtbmc yices, smtbmc z3, abc pdr                                            240
+===================  =========================================  ===============================  =======
+
+The probe is a small module of 16 product registers written like those of
+despreading, held twice, with the claim that they are equal one cycle after
+equal factors. No engine
+decided it, which is why standin_buffer gives that step as an assumption.
+
+6.6 Limits
+----------
+
+The negative case fails on state_equal, at the read word of a fetch, so the
+target does not see port_equal fail. A read word reaches the east port only
+at cycle 79. As a probe, standin_history without state_equal was checked on
+history_read_low by bounded model checking to depth 110 (smtbmc, yices). It
+failed port_equal at step 82 in 283 s, where res_out_data of the two copies
+differs at the send of half-chip 0. That harness copy is in build/h7 only.
+
+The harnesses find no mutant that changes only the stored words or their
+addresses (section 6.2). The product assumption of standin_buffer rests on
+the structure of sic_stage_despread as written. A change of its product
+registers must be checked against that assumption.
+
+The age abstraction is used in standin_history only. standin_buffer keeps
+the sequencer's own count and has no negative case.
