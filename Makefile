@@ -370,11 +370,12 @@ versions:
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-flat-timing check-flat-signoff check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state \
-                  check-density check-bench-slots check-mutants-standin
+                  check-density check-bench-slots check-mutants-standin check-mutants-standin-sram
 # Each check once on bad inputs, where it must fail
 NEGATIVE_CHECKS := check-timing-negative check-utilization-negative check-pll-negative \
                    check-scan-shift-negative check-four-state-negative check-density-negative \
-                   check-bench-slots-negative check-mutants-standin-negative
+                   check-bench-slots-negative check-mutants-standin-negative \
+                   check-mutants-standin-sram-negative
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
