@@ -10,8 +10,9 @@ two copies, one for each carrier, between the searcher to the north and the
 channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
 ``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``. The
-layout that the views below come from is not signed off: the top is open on
-the sign-off's mutant bar.
+partition of the views below is signed off (run 20). The top passes every
+check of the sign-off but the mutant bar, which stays open (run 21, section
+11), so the top is not signed off.
 
 2 Hand-off views
 ================
@@ -141,8 +142,8 @@ pins of 10 x 12 um at the east and west edges (18 VDD and 19 VSS pins east,
 16 of each west, where the PLL's keep-out interrupts the grid). The TopMetal1
 straps end in pins at the north and south edges. The chip's ring must join at
 least the TopMetal2 pins at the east and west edges, which the sign-off's
-static drop assumes (0.54% VDD and 0.51% VSS against 1% in run 9, on the
-layout before the hand-off's).
+static drop assumes (0.56% VDD and 0.53% VSS against 1%, and 0.07% inside
+the partition against 2%, runs 20 and 21).
 
 VDDPLL and VSSPLL are the PLL's own supply, on TopMetal1 pins at the west
 edge next to the PLL. The PLL draws 4 mA from them. They must be joined to the
@@ -173,8 +174,8 @@ beside it. clk_ref must be running before rst_pll_n is released.
 
 clk_axi_out is the AXI clock taken at the leaf level of its tree. The host
 times the AXI port from clk_axi_out at the pin, and the block holds
-clk_axi_out within 0.34 ns of its AXI port registers (0.175 ns at slow and
-0.073 ns at fast, make check-clocks in runs/handoff.rst).
+clk_axi_out within 0.34 ns of its AXI port registers (0.247 ns at slow and
+0.098 ns at fast, make check-clocks on the layout of run 21).
 
 clk_mdmn and clk_mdms are asynchronous to the core and to each other. Each
 may run up to 1% above or below its nominal frequency, independently of the
@@ -259,10 +260,13 @@ timing constraints, sections 4 and 5.
 ==========
 
 The router's antenna repair left no antenna net at either level of the
-hand-off layout (route and repair reports of both levels). On the layout of
-runs 8 and 9 the sign-off's antenna check passed at both levels, and the
-kit's antenna deck, in a stricter copy, found no marker on the merged top GDS
-(runs/level_signoff.rst). The hand-off layout has not had either run.
+hand-off layout (route and repair reports of both levels), and the
+sign-off's antenna check passed at both levels (runs 20 and 21). That check
+reads the partitions by their abstracts. On the layout of runs 8 and 9 the
+kit's antenna deck, in a stricter copy that counts a diode only where it
+joins the net below the layer under test, found no marker on the merged top
+GDS (runs/level_signoff.rst). The release note gives that run's result on
+the hand-off GDS.
 
 10 Fill and metal density
 =========================
@@ -303,12 +307,14 @@ in every window, and Metal1 and TopMetal2 are within their limits.
 
 The items below are open at hand-off.
 
-- The top is not signed off: the sign-off's mutant bar is open (23 of 30
-  against 26, runs 8 and 9), and the whole sign-off has not been run on the
-  hand-off layout.
+- The top is not signed off. Its mutant bar stands at 23 of 30 caught
+  against 26 (run 21). Five survivors are left undecided by the sign-off's
+  proofs and are proved equal by the project's own stand-ins, and two
+  survivors, which invert the core clock at its mux and clk_ref at the PLL,
+  are misses (runs/mutants.rst).
 - A port delay written as a value loses the clock reconvergence credit that
   the reference pin gives the timer on an output, so the hand-off SDCs read an
   output path up to 20 ps worse than the sign-off (19.8 ps on scan_out at
   func, fast, runs/handoff.rst).
-- The antenna checks of section 9 are still to be run on the hand-off
-  layout.
+- The block carries no metal fill, and Metal2 to TopMetal1 are below the
+  kit's minimum density (section 10).
