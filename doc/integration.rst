@@ -285,16 +285,16 @@ upper and right edges. The global limits are those of rules M1.j and M1.k,
 Mn.j and Mn.k, TM1.c and TM1.d, and TM2.c and TM2.d of the kit's layout
 rules, and the window limits those of MnFil.h and MnFil.k, which apply to
 Metal1 to Metal5 only. The figures come from ``make check-density`` on
-commit 56fca63 (runs/density.rst).
+the layout of run 21 (the method is in runs/density.rst).
 
 ==========  ======  ==========  ==========  ============  ============
 Layer       Die     Window min  Window max  Global limit  Window limit
 ==========  ======  ==========  ==========  ============  ============
-Metal1      38.0%   36.7%       40.7%       35 to 60%     25 to 75%
-Metal2      11.1%   5.9%        17.8%       35 to 60%     25 to 75%
-Metal3      14.0%   6.7%        20.9%       35 to 60%     25 to 75%
-Metal4      10.7%   6.0%        19.6%       35 to 60%     25 to 75%
-Metal5      7.7%    2.6%        13.0%       35 to 60%     25 to 75%
+Metal1      38.0%   36.6%       40.6%       35 to 60%     25 to 75%
+Metal2      11.0%   5.8%        17.7%       35 to 60%     25 to 75%
+Metal3      14.2%   6.6%        21.1%       35 to 60%     25 to 75%
+Metal4      10.7%   6.1%        19.6%       35 to 60%     25 to 75%
+Metal5      7.6%    2.7%        12.8%       35 to 60%     25 to 75%
 TopMetal1   9.6%    6.6%        11.8%       25 to 70%     none
 TopMetal2   30.9%   29.0%       31.9%       25 to 70%     none
 ==========  ======  ==========  ==========  ============  ============
