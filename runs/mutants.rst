@@ -22,9 +22,10 @@ No.    Mutant                                        Check's proofs             
 6      res_out_valid never reset, u_stage3.u_east    no answer at 20 s and 45 s          no port of the top moves;
                                                                                          stand-in proved
 17     A_REN of u_stage0.u_hist held high            no answer at 20 s and 45 s          no port of the top moves;
-                                                                                         no stand-in
+                                                                                         stand-in proved (section 6)
 22     A_REN of u_stage2.u_ib held high              no answer at 20 s and 45 s          no port of the top moves;
-                                                                                         no stand-in
+                                                                                         stand-in proved under one
+                                                                                         lemma (section 6)
 25     clk0 inverted at u_clock_reset.u_core_mux     different at frame 0, at pin A0     clock phase only; miss
                                                      of the cut mux cell
 26     clk_ref inverted at pin REF of u_pll          different at frame 0, at pin REF    clock phase only; miss
@@ -54,7 +55,8 @@ only by a partition-level bench, which does not count in the top's draw. It
 was not written.
 
 Survivors 17 and 22 add write-through reads during the write slots. The
-data is read again in a later slot before any use.
+words on the read path are equal wherever they are used, which section 6
+proves for each part.
 
 Survivors 25 and 26 move the core clock by half a PLL period and the lock by
 half a clk_ref period. clk_axi_out and every port keep their relations to
@@ -179,23 +181,28 @@ The proofs are cycle based. The time between the assertion of rst_n and the
 next edge is one step, and the top's synchronizer is represented only by the
 rule that rst_n stays low for two edges.
 
-Survivors 17 and 22 are not covered by check-mutants-standin.
+Survivors 17 and 22 are not covered by check-mutants-standin, but by
+check-mutants-standin-sram (section 6).
 
 5 Pending row
 =============
 
-Replacement text for the row monowai_sic:mutants in signoff/pending:
+The whole run of the top at commit 7097899 (run 21) gave the same seven
+survivors in the same draw. signoff/pending holds this row for
+monowai_sic:mutants:
 
-    23 of 30 caught in the draw over all modules (26 needed), 18 of 20 in
-    control logic. tool: at patience 10 (421 s) the whole-design proofs of
-    survivors 2, 4, 6, 17 and 22 gave no answer at their 20 s CPU limit, and
-    the module analyses none at 45 s (for 2 a difference inside its module
-    only). None changes a port of the top. make check-mutants-standin proves
-    2 equal at the ports of sic_stage_input; the stand-in of 6 is undecided
-    after 600 s, that of 4 does not build, and 17 and 22 have none. 25 and 26 were
-    decided as different at pins of cut-out cells (A0 of the core clock
-    mux, REF of u_pll) and move only clock phase, which the specification
-    does not fix for users.
+    tool: at patience 10 the check's proofs left survivors 2, 4, 6, 17 and 22
+    undecided (no answer at their 20 s and 45 s CPU limits, which patience
+    does not raise; whole run at 7097899, 1665 s), and its RAM set-aside
+    analysis did not finish for 17 and 22. None changes a port of the top. The
+    project's stand-ins prove each equal at the ports of its module or part
+    under the specification's reset discipline: make check-mutants-standin (2,
+    4, 6) and make check-mutants-standin-sram (17, 22, where 22 rests on one
+    stated lemma on despreading's product registers), and their negative cases
+    fail as they must. Of the other 25, 23 are caught. 25 and 26 invert clk0
+    at the core clock mux and clk_ref at the PLL, are decided as different at
+    the cut cells' pins, and stay as misses, since the specification fixes no
+    clock phase (runs/mutants.rst)
 
 6 Stand-ins for the SRAM read enable
 =====================================
