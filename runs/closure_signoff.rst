@@ -137,6 +137,13 @@ changed here.
 5 Not checked
 =============
 
-The strict antenna deck (section 9 of the integration notes) was not part of
-these runs. Metal density is reported by ``make check-density`` and was not
-judged by the sign-off ("density was not checked" in the DRC notes).
+The sign-off's antenna check reads the partitions by their abstracts. The
+kit's KLayout antenna deck was therefore run on the merged top GDS of the
+hand-off (gds/monowai_sic.gds, sha256 starting 15f359d19156e8df, the GDS of
+run 21), in a copy that counts a diode only where it joins the net below the
+layer under test, as the sign-off's closing notes give it. It ran for 26
+minutes and reported no marker in any of its 31 rules. That run is not a
+project check and has no negative case.
+
+Metal density is reported by ``make check-density`` and was not judged by the
+sign-off ("density was not checked" in the DRC notes).
