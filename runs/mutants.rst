@@ -318,8 +318,9 @@ The assumptions are these.
   equal in both copies one cycle after both had equal sample and estimate
   words. Each product register takes the product of those words of the
   cycle before, or 0 under reset, so this holds for any two copies of the
-  module and removes no trace. It is given because no solver derived it
-  (section 6.5).
+  module and removes no trace. No solver derived it inside the proof
+  (section 6.5), so it is given there and proved apart by the lemma of
+  section 6.7.
 
 Both proofs are k-induction with smtbmc and yices at depth 8. The lists of
 state_equal were written from the RTL, not checked against a listing of the
@@ -393,9 +394,72 @@ failed port_equal at step 82 in 283 s, where res_out_data of the two copies
 differs at the send of half-chip 0. That harness copy is in build/h7 only.
 
 The harnesses find no mutant that changes only the stored words or their
-addresses (section 6.2). The product assumption of standin_buffer rests on
-the structure of sic_stage_despread as written. A change of its product
-registers must be checked against that assumption.
+addresses (section 6.2). The product lemma reads sic_stage_despread from
+rtl/, so a change of its product registers is checked again by every run of
+``make check-mutants-standin-sram``.
 
 The age abstraction is used in standin_history only. standin_buffer keeps
 the sequencer's own count and has no negative case.
+
+6.7 Product lemma
+-----------------
+
+checks/standin/standin_despread_lemma.sv holds two copies of the unmodified
+sic_stage_despread with USERS = 6, as in standin_buffer. The copies share clk
+and rst_n, and every other input of each copy is free and its own in every
+cycle. rst_n is free as well. factors_equal is registered as in
+standin_buffer, from equal sample_data ports and equal estimate_data
+registers of the two copies, and products_equal asserts that the 16 product
+registers of both copies are equal wherever factors_equal is high. Note that
+factors_equal starts at 0 and is the only register with an initial value.
+
+``make check-mutants-standin-sram-lemma`` runs it as a bounded check to
+depth 2 (smtbmc, yices), with the same reading and preparation of the design
+as mutant_standin.py, so the asynchronous reset is modelled as in the buffer
+proof. Step 1 is checked after a free state and free inputs at step 0, and
+the claim spans one clock edge, so this is a complete proof of it. The
+registers were seen to start free. In the prepared model only factors_equal
+carries an init attribute, and a copy of the harness that asserts
+products_equal without its condition failed at step 0.
+
+Each cycle of standin_buffer gives its two copies of despreading a state and
+inputs that the lemma covers, with the same rst_n for both, and its
+assumption is the same claim over the same signals. The assumption is
+therefore discharged. ``make check-mutants-standin-sram`` runs the lemma
+before the two stand-ins and fails if it fails.
+
+The negative case tests/cases/bench_mutants/despread_product_feedback.patch
+adds bit 0 of the old value of product[antenna][0] to that product in copy
+b, through mutant_standin.py with the top standin_despread_lemma_negative
+and the same engine and depth. The table gives the targets as they were run
+at commit 5806b19, in build/checks/mutants_sram. The seconds are wall time.
+
+==========================================  ====================================  =======
+Target                                      Result                                Seconds
+==========================================  ====================================  =======
+check-mutants-standin-sram-lemma            proved, steps 0 and 1 (PASS)          1
+check-mutants-standin-sram-lemma-negative   FAIL at step 1 on products_equal, as  1
+                                            it must
+check-mutants-standin-sram                  lemma, then history_read_high and     67
+                                            buffer_read_high proved (STANDIN
+                                            PASS, 54 s and 12 s)
+check-mutants-standin-sram-negative         lemma negative case, then             4
+                                            history_read_low, both fail as they
+                                            must
+==========================================  ====================================  =======
+
+The following trials of the same harness were run in build/h8 and are not
+part of the targets.
+
+==========================================  ====================================  =======
+Trial                                       Result                                Seconds
+==========================================  ====================================  =======
+k-induction, smtbmc yices, depth 20         base case passed, induction           600
+                                            undecided at the time-out
+abc pdr                                     proved                                279
+factors_equal without estimate_data         FAIL at step 1                        1
+products_equal without its condition        FAIL at step 0                        1
+==========================================  ====================================  =======
+
+Why the induction step of smtbmc is so much slower than the bounded check
+was not looked into.
