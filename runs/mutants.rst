@@ -24,8 +24,8 @@ No.    Mutant                                        Check's proofs             
 17     A_REN of u_stage0.u_hist held high            no answer at 20 s and 45 s          no port of the top moves;
                                                                                          stand-in proved (section 6)
 22     A_REN of u_stage2.u_ib held high              no answer at 20 s and 45 s          no port of the top moves;
-                                                                                         stand-in proved under one
-                                                                                         lemma (section 6)
+                                                                                         stand-in and its lemma
+                                                                                         proved (section 6)
 25     clk0 inverted at u_clock_reset.u_core_mux     different at frame 0, at pin A0     clock phase only; miss
                                                      of the cut mux cell
 26     clk_ref inverted at pin REF of u_pll          different at frame 0, at pin REF    clock phase only; miss
@@ -197,12 +197,12 @@ monowai_sic:mutants:
     analysis did not finish for 17 and 22. None changes a port of the top. The
     project's stand-ins prove each equal at the ports of its module or part
     under the specification's reset discipline: make check-mutants-standin (2,
-    4, 6) and make check-mutants-standin-sram (17, 22, where 22 rests on one
-    stated lemma on despreading's product registers), and their negative cases
-    fail as they must. Of the other 25, 23 are caught. 25 and 26 invert clk0
-    at the core clock mux and clk_ref at the PLL, are decided as different at
-    the cut cells' pins, and stay as misses, since the specification fixes no
-    clock phase (runs/mutants.rst)
+    4, 6) and make check-mutants-standin-sram (17, 22, the latter with a lemma
+    on despreading's product registers that the same target proves), and their
+    negative cases fail as they must. Of the other 25, 23 are caught. 25 and
+    26 invert clk0 at the core clock mux and clk_ref at the PLL, are decided
+    as different at the cut cells' pins, and stay as misses, since the
+    specification fixes no clock phase (runs/mutants.rst)
 
 6 Stand-ins for the SRAM read enable
 =====================================
