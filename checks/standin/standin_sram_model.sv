@@ -55,62 +55,34 @@ endmodule
 // Macros of the history and input buffers
 // ----------------------------------------------------------------------------
 
-module RM_IHPSG13_1P_256x32_c2_bm_bist (
-  input  logic        A_CLK,
-  input  logic        A_MEN,
-  input  logic        A_WEN,
-  input  logic        A_REN,
-  input  logic [7:0]  A_ADDR,
-  input  logic [31:0] A_DIN,
-  input  logic        A_DLY,
-  output logic [31:0] A_DOUT,
-  input  logic [31:0] A_BM,
-  input  logic        A_BIST_CLK,
-  input  logic        A_BIST_EN,
-  input  logic        A_BIST_MEN,
-  input  logic        A_BIST_WEN,
-  input  logic        A_BIST_REN,
-  input  logic [7:0]  A_BIST_ADDR,
-  input  logic [31:0] A_BIST_DIN,
-  input  logic [31:0] A_BIST_BM
-);
-
-  standin_sram #(
-    .ADDRESS_BITS (8),
-    .BITS         (32)
-  ) u_core (
-    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
-    .bm (A_BM), .dly (A_DLY), .bist_en (A_BIST_EN), .dout (A_DOUT)
-  );
-
+`define STANDIN_SRAM_MACRO(name, address_bits, bits) \
+module name ( \
+  input  logic                    A_CLK, \
+  input  logic                    A_MEN, \
+  input  logic                    A_WEN, \
+  input  logic                    A_REN, \
+  input  logic [address_bits-1:0] A_ADDR, \
+  input  logic [bits-1:0]         A_DIN, \
+  input  logic                    A_DLY, \
+  output logic [bits-1:0]         A_DOUT, \
+  input  logic [bits-1:0]         A_BM, \
+  input  logic                    A_BIST_CLK, \
+  input  logic                    A_BIST_EN, \
+  input  logic                    A_BIST_MEN, \
+  input  logic                    A_BIST_WEN, \
+  input  logic                    A_BIST_REN, \
+  input  logic [address_bits-1:0] A_BIST_ADDR, \
+  input  logic [bits-1:0]         A_BIST_DIN, \
+  input  logic [bits-1:0]         A_BIST_BM \
+); \
+  standin_sram #( \
+    .ADDRESS_BITS (address_bits), \
+    .BITS         (bits) \
+  ) u_core ( \
+    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN), \
+    .bm (A_BM), .dly (A_DLY), .bist_en (A_BIST_EN), .dout (A_DOUT) \
+  ); \
 endmodule
 
-module RM_IHPSG13_1P_512x64_c2_bm_bist (
-  input  logic        A_CLK,
-  input  logic        A_MEN,
-  input  logic        A_WEN,
-  input  logic        A_REN,
-  input  logic [8:0]  A_ADDR,
-  input  logic [63:0] A_DIN,
-  input  logic        A_DLY,
-  output logic [63:0] A_DOUT,
-  input  logic [63:0] A_BM,
-  input  logic        A_BIST_CLK,
-  input  logic        A_BIST_EN,
-  input  logic        A_BIST_MEN,
-  input  logic        A_BIST_WEN,
-  input  logic        A_BIST_REN,
-  input  logic [8:0]  A_BIST_ADDR,
-  input  logic [63:0] A_BIST_DIN,
-  input  logic [63:0] A_BIST_BM
-);
-
-  standin_sram #(
-    .ADDRESS_BITS (9),
-    .BITS         (64)
-  ) u_core (
-    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
-    .bm (A_BM), .dly (A_DLY), .bist_en (A_BIST_EN), .dout (A_DOUT)
-  );
-
-endmodule
+`STANDIN_SRAM_MACRO(RM_IHPSG13_1P_256x32_c2_bm_bist, 8, 32)
+`STANDIN_SRAM_MACRO(RM_IHPSG13_1P_512x64_c2_bm_bist, 9, 64)
