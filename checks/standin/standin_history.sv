@@ -86,101 +86,67 @@ module standin_history #(
   );
 
   // --------------------------------------------------------------------------
-  // Original
+  // Original and mutant
   // --------------------------------------------------------------------------
 
-  logic                    est_enable_a, est_write_a, est_read_a;
-  logic [5:0]              est_address_a;
-  logic                    hist_enable_a, hist_write_a, hist_read_a;
-  logic [7:0]              hist_address_a;
-  logic [31:0]             hist_data_a;
-  logic                    term_valid_a;
-  logic [1:0][3:0][1:0][14:0] term_a;
-  logic                    valid_a, sync_a;
-  logic [63:0]             data_a;
+  `define HISTORY_SRAM(name) name u_hist ( \
+      .clk (clk), .enable (hist_enable), .write (hist_write), .read (hist_read), \
+      .address (hist_address), .write_data (history_word), .read_data (hist_data) \
+    )
 
-  sic_stage_regen #(.USERS (USERS)) u_regen_a (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count[7:0]), .age (age),
-    .regen_active (regen_active), .regen_window (regen_window), .window_last (window_last),
-    .window_offset (window_offset), .pass0_delay (pass0_delay), .pass0_bank (pass0_bank),
-    .pass0_written (pass0_written), .pass1_delay (pass1_delay), .pass1_bank (pass1_bank),
-    .pass1_written (pass1_written), .pass0_pilot_gain (pass0_pilot_gain),
-    .pass0_data_gain (pass0_data_gain), .pass1_pilot_gain (pass1_pilot_gain),
-    .pass1_data_gain (pass1_data_gain), .estimate_write (estimate_write),
-    .estimate_address (estimate_address), .history_write (history_write),
-    .history_write_address (history_write_address), .estimate_read_data (estimate_read_data),
-    .history_read_data (hist_data_a), .estimate_port_enable (est_enable_a),
-    .estimate_port_write (est_write_a), .estimate_port_read (est_read_a),
-    .estimate_port_address (est_address_a), .history_port_enable (hist_enable_a),
-    .history_port_write (hist_write_a), .history_port_read (hist_read_a),
-    .history_port_address (hist_address_a), .term_valid (term_valid_a), .term (term_a)
-  );
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic                       est_enable, est_write, est_read;
+    logic [5:0]                 est_address;
+    logic                       hist_enable, hist_write, hist_read;
+    logic [7:0]                 hist_address;
+    logic [31:0]                hist_data;
+    logic                       term_valid;
+    logic [1:0][3:0][1:0][14:0] term;
+    logic                       valid, sync;
+    logic [63:0]                data;
 
-  sic_sram_256x32 u_hist_a (
-    .clk (clk), .enable (hist_enable_a), .write (hist_write_a), .read (hist_read_a),
-    .address (hist_address_a), .write_data (history_word), .read_data (hist_data_a)
-  );
+    sic_stage_regen #(.USERS (USERS)) u_regen (
+      .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count[7:0]), .age (age),
+      .regen_active (regen_active), .regen_window (regen_window), .window_last (window_last),
+      .window_offset (window_offset), .pass0_delay (pass0_delay), .pass0_bank (pass0_bank),
+      .pass0_written (pass0_written), .pass1_delay (pass1_delay), .pass1_bank (pass1_bank),
+      .pass1_written (pass1_written), .pass0_pilot_gain (pass0_pilot_gain),
+      .pass0_data_gain (pass0_data_gain), .pass1_pilot_gain (pass1_pilot_gain),
+      .pass1_data_gain (pass1_data_gain), .estimate_write (estimate_write),
+      .estimate_address (estimate_address), .history_write (history_write),
+      .history_write_address (history_write_address), .estimate_read_data (estimate_read_data),
+      .history_read_data (hist_data), .estimate_port_enable (est_enable),
+      .estimate_port_write (est_write), .estimate_port_read (est_read),
+      .estimate_port_address (est_address), .history_port_enable (hist_enable),
+      .history_port_write (hist_write), .history_port_read (hist_read),
+      .history_port_address (hist_address), .term_valid (term_valid), .term (term)
+    );
 
-  sic_stage_east u_east_a (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count),
-    .output_active (output_active), .sample_data (sample_data), .term_valid (term_valid_a),
-    .term (term_a), .res_out_valid (valid_a), .res_out_sync (sync_a), .res_out_data (data_a)
-  );
+    if (copy == 0) begin : g_sram
+      `HISTORY_SRAM(sic_sram_256x32);
+    end else begin : g_sram
+      `HISTORY_SRAM(sic_sram_256x32_mutant);
+    end
 
-  // --------------------------------------------------------------------------
-  // Mutant
-  // --------------------------------------------------------------------------
-
-  logic                    est_enable_b, est_write_b, est_read_b;
-  logic [5:0]              est_address_b;
-  logic                    hist_enable_b, hist_write_b, hist_read_b;
-  logic [7:0]              hist_address_b;
-  logic [31:0]             hist_data_b;
-  logic                    term_valid_b;
-  logic [1:0][3:0][1:0][14:0] term_b;
-  logic                    valid_b, sync_b;
-  logic [63:0]             data_b;
-
-  sic_stage_regen #(.USERS (USERS)) u_regen_b (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count[7:0]), .age (age),
-    .regen_active (regen_active), .regen_window (regen_window), .window_last (window_last),
-    .window_offset (window_offset), .pass0_delay (pass0_delay), .pass0_bank (pass0_bank),
-    .pass0_written (pass0_written), .pass1_delay (pass1_delay), .pass1_bank (pass1_bank),
-    .pass1_written (pass1_written), .pass0_pilot_gain (pass0_pilot_gain),
-    .pass0_data_gain (pass0_data_gain), .pass1_pilot_gain (pass1_pilot_gain),
-    .pass1_data_gain (pass1_data_gain), .estimate_write (estimate_write),
-    .estimate_address (estimate_address), .history_write (history_write),
-    .history_write_address (history_write_address), .estimate_read_data (estimate_read_data),
-    .history_read_data (hist_data_b), .estimate_port_enable (est_enable_b),
-    .estimate_port_write (est_write_b), .estimate_port_read (est_read_b),
-    .estimate_port_address (est_address_b), .history_port_enable (hist_enable_b),
-    .history_port_write (hist_write_b), .history_port_read (hist_read_b),
-    .history_port_address (hist_address_b), .term_valid (term_valid_b), .term (term_b)
-  );
-
-  sic_sram_256x32_mutant u_hist_b (
-    .clk (clk), .enable (hist_enable_b), .write (hist_write_b), .read (hist_read_b),
-    .address (hist_address_b), .write_data (history_word), .read_data (hist_data_b)
-  );
-
-  sic_stage_east u_east_b (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count),
-    .output_active (output_active), .sample_data (sample_data), .term_valid (term_valid_b),
-    .term (term_b), .res_out_valid (valid_b), .res_out_sync (sync_b), .res_out_data (data_b)
-  );
+    sic_stage_east u_east (
+      .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count),
+      .output_active (output_active), .sample_data (sample_data), .term_valid (term_valid),
+      .term (term), .res_out_valid (valid), .res_out_sync (sync), .res_out_data (data)
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Outputs of the part and the history port
   // --------------------------------------------------------------------------
 
+  `define HISTORY_PORTS(copy) {copy.est_enable, copy.est_write, copy.est_read, copy.est_address, \
+    copy.hist_enable, copy.hist_write, copy.hist_read, copy.hist_address, copy.valid, copy.sync, copy.data}
+
   logic ports_equal;
   logic fetch_slots;
   logic inner_equal;
 
-  assign ports_equal = {est_enable_a, est_write_a, est_read_a, est_address_a, hist_enable_a, hist_write_a,
-                        hist_read_a, hist_address_a, valid_a, sync_a, data_a} ==
-                       {est_enable_b, est_write_b, est_read_b, est_address_b, hist_enable_b, hist_write_b,
-                        hist_read_b, hist_address_b, valid_b, sync_b, data_b};
+  assign ports_equal = `HISTORY_PORTS(g_copy[0]) == `HISTORY_PORTS(g_copy[1]);
 
   // --------------------------------------------------------------------------
   // Inner equalities
@@ -188,56 +154,49 @@ module standin_history #(
 
   // A fetch address is set only in cycles 1 to 24 and 33 to 56, so it never
   // meets the history write, and every fetch reads.
-  assign fetch_slots = (!u_regen_a.address_valid || (u_sequencer.cycle_count >= 7'd1 && u_sequencer.cycle_count <= 7'd24)
-                                                 || (u_sequencer.cycle_count >= 7'd33 && u_sequencer.cycle_count <= 7'd56))
-                       && (!u_regen_a.stage_valid[2] || hist_read_a);
+  assign fetch_slots = (!g_copy[0].u_regen.address_valid || (u_sequencer.cycle_count >= 7'd1 && u_sequencer.cycle_count <= 7'd24)
+                                                         || (u_sequencer.cycle_count >= 7'd33 && u_sequencer.cycle_count <= 7'd56))
+                       && (!g_copy[0].u_regen.stage_valid[2] || g_copy[0].hist_read);
+
+  `define HISTORY_STATE(regen) {regen.address_valid, regen.address_pass, regen.address_finger, \
+    regen.address_delay, regen.address_bank, regen.address_written, regen.stage_valid, regen.stage_pass, \
+    regen.stage_finger, regen.stage_tap, regen.stage_written, regen.stage_newer_valid, regen.stage_older_valid, \
+    regen.estimate_data, regen.chip_valid, regen.chip_tap, regen.chip_pilot, regen.chip_data, \
+    regen.product_valid, regen.product_tap, regen.rotate_valid, regen.rotate_tap, regen.select_valid, \
+    regen.select_tap}
+
+  `define HISTORY_ANTENNA(regen) {regen.chip_sum[antenna], regen.chip_difference[antenna], \
+    regen.product_pilot_sum[antenna], regen.product_pilot_difference[antenna], \
+    regen.product_data_sum[antenna], regen.product_data_difference[antenna], \
+    regen.rotate_u_sum[antenna], regen.rotate_u_difference[antenna], \
+    regen.rotate_v_sum[antenna], regen.rotate_v_difference[antenna]}
 
   // The read data and the newer chip are equal only along a fetch. The terms
   // can differ between fetches, where east does not take them. Every other
   // register of both copies is equal.
   always @* begin
-    inner_equal = {u_regen_a.address_valid, u_regen_a.address_pass, u_regen_a.address_finger, u_regen_a.address_delay,
-                   u_regen_a.address_bank, u_regen_a.address_written, u_regen_a.stage_valid, u_regen_a.stage_pass,
-                   u_regen_a.stage_finger, u_regen_a.stage_tap, u_regen_a.stage_written, u_regen_a.stage_newer_valid,
-                   u_regen_a.stage_older_valid, u_regen_a.estimate_data, u_regen_a.chip_valid, u_regen_a.chip_tap,
-                   u_regen_a.chip_pilot, u_regen_a.chip_data, u_regen_a.product_valid, u_regen_a.product_tap,
-                   u_regen_a.rotate_valid, u_regen_a.rotate_tap, u_regen_a.select_valid, u_regen_a.select_tap,
-                   term_valid_a} ==
-                  {u_regen_b.address_valid, u_regen_b.address_pass, u_regen_b.address_finger, u_regen_b.address_delay,
-                   u_regen_b.address_bank, u_regen_b.address_written, u_regen_b.stage_valid, u_regen_b.stage_pass,
-                   u_regen_b.stage_finger, u_regen_b.stage_tap, u_regen_b.stage_written, u_regen_b.stage_newer_valid,
-                   u_regen_b.stage_older_valid, u_regen_b.estimate_data, u_regen_b.chip_valid, u_regen_b.chip_tap,
-                   u_regen_b.chip_pilot, u_regen_b.chip_data, u_regen_b.product_valid, u_regen_b.product_tap,
-                   u_regen_b.rotate_valid, u_regen_b.rotate_tap, u_regen_b.select_valid, u_regen_b.select_tap,
-                   term_valid_b}
-                  && (!u_regen_a.stage_valid[3] || hist_data_a == hist_data_b)
-                  && (!u_regen_a.stage_valid[4] || u_regen_a.history_data == u_regen_b.history_data)
-                  && (!u_regen_a.chip_valid || u_regen_a.chip_newer == u_regen_b.chip_newer)
-                  && (!u_regen_a.product_valid || u_regen_a.product_newer == u_regen_b.product_newer)
-                  && (!u_regen_a.rotate_valid || u_regen_a.rotate_newer == u_regen_b.rotate_newer)
-                  && (!u_regen_a.select_valid || u_regen_a.select_newer_sign == u_regen_b.select_newer_sign)
-                  && (!term_valid_a || term_a == term_b)
-                  && u_regen_a.previous == u_regen_b.previous
-                  && u_regen_a.chip_older == u_regen_b.chip_older
-                  && u_regen_a.product_older == u_regen_b.product_older
-                  && u_regen_a.rotate_older == u_regen_b.rotate_older
-                  && u_regen_a.select_older_sign == u_regen_b.select_older_sign;
+    inner_equal = {`HISTORY_STATE(g_copy[0].u_regen), g_copy[0].term_valid} ==
+                  {`HISTORY_STATE(g_copy[1].u_regen), g_copy[1].term_valid}
+                  && (!g_copy[0].u_regen.stage_valid[3] || g_copy[0].hist_data == g_copy[1].hist_data)
+                  && (!g_copy[0].u_regen.stage_valid[4] || g_copy[0].u_regen.history_data == g_copy[1].u_regen.history_data)
+                  && (!g_copy[0].u_regen.chip_valid || g_copy[0].u_regen.chip_newer == g_copy[1].u_regen.chip_newer)
+                  && (!g_copy[0].u_regen.product_valid || g_copy[0].u_regen.product_newer == g_copy[1].u_regen.product_newer)
+                  && (!g_copy[0].u_regen.rotate_valid || g_copy[0].u_regen.rotate_newer == g_copy[1].u_regen.rotate_newer)
+                  && (!g_copy[0].u_regen.select_valid || g_copy[0].u_regen.select_newer_sign == g_copy[1].u_regen.select_newer_sign)
+                  && (!g_copy[0].term_valid || g_copy[0].term == g_copy[1].term)
+                  && g_copy[0].u_regen.previous == g_copy[1].u_regen.previous
+                  && g_copy[0].u_regen.chip_older == g_copy[1].u_regen.chip_older
+                  && g_copy[0].u_regen.product_older == g_copy[1].u_regen.product_older
+                  && g_copy[0].u_regen.rotate_older == g_copy[1].u_regen.rotate_older
+                  && g_copy[0].u_regen.select_older_sign == g_copy[1].u_regen.select_older_sign;
     for (int antenna = 0; antenna < 4; antenna++) begin
-      inner_equal &= {u_regen_a.chip_sum[antenna], u_regen_a.chip_difference[antenna],
-                      u_regen_a.product_pilot_sum[antenna], u_regen_a.product_pilot_difference[antenna],
-                      u_regen_a.product_data_sum[antenna], u_regen_a.product_data_difference[antenna],
-                      u_regen_a.rotate_u_sum[antenna], u_regen_a.rotate_u_difference[antenna],
-                      u_regen_a.rotate_v_sum[antenna], u_regen_a.rotate_v_difference[antenna]} ==
-                     {u_regen_b.chip_sum[antenna], u_regen_b.chip_difference[antenna],
-                      u_regen_b.product_pilot_sum[antenna], u_regen_b.product_pilot_difference[antenna],
-                      u_regen_b.product_data_sum[antenna], u_regen_b.product_data_difference[antenna],
-                      u_regen_b.rotate_u_sum[antenna], u_regen_b.rotate_u_difference[antenna],
-                      u_regen_b.rotate_v_sum[antenna], u_regen_b.rotate_v_difference[antenna]};
+      inner_equal &= `HISTORY_ANTENNA(g_copy[0].u_regen) == `HISTORY_ANTENNA(g_copy[1].u_regen);
       for (int part = 0; part < 2; part++) begin
-        inner_equal &= (!u_regen_a.select_valid || u_regen_a.select_newer[antenna][part] == u_regen_b.select_newer[antenna][part])
-                       && u_regen_a.select_older[antenna][part] == u_regen_b.select_older[antenna][part]
-                       && u_east_a.residual[0][antenna][part] == u_east_b.residual[0][antenna][part]
-                       && u_east_a.residual[1][antenna][part] == u_east_b.residual[1][antenna][part];
+        inner_equal &= (!g_copy[0].u_regen.select_valid
+                        || g_copy[0].u_regen.select_newer[antenna][part] == g_copy[1].u_regen.select_newer[antenna][part])
+                       && g_copy[0].u_regen.select_older[antenna][part] == g_copy[1].u_regen.select_older[antenna][part]
+                       && g_copy[0].u_east.residual[0][antenna][part] == g_copy[1].u_east.residual[0][antenna][part]
+                       && g_copy[0].u_east.residual[1][antenna][part] == g_copy[1].u_east.residual[1][antenna][part];
       end
     end
   end
