@@ -62,129 +62,89 @@ module standin_buffer #(
   logic [14:0] chip_count;
   logic [8:0]  age;
   logic        started, step, despread_active, spread_active, regen_active, output_active;
-  logic        start_a, start_b;
+  logic [1:0]  start;
 
   // The original's start closes the loop, as in the partition
   sic_stage_sequencer u_sequencer (
-    .clk (clk), .rst_n (rst_n), .strobe (strobe), .start (start_a), .cycle (cycle),
+    .clk (clk), .rst_n (rst_n), .strobe (strobe), .start (start[0]), .cycle (cycle),
     .next_cycle (next_cycle), .started (started), .step (step), .chip_count (chip_count),
     .age (age), .despread_active (despread_active), .spread_active (spread_active),
     .regen_active (regen_active), .output_active (output_active)
   );
 
   // --------------------------------------------------------------------------
-  // Original
+  // Original and mutant
   // --------------------------------------------------------------------------
 
-  logic        sample_read_a, buffer_enable_a, buffer_write_a, buffer_read_a;
-  logic [8:0]  sample_address_a, buffer_address_a;
-  logic [63:0] write_data_a, read_data_a, sample_a;
-  logic        est_enable_a, est_write_a, est_read_a;
-  logic [5:0]  est_address_a;
-  logic        decision_a, send_a, hard_a;
-  logic [2:0]  user_a;
-  logic [15:0] soft_a;
-  logic        valid_a, sync_a;
-  logic [63:0] data_a;
+  `define BUFFER_SRAM(name) name u_ib ( \
+      .clk (clk), .enable (buffer_enable), .write (buffer_write), .read (buffer_read), \
+      .address (buffer_address), .write_data (buffer_word), .read_data (read_data) \
+    )
 
-  sic_stage_input u_input_a (
-    .clk (clk), .rst_n (rst_n), .res_in_valid (res_in_valid), .res_in_sync (res_in_sync),
-    .res_in_data (res_in_data), .nsp_strobe (nsp_strobe), .cycle (cycle), .next_cycle (next_cycle),
-    .chip_count (chip_count[7:0]), .started (started), .output_active (output_active),
-    .sample_read (sample_read_a), .sample_address (sample_address_a), .buffer_read_data (read_data_a),
-    .start (start_a), .buffer_enable (buffer_enable_a), .buffer_write (buffer_write_a),
-    .buffer_read (buffer_read_a), .buffer_address (buffer_address_a),
-    .buffer_write_data (write_data_a), .sample_data (sample_a)
-  );
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic        sample_read, buffer_enable, buffer_write, buffer_read;
+    logic [8:0]  sample_address, buffer_address;
+    logic [63:0] write_data, read_data, sample;
+    logic        est_enable, est_write, est_read;
+    logic [5:0]  est_address;
+    logic        decision, decision_send, decision_hard;
+    logic [2:0]  decision_user;
+    logic [15:0] decision_soft;
+    logic        valid, sync;
+    logic [63:0] data;
 
-  // Written and read words both come from buffer_word, free in every cycle
-  sic_sram_512x64 u_ib_a (
-    .clk (clk), .enable (buffer_enable_a), .write (buffer_write_a), .read (buffer_read_a),
-    .address (buffer_address_a), .write_data (buffer_word), .read_data (read_data_a)
-  );
+    sic_stage_input u_input (
+      .clk (clk), .rst_n (rst_n), .res_in_valid (res_in_valid), .res_in_sync (res_in_sync),
+      .res_in_data (res_in_data), .nsp_strobe (nsp_strobe), .cycle (cycle), .next_cycle (next_cycle),
+      .chip_count (chip_count[7:0]), .started (started), .output_active (output_active),
+      .sample_read (sample_read), .sample_address (sample_address), .buffer_read_data (read_data),
+      .start (start[copy]), .buffer_enable (buffer_enable), .buffer_write (buffer_write),
+      .buffer_read (buffer_read), .buffer_address (buffer_address),
+      .buffer_write_data (write_data), .sample_data (sample)
+    );
 
-  sic_stage_despread #(.USERS (USERS)) u_despread_a (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count[7:0]),
-    .despread_active (despread_active), .fetch_delay (fetch_delay), .fetch_bank (fetch_bank),
-    .fetch_written (fetch_written), .estimate_write (estimate_write),
-    .estimate_address (estimate_address), .chip_a (chip_a), .chip_b (chip_b), .walsh (walsh),
-    .factor (factor), .enable (enable), .sample_data (sample_a),
-    .estimate_read_data (estimate_read_data), .sample_read (sample_read_a),
-    .sample_address (sample_address_a), .estimate_port_enable (est_enable_a),
-    .estimate_port_write (est_write_a), .estimate_port_read (est_read_a),
-    .estimate_port_address (est_address_a), .decision (decision_a), .decision_send (send_a),
-    .decision_user (user_a), .decision_soft (soft_a), .decision_hard (hard_a)
-  );
+    // Written and read words both come from buffer_word, free in every cycle
+    if (copy == 0) begin : g_sram
+      `BUFFER_SRAM(sic_sram_512x64);
+    end else begin : g_sram
+      `BUFFER_SRAM(sic_sram_512x64_mutant);
+    end
 
-  sic_stage_east u_east_a (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count),
-    .output_active (output_active), .sample_data (sample_a), .term_valid (term_valid),
-    .term (term), .res_out_valid (valid_a), .res_out_sync (sync_a), .res_out_data (data_a)
-  );
+    sic_stage_despread #(.USERS (USERS)) u_despread (
+      .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count[7:0]),
+      .despread_active (despread_active), .fetch_delay (fetch_delay), .fetch_bank (fetch_bank),
+      .fetch_written (fetch_written), .estimate_write (estimate_write),
+      .estimate_address (estimate_address), .chip_a (chip_a), .chip_b (chip_b), .walsh (walsh),
+      .factor (factor), .enable (enable), .sample_data (sample),
+      .estimate_read_data (estimate_read_data), .sample_read (sample_read),
+      .sample_address (sample_address), .estimate_port_enable (est_enable),
+      .estimate_port_write (est_write), .estimate_port_read (est_read),
+      .estimate_port_address (est_address), .decision (decision), .decision_send (decision_send),
+      .decision_user (decision_user), .decision_soft (decision_soft), .decision_hard (decision_hard)
+    );
 
-  // --------------------------------------------------------------------------
-  // Mutant
-  // --------------------------------------------------------------------------
-
-  logic        sample_read_b, buffer_enable_b, buffer_write_b, buffer_read_b;
-  logic [8:0]  sample_address_b, buffer_address_b;
-  logic [63:0] write_data_b, read_data_b, sample_b;
-  logic        est_enable_b, est_write_b, est_read_b;
-  logic [5:0]  est_address_b;
-  logic        decision_b, send_b, hard_b;
-  logic [2:0]  user_b;
-  logic [15:0] soft_b;
-  logic        valid_b, sync_b;
-  logic [63:0] data_b;
-
-  sic_stage_input u_input_b (
-    .clk (clk), .rst_n (rst_n), .res_in_valid (res_in_valid), .res_in_sync (res_in_sync),
-    .res_in_data (res_in_data), .nsp_strobe (nsp_strobe), .cycle (cycle), .next_cycle (next_cycle),
-    .chip_count (chip_count[7:0]), .started (started), .output_active (output_active),
-    .sample_read (sample_read_b), .sample_address (sample_address_b), .buffer_read_data (read_data_b),
-    .start (start_b), .buffer_enable (buffer_enable_b), .buffer_write (buffer_write_b),
-    .buffer_read (buffer_read_b), .buffer_address (buffer_address_b),
-    .buffer_write_data (write_data_b), .sample_data (sample_b)
-  );
-
-  sic_sram_512x64_mutant u_ib_b (
-    .clk (clk), .enable (buffer_enable_b), .write (buffer_write_b), .read (buffer_read_b),
-    .address (buffer_address_b), .write_data (buffer_word), .read_data (read_data_b)
-  );
-
-  sic_stage_despread #(.USERS (USERS)) u_despread_b (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count[7:0]),
-    .despread_active (despread_active), .fetch_delay (fetch_delay), .fetch_bank (fetch_bank),
-    .fetch_written (fetch_written), .estimate_write (estimate_write),
-    .estimate_address (estimate_address), .chip_a (chip_a), .chip_b (chip_b), .walsh (walsh),
-    .factor (factor), .enable (enable), .sample_data (sample_b),
-    .estimate_read_data (estimate_read_data), .sample_read (sample_read_b),
-    .sample_address (sample_address_b), .estimate_port_enable (est_enable_b),
-    .estimate_port_write (est_write_b), .estimate_port_read (est_read_b),
-    .estimate_port_address (est_address_b), .decision (decision_b), .decision_send (send_b),
-    .decision_user (user_b), .decision_soft (soft_b), .decision_hard (hard_b)
-  );
-
-  sic_stage_east u_east_b (
-    .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count),
-    .output_active (output_active), .sample_data (sample_b), .term_valid (term_valid),
-    .term (term), .res_out_valid (valid_b), .res_out_sync (sync_b), .res_out_data (data_b)
-  );
+    sic_stage_east u_east (
+      .clk (clk), .rst_n (rst_n), .cycle (cycle), .chip_count (chip_count),
+      .output_active (output_active), .sample_data (sample), .term_valid (term_valid),
+      .term (term), .res_out_valid (valid), .res_out_sync (sync), .res_out_data (data)
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Outputs of the part and the buffer port
   // --------------------------------------------------------------------------
 
+  `define BUFFER_PORTS(copy) {start[copy], g_copy[copy].buffer_enable, g_copy[copy].buffer_write, \
+    g_copy[copy].buffer_read, g_copy[copy].buffer_address, g_copy[copy].write_data, g_copy[copy].sample_read, \
+    g_copy[copy].sample_address, g_copy[copy].est_enable, g_copy[copy].est_write, g_copy[copy].est_read, \
+    g_copy[copy].est_address, g_copy[copy].decision, g_copy[copy].decision_send, g_copy[copy].decision_user, \
+    g_copy[copy].decision_soft, g_copy[copy].decision_hard, g_copy[copy].valid, g_copy[copy].sync, g_copy[copy].data}
+
   logic ports_equal;
   logic fetch_slots;
   logic inner_equal;
 
-  assign ports_equal = {start_a, buffer_enable_a, buffer_write_a, buffer_read_a, buffer_address_a, write_data_a,
-                        sample_read_a, sample_address_a, est_enable_a, est_write_a, est_read_a, est_address_a,
-                        decision_a, send_a, user_a, soft_a, hard_a, valid_a, sync_a, data_a} ==
-                       {start_b, buffer_enable_b, buffer_write_b, buffer_read_b, buffer_address_b, write_data_b,
-                        sample_read_b, sample_address_b, est_enable_b, est_write_b, est_read_b, est_address_b,
-                        decision_b, send_b, user_b, soft_b, hard_b, valid_b, sync_b, data_b};
+  assign ports_equal = `BUFFER_PORTS(0) == `BUFFER_PORTS(1);
 
   // --------------------------------------------------------------------------
   // Inner equalities
@@ -196,45 +156,51 @@ module standin_buffer #(
   assign fetch_slots = u_sequencer.cycle_count != 7'd0
                        && strobe_gap == (strobe ? 7'd1 : (u_sequencer.cycle_count >= SHORTEST_PERIOD - 7'd1) ?
                                                           SHORTEST_PERIOD : u_sequencer.cycle_count + 7'd1)
-                       && (!u_despread_a.address_valid || (u_sequencer.cycle_count >= 7'd1 && u_sequencer.cycle_count <= 7'd24))
-                       && (!u_despread_a.stage_valid[2] || buffer_read_a);
+                       && (!g_copy[0].u_despread.address_valid
+                           || (u_sequencer.cycle_count >= 7'd1 && u_sequencer.cycle_count <= 7'd24))
+                       && (!g_copy[0].u_despread.stage_valid[2] || g_copy[0].buffer_read);
+
+  `define BUFFER_STATE(copy) {g_copy[copy].u_input.late_word, g_copy[copy].u_despread.address_valid, \
+    g_copy[copy].u_despread.address_finger, g_copy[copy].u_despread.address_delay, \
+    g_copy[copy].u_despread.address_bank, g_copy[copy].u_despread.address_written, \
+    g_copy[copy].u_despread.stage_valid, g_copy[copy].u_despread.stage_finger, \
+    g_copy[copy].u_despread.stage_written, g_copy[copy].u_despread.estimate_data, \
+    g_copy[copy].u_despread.negate_imag, g_copy[copy].u_despread.negate_real, \
+    g_copy[copy].u_despread.finger_sum, g_copy[copy].u_despread.base, g_copy[copy].u_despread.chip_total, \
+    g_copy[copy].u_despread.symbol_scaled}
 
   // sample_data can differ after the write slots. Despreading takes it only
   // along a fetch, and east only at cycles 2 and 3, after the reads of
   // cycles 0 and 1. Every other register of both copies is equal.
   always @* begin
-    inner_equal = {u_input_a.late_word, u_despread_a.address_valid, u_despread_a.address_finger,
-                   u_despread_a.address_delay, u_despread_a.address_bank, u_despread_a.address_written,
-                   u_despread_a.stage_valid, u_despread_a.stage_finger, u_despread_a.stage_written,
-                   u_despread_a.estimate_data, u_despread_a.negate_imag, u_despread_a.negate_real,
-                   u_despread_a.finger_sum, u_despread_a.base, u_despread_a.chip_total, u_despread_a.symbol_scaled} ==
-                  {u_input_b.late_word, u_despread_b.address_valid, u_despread_b.address_finger,
-                   u_despread_b.address_delay, u_despread_b.address_bank, u_despread_b.address_written,
-                   u_despread_b.stage_valid, u_despread_b.stage_finger, u_despread_b.stage_written,
-                   u_despread_b.estimate_data, u_despread_b.negate_imag, u_despread_b.negate_real,
-                   u_despread_b.finger_sum, u_despread_b.base, u_despread_b.chip_total, u_despread_b.symbol_scaled}
-                  && (!u_despread_a.stage_valid[3] || read_data_a == read_data_b)
-                  && (!u_despread_a.stage_valid[4] || sample_a == sample_b)
-                  && (!(output_active && strobe) || buffer_read_a)
-                  && (!(output_active && !strobe && u_sequencer.cycle_count == 7'd1) || (buffer_read_a && read_data_a == read_data_b))
-                  && (!(output_active && u_sequencer.cycle_count == 7'd2) || (read_data_a == read_data_b && sample_a == sample_b))
-                  && (!(output_active && u_sequencer.cycle_count == 7'd3) || sample_a == sample_b)
-                  && (!u_despread_a.stage_valid[7] || {u_despread_a.sum_real, u_despread_a.sum_imag} ==
-                                                      {u_despread_b.sum_real, u_despread_b.sum_imag})
-                  && (!u_despread_a.stage_valid[8] || u_despread_a.chip_value == u_despread_b.chip_value);
+    inner_equal = `BUFFER_STATE(0) == `BUFFER_STATE(1)
+                  && (!g_copy[0].u_despread.stage_valid[3] || g_copy[0].read_data == g_copy[1].read_data)
+                  && (!g_copy[0].u_despread.stage_valid[4] || g_copy[0].sample == g_copy[1].sample)
+                  && (!(output_active && strobe) || g_copy[0].buffer_read)
+                  && (!(output_active && !strobe && u_sequencer.cycle_count == 7'd1)
+                      || (g_copy[0].buffer_read && g_copy[0].read_data == g_copy[1].read_data))
+                  && (!(output_active && u_sequencer.cycle_count == 7'd2)
+                      || (g_copy[0].read_data == g_copy[1].read_data && g_copy[0].sample == g_copy[1].sample))
+                  && (!(output_active && u_sequencer.cycle_count == 7'd3) || g_copy[0].sample == g_copy[1].sample)
+                  && (!g_copy[0].u_despread.stage_valid[7]
+                      || {g_copy[0].u_despread.sum_real, g_copy[0].u_despread.sum_imag} ==
+                         {g_copy[1].u_despread.sum_real, g_copy[1].u_despread.sum_imag})
+                  && (!g_copy[0].u_despread.stage_valid[8] || g_copy[0].u_despread.chip_value == g_copy[1].u_despread.chip_value);
     for (int antenna = 0; antenna < 4; antenna++) begin
-      inner_equal &= !u_despread_a.stage_valid[6] || {u_despread_a.antenna_real[antenna], u_despread_a.antenna_imag[antenna]} ==
-                                                     {u_despread_b.antenna_real[antenna], u_despread_b.antenna_imag[antenna]};
+      inner_equal &= !g_copy[0].u_despread.stage_valid[6]
+                     || {g_copy[0].u_despread.antenna_real[antenna], g_copy[0].u_despread.antenna_imag[antenna]} ==
+                        {g_copy[1].u_despread.antenna_real[antenna], g_copy[1].u_despread.antenna_imag[antenna]};
       for (int product = 0; product < 4; product++) begin
-        inner_equal &= !u_despread_a.stage_valid[5] || u_despread_a.product[antenna][product] == u_despread_b.product[antenna][product];
+        inner_equal &= !g_copy[0].u_despread.stage_valid[5]
+                       || g_copy[0].u_despread.product[antenna][product] == g_copy[1].u_despread.product[antenna][product];
       end
       for (int part = 0; part < 2; part++) begin
-        inner_equal &= u_east_a.residual[0][antenna][part] == u_east_b.residual[0][antenna][part]
-                       && u_east_a.residual[1][antenna][part] == u_east_b.residual[1][antenna][part];
+        inner_equal &= g_copy[0].u_east.residual[0][antenna][part] == g_copy[1].u_east.residual[0][antenna][part]
+                       && g_copy[0].u_east.residual[1][antenna][part] == g_copy[1].u_east.residual[1][antenna][part];
       end
     end
     for (int user = 0; user < USERS; user++) begin
-      inner_equal &= u_despread_a.accumulator[user] == u_despread_b.accumulator[user];
+      inner_equal &= g_copy[0].u_despread.accumulator[user] == g_copy[1].u_despread.accumulator[user];
     end
   end
 
@@ -246,10 +212,11 @@ module standin_buffer #(
   logic factors_equal = 1'b0;
 
   always @(posedge clk) begin
-    factors_equal <= sample_a == sample_b && u_despread_a.estimate_data == u_despread_b.estimate_data;
+    factors_equal <= g_copy[0].sample == g_copy[1].sample
+                     && g_copy[0].u_despread.estimate_data == g_copy[1].u_despread.estimate_data;
   end
 
-  always @* if (factors_equal) assume (u_despread_a.product == u_despread_b.product);
+  always @* if (factors_equal) assume (g_copy[0].u_despread.product == g_copy[1].u_despread.product);
 
   always @* begin
     if (rst_n) begin
