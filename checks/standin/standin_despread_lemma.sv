@@ -14,27 +14,30 @@
     .estimate_port_address (), .decision (), .decision_send (), .decision_user (), \
     .decision_soft (), .decision_hard ()
 
+`define STANDIN_LEMMA_PORTS \
+    input logic                          clk, \
+    input logic                          rst_n, \
+    input logic [1:0][6:0]               cycle, \
+    input logic [1:0][7:0]               chip_count, \
+    input logic [1:0]                    despread_active, \
+    input logic [1:0][6:0]               fetch_delay, \
+    input logic [1:0]                    fetch_bank, \
+    input logic [1:0]                    fetch_written, \
+    input logic [1:0]                    estimate_write, \
+    input logic [1:0][5:0]               estimate_address, \
+    input logic [1:0][USERS-1:0]         chip_a, \
+    input logic [1:0][USERS-1:0]         chip_b, \
+    input logic [1:0][USERS-1:0]         walsh, \
+    input logic [1:0][USERS-1:0][1:0]    factor, \
+    input logic [1:0][USERS-1:0]         enable, \
+    input logic [1:0][63:0]              sample_data, \
+    input logic [1:0][63:0]              estimate_read_data
+
 module standin_despread_lemma #(
   parameter bit MUTANT = 1'b0,
   parameter int USERS  = 6
 ) (
-  input logic                          clk,
-  input logic                          rst_n,
-  input logic [1:0][6:0]               cycle,
-  input logic [1:0][7:0]               chip_count,
-  input logic [1:0]                    despread_active,
-  input logic [1:0][6:0]               fetch_delay,
-  input logic [1:0]                    fetch_bank,
-  input logic [1:0]                    fetch_written,
-  input logic [1:0]                    estimate_write,
-  input logic [1:0][5:0]               estimate_address,
-  input logic [1:0][USERS-1:0]         chip_a,
-  input logic [1:0][USERS-1:0]         chip_b,
-  input logic [1:0][USERS-1:0]         walsh,
-  input logic [1:0][USERS-1:0][1:0]    factor,
-  input logic [1:0][USERS-1:0]         enable,
-  input logic [1:0][63:0]              sample_data,
-  input logic [1:0][63:0]              estimate_read_data
+  `STANDIN_LEMMA_PORTS
 );
 
   // --------------------------------------------------------------------------
@@ -67,26 +70,12 @@ module standin_despread_lemma #(
 endmodule
 
 // Copy b is the patched module
-module standin_despread_lemma_negative (
-  input logic                          clk,
-  input logic                          rst_n,
-  input logic [1:0][6:0]               cycle,
-  input logic [1:0][7:0]               chip_count,
-  input logic [1:0]                    despread_active,
-  input logic [1:0][6:0]               fetch_delay,
-  input logic [1:0]                    fetch_bank,
-  input logic [1:0]                    fetch_written,
-  input logic [1:0]                    estimate_write,
-  input logic [1:0][5:0]               estimate_address,
-  input logic [1:0][5:0]               chip_a,
-  input logic [1:0][5:0]               chip_b,
-  input logic [1:0][5:0]               walsh,
-  input logic [1:0][5:0][1:0]          factor,
-  input logic [1:0][5:0]               enable,
-  input logic [1:0][63:0]              sample_data,
-  input logic [1:0][63:0]              estimate_read_data
+module standin_despread_lemma_negative #(
+  parameter int USERS = 6
+) (
+  `STANDIN_LEMMA_PORTS
 );
 
-  standin_despread_lemma #(.MUTANT (1'b1), .USERS (6)) u_lemma (.*);
+  standin_despread_lemma #(.MUTANT (1'b1), .USERS (USERS)) u_lemma (.*);
 
 endmodule
