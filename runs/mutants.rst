@@ -113,15 +113,16 @@ negative case fails.
 -----------
 
 The table gives each case as ``make check-mutants-standin`` and ``make
-check-mutants-standin-negative`` decided it at commit b19ab81, in
-build/checks/mutants. The seconds are the wall time of each proof job.
+check-mutants-standin-negative`` decided it at commit 4a493cd, in
+build/h9/final_standin and build/h9/final_standin_neg. The seconds are the
+wall time of each proof job.
 
 =====================  ================  =================================  =======  ===============================
 Case                   Module            Result                             Seconds  Run
 =====================  ================  =================================  =======  ===============================
 late_word_21           sic_stage_input   proved (STANDIN PASS)              2        check-mutants-standin
-window_last_reset      sic_stage_north   proved (STANDIN PASS)              80       check-mutants-standin
-res_out_valid_reset    sic_stage_east    proved (STANDIN PASS)              5        check-mutants-standin
+window_last_reset      sic_stage_north   proved (STANDIN PASS)              63       check-mutants-standin
+res_out_valid_reset    sic_stage_east    proved (STANDIN PASS)              4        check-mutants-standin
 regen_window_caught    sic_stage_north   FAIL at step 5 on port_equal and   3        check-mutants-standin-negative
                                          state_equal, as it must
 =====================  ================  =================================  =======  ===============================
@@ -331,13 +332,14 @@ which the target fails.
 -----------
 
 The table gives each case as ``make check-mutants-standin-sram`` and ``make
-check-mutants-standin-sram-negative`` decided it at commit b7ec6d0, in
-build/checks/mutants_sram. The seconds are the wall time of each proof job.
+check-mutants-standin-sram-negative`` decided it at commit 4a493cd, in
+build/h9/sram2 and build/h9/final_sram_neg. The seconds are the wall time of
+each proof job.
 
 ===================  ================  ======================================  =======
 Case                 Harness           Result                                  Seconds
 ===================  ================  ======================================  =======
-history_read_high    standin_history   proved (STANDIN PASS)                   65
+history_read_high    standin_history   proved (STANDIN PASS)                   56
 buffer_read_high     standin_buffer    proved (STANDIN PASS)                   13
 history_read_low     standin_history   FAIL at step 6 on state_equal, as it    3
                                        must
