@@ -312,9 +312,12 @@ The items below are open at hand-off.
   proofs and are proved equal by the project's own stand-ins, and two
   survivors, which invert the core clock at its mux and clk_ref at the PLL,
   are misses (runs/mutants.rst).
-- A port delay written as a value loses the clock reconvergence credit that
-  the reference pin gives the timer on an output, so the hand-off SDCs read an
-  output path up to 20 ps worse than the sign-off (19.8 ps on scan_out at
-  func, fast, runs/handoff.rst).
+- The hand-off SDCs hold the reference register's early arrival for every
+  maximum port delay and its late arrival for every minimum delay, where the
+  sign-off's timer takes the reference pin's late arrival for setup. They
+  read a port path at budget worse than the sign-off by the spread of that
+  arrival (170 ps on scan_out[4] at func, fast), so flat timing on the
+  hand-off views differs from the sign-off by 31 ps in that mode and corner
+  (runs/closure_signoff.rst, section 6.2).
 - The block carries no metal fill, and Metal2 to TopMetal1 are below the
   kit's minimum density (section 10).

@@ -147,3 +147,74 @@ project check and has no negative case.
 
 Metal density is reported by ``make check-density`` and was not judged by the
 sign-off ("density was not checked" in the DRC notes).
+
+6 make signoff from a clean checkout (run 22)
+=============================================
+
+``make signoff`` was run in a fresh clone of commit ca8e23a, with an empty
+build folder (1 hour 4 minutes). It built both levels from the RTL with
+their hand-off views, ran the sign-off command on each and then the
+project's checks and their negative targets. The hand-off files came out
+equal, byte for byte, to those of the build of runs 20 and 21, but for the
+date line of the three flat SPEF files and the integration notes, which had
+changed in between. Both levels gave the verdicts of runs 20 and 21, and the
+record check passed at both (15 and 16 figures within 2% of
+runs/signoff.csv)::
+
+    SIGNOFF PASS sic_stage: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN monowai_sic (not signed off): 31 passed; open: mutants; not applicable: frozen, faults
+    make signoff: failed: monowai_sic check-flat-signoff check-floorplan
+
+Of the project's checks, twelve passed and two failed. All nine negative
+targets failed as they must.
+
+6.1 check-floorplan
+-------------------
+
+::
+
+    utilization 0.520 (standard cells 596789 um2 over 1147601 um2)
+    FLOORPLAN-FAULT utilization 0.520 is above 0.520
+
+The partition's routed cells fill 52.003% of the core less the macros,
+34 um2 over the specification's 52%. The pair channel of commit 6e7feb5 added
+about 4,200 um2 of scan links and their repair, and the run that introduced
+it (run 14) read 0.520 in the same check after rounding. check-utilization,
+which allows a tolerance, passed. This is a listed miss. It was not mended,
+because any change to the partition's cells means new whole runs of both
+levels.
+
+6.2 check-flat-signoff
+----------------------
+
+::
+
+    mode   corner check      top    stage  signoff     flat    diff  result
+    func   fast   setup    2.501    5.218    2.501    2.470  -31.1  FAIL
+
+The other eleven rows lie within 1 ps. At the fast corner the worst setup
+paths of the top are scan port paths, whose budgets count from the mean
+register arrival. The flat run, on the hand-off SDC, reads scan_out[4] at
++2.470 ns, and the sign-off reads the same path at +2.643 ns, with the same
+data arrival (3.119 and 3.116 ns). The difference is in the capture clock.
+The sign-off's constraint names the reference register as -reference_pin,
+and the timer takes that pin's late arrival, 1.7703 ns, for the setup check.
+The hand-off SDC holds the reference's early arrival, 1.6006 ns, for every
+maximum output delay and its late one for every minimum delay, by design of
+handoff/write_sdc.tcl, so it reads each output path at budget by the spread
+of the reference's arrival (the 5% OCV on the clock path, 170 ps here)
+worse than the sign-off, and each input path likewise. The hand-off SDC is
+therefore the more pessimistic of the two. The 19.8 ps of run 13 at the
+same row compared two different paths, the sign-off's worst being an input
+path then, so its explanation by reconvergence credit in runs/handoff.rst
+was wrong. This is a listed miss of the 20 ps agreement.
+
+7 Release runs (runs 23 and 24)
+===============================
+
+``signoff run --release`` was run on each level in the same clean clone at
+ca8e23a, after run 22 (build/release/).
+
+::
+
+    SIGNOFF PASS sic_stage: 31 passed; not applicable: frozen, levels, faults

@@ -49,6 +49,10 @@ a value, the output delay gets no such credit, so the flat run reads the path
 19.8 ps worse. Any output budget that counts from the mean register arrival
 has the same loss, as large as the reconvergence credit of its path.
 
+That explanation was wrong: the two figures of the row belong to different
+paths, and on the same path the hand-off SDC reads about 170 ps worse at this
+corner (runs/closure_signoff.rst, section 6.2).
+
 The first tries of the SDC writer were wrong in two ways, both seen in the
 flat run and mended before these figures. The arrival was taken from the
 clock's edge, while a port delay on the generated clock clk_axi counts from
