@@ -218,3 +218,9 @@ ca8e23a, after run 22 (build/release/).
 ::
 
     SIGNOFF PASS sic_stage: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF FAIL monowai_sic (not signed off): 31 passed; failed: mutants; not applicable: frozen, faults
+
+The release bars allow nothing open, so the top's mutant row, which the
+normal run lists as open, fails there. Every other check of the top passed
+with the release bars, as did every check of the partition. The release is
+therefore made with the top not signed off, and says so.

@@ -33,4 +33,7 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 19     sic_stage            d191518        sign-off PASS     +0.481  0.000   +0.101  54        0      592,755     flow_signoff.rst
 20     sic_stage            bcb1d35        sign-off PASS     +0.534  0.000   +0.100  0         0      596,794     closure_signoff.rst
 21     monowai_sic          7097899        sign-off OPEN     +0.214  0.000   +0.114  1         0      424,459     closure_signoff.rst
+22     both                 ca8e23a        make signoff      +0.214  0.000   +0.100  0         0      -           closure_signoff.rst
+23     sic_stage            ca8e23a        release PASS      +0.534  0.000   +0.100  0         0      596,794     closure_signoff.rst
+24     monowai_sic          ca8e23a        release FAIL      +0.214  0.000   +0.114  1         0      424,459     closure_signoff.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
