@@ -101,13 +101,14 @@ proc resolve {name words} {
     fail "$name on $clock with a delay that is not a number: $value"
   }
 
-  # Inputs launch on the reference's late arrival for setup and its early one
-  # for hold; outputs are captured on the other one.
+  # The timer takes the reference pin's late arrival for every maximum delay
+  # and its early one for every minimum delay, on outputs as on inputs, so the
+  # values follow it.
   switch -- $name,$side {
     set_input_delay,-max  { set value [expr {$value + $late}] }
     set_input_delay,-min  { set value [expr {$value + $early}] }
-    set_output_delay,-max { set value [expr {$value - $early}] }
-    set_output_delay,-min { set value [expr {$value - $late}] }
+    set_output_delay,-max { set value [expr {$value - $late}] }
+    set_output_delay,-min { set value [expr {$value - $early}] }
     default               { fail "$name counted from a reference pin" }
   }
   set words [lreplace $words $at+1 $at+1 [format %.4f $value]]
