@@ -85,15 +85,15 @@ set_input_delay -clock clk_mdmn -max 10.7974 [get_ports smp_*]
 set_input_delay -clock clk_mdmn -min 0.5398 [get_ports smp_*]
 set_input_delay -clock clk_mdmn -max 13.2974 [get_ports {est_valid est_tag* est_data*}]
 set_input_delay -clock clk_mdmn -min 0.5398 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 12.1602 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.5974 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -max 12.1026 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.5398 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.8724 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.6894 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.7106 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.5276 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -117,23 +117,23 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 
 set_input_delay -clock clk_core -max 6.0093 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
 set_input_delay -clock clk_core -min 1.6006 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.6384 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.7703 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -max 2.4687 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.6006 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 set_input_delay -clock clk_axi -max 8.7722 [get_ports {scan_in[1]}]
 set_input_delay -clock clk_axi -min 0.2662 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.2108 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.2952 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -max 8.1818 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.2662 [get_ports {scan_out[1]}]
 
 set_input_delay -clock clk_mdmn -max 13.3134 [get_ports {scan_in[2]}]
 set_input_delay -clock clk_mdmn -min 0.5398 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 12.1762 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.5974 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -max 12.1186 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.5398 [get_ports {scan_out[2]}]
 
 set_input_delay -clock clk_mdms -max 14.4054 [get_ports {scan_in[3]}]
 set_input_delay -clock clk_mdms -min 1.5276 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 11.1884 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.6894 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -max 11.0266 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.5276 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -85,15 +85,15 @@ set_input_delay -clock clk_mdmn -max 11.5749 [get_ports smp_*]
 set_input_delay -clock clk_mdmn -min 1.2432 [get_ports smp_*]
 set_input_delay -clock clk_mdmn -max 14.0749 [get_ports {est_valid est_tag* est_data*}]
 set_input_delay -clock clk_mdmn -min 1.2432 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.4568 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -1.3749 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -max 11.3251 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -1.2432 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 7.851 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -3.9228 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 7.4772 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -3.549 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -117,23 +117,23 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 
 set_input_delay -clock clk_core -max 8.3034 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
 set_input_delay -clock clk_core -min 3.6763 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 0.5627 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -4.0644 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -max 0.1746 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -3.6763 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 set_input_delay -clock clk_axi -max 9.1749 [get_ports {scan_in[1]}]
 set_input_delay -clock clk_axi -min 0.6308 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 7.8462 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.6979 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -max 7.7791 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.6308 [get_ports {scan_out[1]}]
 
 set_input_delay -clock clk_mdmn -max 14.0909 [get_ports {scan_in[2]}]
 set_input_delay -clock clk_mdmn -min 1.2432 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.4728 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -1.3749 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -max 11.3411 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -1.2432 [get_ports {scan_out[2]}]
 
 set_input_delay -clock clk_mdms -max 16.6387 [get_ports {scan_in[3]}]
 set_input_delay -clock clk_mdms -min 3.549 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 9.167 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -3.9228 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -max 8.7932 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -3.549 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -85,15 +85,15 @@ set_input_delay -clock clk_mdmn -max 11.0768 [get_ports smp_*]
 set_input_delay -clock clk_mdmn -min 0.7918 [get_ports smp_*]
 set_input_delay -clock clk_mdmn -max 13.5768 [get_ports {est_valid est_tag* est_data*}]
 set_input_delay -clock clk_mdmn -min 0.7918 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.9082 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.8768 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -max 11.8232 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.7918 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.1269 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -2.514 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 8.886 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -2.2731 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -117,23 +117,23 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 
 set_input_delay -clock clk_core -max 6.837 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
 set_input_delay -clock clk_core -min 2.3481 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.8908 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.598 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -max 1.641 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.3481 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 set_input_delay -clock clk_axi -max 8.9185 [get_ports {scan_in[1]}]
 set_input_delay -clock clk_axi -min 0.3978 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.0792 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.4415 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -max 8.0355 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.3978 [get_ports {scan_out[1]}]
 
 set_input_delay -clock clk_mdmn -max 13.5928 [get_ports {scan_in[2]}]
 set_input_delay -clock clk_mdmn -min 0.7918 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.9242 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.8768 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -max 11.8392 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.7918 [get_ports {scan_out[2]}]
 
 set_input_delay -clock clk_mdms -max 15.23 [get_ports {scan_in[3]}]
 set_input_delay -clock clk_mdms -min 2.2731 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 10.4429 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -2.514 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -max 10.202 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -2.2731 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
