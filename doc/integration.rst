@@ -51,8 +51,12 @@ sign-off tool finds on the layout. The hand-off SDCs hold that arrival as a
 value instead: each lists the reference register and its early and late
 arrival, measured on the routed top with the partition views as the sign-off
 measures them, and adds it to the port delays. The values differ by corner,
-so there is one SDC for each mode and corner. handoff/reference_arrivals.tcl
-measures them and handoff/write_sdc.tcl writes the SDCs.
+so there is one SDC for each mode and corner. A maximum delay counts from
+the late arrival and a minimum delay from the early one, as the sign-off's
+timer counts from a reference pin. handoff/reference_arrivals.tcl measures
+the arrivals and handoff/write_sdc.tcl writes the SDCs. Flat timing on the
+hand-off netlist, parasitics and SDCs lies within 1 ps of the sign-off's
+slack in every mode and corner (``make check-flat-signoff``, runs 20 and 21).
 
 The LEF, Liberty and SDC files and the manifest are also committed in
 handoff/views/ (``make handoff-commit`` refreshes them), and the sign-off's
@@ -312,12 +316,5 @@ The items below are open at hand-off.
   proofs and are proved equal by the project's own stand-ins, and two
   survivors, which invert the core clock at its mux and clk_ref at the PLL,
   are misses (runs/mutants.rst).
-- The hand-off SDCs hold the reference register's early arrival for every
-  maximum port delay and its late arrival for every minimum delay, where the
-  sign-off's timer takes the reference pin's late arrival for setup. They
-  read a port path at budget worse than the sign-off by the spread of that
-  arrival (170 ps on scan_out[4] at func, fast), so flat timing on the
-  hand-off views differs from the sign-off by 31 ps in that mode and corner
-  (runs/closure_signoff.rst, section 6.2).
 - The block carries no metal fill, and Metal2 to TopMetal1 are below the
   kit's minimum density (section 10).
