@@ -207,7 +207,16 @@ worse than the sign-off, and each input path likewise. The hand-off SDC is
 therefore the more pessimistic of the two. The 19.8 ps of run 13 at the
 same row compared two different paths, the sign-off's worst being an input
 path then, so its explanation by reconvergence credit in runs/handoff.rst
-was wrong. This is a listed miss of the 20 ps agreement.
+was wrong.
+
+A session of the timer on the layout and constraints of run 21 showed which
+arrival it takes: on scan_out[4] the late one (1.7703 ns) for the maximum
+delay and the early one (1.6006 ns) for the minimum delay, and on scan_in[4]
+the early one for the minimum delay. handoff/write_sdc.tcl had the two
+swapped on outputs, and was mended at commit 2c49a61. With the new hand-off
+SDCs, check-flat-signoff on runs 20 and 21 gives every row within 1 ps::
+
+    func   fast   setup    2.501    5.218    2.501    2.501   -0.1  pass
 
 7 Release runs (runs 23 and 24)
 ===============================
