@@ -51,7 +51,8 @@ has the same loss, as large as the reconvergence credit of its path.
 
 That explanation was wrong: the two figures of the row belong to different
 paths, and on the same path the hand-off SDC reads about 170 ps worse at this
-corner (runs/closure_signoff.rst, section 6.2).
+corner, from output delays that counted from the wrong arrival of the
+reference, mended at commit 2c49a61 (runs/closure_signoff.rst, section 6.2).
 
 The first tries of the SDC writer were wrong in two ways, both seen in the
 flat run and mended before these figures. The arrival was taken from the
