@@ -167,6 +167,11 @@ check-timing-negative:
 	  CLOCK_CORNERS=slow FLAT_NETLIST=$(TIMING_NEGATIVE)/input/slow_forward.v)
 	@$(call timing_expect_fault,registers,check-clocks,core registers: ,\
 	  CLOCK_CORNERS=slow CLOCK_CORE=clk_mdmn)
-	@( ! $(MAKE) --no-print-directory check-flat-signoff FLAT_SIGNOFF_LIMIT=0.001 > $(TIMING_NEGATIVE)/signoff.log 2>&1 ) \
-	  && grep -q ' FAIL$$' $(TIMING_NEGATIVE)/signoff.log && echo "failed as expected, signoff: a row over 1 ps" \
+	@# Flat results of the good run, with func at fast taken from the hold case's
+	@# constraints, which hold 1 ns of uncertainty in place of 0.05 ns
+	@mkdir -p $(TIMING_NEGATIVE)/signoff && cp -r $(FLAT_TIMING_OUT) $(TIMING_NEGATIVE)/signoff/ \
+	  && cp $(TIMING_NEGATIVE)/hold/flat/flat_func_fast.txt $(TIMING_NEGATIVE)/signoff/flat/
+	@( ! $(MAKE) --no-print-directory check-flat-signoff TIMING_OUT=$(TIMING_NEGATIVE)/signoff > $(TIMING_NEGATIVE)/signoff.log 2>&1 ) \
+	  && grep -q '^func   fast   hold .* FAIL$$' $(TIMING_NEGATIVE)/signoff.log \
+	  && echo "failed as expected, signoff: func hold at fast off the sign-off's" \
 	  || { echo "did not fail as expected, signoff"; tail -20 $(TIMING_NEGATIVE)/signoff.log; false; }
