@@ -15,7 +15,7 @@ clocks, resets, scan and port budgets.
 ==========
 
 The views of section 3 were built by ``make handoff`` from a clean checkout of
-commit ca8e23a (run 22). The whole sign-off runs of both levels were made on
+commit 8bc31c1 (run 25). The whole sign-off runs of both levels were made on
 the same layouts, and their verdicts are given below.
 
 ===========  ===  =======  ==============  ===========================================
@@ -25,23 +25,24 @@ sic_stage    20   bcb1d35  SIGNOFF PASS    nothing
 monowai_sic  21   7097899  SIGNOFF OPEN    mutants, 23 of 30 caught against 26
 ===========  ===  =======  ==============  ===========================================
 
-``signoff run --release`` was then run on each level in the same clean
-checkout. The partition passed (run 23: SIGNOFF PASS, 31 checks). The top
-failed on its mutant bar alone (run 24: SIGNOFF FAIL, 31 checks passed),
-because the release bars allow no open item. ``make signoff`` in that
-checkout (run 22) gave the verdicts and figures of runs 20 and 21.
+``make signoff`` in that checkout (run 25) gave the verdicts and figures of
+runs 20 and 21. ``signoff run --release`` was then run on each level in the
+same checkout, brought to commit f6aee35, which changes only records and a
+negative test case. The partition passed (run 26: SIGNOFF PASS, 31 checks).
+The top
+failed on its mutant bar alone (run 27: SIGNOFF FAIL, 31 checks passed),
+because the release bars allow no open item.
 
 3 Views
 =======
 
 The hand-off holds the files below. Each checksum is the start of the file's
-sha256 in the manifest of run 22 (build/handoff/MANIFEST, committed as
+sha256 in the manifest of run 25 (build/handoff/MANIFEST, committed as
 handoff/views/MANIFEST). The SPEF files carry the date of their extraction,
-so their checksums change with every build. The other files were equal,
-byte for byte, to those of the build in which runs 20 and 21 were made.
-The integration notes were corrected after the release build (their open
-items, section 11), so the copy in the repository differs from the one in
-the hand-off.
+so their checksums change with every build. The GDS, netlists, LEF and
+Liberty files were equal, byte for byte, to those of the build in which runs
+20 and 21 were made. The top's SDCs differ from that build's, because the
+SDC writer was mended in between (runs/closure_signoff.rst, section 6.2).
 
 ====================================  ================  ==========================================
 File                                  sha256 (start)    Content
@@ -51,15 +52,15 @@ gds/sic_stage.gds                     9d02546fa10991bd  partition
 netlist/monowai_sic_flat.v            6c5704015ab657fa  top flattened through the partitions
 netlist/monowai_sic.v                 e5b333e252723743  top, partitions as cells
 netlist/sic_stage.v                   059ba3ec7782fb4c  partition
-spef/monowai_sic_slow.spef            8cfc381146a8dd95  flat parasitics, slow RC corner
-spef/monowai_sic_typ.spef             0794137a7d00afa7  flat parasitics, nominal
-spef/monowai_sic_fast.spef            8a08b6f2f2f5492f  flat parasitics, fast RC corner
-sdc/monowai_sic_func_slow.sdc         f65cd0b901f4e9a0  top constraints, func, slow
-sdc/monowai_sic_func_typ.sdc          b8d881816851a4b8  top constraints, func, typ
-sdc/monowai_sic_func_fast.sdc         37569f66e0be20a9  top constraints, func, fast
-sdc/monowai_sic_shift_slow.sdc        eb23bc5993045d3f  top constraints, shift, slow
-sdc/monowai_sic_shift_typ.sdc         e7bcac86b84f3f10  top constraints, shift, typ
-sdc/monowai_sic_shift_fast.sdc        1954e714dd7b7b56  top constraints, shift, fast
+spef/monowai_sic_slow.spef            2f30a4741982e368  flat parasitics, slow RC corner
+spef/monowai_sic_typ.spef             53e550e298e03475  flat parasitics, nominal
+spef/monowai_sic_fast.spef            69e4b35f2e8bd836  flat parasitics, fast RC corner
+sdc/monowai_sic_func_slow.sdc         f5331bc2218996d9  top constraints, func, slow
+sdc/monowai_sic_func_typ.sdc          52302e4eadf34aee  top constraints, func, typ
+sdc/monowai_sic_func_fast.sdc         554abbd5be88c6ae  top constraints, func, fast
+sdc/monowai_sic_shift_slow.sdc        e9267a3a392ec8ff  top constraints, shift, slow
+sdc/monowai_sic_shift_typ.sdc         d5e3df1729448a19  top constraints, shift, typ
+sdc/monowai_sic_shift_fast.sdc        b0ce1344c5c50e81  top constraints, shift, fast
 sdc/sic_stage_budgets_func.sdc        a7dfc4963660fc28  partition budgets, func
 sdc/sic_stage_budgets_shift.sdc       f08393947841aa03  partition budgets, shift
 lef/monowai_sic.lef                   d036b1f37a36a3c6  top abstract
@@ -75,7 +76,7 @@ pll/sic_pll_slow.lib                  0faa6cc94c2fcb39  PLL timing view, slow
 pll/sic_pll_typ.lib                   0aedc560212fd7b1  PLL timing view, typ
 pll/sic_pll_fast.lib                  1d4a83deb566bba9  PLL timing view, fast
 pll/sic_pll_model.sv                  16ee02d1ff4ecc1d  PLL behavioural model
-doc/integration.rst                   1587b9976ba7cd44  integration notes at ca8e23a
+doc/integration.rst                   48f4d681a41ed859  integration notes at 8bc31c1
 doc/constraints.rst                   0ee17c68bcd40e3a  timing constraints
 ====================================  ================  ==========================================
 
@@ -95,8 +96,7 @@ static drop, partition / top        0.066% / 0.557%             20, 21
 power, partition / top              38.10 / 172.30 mW           20, 21
 DRC, LVS, antenna                   clean at both levels        20, 21
 strict antenna deck, merged top    no marker                   on the GDS of 21
-flat timing against sign-off        within 1 ps, and 31 ps at  22
-                                    func, fast setup
+flat timing against sign-off        within 1 ps                 25
 ==================================  ==========================  ==================
 
 5 Open items
@@ -111,10 +111,6 @@ The items below are open in this release.
   and clk_ref at the PLL, are misses (runs/mutants.rst).
 - The block carries no metal fill, and Metal2 to TopMetal1 are below the
   kit's minimum density (integration notes, section 10).
-- The hand-off SDCs read port paths at their budgets more pessimistically
-  than the sign-off (170 ps on scan_out[4] at func, fast), and flat timing on
-  the hand-off views lies 31 ps from the sign-off there, against 20 ps
-  allowed (runs/closure_signoff.rst, section 6.2).
 - The partition's utilization is 52.003%, 34 um2 over the 52% target, which
   the project's floorplan check fails.
 - The SPEF files are not reproducible byte for byte, because of their date

@@ -233,3 +233,33 @@ The release bars allow nothing open, so the top's mutant row, which the
 normal run lists as open, fails there. Every other check of the top passed
 with the release bars, as did every check of the partition. The release is
 therefore made with the top not signed off, and says so.
+
+8 Release build after the SDC fix (runs 25 to 27)
+=================================================
+
+The hand-off SDCs changed with the writer's fix, so the clean build and the
+release runs were made again, in a fresh clone of commit 8bc31c1 (run 25,
+``make signoff``, 61 minutes). The GDS, netlists, LEF and Liberty files came
+out equal, byte for byte, to those of runs 20 to 22, and the record check
+passed at both levels::
+
+    SIGNOFF PASS sic_stage: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN monowai_sic (not signed off): 31 passed; open: mutants; not applicable: frozen, faults
+    make signoff: failed: monowai_sic check-floorplan check-timing-negative
+
+check-flat-signoff passed, every row within 1 ps. check-floorplan failed as
+in run 22 (section 6.1). The negative target check-timing-negative failed
+because its case ``signoff`` did not: it ran check-flat-signoff with a limit
+of 1 ps and leaned on the 31 ps row that the fix removed. The case now feeds
+the check flat results of constraints with 1 ns of hold uncertainty (commit
+f6aee35), and fails as it must in the same clone, brought to that commit::
+
+    failed as expected, signoff: func hold at fast off the sign-off's
+
+The release runs were then made in that clone at f6aee35, which changes only
+records and that negative case from 8bc31c1::
+
+    SIGNOFF PASS sic_stage: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF FAIL monowai_sic (not signed off): 31 passed; failed: mutants; not applicable: frozen, faults
+
+These replace runs 22 to 24 as the release's runs.

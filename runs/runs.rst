@@ -36,4 +36,7 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 22     both                 ca8e23a        make signoff      +0.214  0.000   +0.100  0         0      -           closure_signoff.rst
 23     sic_stage            ca8e23a        release PASS      +0.534  0.000   +0.100  0         0      596,794     closure_signoff.rst
 24     monowai_sic          ca8e23a        release FAIL      +0.214  0.000   +0.114  1         0      424,459     closure_signoff.rst
+25     both                 8bc31c1        make signoff      +0.214  0.000   +0.100  0         0      -           closure_signoff.rst
+26     sic_stage            f6aee35        release PASS      +0.534  0.000   +0.100  0         0      596,794     closure_signoff.rst
+27     monowai_sic          f6aee35        release FAIL      +0.214  0.000   +0.114  1         0      424,459     closure_signoff.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

@@ -4,7 +4,7 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-This is release 1.0 of the block, made from commit ca8e23a; later commits change only records and documents. The picture shows the routed top level of run 21. The figures below come from the whole sign-off runs 20 (partition, commit bcb1d35) and 21 (top, commit 7097899), whose layouts are those of the release commit, and from the project's own checks named in the last column. The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stands open on a 'tool:' row (see Status), so **the top, and with it the design, is not signed off**.
+This is release 1.0 of the block, built from a clean checkout of commit 8bc31c1; later commits change only records, documents and one negative test case. The picture shows the routed top level of run 21. The figures below come from the whole sign-off runs 20 (partition, commit bcb1d35) and 21 (top, commit 7097899), whose layouts are those of the release commit, and from the project's own checks named in the last column. The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stands open on a 'tool:' row (see Status), so **the top, and with it the design, is not signed off**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -13,26 +13,26 @@ This is release 1.0 of the block, made from commit ca8e23a; later commits change
 | Throughput | at most 96 core cycles per chip | 96 | sign-off bench, test=workload, runs 20 and 21 |
 | Partition size | at most 34,000 cells (twice the first estimate of 17,000) | 27,783 cells, buffers and ties aside, by unit in doc/plan.rst, section 7 | sign-off size, run 20 |
 | Top size | about 13,000 cells, at most 26,000 | 13,740 cells, buffers and ties aside | sign-off size, run 21 |
-| Partition utilization | 52% | 52.003% of the core less the macros, routed (check-floorplan fails, check-utilization passes) | make signoff, run 22 |
+| Partition utilization | 52% | 52.003% of the core less the macros, routed (check-floorplan fails, check-utilization passes) | make signoff, run 25 |
 | Outline | 4:1, channels at most 25 um | 5688.48 x 1428.84 um (3.98:1), channels 24.96 um | doc/plan.rst 2.2, sign-off goals |
 | Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns | 4.231 ns, 0.383 ns over all core registers and SRAMs of both levels | make check-clocks on the run 21 layout |
 | clk_axi_out | within 0.34 ns of the AXI port registers | 0.247 ns (slow), 0.098 ns (fast) | make check-clocks on the run 21 layout |
 | Static IR drop | 2% partition, 1% top | 0.066% partition; 0.557% VDD, 0.525% VSS top | sign-off ir, runs 20 and 21 |
 | Routing | signals Metal1 to Metal5 | 0 router violations, DRC and LVS pass at both levels | sign-off, runs 20 and 21 |
-| Flat timing | budgets per partition, flat timing with extracted parasitics across both levels in every mode | within 1 ps of sign-off in 11 of 12 mode, corner and check rows; 31 ps at func, fast setup, against 20 ps allowed | make check-flat-signoff, run 22 |
+| Flat timing | budgets per partition, flat timing with extracted parasitics across both levels in every mode | within 1 ps of sign-off in every mode, corner and check, on the hand-off netlist, SPEF and SDCs | make check-flat-signoff, run 25 |
 | Coverage | 90% lines and branches | 100% / 97.9% (partition), 99.8% / 98.5% (top) | sign-off coverage, runs 20 and 21 |
 | Mutants | 26 of 30 and 14 of 20 control | 27 of 30 and 19 of 20 (partition); **23 of 30** and 18 of 20 (top) | sign-off mutants, runs 20 and 21 |
 
 ## Status
 
-Closed: the specification and its review record, the reference model, the RTL of both levels (frozen at commit 4337c3b), the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing, repair on the routed layout at the sign-off's RC corners, GDS of both levels, the hand-off views (`make handoff`) and the project's own checks, of which two fail (see Weaknesses). The partition passed the whole sign-off with `--record` (run 20). The top passed every one of its 30 other checks in its whole run (run 21), DRC, LVS, antenna, drop, gate-level simulation and the levels check included, and both levels meet the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner (runs/closure_signoff.rst).
+Closed: the specification and its review record, the reference model, the RTL of both levels (frozen at commit 4337c3b), the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing, repair on the routed layout at the sign-off's RC corners, GDS of both levels, the hand-off views (`make handoff`) and the project's own checks, of which one, check-floorplan, fails (see Weaknesses). The partition passed the whole sign-off with `--record` (run 20). The top passed every one of its 30 other checks in its whole run (run 21), DRC, LVS, antenna, drop, gate-level simulation and the levels check included, and both levels meet the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner (runs/closure_signoff.rst).
 
 Open:
 - The top's mutant bar: 23 of 30 caught, 26 needed. Five survivors (2, 4, 6, 17, 22) are left undecided by the sign-off's own proofs at their CPU limits, which patience does not raise, and change no port of the top. The project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part, and their negative cases fail as they must. They stand in for the check in a 'tool:' row of signoff/pending. The stand-in of 22 uses a lemma on despreading's product registers, which the same target proves on its own. Survivors 25 and 26 invert the core clock at its mux and clk_ref at the PLL, and stay as misses, since the specification fixes no clock phase (runs/mutants.rst).
-- `signoff run --release` from a clean checkout of ca8e23a: the partition passes (run 23), and the top fails on its mutant row alone (run 24), since the release bars allow nothing open.
-- `make signoff` from the same clean checkout (run 22) gave the verdicts and figures of runs 20 and 21, and every project check passed but two, listed under Weaknesses.
+- `signoff run --release` from a clean checkout (runs 26 and 27): the partition passes (run 26), and the top fails on its mutant row alone (run 27: 31 checks passed), since the release bars allow nothing open.
+- `make signoff` from a clean checkout of 8bc31c1 (run 25) gave the verdicts and figures of runs 20 and 21. Every project check passed but check-floorplan (see Weaknesses). The negative case of check-flat-signoff did not fail, since it leaned on the SDC fault mended before that run, and was replaced (it fails as it must on that checkout).
 
-Weaknesses: the top carries 1,765 hold cells, most of them in the classes 'other' and 'other crossing' of the hold-cell report (runs/closure_signoff.rst, section 4). The block has no metal fill, and Metal2 to TopMetal1 are below the kit's minimum density (runs/density.rst). The hand-off SDCs read port paths at their budgets more pessimistically than the sign-off, by the spread of the reference register's early and late arrival (170 ps at func, fast), so flat timing on the hand-off views misses its 20 ps agreement with the sign-off in that mode and corner by 11 ps. The partition's routed cells fill 52.003% of the free core, 34 um2 over the 52% target, which `check-floorplan` fails (runs/closure_signoff.rst, section 6). doc/design_review.rst lists the review findings and what covers them, and doc/release.rst the release's views and open items.
+Weaknesses: the top carries 1,765 hold cells, most of them in the classes 'other' and 'other crossing' of the hold-cell report (runs/closure_signoff.rst, section 4). The block has no metal fill, and Metal2 to TopMetal1 are below the kit's minimum density (runs/density.rst). The partition's routed cells fill 52.003% of the free core, 34 um2 over the 52% target, which `check-floorplan` fails (runs/closure_signoff.rst, section 6). doc/design_review.rst lists the review findings and what covers them, and doc/release.rst the release's views and open items.
 
 ## Use
 
@@ -43,7 +43,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | `make ci` | the test command: model self-test and vectors, lock, design, testbench, coverage and mutants of both levels, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis, floorplan, grid, scan, placement, clock tree, routing) |
-| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 22, from a clean checkout: the partition PASS, the top OPEN on mutants, check-floorplan and check-flat-signoff failed, every negative case failed as it must) |
+| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 25, from a clean checkout: the partition PASS, the top OPEN on mutants, check-floorplan failed, and the old negative case of check-flat-signoff, since replaced, did not fail) |
 | `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state`, `check-density` | one project check on the routed levels in build/ |
 | `make check-mutants-standin`, `check-mutants-standin-sram` | the stand-in proofs of the top's undecided mutant survivors |
 | `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst) |
