@@ -56,6 +56,15 @@ clk_scan      port clk_scan                   40.0         shift   every registe
 
 The PLL multiplies clk_ref by 6. Its output is passed by a glitch-free clock
 gate only while the PLL reports lock, synchronized on the PLL's own clock.
+
+The PLL is phase-locked to the rising edge of clk_ref, and its pin CLK rises
+together with each rising edge of clk_ref. clk_core, clk_axi and clk_axi_out
+rise on rising edges of CLK, each after the insertion delay of its own tree.
+With no delays, as in the PLL model and in netlist simulation, every rising
+edge of clk_axi_out therefore falls a whole number of clk_core periods after
+the last rising edge of clk_ref, within 0.1 ns. Which clk_core edge the
+divider starts on follows the lock, which a PLL asserts at no fixed phase, so
+clk_axi_out is fixed to clk_ref only to within one clk_core period.
 clk_axi_out is the AXI clock taken at the leaf level of its tree, and the AXI
 ports are timed against it at the pin.
 
