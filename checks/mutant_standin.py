@@ -59,7 +59,9 @@ def main():
         read = f"read_slang --top {args.top} {names}"
     else:
         read = f"read -formal {names}"
-    options = ["mode prove", f"timeout {args.timeout}"] + ([f"depth {args.depth}"] if args.depth else [])
+    # z3 also checks abc's counterexamples: the installed Yices can pass a
+    # false property on a 64-bit sum
+    options = ["mode prove", f"timeout {args.timeout}", "aigsmt z3"] + ([f"depth {args.depth}"] if args.depth else [])
 
     # An index past the end of a packed array (a finger of 24 to 31) reads 0
     # in both copies alike, rather than x bits that the AIG cannot hold

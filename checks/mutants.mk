@@ -8,7 +8,7 @@ STANDIN_TIMEOUT ?= 600
 STANDIN_SEQ     := rtl/stage/sic_stage_sequencer.sv
 
 # The basecase must reach step 5, where the negative case fails
-STANDIN_INDUCTION := --frontend slang --engine "smtbmc yices" --depth 8
+STANDIN_INDUCTION := --frontend slang --engine "smtbmc z3" --depth 8
 
 # $(1) case, $(2) module, $(3) sources, $(4) harness top, $(5) further options
 standin = $(PYTHON) checks/mutant_standin.py --patch $(STANDIN_CASES)/$(1).patch --module $(2) \

@@ -4,7 +4,7 @@
 
 SRAM_STANDIN_OUT     ?= build/checks/mutants_sram
 SRAM_STANDIN_TIMEOUT ?= 1200
-SRAM_STANDIN_ENGINE  := --frontend slang --engine "smtbmc yices" --depth 8
+SRAM_STANDIN_ENGINE  := --frontend slang --engine "smtbmc z3" --depth 8
 SRAM_STANDIN_MODEL   := checks/standin/standin_sram_model.sv checks/standin/standin_reset.sv
 SRAM_HISTORY_PART    := rtl/stage/sic_stage_sequencer.sv rtl/stage/sic_stage_spread.sv \
                         rtl/stage/sic_stage_regen.sv rtl/stage/sic_stage_east.sv rtl/common/sic_sram_256x32.sv
@@ -54,8 +54,8 @@ SRAM_LEMMA_OUT := $(SRAM_STANDIN_OUT)/despread_lemma
 check-mutants-standin-sram-lemma:
 	rm -rf $(SRAM_LEMMA_OUT)
 	mkdir -p $(SRAM_LEMMA_OUT)
-	printf '%s\n' '[options]' 'mode bmc' 'depth 2' 'timeout $(SRAM_STANDIN_TIMEOUT)' '' \
-	  '[engines]' 'smtbmc yices' '' \
+	printf '%s\n' '[options]' 'mode bmc' 'depth 2' 'aigsmt z3' 'timeout $(SRAM_STANDIN_TIMEOUT)' '' \
+	  '[engines]' 'smtbmc z3' '' \
 	  '[script]' 'read_slang --top standin_despread_lemma sic_stage_despread.sv standin_despread_lemma.sv' \
 	  'prep -top standin_despread_lemma' 'chtype -set $$shift t:$$shiftx' 'setundef -zero' '' \
 	  '[files]' $(CURDIR)/rtl/stage/sic_stage_despread.sv $(CURDIR)/checks/standin/standin_despread_lemma.sv \
@@ -76,7 +76,7 @@ check-mutants-standin-sram-lemma-negative:
 	  --module sic_stage_despread --harness checks/standin/standin_despread_lemma.sv \
 	  --top standin_despread_lemma_negative --sources rtl/stage/sic_stage_despread.sv \
 	  --out $(SRAM_STANDIN_OUT)/despread_product_feedback --timeout $(SRAM_STANDIN_TIMEOUT) \
-	  --frontend slang --engine "smtbmc yices" --depth 2 > $(SRAM_STANDIN_OUT)/despread_product_feedback.log 2>&1
+	  --frontend slang --engine "smtbmc z3" --depth 2 > $(SRAM_STANDIN_OUT)/despread_product_feedback.log 2>&1
 	grep -q 'STANDIN-FAULT proof ended FAIL' $(SRAM_STANDIN_OUT)/despread_product_feedback.log
 	grep -q 'STANDIN-FAULT assertion failed: standin_despread_lemma_negative: u_lemma.products_equal' \
 	  $(SRAM_STANDIN_OUT)/despread_product_feedback.log
