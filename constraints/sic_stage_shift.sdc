@@ -51,16 +51,21 @@ set_load 0.020 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every port is registered here and at the other end. Inputs arrive 45% of
-# the period after the clock at the pin, and outputs must leave by 35%. The
-# 10% between them covers the top's wire and the skew between partitions.
+# Every port is registered here and at the other end, and the top balances
+# its registers to the partition's, so the budgets count from the mean
+# register arrival. Inputs arrive 45% of the period after it, and outputs
+# must leave by 35%. The 10% between them covers the top's wire and the skew
+# between partitions.
 set input_arrival   [expr {0.45 * $period}]
 set output_required [expr {0.65 * $period}]
 
 set stage_inputs  [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
 set stage_outputs [get_ports {res_out_* sym_* scan_out*}]
 
-set_input_delay  -clock clk_scan -max $input_arrival   $stage_inputs
-set_input_delay  -clock clk_scan -min 0.0              $stage_inputs
-set_output_delay -clock clk_scan -max $output_required $stage_outputs
-set_output_delay -clock clk_scan -min 0.0              $stage_outputs
+source /opt/signoff/sdc.tcl
+set registers [at_mean_arrival clk_scan]
+
+set_input_delay  {*}$registers -max $input_arrival   $stage_inputs
+set_input_delay  {*}$registers -min 0.0              $stage_inputs
+set_output_delay {*}$registers -max $output_required $stage_outputs
+set_output_delay {*}$registers -min 0.0              $stage_outputs
