@@ -14,15 +14,14 @@ FLAT_NETLIST       ?= $(FLAT_HANDOFF)/netlist/monowai_sic_flat.v
 FLAT_TOP_NETLIST   ?= $(FLAT_HANDOFF)/netlist/monowai_sic.v
 FLAT_PARTITIONS    := u_stage0 u_stage1 u_stage2 u_stage3
 
-# The hand-off views: one flat SPEF for each RC corner and one SDC for each
-# mode and corner, with the partition's budget SDC of the mode.
+# The hand-off views: one flat SPEF for each RC corner, and the SDCs of both
+# levels for each mode and corner.
 FLAT_MODES           ?= func shift
 FLAT_CORNERS         ?= slow typ fast
 $(foreach corner,slow typ fast,$(eval FLAT_SPEF_$(corner) ?= $(FLAT_HANDOFF)/spef/monowai_sic_$(corner).spef))
 $(foreach mode,func shift,$(foreach corner,slow typ fast,\
-  $(eval FLAT_SDC_$(mode)_$(corner) ?= $(FLAT_HANDOFF)/sdc/monowai_sic_$(mode)_$(corner).sdc)))
-FLAT_STAGE_SDC_func  ?= $(FLAT_HANDOFF)/sdc/sic_stage_budgets_func.sdc
-FLAT_STAGE_SDC_shift ?= $(FLAT_HANDOFF)/sdc/sic_stage_budgets_shift.sdc
+  $(eval FLAT_SDC_$(mode)_$(corner) ?= $(FLAT_HANDOFF)/sdc/monowai_sic_$(mode)_$(corner).sdc)\
+  $(eval FLAT_STAGE_SDC_$(mode)_$(corner) ?= $(FLAT_HANDOFF)/sdc/sic_stage_budgets_$(mode)_$(corner).sdc)))
 FLAT_GROUPS_func     ?= clk_core clk_axi clk_axi_out clk_mdmn clk_mdms
 FLAT_GROUPS_shift    ?= clk_scan
 
@@ -45,7 +44,7 @@ flat_libs = $(CELL_LIB_$(1)) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(S
 # ----------------------------------------------------------------------------
 # $(1) script, $(2) mode, $(3) corner, $(4) output folder
 flat_session = FLAT_TOP=monowai_sic FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) \
-  FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)_$(3)) FLAT_STAGE_SDC=$(FLAT_STAGE_SDC_$(2)) \
+  FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)_$(3)) FLAT_STAGE_SDC=$(FLAT_STAGE_SDC_$(2)_$(3)) \
   FLAT_GROUPS="$(FLAT_GROUPS_$(2))" FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
   FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF_$(3)) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   CLOCK_CORE=$(CLOCK_CORE) CLOCK_ROOT=$(CLOCK_ROOT) CLOCK_DIVIDERS='$(CLOCK_DIVIDERS)' CLOCK_FORWARDED=$(CLOCK_FORWARDED) \
@@ -141,7 +140,7 @@ check-timing-negative:
 	@sed 's/set_clock_uncertainty -hold 0.05/set_clock_uncertainty -hold 1.0/' $(FLAT_SDC_func_fast) > $(TIMING_NEGATIVE)/input/hold_margin.sdc
 	@! cmp -s $(FLAT_SDC_func_slow) $(TIMING_NEGATIVE)/input/short_period.sdc
 	@! cmp -s $(FLAT_SDC_func_fast) $(TIMING_NEGATIVE)/input/hold_margin.sdc
-	@{ cat $(FLAT_STAGE_SDC_shift); echo 'set_false_path -from [get_ports rst_n]'; } > $(TIMING_NEGATIVE)/input/stage_exception.sdc
+	@{ cat $(FLAT_STAGE_SDC_shift_fast); echo 'set_false_path -from [get_ports rst_n]'; } > $(TIMING_NEGATIVE)/input/stage_exception.sdc
 	@awk '$$1 != "wire" && $$2 ~ /^\\$(lastword $(FLAT_PARTITIONS))\// {skip = 1} !skip {print} skip && /\);$$/ {skip = 0}' \
 	  $(FLAT_NETLIST) > $(TIMING_NEGATIVE)/input/partition_missing.v
 	@! cmp -s $(FLAT_NETLIST) $(TIMING_NEGATIVE)/input/partition_missing.v
@@ -156,7 +155,7 @@ check-timing-negative:
 	@$(call timing_expect_fault,partition,check-flat-timing,no cell of partition $(lastword $(FLAT_PARTITIONS)) in the flat netlist,\
 	  FLAT_MODES=func FLAT_CORNERS=typ FLAT_NETLIST=$(TIMING_NEGATIVE)/input/partition_missing.v)
 	@$(call timing_expect_fault,exception,check-flat-timing,partition SDC holds set_false_path,\
-	  FLAT_MODES=shift FLAT_CORNERS=fast FLAT_STAGE_SDC_shift=$(TIMING_NEGATIVE)/input/stage_exception.sdc)
+	  FLAT_MODES=shift FLAT_CORNERS=fast FLAT_STAGE_SDC_shift_fast=$(TIMING_NEGATIVE)/input/stage_exception.sdc)
 	@$(call slow_clock_cell,$(TIMING_NEGATIVE)/input/slow_leaf.v,$(stage_clock_net))
 	@$(call timing_expect_fault,skew,check-clocks,core skew over the limit at slow,\
 	  CLOCK_CORNERS=slow FLAT_NETLIST=$(TIMING_NEGATIVE)/input/slow_leaf.v)

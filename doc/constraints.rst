@@ -138,24 +138,32 @@ period.
 Every partition port is registered inside the partition and at the other
 end, either in a neighbouring partition (the residual chain across a 25 um
 channel) or in the top (spine register A or B in the north channel, the
-symbol spine register in the south channel). The budgets count from the
-clock at the partition's clock pin, and the partition's own insertion counts
-inside them.
+symbol spine register in the south channel). The top's tree balances the
+top's registers to the partition registers, so the budgets count from the
+mean clock arrival at the partition's registers, as the top's own do.
 
 The split is derived from the clock plan. The top's tree reaches the
-partition pins at about 3.0 ns and the partition registers at about 4.6 ns,
-and it balances the top's registers to the partition registers.
+partition pins at about 3.0 ns and the partition registers at about 4.6 ns
+in the plan. On the routed partition the mean register arrival lies 1.2 ns
+after the pin clock at the slow corner and 0.5 ns at the fast one (run 28),
+as the hand-off SDCs list it.
 
-- An output leaves after the partition's insertion (1.6 ns), a clock to
-  output and a port buffer, about 2.3 ns in all. The budget of 35% of the
-  period (2.967 ns) holds that with 0.67 ns to spare.
-- An input from a top register leaves that register 1.6 ns after the pin
-  clock and crosses the channel wire, about 2.5 ns in all. The budget of 45%
+- An output leaves its register at about the mean arrival and passes a clock
+  to output and a port buffer, about 0.7 ns in all. The budget of 35% of the
+  period (2.967 ns) holds that with 2.2 ns to spare.
+- An input from a top register leaves it at about the same mean arrival and
+  crosses the channel wire, about 0.9 ns in all. The budget of 45%
   (3.815 ns) holds that.
 - On a hop from one partition to the next, the sender's 35% and the 10%
   between the budgets (0.85 ns, the top's wire and the skew between the two
-  partitions' pins) add up to the receiver's 45%, so any two partitions that
-  meet their budgets also meet the hop.
+  partitions' registers) add up to the receiver's 45%, so any two partitions
+  that meet their budgets also meet the hop.
+
+A minimum delay of 0 from the mean arrival asks the partition to delay an
+input only where its register is clocked later than the mean. Counted from
+the clock at the pin, as in the first layouts, it asked for the whole
+insertion of the partition's tree on every input, and the tree stage added
+703 hold cells where it now adds 313 (runs/partition_budgets.rst).
 
 The budgets are these, with minimum delays of 0, sg13g2_buf_4 on every input
 and 20 fF on every output.
@@ -175,8 +183,8 @@ receiver that each meet their budget miss the hop by 10% of the period.
 
 The port budgets of both levels are collected below, as the hand-off SDCs
 hold them. All minimum delays are 0. A budget that counts from the mean
-register arrival is written in the top's hand-off SDC with the arrival of
-the reference register added, so its value there differs by corner.
+register arrival is written in the hand-off SDCs with the arrival of the
+reference register added, so its value there differs by corner.
 
 ===========  =====  ==========================================  ===========  ==========  ===========  ==========================
 Level        Mode   Ports                                       Clock        Input (ns)  Output (ns)  Counted from
@@ -191,15 +199,15 @@ monowai_sic  func   scan_in, scan_out [1]                       clk_axi      8.4
 monowai_sic  func   scan_in, scan_out [2]                       clk_mdmn     12.716      12.716       mean register arrival
 monowai_sic  func   scan_in, scan_out [3]                       clk_mdms     12.716      12.716       mean register arrival
 monowai_sic  shift  every data and scan port                    clk_scan     16.0        16.0         mean register arrival
-sic_stage    func   inputs: rst_n, stage_id, nsp_*, res_in_*,   clk_core     3.815       5.510        clock at the partition pin
+sic_stage    func   inputs: rst_n, stage_id, nsp_*, res_in_*,   clk_core     3.815       5.510        mean register arrival
                     scan_in; outputs: res_out_*, sym_*,
                     scan_out
-sic_stage    shift  the same ports                              clk_scan     18.0        26.0         clock at the partition pin
+sic_stage    shift  the same ports                              clk_scan     18.0        26.0         mean register arrival
 ===========  =====  ==========================================  ===========  ==========  ===========  ==========================
 
 The partition's output figures are output delays, so an output must leave
 within 35% of the period (2.967 ns in func). The hand-off files are
-sdc/monowai_sic_MODE_CORNER.sdc and sdc/sic_stage_budgets_MODE.sdc.
+sdc/monowai_sic_MODE_CORNER.sdc and sdc/sic_stage_budgets_MODE_CORNER.sdc.
 
 7 Electrical limits
 ===================

@@ -34,7 +34,8 @@ netlist/sic_stage.v               netlist of the partition
 spef/monowai_sic_CORNER.spef      flat parasitics on the flat netlist's names, one for each RC corner
                                   (slow, typ, fast), every net across a partition pin in one D_NET
 sdc/monowai_sic_MODE_CORNER.sdc   top constraints of func and shift at each corner, self-contained
-sdc/sic_stage_budgets_MODE.sdc    partition constraints with its port budgets, func and shift
+sdc/sic_stage_budgets_*.sdc       partition constraints with its port budgets, func and shift at each
+                                  corner (sic_stage_budgets_MODE_CORNER.sdc), self-contained
 lef/monowai_sic.lef, sic_stage    abstracts of both levels
 lib/LEVEL_CORNER.lib              timing views of both levels at slow, typ and fast, each written with
                                   only its own corner loaded
@@ -45,12 +46,13 @@ MANIFEST                          sha256 of every file above, with the commit th
 
 The corners are slow (1.08 V, 125 C, +12% capacitance), typ (1.20 V, 25 C,
 nominal) and fast (1.32 V, -40 C, -12% capacitance). The constraints in
-constraints/ count the port budgets of the modem ports and of the scan ports
-from the mean clock arrival at the top's registers, which a helper of the
-sign-off tool finds on the layout. The hand-off SDCs hold that arrival as a
-value instead: each lists the reference register and its early and late
-arrival, measured on the routed top with the partition views as the sign-off
-measures them, and adds it to the port delays. The values differ by corner,
+constraints/ count the port budgets of the modem ports, of the scan ports
+and of every partition port from the mean clock arrival at the level's
+registers, which a helper of the sign-off tool finds on the layout. The
+hand-off SDCs hold that arrival as a value instead: each lists the reference
+register and its early and late arrival, measured on the routed level (the
+top with the partition views) as the sign-off measures them, and adds it to
+the port delays. The values differ by corner,
 so there is one SDC for each mode and corner. A maximum delay counts from
 the late arrival and a minimum delay from the early one, as the sign-off's
 timer counts from a reference pin. handoff/reference_arrivals.tcl measures

@@ -1,5 +1,5 @@
 # ============================================================================
-# reference_arrivals.tcl  Clock arrivals behind the top's port budgets
+# reference_arrivals.tcl  Clock arrivals behind a level's port budgets
 # ============================================================================
 
 set out $::env(ARRIVALS_OUT)
@@ -14,7 +14,7 @@ require_inputs [concat $::env(ARRIVAL_LEFS) $::env(ARRIVAL_LIBS) $::env(ARRIVAL_
                   $::env(ARRIVAL_SPEF) $::env(ARRIVAL_SDC)]
 
 # ----------------------------------------------------------------------------
-# Routed top with the partition views of one corner
+# Routed layout with the views of one corner
 # ----------------------------------------------------------------------------
 read_layout $::env(ARRIVAL_LEFS) $::env(ARRIVAL_LIBS) $::env(ARRIVAL_DEF)
 read_spef $::env(ARRIVAL_SPEF)

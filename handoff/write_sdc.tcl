@@ -140,7 +140,7 @@ puts $sdc_out "# [string repeat = 76]"
 if {[dict size $arrivals]} {
   puts $sdc_out ""
   puts $sdc_out "# Port budgets that count from the mean register arrival carry the arrival of"
-  puts $sdc_out "# the register nearest that mean, measured on the routed top in this corner"
+  puts $sdc_out "# the register nearest that mean, measured on the routed layout in this corner"
   puts $sdc_out "# and counted from the clock at its source."
   puts $sdc_out "#"
   set width [tcl::mathfunc::max {*}[lmap values [dict values $arrivals] {string length [lindex $values 0]}]]

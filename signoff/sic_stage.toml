@@ -39,9 +39,11 @@ sdc  = ["constraints/sic_stage_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
+# The budgets count from the mean register arrival, to which the top's tree
+# balances its own registers.
 [[timing.port]]
 name       = "*"
-against    = "pin"
+against    = "mean"
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 65.0]
 driver     = "sg13g2_buf_4"
