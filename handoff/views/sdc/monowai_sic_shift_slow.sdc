@@ -4,11 +4,11 @@
 # ============================================================================
 
 # Port budgets that count from the mean register arrival carry the arrival of
-# the register nearest that mean, measured on the routed top in this corner
+# the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                     early     late
-# clk_scan     u_north_spine.release_chip[53]$_DFFE_PP0P_/CLK   4.1948   4.6376
+# clock        reference pin                               early     late
+# clk_scan     u_meter_pre.log_power[7]$_DFFE_PP0P_/CLK   4.2526   4.7039
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -66,10 +66,10 @@ set_load 0.02 [all_outputs]
 # strobes outputs 40% of the period before the next one. The functional
 # ports toggle during shift as well and take the same budget.
 
-set_input_delay -clock clk_scan -max 20.6376 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_input_delay -clock clk_scan -min 4.1948 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_output_delay -clock clk_scan -max 11.3624 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
-set_output_delay -clock clk_scan -min -4.1948 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_input_delay -clock clk_scan -max 20.7039 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_input_delay -clock clk_scan -min 4.2526 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_output_delay -clock clk_scan -max 11.2961 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_output_delay -clock clk_scan -min -4.2526 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

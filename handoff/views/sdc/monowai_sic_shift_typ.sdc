@@ -4,11 +4,11 @@
 # ============================================================================
 
 # Port budgets that count from the mean register arrival carry the arrival of
-# the register nearest that mean, measured on the routed top in this corner
+# the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                early     late
-# clk_scan     u_south_spine.south_data[9]$_DFF_PP0_/CLK   2.6449   2.9259
+# clock        reference pin                                                      early     late
+# clk_scan     u_residual_egress.u_residual_fifo.memory[2][60]$_DFFE_PP0P_/CLK   2.6997   2.9860
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -66,10 +66,10 @@ set_load 0.02 [all_outputs]
 # strobes outputs 40% of the period before the next one. The functional
 # ports toggle during shift as well and take the same budget.
 
-set_input_delay -clock clk_scan -max 18.9259 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_input_delay -clock clk_scan -min 2.6449 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_output_delay -clock clk_scan -max 13.0741 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
-set_output_delay -clock clk_scan -min -2.6449 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_input_delay -clock clk_scan -max 18.986 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_input_delay -clock clk_scan -min 2.6997 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_output_delay -clock clk_scan -max 13.014 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_output_delay -clock clk_scan -min -2.6997 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
