@@ -1,5 +1,5 @@
 # ============================================================================
-# bench_rules.mk  South spine slot assertion on the RTL
+# bench_rules.mk  Testbench assertions on the RTL and bad inputs
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -17,7 +17,7 @@ SLOTS_SPINE   := rtl/common/sic_sync2.sv rtl/top/sic_async_fifo.sv rtl/top/sic_s
 SLOTS_TOP     = $(SIM_MODELS) $(SLOTS_RTL) $(SIM_PLL) tb/sic_south_spine_slots.sv tb/sic_south_spine_bind.sv
 
 # $(1) folder, $(2) sources, $(3) testbench, $(4) top, $(5) plusargs
-define slots_run
+define bench_sim
 mkdir -p $(1)
 printf '%s\n' $(2) $(5) > $(1)/files.f
 $(call gate_sim,$(1)/files.f,$(3),$(4),$(1)/sim.log,$(SLOTS_LIMIT),$(SLOTS_THREADS),$(SIM_MACROS))
@@ -34,9 +34,9 @@ slots_passed = test "$$(cat $(1)/sim.log.status)" = 0 && grep -q -- '$(2)' $(1)/
 .PHONY: check-bench-slots
 check-bench-slots:
 	rm -rf $(SLOTS_OUT) && mkdir -p $(SLOTS_OUT)
-	$(call slots_run,$(SLOTS_OUT)/func_slots,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/func_slots.mem)
+	$(call bench_sim,$(SLOTS_OUT)/func_slots,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/func_slots.mem)
 	$(call slots_passed,$(SLOTS_OUT)/func_slots,SLOTS END)
-	$(call slots_run,$(SLOTS_OUT)/shift_collision,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/shift_collision.mem)
+	$(call bench_sim,$(SLOTS_OUT)/shift_collision,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/shift_collision.mem)
 	$(call slots_passed,$(SLOTS_OUT)/shift_collision,SLOTS END)
 	@failed=""; for run in $(SLOTS_RUNS); do \
 	  $(MAKE) --no-print-directory slots-bench-run SLOTS_RUN=$$run || failed="$$failed $$run"; \
@@ -46,7 +46,7 @@ check-bench-slots:
 
 .PHONY: slots-bench-run
 slots-bench-run:
-	$(call slots_run,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),$(SLOTS_TOP),tb/monowai_sic_tb.sv,monowai_sic_tb,$(subst $(comma), ,$(SLOTS_RUN)) +period_ns=$(SLOTS_PERIOD))
+	$(call bench_sim,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),$(SLOTS_TOP),tb/monowai_sic_tb.sv,monowai_sic_tb,$(subst $(comma), ,$(SLOTS_RUN)) +period_ns=$(SLOTS_PERIOD))
 	@$(call slots_passed,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),^BENCH PASS)
 
 # ----------------------------------------------------------------------------
@@ -57,7 +57,27 @@ SLOTS_NEGATIVE := $(SLOTS_OUT)_negative
 .PHONY: check-bench-slots-negative
 check-bench-slots-negative:
 	rm -rf $(SLOTS_NEGATIVE) && mkdir -p $(SLOTS_NEGATIVE)
-	$(call slots_run,$(SLOTS_NEGATIVE)/func_collision,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/func_collision.mem)
+	$(call bench_sim,$(SLOTS_NEGATIVE)/func_collision,$(SLOTS_SPINE),tb/south_spine_slots_tb.sv,south_spine_slots_tb,+case=$(SLOTS_CASES)/func_collision.mem)
 	test "$$(cat $(SLOTS_NEGATIVE)/func_collision/sim.log.status)" != 0
 	grep -q 'slot_collision: south port valids 0011' $(SLOTS_NEGATIVE)/func_collision/sim.log
 	@echo "failed as expected: func_collision: slot_collision: south port valids 0011"
+
+# ----------------------------------------------------------------------------
+# clk_axi_out phase check on the core clock inverted at its mux
+# ----------------------------------------------------------------------------
+PHASE_NEGATIVE ?= build/checks/bench_phase_negative
+PHASE_PATCH    := tests/cases/bench_mutants/core_mux_clk0_inverted.patch
+PHASE_SOURCE   := rtl/top/sic_clock_reset.sv
+PHASE_TOP       = $(SIM_MODELS) $(filter-out $(PHASE_SOURCE),$(SLOTS_RTL)) $(PHASE_NEGATIVE)/$(PHASE_SOURCE) $(SIM_PLL)
+PHASE_MESSAGE  := clk_axi_out phase: rose
+
+.PHONY: check-bench-phase-negative
+check-bench-phase-negative:
+	rm -rf $(PHASE_NEGATIVE) && mkdir -p $(dir $(PHASE_NEGATIVE)/$(PHASE_SOURCE))
+	cp $(PHASE_SOURCE) $(PHASE_NEGATIVE)/$(PHASE_SOURCE)
+	patch --quiet --forward -p1 -d $(PHASE_NEGATIVE) < $(PHASE_PATCH)
+	$(call bench_sim,$(PHASE_NEGATIVE)/workload,$(PHASE_TOP),tb/monowai_sic_tb.sv,monowai_sic_tb,+test=workload +period_ns=$(SLOTS_PERIOD))
+	test "$$(cat $(PHASE_NEGATIVE)/workload/sim.log.status)" != 0
+	grep -q '$(PHASE_MESSAGE)' $(PHASE_NEGATIVE)/workload/sim.log
+	grep -q '^BENCH FAIL' $(PHASE_NEGATIVE)/workload/sim.log
+	@echo "failed as expected: workload: $$(grep -m 1 -o '$(PHASE_MESSAGE).*' $(PHASE_NEGATIVE)/workload/sim.log)"
