@@ -465,3 +465,97 @@ products_equal without its condition        FAIL at step 0                      
 
 Why the induction step of smtbmc is so much slower than the bounded check
 was not looked into.
+
+7 Phase of clk_axi_out
+======================
+
+The interface specification (section 2.1, Clocks) now fixes the phase of
+the AXI clock. With no delays, as in the PLL model and in netlist
+simulation, every rising edge of clk_axi_out falls a whole number of
+clk_core periods after the last rising edge of clk_ref, within 0.1 ns, while
+the lock is up and in functional mode. Which core edge the divider starts on
+follows the lock, so clk_axi_out is fixed to clk_ref only to within one core
+period.
+
+7.1 Check
+---------
+
+The top's testbench stores the time of every rising edge of clk_ref. Each
+rising edge of clk_axi_out is judged against it in core periods, a sixth of
+the clk_ref period that the bench applies (core_period, derived from
+ref_period), and fails the run through the bench's error path with the
+message ``clk_axi_out phase: rose ... ns after clk_ref, ... ns off a whole
+number of ... ns core periods``. An edge is judged with test_mode low and
+rst_pll_n high, and only if the edge before it came at most 2 core periods
+earlier. The first edge after a PLL restart, a lock loss or shift mode
+therefore only starts the clock. The other resets leave the lock and
+clk_axi_out running, as section 2.3 of the specification states, and the
+check stays active through them. Every run prints the number of edges
+judged, and a run that judges none fails.
+
+7.2 Survivors 25 and 26
+-----------------------
+
+Survivor 25 inverts clk0 at pin A0 of u_clock_reset.u_core_mux.u_cell. The
+core clock then rises on the falling edges of the PLL clock, half a core
+period after the edges that the PLL takes from clk_ref, and every edge of
+clk_axi_out lands half a core period off the grid. Survivor 26 inverts
+clk_ref at pin REF of u_pll, so the PLL locks to the falling edges of
+clk_ref. These come 3 core periods after the rising edges, and the edges of
+clk_axi_out stay on the grid. The specification fixes clk_axi_out to clk_ref
+only to within one core period, so 26 is not told apart and stays a listed
+miss.
+
+The mutated design of the check's own run (build/signoff_s12/top_mut,
+mutated.v with its models, nets and unmutated top) was rebuilt in
+build/h10_mutants with the new testbench by the check's build command, and
+each mutant was run with the arguments of runs/25.log.cmd and
+runs/26.log.cmd in all 12 runs of the testbench. The table compares the
+check's run of test=workload with the old testbench and the runs with the
+new one.
+
+=====  ==============================  =========================================================
+No.    Old testbench, test=workload    New testbench, 12 runs (build/h10_mutants/runs)
+=====  ==============================  =========================================================
+25     BENCH PASS (runs/25.log)        every run fails, test=workload at 1,946 ns with
+                                       ``clk_axi_out phase: rose 38.151 ns after clk_ref,
+                                       -4.234 ns off a whole number of 8.477 ns core periods``
+26     BENCH PASS (runs/26.log)        BENCH PASS in every run, 47 (shift) to 105,662 (commit)
+                                       edges judged
+=====  ==============================  =========================================================
+
+The patch tests/cases/bench_mutants/core_mux_clk0_inverted.patch writes
+survivor 25 as RTL. It inverts clk0 at the connection of u_core_mux in
+sic_clock_reset.sv, because sic_clock_mux also serves the AXI and modem clock
+muxes, which the mutant leaves alone.
+
+7.3 Runs
+--------
+
+The table lists the runs made for this check at commit e7f69da, with their
+folders.
+
+==================================  ========================================  =====================================
+Folder                              Run                                       Result
+==================================  ========================================  =====================================
+build/h10_bench                     ``signoff run signoff/monowai_sic.toml    design 14 of 14 and bench 18 of 18
+                                    --only design,bench``, unmutated          passed, 87 s, RTL simulation 14.3 s;
+                                                                              49 (shift) to 105,664 (commit) edges
+                                                                              judged per run
+build/h10_slots                     ``make check-bench-slots``, every run in  every case and run passed, 20 s
+                                    the four-state simulator
+build/h10_phase_negative            ``make check-bench-phase-negative``,      the run stopped after 25 errors
+                                    test=workload on the patched copy         (BENCH FAIL) and the target reported
+                                                                              ``failed as expected``, 0.6 s
+build/h10_mutants                   survivors 25 and 26, 12 runs each         as in section 7.2
+build/h10_baseline                  the 12 runs with the testbench of commit  CPU time summed over the runs 11.3 s
+                                    7fe86a8 and with the new one, one after   before and 10.1 s after, once each,
+                                    the other                                 with differences of either sign
+                                                                              from run to run
+==================================  ========================================  =====================================
+
+The sign-off's mutant check was not run again, so sections 1, 2 and 5 still
+give its verdicts from before this check, with 25 as a survivor. The
+gate-level simulation of the sign-off, which runs the same testbench on the
+synthesized and routed netlists, was not run with the new check either. The
+negative target is not yet part of the negative checks of ``make signoff``.
