@@ -375,7 +375,7 @@ OWN_CHECKS     := check-flat-timing check-flat-signoff check-clocks check-utiliz
 NEGATIVE_CHECKS := check-timing-negative check-utilization-negative check-pll-negative \
                    check-scan-shift-negative check-four-state-negative check-density-negative \
                    check-bench-slots-negative check-mutants-standin-negative \
-                   check-mutants-standin-sram-negative
+                   check-mutants-standin-sram-negative check-bench-phase-negative
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
