@@ -59,12 +59,11 @@ words on the read path are equal wherever they are used, which section 6
 proves for each part.
 
 Survivors 25 and 26 move the core clock by half a PLL period and the lock by
-half a clk_ref period. clk_axi_out and every port keep their relations to
-the clocks that they are timed against. A rule fixing the phase of the core
-clock or the edge of clk_ref at which the PLL locks would concern the PLL
-model, not what a user of the block can rely on, so no test was added. The
-check decided them as different at the pins of cut-out cells, so they do not
-qualify for a stand-in and stay as listed misses.
+half a clk_ref period. The specification now fixes the phase of clk_axi_out
+against clk_ref to within one core period (section 7), and the testbench
+checks it, so 25 fails every run. 26 keeps clk_axi_out on the same grid and
+stays a listed miss. The check decided both as different at the pins of
+cut-out cells, so they do not qualify for a stand-in.
 
 3 Stand-in checks
 =================
@@ -104,26 +103,28 @@ listing of the flip-flops of each elaborated module showed. This property is
 proved as well. It makes the induction close in one step and adds to what
 is proved, so it cannot turn a difference at the ports into a pass.
 
-late_word_21 is proved by abc pdr. The north and east cases are proved by
-k-induction with smtbmc and yices at depth 8, whose basecase and induction
-run as two processes. The depth lets the basecase reach step 5, where the
+late_word_21 is proved by abc pdr, with z3 for any counterexample trace. The
+north and east cases are proved by k-induction with smtbmc and z3 at depth 8,
+whose basecase and induction run as two processes. The targets ran on yices
+until commit 7fe86a8, when every proof moved to z3, because the installed
+Yices can pass a false property on a 64-bit sum. The depth lets the basecase reach step 5, where the
 negative case fails.
 
 3.2 Results
 -----------
 
 The table gives each case as ``make check-mutants-standin`` and ``make
-check-mutants-standin-negative`` decided it at commit 4a493cd, in
-build/h9/final_standin and build/h9/final_standin_neg. The seconds are the
-wall time of each proof job.
+check-mutants-standin-negative`` decided it on z3 at commit 7fe86a8, in
+build/z3. The seconds are the wall time of each proof job. On yices, at
+commit 4a493cd, the results were the same in 2, 63, 4 and 3 s.
 
 =====================  ================  =================================  =======  ===============================
 Case                   Module            Result                             Seconds  Run
 =====================  ================  =================================  =======  ===============================
 late_word_21           sic_stage_input   proved (STANDIN PASS)              2        check-mutants-standin
-window_last_reset      sic_stage_north   proved (STANDIN PASS)              63       check-mutants-standin
-res_out_valid_reset    sic_stage_east    proved (STANDIN PASS)              4        check-mutants-standin
-regen_window_caught    sic_stage_north   FAIL at step 5 on port_equal and   3        check-mutants-standin-negative
+window_last_reset      sic_stage_north   proved (STANDIN PASS)              108      check-mutants-standin
+res_out_valid_reset    sic_stage_east    proved (STANDIN PASS)              5        check-mutants-standin
+regen_window_caught    sic_stage_north   FAIL on port_equal and             2        check-mutants-standin-negative
                                          state_equal, as it must
 =====================  ================  =================================  =======  ===============================
 
@@ -189,21 +190,24 @@ check-mutants-standin-sram (section 6).
 =============
 
 The whole run of the top at commit 7097899 (run 21) gave the same seven
-survivors in the same draw. signoff/pending holds this row for
-monowai_sic:mutants:
+survivors in the same draw, and so did ``--only mutants`` with signoff 1.6d
+at commit bf16362 (build/signoff_s12/top_mut, 399 s). signoff/pending holds
+this row for monowai_sic:mutants:
 
     tool: at patience 10 the check's proofs left survivors 2, 4, 6, 17 and 22
     undecided (no answer at their 20 s and 45 s CPU limits, which patience
-    does not raise; whole run at 7097899, 1665 s), and its RAM set-aside
-    analysis did not finish for 17 and 22. None changes a port of the top. The
-    project's stand-ins prove each equal at the ports of its module or part
-    under the specification's reset discipline: make check-mutants-standin (2,
-    4, 6) and make check-mutants-standin-sram (17, 22, the latter with a lemma
-    on despreading's product registers that the same target proves), and their
-    negative cases fail as they must. Of the other 25, 23 are caught. 25 and
-    26 invert clk0 at the core clock mux and clk_ref at the PLL, are decided
-    as different at the cut cells' pins, and stay as misses, since the
-    specification fixes no clock phase (runs/mutants.rst)
+    does not raise; whole run at 7097899, 1665 s, and again with signoff 1.6d,
+    --only mutants, 399 s), and its RAM set-aside analysis did not finish for
+    17 and 22. None changes a port of the top. The project's stand-ins prove
+    each equal at the ports of its module or part under the specification's
+    reset discipline, on z3: make check-mutants-standin (2, 4, 6) and make
+    check-mutants-standin-sram (17, 22, the latter with a lemma on
+    despreading's product registers that the same target proves), and their
+    negative cases fail as they must. Of the other 25, 24 are caught. 25 (clk0
+    inverted at the core clock mux) fails the testbench's clk_axi_out phase
+    check. 26 inverts clk_ref at the PLL and stays a miss, since the
+    specification fixes clk_axi_out to clk_ref only to within one core period
+    (runs/mutants.rst)
 
 6 Stand-ins for the SRAM read enable
 =====================================
@@ -323,7 +327,8 @@ The assumptions are these.
   (section 6.5), so it is given there and proved apart by the lemma of
   section 6.7.
 
-Both proofs are k-induction with smtbmc and yices at depth 8. The lists of
+Both proofs are k-induction with smtbmc and z3 at depth 8 (yices until
+commit 7fe86a8). The lists of
 state_equal were written from the RTL, not checked against a listing of the
 flip-flops. A register left out can only stop the induction from closing,
 which the target fails.
@@ -332,17 +337,16 @@ which the target fails.
 -----------
 
 The table gives each case as ``make check-mutants-standin-sram`` and ``make
-check-mutants-standin-sram-negative`` decided it at commit 4a493cd, in
-build/h9/sram2 and build/h9/final_sram_neg. The seconds are the wall time of
-each proof job.
+check-mutants-standin-sram-negative`` decided it on z3 at commit 7fe86a8, in
+build/z3. The seconds are the wall time of each proof job. On yices, at
+commit 4a493cd, the results were the same in 56, 13 and 3 s.
 
 ===================  ================  ======================================  =======
 Case                 Harness           Result                                  Seconds
 ===================  ================  ======================================  =======
-history_read_high    standin_history   proved (STANDIN PASS)                   56
-buffer_read_high     standin_buffer    proved (STANDIN PASS)                   13
-history_read_low     standin_history   FAIL at step 6 on state_equal, as it    3
-                                       must
+history_read_high    standin_history   proved (STANDIN PASS)                   373
+buffer_read_high     standin_buffer    proved (STANDIN PASS)                   42
+history_read_low     standin_history   FAIL on state_equal, as it must         3
 ===================  ================  ======================================  =======
 
 history_read_low holds A_REN of u_hist at 0, so the mutant never reads. In
@@ -416,7 +420,7 @@ registers of both copies are equal wherever factors_equal is high. Note that
 factors_equal starts at 0 and is the only register with an initial value.
 
 ``make check-mutants-standin-sram-lemma`` runs it as a bounded check to
-depth 2 (smtbmc, yices), with the same reading and preparation of the design
+depth 2 (smtbmc, z3 since commit 7fe86a8), with the same reading and preparation of the design
 as mutant_standin.py, so the asynchronous reset is modelled as in the buffer
 proof. Step 1 is checked after a free state and free inputs at step 0, and
 the claim spans one clock edge, so this is a complete proof of it. The
