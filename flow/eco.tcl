@@ -64,6 +64,73 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 repair_timing -setup {*}$repair_setup_flags -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 $enable_port
+
+# The timer holds a tie net constant, so no repair sees its slew, while the
+# sign-off times it as a wire. A tie whose net the repairs have buffered gets
+# one tie cell beside each load instead, and its buffers go.
+proc tie_tree {tie output} {
+  set buffers {}
+  set loads {}
+  set nets [list [[$tie findITerm $output] getNet]]
+  set tree $nets
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+        lappend tree [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $buffers $loads $tree]
+}
+
+set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set ties {}
+foreach inst [$block getInsts] {
+  if {[dict exists $tie_outputs [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+set split_ties 0
+foreach tie $ties {
+  set output [dict get $tie_outputs [[$tie getMaster] getName]]
+  lassign [tie_tree $tie $output] buffers loads tree
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach iterm $loads {
+    incr split_ties
+    set new_tie [odb::dbInst_create $block [$tie getMaster] "eco_tie_$split_ties"]
+    $new_tie setLocation {*}[[$iterm getInst] getLocation]
+    $new_tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "eco_tie_net_$split_ties"]
+    [$new_tie findITerm $output] connect $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  note "tie split" "[$tie getName]: [llength $buffers] buffers, [llength $loads] loads"
+  foreach inst [concat $buffers [list $tie]] {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $tree {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+note "tie cells placed beside their loads" $split_ties
 detailed_placement
 
 # Nets of every cell that is new, moved or resized lose their wires, and the
