@@ -8,10 +8,10 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                                                early     late
-# clk_mdmn     u_sample_path.u_sample_fifo.memory[0][19]$_DFFE_PP0P_/CLK   0.7307   0.8095
-# clk_mdms     u_residual_egress.res_data[61]$_DFFE_PP0P_/CLK              1.6761   1.8539
-# clk_core     u_sample_path.stage_data[48]$_DFFE_PP0P_/CLK                2.4141   2.6704
-# clk_axi      u_register_file.push_tag[4]$_DFFE_PP0P_/CLK                 0.4993   0.5537
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[1][29]$_DFFE_PP0P_/CLK   0.7306   0.8093
+# clk_mdms     u_residual_egress.res_data[61]$_DFFE_PP0P_/CLK              1.6759   1.8537
+# clk_core     u_sample_path.stage_data[48]$_DFFE_PP0P_/CLK                2.4138   2.6700
+# clk_axi      u_register_file.cfg_data_hi[1]$_DFFE_PP0P_/CLK              0.4993   0.5537
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.0095 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.7307 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.5095 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.7307 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.8905 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.7307 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 11.0093 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.7306 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.5093 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.7306 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.8907 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.7306 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.5461 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.6761 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.5463 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.6759 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.9094 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 2.4141 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.5686 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.4141 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.909 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 2.4138 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 1.569 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.4138 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 set_input_delay -clock clk_axi -max 9.0307 [get_ports {scan_in[1]}]
 set_input_delay -clock clk_axi -min 0.4993 [get_ports {scan_in[1]}]
 set_output_delay -clock clk_axi -max 7.9233 [get_ports {scan_out[1]}]
 set_output_delay -clock clk_axi -min -0.4993 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.5255 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.7307 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.9065 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.7307 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.5253 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.7306 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.9067 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.7306 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.5699 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.6761 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 10.8621 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.6761 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.5697 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.6759 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 10.8623 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.6759 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
