@@ -136,7 +136,7 @@ stage_clock_net = $(shell sed -n 's/^ *sic_stage $(lastword $(FLAT_PARTITIONS)) 
 
 check-timing-negative:
 	@rm -rf $(TIMING_NEGATIVE) && mkdir -p $(TIMING_NEGATIVE)/input
-	@sed '/create_clock -name clk_core/s/-period 8.477/-period 8.0/' $(FLAT_SDC_func_slow) > $(TIMING_NEGATIVE)/input/short_period.sdc
+	@sed '/create_clock -name clk_core/s/-period 8.477/-period 7.0/' $(FLAT_SDC_func_slow) > $(TIMING_NEGATIVE)/input/short_period.sdc
 	@sed 's/set_clock_uncertainty -hold 0.05/set_clock_uncertainty -hold 1.0/' $(FLAT_SDC_func_fast) > $(TIMING_NEGATIVE)/input/hold_margin.sdc
 	@! cmp -s $(FLAT_SDC_func_slow) $(TIMING_NEGATIVE)/input/short_period.sdc
 	@! cmp -s $(FLAT_SDC_func_fast) $(TIMING_NEGATIVE)/input/hold_margin.sdc
