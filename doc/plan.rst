@@ -69,7 +69,8 @@ With the 465,895 um2 of the first synthesis this gives
 
 a core of 1201.92 x 1202.04 um inside a margin of 10 um, so a die of
 1222.08 x 1224.72 um. The routed partition of the frozen RTL holds
-592,240 um2 of cells, 51.76% of the free core (``make check-utilization``).
+586,541 um2 of cells, 51.26% of the free core (``make check-utilization``
+on the layout of run 29).
 The top is then 600 um (west end) + 4 x 1222.08 um + 3 x 24.96 um (channels)
 + 125 um (east end) wide and 1224.72 um + two channels of about 102 um high,
 5688.48 x 1428.84 um (3.98:1).

@@ -9,7 +9,10 @@ The top's mutant check was run with patience 10 (``signoff run
 signoff/monowai_sic.toml --only mutants``, build/so_mut10, 421 s). It caught
 23 of 30 in the draw over all modules (26 needed) and 18 of 20 in control
 logic, with the same seven survivors as before. The table gives what the
-check's own logs show for each and the verdict taken here.
+check's own logs show for each and the verdict taken here. With the
+testbench's clk_axi_out phase check (section 7), the whole run 31 at commit
+81b0c26 caught 24 of 30, survivor 25 among them, and 18 of 20 in control
+logic.
 
 =====  ============================================  ==================================  ==========================
 No.    Mutant                                        Check's proofs                      Verdict
@@ -26,8 +29,8 @@ No.    Mutant                                        Check's proofs             
 22     A_REN of u_stage2.u_ib held high              no answer at 20 s and 45 s          no port of the top moves;
                                                                                          stand-in and its lemma
                                                                                          proved (section 6)
-25     clk0 inverted at u_clock_reset.u_core_mux     different at frame 0, at pin A0     clock phase only; miss
-                                                     of the cut mux cell
+25     clk0 inverted at u_clock_reset.u_core_mux     different at frame 0, at pin A0     caught by the phase check
+                                                     of the cut mux cell                 since run 31 (section 7)
 26     clk_ref inverted at pin REF of u_pll          different at frame 0, at pin REF    clock phase only; miss
                                                      of the cut PLL
 =====  ============================================  ==================================  ==========================

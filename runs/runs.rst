@@ -39,4 +39,9 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 25     both                 8bc31c1        make signoff      +0.214  0.000   +0.100  0         0      -           closure_signoff.rst
 26     sic_stage            f6aee35        release PASS      +0.534  0.000   +0.100  0         0      596,794     closure_signoff.rst
 27     monowai_sic          f6aee35        release FAIL      +0.214  0.000   +0.114  1         0      424,459     closure_signoff.rst
+28     sic_stage            7751ebc        routing (flow)    +1.163  0.000   +0.098  0         0      586,541     partition_budgets.rst
+28     monowai_sic          7751ebc        routing (flow)    +0.707  0.000   +0.131  0         0      427,861     partition_budgets.rst
+29     sic_stage            1e681c4        sign-off PASS     +1.164  0.000   +0.098  0         0      586,540     partition_budgets.rst
+30     monowai_sic          576dbfa        sign-off FAIL     +0.707  0.000   +0.131  0         0      427,926     partition_budgets.rst
+31     monowai_sic          81b0c26        sign-off OPEN     +0.711  0.000   +0.131  0         0      427,550     partition_budgets.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
