@@ -268,11 +268,10 @@ timing constraints, sections 4 and 5.
 The router's antenna repair left no antenna net at either level of the
 hand-off layout (route and repair reports of both levels), and the
 sign-off's antenna check passed at both levels (runs 29 and 31). That check
-reads the partitions by their abstracts. On the layout of runs 8 and 9 the
-kit's antenna deck, in a stricter copy that counts a diode only where it
-joins the net below the layer under test, found no marker on the merged top
-GDS (runs/level_signoff.rst). The release note gives that run's result on
-the hand-off GDS.
+reads the partitions by their abstracts. The kit's antenna deck, in a
+stricter copy that counts a diode only where it joins the net below the
+layer under test, found no marker on the merged top GDS of run 31, which is
+the hand-off GDS (runs/partition_budgets.rst, section 7).
 
 10 Fill and metal density
 =========================

@@ -183,7 +183,10 @@ block carries 1,757 fewer.
 7 Not checked
 =============
 
-The strict antenna deck of the kit was run on the merged top GDS of this
-layout (sha256 starting cced31d891e70ebe), see section 8 once it has ended.
-The partition's shift-mode budgets were not reviewed beyond the sign-off's
-sdc check.
+The sign-off's antenna check reads the partitions by their abstracts. The
+kit's antenna deck, in the stricter copy of runs/closure_signoff.rst (section
+5), was run on the merged top GDS of this layout (gds/monowai_sic.gds of the
+hand-off, sha256 starting cced31d891e70ebe). It ran for 28 minutes and
+reported no marker in any of its 31 rules. That run is not a project check
+and has no negative case. The partition's shift-mode budgets were judged by
+the sign-off's sdc check only.

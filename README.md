@@ -4,35 +4,36 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-This is release 1.0 of the block, built from a clean checkout of commit 8bc31c1; later commits change only records, documents and one negative test case. The picture shows the routed top level of run 21. The figures below come from the whole sign-off runs 20 (partition, commit bcb1d35) and 21 (top, commit 7097899), whose layouts are those of the release commit, and from the project's own checks named in the last column. The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stands open on a 'tool:' row (see Status), so **the top, and with it the design, is not signed off**.
+This is release 1.1 of the block, built from a clean checkout of commit 51dcfce (run 32); later commits change only records and documents. The picture shows the routed top level of run 31. The figures below come from the whole sign-off runs 29 (partition, commit 1e681c4) and 31 (top, commit 81b0c26), whose layouts are those of the release commit, and from the project's own checks named in the last column. The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stands open on a 'tool:' row (see Status), so **the top, and with it the design, is not signed off**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.534 ns (partition), +0.214 ns (top); the flow within 3 ps of sign-off in every mode and corner | sign-off slack, runs 20 and 21 |
-| Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.100 ns (partition), +0.114 ns (top) | sign-off slack, runs 20 and 21 |
-| Throughput | at most 96 core cycles per chip | 96 | sign-off bench, test=workload, runs 20 and 21 |
-| Partition size | at most 34,000 cells (twice the first estimate of 17,000) | 27,783 cells, buffers and ties aside, by unit in doc/plan.rst, section 7 | sign-off size, run 20 |
-| Top size | about 13,000 cells, at most 26,000 | 13,740 cells, buffers and ties aside | sign-off size, run 21 |
-| Partition utilization | 52% | 52.003% of the core less the macros, routed (check-floorplan fails, check-utilization passes) | make signoff, run 25 |
+| Core clock | 8.477 ns at slow 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +1.164 ns (partition), +0.711 ns (top); the flow's worst setup and hold within 1 ps of sign-off | sign-off slack, runs 29 and 31 |
+| Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.098 ns (partition), +0.131 ns (top) | sign-off slack, runs 29 and 31 |
+| Throughput | at most 96 core cycles per chip | 96 | sign-off bench, test=workload, runs 29 and 31 |
+| Partition size | at most 34,000 cells (twice the first estimate of 17,000) | 27,783 cells, buffers and ties aside, by unit in doc/plan.rst, section 7 | sign-off size, run 29 |
+| Top size | about 13,000 cells, at most 26,000 | 13,849 cells, buffers and ties aside | sign-off size, run 31 |
+| Partition utilization | 52% | 51.1% of the core less the macros, routed (586,541 um2) | make check-floorplan, check-utilization on the layout of run 29 |
 | Outline | 4:1, channels at most 25 um | 5688.48 x 1428.84 um (3.98:1), channels 24.96 um | doc/plan.rst 2.2, sign-off goals |
-| Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns | 4.231 ns, 0.383 ns over all core registers and SRAMs of both levels | make check-clocks on the run 21 layout |
-| clk_axi_out | within 0.34 ns of the AXI port registers | 0.247 ns (slow), 0.098 ns (fast) | make check-clocks on the run 21 layout |
-| Static IR drop | 2% partition, 1% top | 0.066% partition; 0.557% VDD, 0.525% VSS top | sign-off ir, runs 20 and 21 |
-| Routing | signals Metal1 to Metal5 | 0 router violations, DRC and LVS pass at both levels | sign-off, runs 20 and 21 |
-| Flat timing | budgets per partition, flat timing with extracted parasitics across both levels in every mode | within 1 ps of sign-off in every mode, corner and check, on the hand-off netlist, SPEF and SDCs | make check-flat-signoff, run 25 |
-| Coverage | 90% lines and branches | 100% / 97.9% (partition), 99.8% / 98.5% (top) | sign-off coverage, runs 20 and 21 |
-| Mutants | 26 of 30 and 14 of 20 control | 27 of 30 and 19 of 20 (partition); **23 of 30** and 18 of 20 (top) | sign-off mutants, runs 20 and 21 |
+| Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns | 4.432 ns, 0.520 ns over all core registers and SRAMs of both levels | make check-clocks on the run 31 layout |
+| clk_axi_out | within 0.34 ns of the AXI port registers | 0.244 ns (slow), 0.101 ns (fast) | make check-clocks on the run 31 layout |
+| Static IR drop | 2% partition, 1% top | 0.056% partition; 0.556% VDD, 0.526% VSS top | sign-off ir, runs 29 and 31 |
+| Routing | signals Metal1 to Metal5 | 0 router violations, DRC and LVS pass at both levels | sign-off, runs 29 and 31 |
+| Flat timing | budgets per partition, flat timing with extracted parasitics across both levels in every mode | within 1.1 ps of sign-off in every mode, corner and check, on the hand-off netlist, SPEF and SDCs | make check-flat-signoff on the layouts of runs 29 and 31 |
+| Coverage | 90% lines and branches | 100% / 97.9% (partition), 99.8% / 98.5% (top) | sign-off coverage, runs 29 and 31 |
+| Mutants | 26 of 30 and 14 of 20 control | 27 of 30 and 19 of 20 (partition); **24 of 30** and 18 of 20 (top) | sign-off mutants, runs 29 and 31 |
 
 ## Status
 
-Closed: the specification and its review record, the reference model, the RTL of both levels (frozen at commit 4337c3b), the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing, repair on the routed layout at the sign-off's RC corners, GDS of both levels, the hand-off views (`make handoff`) and the project's own checks, of which one, check-floorplan, fails (see Weaknesses). The partition passed the whole sign-off with `--record` (run 20). The top passed every one of its 30 other checks in its whole run (run 21), DRC, LVS, antenna, drop, gate-level simulation and the levels check included, and both levels meet the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner (runs/closure_signoff.rst).
+Closed: the specification and its review record, the reference model, the RTL of both levels (frozen at commit 4337c3b), the testbench, constraints by mode, synthesis, scan, placement, clock trees, routing, repair on the routed layout at the sign-off's RC corners, GDS of both levels, the hand-off views (`make handoff`) and the project's own checks, which all pass on the layouts of runs 29 and 31. The partition passed the whole sign-off with `--record` (run 29). The top passed every one of its 30 other checks in its whole run (run 31), DRC, LVS, antenna, drop, electrical, gate-level simulation and the levels check included, and both levels meet the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner (runs/partition_budgets.rst).
+
+Since release 1.0 the partition's port budgets count from the mean register arrival, as the top's do, which removed 506 hold cells from each partition and brought its utilization from 52.003% to 51.1%; the routed repair gives each load of a buffered tie net a tie cell of its own, which mended a 1.0 ns slew that the flow's timer could not see; the stand-in proofs run on z3; and a testbench check of the clk_axi_out phase, which the specification now states, catches mutant 25 (runs/partition_budgets.rst, runs/mutants.rst).
 
 Open:
-- The top's mutant bar: 23 of 30 caught, 26 needed. Five survivors (2, 4, 6, 17, 22) are left undecided by the sign-off's own proofs at their CPU limits, which patience does not raise, and change no port of the top. The project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part, and their negative cases fail as they must. They stand in for the check in a 'tool:' row of signoff/pending. The stand-in of 22 uses a lemma on despreading's product registers, which the same target proves on its own. Survivors 25 and 26 invert the core clock at its mux and clk_ref at the PLL, and stay as misses, since the specification fixes no clock phase (runs/mutants.rst).
-- `signoff run --release` from a clean checkout (runs 26 and 27): the partition passes (run 26), and the top fails on its mutant row alone (run 27: 31 checks passed), since the release bars allow nothing open.
-- `make signoff` from a clean checkout of 8bc31c1 (run 25) gave the verdicts and figures of runs 20 and 21. Every project check passed but check-floorplan (see Weaknesses). The negative case of check-flat-signoff did not fail, since it leaned on the SDC fault mended before that run, and was replaced (it fails as it must on that checkout).
+- The top's mutant bar: 24 of 30 caught, 26 needed. Five survivors (2, 4, 6, 17, 22) are left undecided by the sign-off's own proofs at their CPU limits, which patience does not raise, also with signoff 1.6d, and change no port of the top. The project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part, and their negative cases fail as they must. They stand in for the check in a 'tool:' row of signoff/pending. The stand-in of 22 uses a lemma on despreading's product registers, which the same target proves on its own. Survivor 26 inverts clk_ref at the PLL and stays a miss, since the specification fixes clk_axi_out to clk_ref only to within one core period (runs/mutants.rst).
+- `make signoff` and `signoff run --release` from a clean checkout of 51dcfce: see runs 32 to 34 in runs/runs.rst.
 
-Weaknesses: the top carries 1,765 hold cells, most of them in the classes 'other' and 'other crossing' of the hold-cell report (runs/closure_signoff.rst, section 4). The block has no metal fill, and Metal2 to TopMetal1 are below the kit's minimum density (runs/density.rst). The partition's routed cells fill 52.003% of the free core, 34 um2 over the 52% target, which `check-floorplan` fails (runs/closure_signoff.rst, section 6). doc/design_review.rst lists the review findings and what covers them, and doc/release.rst the release's views and open items.
+Weaknesses: the top carries 2,032 hold cells, 267 more than in release 1.0, most of them in the classes 'other' and 'other crossing' of the hold-cell report, which were not worked on; the block as a whole carries 1,757 fewer (runs/partition_budgets.rst, section 6). On port paths whose budget counts from a reference register the flow's timer reads setup up to 0.15 ns short of the sign-off at typ and fast, so its own figures there are pessimistic (section 5 of that record). The block has no metal fill, and Metal2 to TopMetal1 are below the kit's minimum density (runs/density.rst). doc/design_review.rst lists the review findings and what covers them, and doc/release.rst the release's views and open items.
 
 ## Use
 
@@ -43,7 +44,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | `make ci` | the test command: model self-test and vectors, lock, design, testbench, coverage and mutants of both levels, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis, floorplan, grid, scan, placement, clock tree, routing) |
-| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 25, from a clean checkout: the partition PASS, the top OPEN on mutants, check-floorplan failed, and the old negative case of check-flat-signoff, since replaced, did not fail) |
+| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 32, from a clean checkout) |
 | `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state`, `check-density` | one project check on the routed levels in build/ |
 | `make check-mutants-standin`, `check-mutants-standin-sram` | the stand-in proofs of the top's undecided mutant survivors |
 | `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst) |
