@@ -44,7 +44,12 @@ sic_stage    29   1e681c4  SIGNOFF PASS    nothing
 monowai_sic  31   81b0c26  SIGNOFF OPEN    mutants, 24 of 30 caught against 26
 ===========  ===  =======  ==============  ===========================================
 
-RUN32_TEXT
+``make signoff`` in that checkout (run 32) gave the verdicts and figures of
+runs 29 and 31, and every project check and negative case passed.
+``signoff run --release`` was then run on each level in the same checkout.
+The partition passed (run 33: SIGNOFF PASS, 31 checks). The top failed on
+its mutant bar alone (run 34: SIGNOFF FAIL, 31 checks passed), because the
+release bars allow no open item.
 
 4 Views
 =======

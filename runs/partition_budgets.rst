@@ -1,5 +1,5 @@
 ==========================================================
-Runs 28 to 31: partition budgets from the mean register arrival
+Runs 28 to 34: partition budgets from the mean register arrival
 ==========================================================
 
 1 Cause
@@ -190,3 +190,49 @@ hand-off, sha256 starting cced31d891e70ebe). It ran for 28 minutes and
 reported no marker in any of its 31 rules. That run is not a project check
 and has no negative case. The partition's shift-mode budgets were judged by
 the sign-off's sdc check only.
+
+8 make signoff from a clean checkout (run 32)
+=============================================
+
+``make signoff`` was run in a fresh clone of commit 51dcfce, with an empty
+build folder (1 hour 24 minutes, CI running beside it for 16 minutes). The
+hand-off files came out equal, byte for byte, to those of the build of runs
+29 and 31, but for the date line of the three flat SPEF files. Both levels
+gave the verdicts and figures of runs 29 and 31, and their record checks
+passed::
+
+    SIGNOFF PASS sic_stage: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN monowai_sic (not signed off): 31 passed; open: mutants;
+        not applicable: frozen, faults
+
+Every project check passed, check-floorplan among them, and every negative
+target failed as it must. check-flat-signoff gave the table below (slack in
+ns, difference in ps). The target ended with ``make signoff: failed:
+monowai_sic``, because the top is not SIGNOFF PASS.
+
+======  ======  =====  ========  ========  ====
+Mode    Corner  Check  Sign-off  Flat      Diff
+======  ======  =====  ========  ========  ====
+func    slow    setup  0.711     0.711     -0.2
+func    typ     setup  2.046     2.047     +1.1
+func    fast    setup  2.695     2.695     +0.2
+func    fast    hold   0.099     0.099     +0.2
+shift   slow    setup  7.517     7.517     +0.1
+shift   fast    hold   0.099     0.099     +0.2
+======  ======  =====  ========  ========  ====
+
+9 Release runs (runs 33 and 34)
+===============================
+
+``signoff run --release`` was then run on each level in the same clone at
+51dcfce, each with its own output folder (build/release/). The partition
+passed (run 33, 22 minutes)::
+
+    SIGNOFF PASS sic_stage: 31 passed; not applicable: frozen, levels, faults
+
+The top failed on its mutant bar alone (run 34, 21 minutes), since the
+release bars allow no open item::
+
+    FAIL  mutants      1 of 2 items passed, 1290 s
+    SIGNOFF FAIL monowai_sic (not signed off): 31 passed; failed: mutants;
+        not applicable: frozen, faults

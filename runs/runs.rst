@@ -44,4 +44,7 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 29     sic_stage            1e681c4        sign-off PASS     +1.164  0.000   +0.098  0         0      586,540     partition_budgets.rst
 30     monowai_sic          576dbfa        sign-off FAIL     +0.707  0.000   +0.131  0         0      427,926     partition_budgets.rst
 31     monowai_sic          81b0c26        sign-off OPEN     +0.711  0.000   +0.131  0         0      427,550     partition_budgets.rst
+32     both                 51dcfce        make signoff      +0.711  0.000   +0.098  0         0      -           partition_budgets.rst
+33     sic_stage            51dcfce        release PASS      +1.164  0.000   +0.098  0         0      586,540     partition_budgets.rst
+34     monowai_sic          51dcfce        release FAIL      +0.711  0.000   +0.131  0         0      427,550     partition_budgets.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

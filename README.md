@@ -31,7 +31,7 @@ Since release 1.0 the partition's port budgets count from the mean register arri
 
 Open:
 - The top's mutant bar: 24 of 30 caught, 26 needed. Five survivors (2, 4, 6, 17, 22) are left undecided by the sign-off's own proofs at their CPU limits, which patience does not raise, also with signoff 1.6d, and change no port of the top. The project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part, and their negative cases fail as they must. They stand in for the check in a 'tool:' row of signoff/pending. The stand-in of 22 uses a lemma on despreading's product registers, which the same target proves on its own. Survivor 26 inverts clk_ref at the PLL and stays a miss, since the specification fixes clk_axi_out to clk_ref only to within one core period (runs/mutants.rst).
-- `make signoff` and `signoff run --release` from a clean checkout of 51dcfce: see runs 32 to 34 in runs/runs.rst.
+- `make signoff` from a clean checkout of 51dcfce (run 32) gave the verdicts and figures of runs 29 and 31, and every project check and negative case passed; it fails only because the top is not SIGNOFF PASS. `signoff run --release` in the same checkout: the partition passes (run 33), and the top fails on its mutant row alone (run 34: 31 checks passed), since the release bars allow nothing open.
 
 Weaknesses: the top carries 2,032 hold cells, 267 more than in release 1.0, most of them in the classes 'other' and 'other crossing' of the hold-cell report, which were not worked on; the block as a whole carries 1,757 fewer (runs/partition_budgets.rst, section 6). On port paths whose budget counts from a reference register the flow's timer reads setup up to 0.15 ns short of the sign-off at typ and fast, so its own figures there are pessimistic (section 5 of that record). The block has no metal fill, and Metal2 to TopMetal1 are below the kit's minimum density (runs/density.rst). doc/design_review.rst lists the review findings and what covers them, and doc/release.rst the release's views and open items.
 
