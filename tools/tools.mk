@@ -20,7 +20,7 @@ synth = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || (tail -20 $(1); false)
 # Layout stages
 # ----------------------------------------------------------------------------
 # $(1) stage script, $(2) log file.
-layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+layout = LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
