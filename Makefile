@@ -83,7 +83,7 @@ export LIB_FILES_slow = $(call libs,slow)
 export LIB_FILES_typ  = $(call libs,typ)
 export LIB_FILES_fast = $(call libs,fast)
 
-LAYOUT_COMMON := flow/common.tcl $(CFG) $(filter-out /%,$(MACRO_LEFS))
+LAYOUT_COMMON := flow/common.tcl tools/layout_options.tcl $(CFG) $(filter-out /%,$(MACRO_LEFS))
 sdc_misses     = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,11 @@
 # ============================================================================
 
 source $::env(FLOW_CFG)
+# Options that only the layout tool of record takes; without it, none.
+set hold_repair_flags {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
 set level    $::env(LEVEL)
 set build    $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
