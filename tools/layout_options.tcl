@@ -9,8 +9,9 @@
 # repair_timing -hold: with a positive -hold_margin, laypnr also pads ends
 # that already meet the margin narrowly. At the top's global route that
 # turned 7 ends under the margin into 771 hold buffers (run 31's
-# logs/6_route.log, RSZ-0046 and RSZ-0032), which the sign-off found
-# unneeded. -hold_missed_only repairs the ends under the margin alone.
+# logs/6_route.log, RSZ-0046 and RSZ-0032); 926 of that layout's 2,032 hold
+# cells met hold without them at the sign-off's extraction. -hold_missed_only
+# repairs the ends under the margin alone.
 set hold_repair_flags {}
 if {[info exists hold_repair_missed_only] && $hold_repair_missed_only} {
   set hold_repair_flags {-hold_missed_only}
