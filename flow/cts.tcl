@@ -108,7 +108,9 @@ set enable_port [get_ports $scan_enable]
 unset_case_analysis $enable_port
 repair_design
 repair_timing -setup {*}$repair_setup_flags -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_flags
+if {$cts_repair_hold} {
+  repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_flags
+}
 set_case_analysis 0 $enable_port
 note "timing repair (s)" [expr {[clock seconds] - $start}]
 
