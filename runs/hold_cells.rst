@@ -115,7 +115,11 @@ remove a violation that the routed layout would show.
 A change of the shift-mode clock tree, balancing each domain's scan mux
 output to the core's under clk_scan, would remove the AXI to core cells and
 most of the shift-bound crossing ones (512 together), and reduce the shift-bound
-cells of the other class. A chain order that steps from later to earlier
+cells of the other class. (Tried after run 31, with closer balances of the
+scan clock at the tree stage: each bought more cells than the rule in use,
+since a chain of cells does not track the wire-heavy core tree across
+corners and a later domain trades crossing cells for port cells;
+runs/hold_repair.rst, section 5.) A chain order that steps from later to earlier
 leaves, or within one leaf, would remove most of the 64 scan shift cells.
 Neither touches the synchronizer cells, which are real short paths. A lower
 repair margin would remove most of the cells that meet hold without them in

@@ -194,7 +194,10 @@ check-mutants-standin-sram (section 6).
 
 The whole run of the top at commit 7097899 (run 21) gave the same seven
 survivors in the same draw, and so did ``--only mutants`` with signoff 1.6d
-at commit bf16362 (build/signoff_s12/top_mut, 399 s). signoff/pending holds
+at commit bf16362 (build/signoff_s12/top_mut, 399 s) and again at commit
+3badb6d (run 35, build/signoff/s13_top_mut, 728 s). In run 35 each of the
+five undecided proofs ran under the check's own ``prlimit --cpu=20`` and
+left an empty log; the whole runs 37 and 39 gave the same survivors. signoff/pending holds
 this row for monowai_sic:mutants:
 
     tool: at patience 10 the check's proofs left survivors 2, 4, 6, 17 and 22

@@ -47,4 +47,10 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 32     both                 51dcfce        make signoff      +0.711  0.000   +0.098  0         0      -           partition_budgets.rst
 33     sic_stage            51dcfce        release PASS      +1.164  0.000   +0.098  0         0      586,540     partition_budgets.rst
 34     monowai_sic          51dcfce        release FAIL      +0.711  0.000   +0.131  0         0      427,550     partition_budgets.rst
+35     monowai_sic          3badb6d        mutants           -       -       -       -         -      -           mutants.rst
+36     monowai_sic          26249d3        slack, clocks     +0.680  0.000   +0.049  0         0      -           hold_repair.rst
+37     monowai_sic          a35bc13        sign-off OPEN     +0.680  0.000   +0.049  0         0      417,346     hold_repair.rst
+38     monowai_sic          a35bc13        hold cell report  -       -       -       -         -      -           hold_repair.rst
+39     monowai_sic          a341c78        sign-off OPEN     +0.452  0.000   +0.049  0         0      408,895     hold_repair.rst
+40     monowai_sic          a341c78        hold cell report  -       -       -       -         -      -           hold_repair.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
