@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                                early     late
-# clk_mdmn     u_sample_path.u_sample_fifo.memory[1][29]$_DFFE_PP0P_/CLK   0.7306   0.8093
-# clk_mdms     u_residual_egress.res_data[61]$_DFFE_PP0P_/CLK              1.6759   1.8537
-# clk_core     u_sample_path.stage_data[48]$_DFFE_PP0P_/CLK                2.4138   2.6700
-# clk_axi      u_register_file.cfg_data_hi[1]$_DFFE_PP0P_/CLK              0.4993   0.5537
+# clock        reference pin                                     early     late
+# clk_mdmn     u_estimate_fifo.memory[4][12]$_DFFE_PP0P_/CLK    0.7317   0.8105
+# clk_mdms     u_residual_egress.res_data[34]$_DFFE_PP0P_/CLK   1.6561   1.8317
+# clk_core     u_sample_path.stage_data[14]$_DFFE_PP0P_/CLK     2.4076   2.6632
+# clk_axi      u_register_file.noise_pre[11]$_DFFE_PP0P_/CLK    0.4985   0.5528
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.0093 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.7306 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.5093 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.7306 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.8907 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.7306 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 11.0105 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.7317 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.5105 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.7317 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.8895 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.7317 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.5463 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.6759 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.5683 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.6561 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.909 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 2.4138 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.569 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.4138 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.9022 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 2.4076 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 1.5758 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.4076 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 9.0307 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.4993 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 7.9233 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.4993 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 9.0298 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.4985 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 7.9242 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.4985 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.5253 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.7306 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.9067 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.7306 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.5265 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.7317 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.9055 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.7317 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.5697 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.6759 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 10.8623 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.6759 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.5477 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.6561 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 10.8843 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.6561 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
