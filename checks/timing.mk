@@ -124,11 +124,15 @@ timing_expect_fault = ( ! $(MAKE) --no-print-directory $(2) TIMING_OUT=$(TIMING_
                       && echo "failed as expected, $(1): $(3)" \
                       || { echo "did not fail as expected, $(1)"; tail -20 $(TIMING_NEGATIVE)/$(1).log; false; }
 
-# Flat netlist copy with the cell that drives a top net swapped for a delay
-# cell. $(1) copy, $(2) net
-slow_clock_cell = awk -v net='$(2)' '/^ *sg13g2_/ {head = NR} index($$0, ".X(" net ")") {print head; exit}' \
-  $(FLAT_NETLIST) > $(1).line && test -s $(1).line && \
-  awk -v at="$$(cat $(1).line)" 'NR == at {sub(/sg13g2_buf_[0-9]+/, "sg13g2_dlygate4sd3_1")} {print}' \
+# Flat netlist copy with the cell that drives a top net, and the buffer that
+# drives that cell's input, swapped for delay cells. One cell alone was once
+# enough; on the layout of run 39 it left the core skew at 0.800 ns, on the
+# limit. $(1) copy, $(2) net
+driver_line = awk -v net="$(1)" '/^ *sg13g2_/ {head = NR} index($$0, ".X(" net ")") {print head; exit}' $(FLAT_NETLIST)
+slow_clock_cell = first=$$($(call driver_line,$(2))) && test -n "$$first" && \
+  input=$$(awk -v at="$$first" 'NR >= at && match($$0, /\.A\([^)]*\)/) {print substr($$0, RSTART + 3, RLENGTH - 4); exit}' $(FLAT_NETLIST)) && \
+  second=$$($(call driver_line,$$input)) && \
+  awk -v a="$$first" -v b="$${second:-0}" '(NR == a || NR == b) {sub(/sg13g2_buf_[0-9]+/, "sg13g2_dlygate4sd3_1")} {print}' \
   $(FLAT_NETLIST) > $(1) && ! cmp -s $(1) $(FLAT_NETLIST)
 
 # Top net on the clock pin of the last partition
