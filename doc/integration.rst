@@ -11,7 +11,7 @@ channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
 ``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``. The
 partition of the views below is signed off (run 29). The top passes every
-check of the sign-off but the mutant bar, which stays open (run 31, section
+check of the sign-off but the mutant bar, which stays open (run 39, section
 11), so the top is not signed off.
 
 2 Hand-off views
@@ -58,7 +58,7 @@ the late arrival and a minimum delay from the early one, as the sign-off's
 timer counts from a reference pin. handoff/reference_arrivals.tcl measures
 the arrivals and handoff/write_sdc.tcl writes the SDCs. Flat timing on the
 hand-off netlist, parasitics and SDCs lies within 1 ps of the sign-off's
-slack in every mode and corner (``make check-flat-signoff``, runs 29 and 31).
+slack in every mode and corner (``make check-flat-signoff``, runs 29 and 39).
 
 The LEF, Liberty and SDC files and the manifest are also committed in
 handoff/views/ (``make handoff-commit`` refreshes them), and the sign-off's
@@ -149,7 +149,7 @@ pins of 10 x 12 um at the east and west edges (18 VDD and 19 VSS pins east,
 straps end in pins at the north and south edges. The chip's ring must join at
 least the TopMetal2 pins at the east and west edges, which the sign-off's
 static drop assumes (0.56% VDD and 0.53% VSS against 1%, and 0.06% inside
-the partition against 2%, runs 29 and 31).
+the partition against 2%, runs 29 and 39).
 
 VDDPLL and VSSPLL are the PLL's own supply, on TopMetal1 pins at the west
 edge next to the PLL. The PLL draws 4 mA from them. They must be joined to the
@@ -180,8 +180,8 @@ beside it. clk_ref must be running before rst_pll_n is released.
 
 clk_axi_out is the AXI clock taken at the leaf level of its tree. The host
 times the AXI port from clk_axi_out at the pin, and the block holds
-clk_axi_out within 0.34 ns of its AXI port registers (0.244 ns at slow and
-0.101 ns at fast, make check-clocks on the layout of run 31).
+clk_axi_out within 0.34 ns of its AXI port registers (0.241 ns at slow and
+0.099 ns at fast, make check-clocks on the layout of run 39).
 
 clk_mdmn and clk_mdms are asynchronous to the core and to each other. Each
 may run up to 1% above or below its nominal frequency, independently of the
@@ -267,11 +267,11 @@ timing constraints, sections 4 and 5.
 
 The router's antenna repair left no antenna net at either level of the
 hand-off layout (route and repair reports of both levels), and the
-sign-off's antenna check passed at both levels (runs 29 and 31). That check
+sign-off's antenna check passed at both levels (runs 29 and 39). That check
 reads the partitions by their abstracts. The kit's antenna deck, in a
 stricter copy that counts a diode only where it joins the net below the
-layer under test, found no marker on the merged top GDS of run 31, which is
-the hand-off GDS (runs/partition_budgets.rst, section 7).
+layer under test, found no marker in any of its 31 rules on the merged top
+GDS of run 39, which is the hand-off GDS (runs/hold_repair.rst, section 6).
 
 10 Fill and metal density
 =========================
@@ -290,14 +290,14 @@ upper and right edges. The global limits are those of rules M1.j and M1.k,
 Mn.j and Mn.k, TM1.c and TM1.d, and TM2.c and TM2.d of the kit's layout
 rules, and the window limits those of MnFil.h and MnFil.k, which apply to
 Metal1 to Metal5 only. The figures come from ``make check-density`` on
-the layout of run 31 (the method is in runs/density.rst).
+the layout of run 39 (the method is in runs/density.rst).
 
 ==========  ======  ==========  ==========  ============  ============
 Layer       Die     Window min  Window max  Global limit  Window limit
 ==========  ======  ==========  ==========  ============  ============
 Metal1      38.0%   36.7%       40.7%       35 to 60%     25 to 75%
-Metal2      11.0%   5.8%        17.7%       35 to 60%     25 to 75%
-Metal3      14.1%   6.6%        20.9%       35 to 60%     25 to 75%
+Metal2      11.0%   5.7%        17.7%       35 to 60%     25 to 75%
+Metal3      14.1%   6.5%        21.0%       35 to 60%     25 to 75%
 Metal4      10.6%   6.0%        19.6%       35 to 60%     25 to 75%
 Metal5      7.6%    2.6%        12.9%       35 to 60%     25 to 75%
 TopMetal1   9.6%    6.6%        11.8%       25 to 70%     none
@@ -313,7 +313,7 @@ in every window, and Metal1 and TopMetal2 are within their limits.
 The items below are open at hand-off.
 
 - The top is not signed off. Its mutant bar stands at 24 of 30 caught
-  against 26 (run 31). Five survivors are left undecided by the sign-off's
+  against 26 (run 39). Five survivors are left undecided by the sign-off's
   proofs and are proved equal by the project's own stand-ins, and one
   survivor, which inverts clk_ref at the PLL, is a miss that the
   specification allows (runs/mutants.rst).

@@ -210,7 +210,37 @@ with fix 1 alone, gave the same verdict with setup +0.680 ns and hold
 +0.049 ns. The partition's layout, views and GDS are those of run 29, byte
 for byte, so its sign-off stands.
 
-7 Not checked
+The kit's antenna deck, in the stricter copy of runs/closure_signoff.rst
+(section 5), was run on the merged top GDS of the hand-off built from this
+layout (gds/monowai_sic.gds, sha256 starting 2fad4843c97d1f6b). It ran for
+30 minutes and reported no marker in any of its 31 rules. That run is not a
+project check and has no negative case.
+
+7 make signoff from a clean checkout (runs 41, 42)
+==================================================
+
+``make signoff`` was run in a fresh clone of commit 6c0ad95 with an empty
+build folder (1 hour 19 minutes, CI running beside it for 18 minutes). The
+hand-off files came out equal, byte
+for byte, to those of the build of runs 29 and 39, but for the date line of
+the three flat SPEF files. The partition gave SIGNOFF PASS (31 checks) and
+the top SIGNOFF OPEN on its mutant row alone (31 checks passed, the record
+check among them), with the figures of runs 29 and 39: setup +1.164 and
++0.452 ns, hold +0.098 and +0.049 ns, 586,541 and 408,895 um2, 38.10 and
+171.71 mW. Every project check passed on the new layouts, and every
+negative case failed as it must but one: the skew case of
+``check-timing-negative``, which slows the buffer that drives u_stage3's
+clock pin, left the core skew at 0.800 ns, on the limit, and passed. The
+case now slows that buffer and the one before it (commit 27a8903); run again
+in the same checkout after that commit, the whole target passed, its skew
+case at 2.120 ns. The target fails overall, as before, because the top is
+not SIGNOFF PASS.
+
+``signoff run --release`` on the top in the same checkout is run 42
+(SIGNOFF FAIL on its mutant row alone, with 31 checks passed and the figures of run 39, since the release bars allow no open item). The partition's layout, views and GDS are those of run 33's
+release run, byte for byte, and it was not run again.
+
+8 Not checked
 =============
 
 The trials of section 5 ran to the tree stage's repair only, so their counts

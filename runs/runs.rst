@@ -53,4 +53,6 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 38     monowai_sic          a35bc13        hold cell report  -       -       -       -         -      -           hold_repair.rst
 39     monowai_sic          a341c78        sign-off OPEN     +0.452  0.000   +0.049  0         0      408,895     hold_repair.rst
 40     monowai_sic          a341c78        hold cell report  -       -       -       -         -      -           hold_repair.rst
+41     both                 6c0ad95        make signoff      +0.452  0.000   +0.049  0         0      -           hold_repair.rst
+42     monowai_sic          6c0ad95        release FAIL      +0.452  0.000   +0.049  0         0      408,895     hold_repair.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
