@@ -82,8 +82,10 @@ export LIB_FILES  = $(call libs,slow)
 export LIB_FILES_slow = $(call libs,slow)
 export LIB_FILES_typ  = $(call libs,typ)
 export LIB_FILES_fast = $(call libs,fast)
+export LIB_FILES_fillslow = $(call libs,slow)
+export LIB_FILES_fillfast = $(call libs,fast)
 
-LAYOUT_COMMON := flow/common.tcl tools/layout_options.tcl $(CFG) $(filter-out /%,$(MACRO_LEFS))
+LAYOUT_COMMON := flow/common.tcl flow/check_spares.tcl tools/layout_options.tcl $(CFG) $(filter-out /%,$(MACRO_LEFS))
 sdc_misses     = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 
 # ----------------------------------------------------------------------------
@@ -118,7 +120,7 @@ $(BUILD)/3_pdn.odb: $(call stamp,$(BUILD)/2_floorplan.odb $(LAYOUT_COMMON) flow/
 # ----------------------------------------------------------------------------
 # Placement with scan stitching
 # ----------------------------------------------------------------------------
-PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/check_supplies.tcl
+PLACE_INPUTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/check_supplies.tcl
 
 $(BUILD)/4_place.odb: $(call stamp,$(BUILD)/3_pdn.odb $(LAYOUT_COMMON) $(SDC) $(PLACE_INPUTS))
 	$(call layout,flow/place.tcl,$(BUILD)/logs/4_place.log)
@@ -165,31 +167,52 @@ $(BUILD)/6_route.def: $(BUILD)/6_route.odb
 # ----------------------------------------------------------------------------
 # Extraction at the sign-off's RC corners
 # ----------------------------------------------------------------------------
+# The routed layout is extracted as it is and once more with the fill
+# stage's shapes as ground wires, for the repair on it. The filled layout is
+# extracted as the sign-off extracts it, and once more with its fill as
+# ground wires for the bound of make check-fill-bound.
 RC_CORNERS := slow typ fast
-extract = EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) openroad -exit -no_splash flow/extract.tcl > $(3) 2>&1 || (tail -20 $(3); false)
+EXTRACT_INPUTS := $(LAYOUT_COMMON) flow/extract.tcl flow/fill_shapes.tcl
+extract = EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) EXTRACT_FILL=$(4) openroad -exit -no_splash flow/extract.tcl > $(3) 2>&1 \
+          || (tail -20 $(3); false)
 
-$(BUILD)/route_parasitics/slow.spef: $(call stamp,$(BUILD)/6_route.def $(LAYOUT_COMMON) flow/extract.tcl)
-	$(call extract,$(BUILD)/6_route.def,$(BUILD)/route_parasitics,$(BUILD)/logs/6_extract.log)
+$(BUILD)/route_parasitics/slow.spef: $(call stamp,$(BUILD)/6_route.def $(EXTRACT_INPUTS))
+	$(call extract,$(BUILD)/6_route.def,$(BUILD)/route_parasitics,$(BUILD)/logs/6_extract.log,none)
 
-$(BUILD)/parasitics/slow.spef: $(call stamp,$(BUILD)/final.def $(LAYOUT_COMMON) flow/extract.tcl)
-	$(call extract,$(BUILD)/final.def,$(BUILD)/parasitics,$(BUILD)/logs/7_extract.log)
+$(BUILD)/route_fill_parasitics/slow.spef: $(call stamp,$(BUILD)/6_route.def $(EXTRACT_INPUTS))
+	$(call extract,$(BUILD)/6_route.def,$(BUILD)/route_fill_parasitics,$(BUILD)/logs/6_extract_fill.log,trial)
+
+$(BUILD)/parasitics/slow.spef: $(call stamp,$(BUILD)/final.def $(EXTRACT_INPUTS))
+	$(call extract,$(BUILD)/final.def,$(BUILD)/parasitics,$(BUILD)/logs/8_extract.log,none)
+
+$(BUILD)/fill_parasitics/slow.spef: $(call stamp,$(BUILD)/final.def $(EXTRACT_INPUTS))
+	$(call extract,$(BUILD)/final.def,$(BUILD)/fill_parasitics,$(BUILD)/logs/8_extract_fill.log,ground)
 
 $(foreach corner,typ fast,$(BUILD)/route_parasitics/$(corner).spef): $(BUILD)/route_parasitics/slow.spef ;
+$(foreach corner,typ fast,$(BUILD)/route_fill_parasitics/$(corner).spef): $(BUILD)/route_fill_parasitics/slow.spef ;
 $(foreach corner,typ fast,$(BUILD)/parasitics/$(corner).spef): $(BUILD)/parasitics/slow.spef ;
+$(foreach corner,typ fast,$(BUILD)/fill_parasitics/$(corner).spef): $(BUILD)/fill_parasitics/slow.spef ;
 
 # ----------------------------------------------------------------------------
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
-ECO_PARASITICS := $(foreach corner,slow fast,$(BUILD)/route_parasitics/$(corner).spef)
+ECO_PARASITICS := $(foreach corner,slow fast,$(BUILD)/route_parasitics/$(corner).spef $(BUILD)/route_fill_parasitics/$(corner).spef)
 
 $(BUILD)/7_eco.odb: $(call stamp,$(BUILD)/6_route.odb $(ECO_PARASITICS) $(LAYOUT_COMMON) $(MODE_SDCS) flow/eco.tcl flow/check_supplies.tcl)
-	CORNERS="slow fast" $(call layout,flow/eco.tcl,$(BUILD)/logs/7_eco.log)
+	CORNERS="slow fast fillslow fillfast" $(call layout,flow/eco.tcl,$(BUILD)/logs/7_eco.log)
 	$(call sdc_misses,$(BUILD)/logs/7_eco.log)
 	@printf "%-40s %s\n" "router violations" "$$(grep -c '^violation type' $(BUILD)/eco_drc.rpt || true)" \
 	  >> $(BUILD)/eco_report.txt
 	@cat $(BUILD)/eco_report.txt
 
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/7_eco.odb
+# ----------------------------------------------------------------------------
+# Metal fill
+# ----------------------------------------------------------------------------
+$(BUILD)/8_fill.odb: $(call stamp,$(BUILD)/7_eco.odb $(LAYOUT_COMMON) flow/fill.tcl flow/fill_shapes.tcl flow/check_supplies.tcl)
+	$(call layout,flow/fill.tcl,$(BUILD)/logs/8_fill.log)
+	@cat $(BUILD)/fill_report.txt
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/8_fill.odb
 
 # ----------------------------------------------------------------------------
 # Final timing, one mode and corner a session
@@ -197,15 +220,27 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/7_eco.odb
 TIMING_MODES := $(patsubst constraints/$(LEVEL)_%.sdc,%,$(MODE_SDCS))
 TIMING_RUNS  := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(RC_CORNERS),$(mode)_$(corner)))
 
-$(BUILD)/timing/%.txt: $(call stamp,$(BUILD)/7_eco.odb $(BUILD)/parasitics/slow.spef $(LAYOUT_COMMON) $(MODE_SDCS) flow/timing.tcl)
+# $(1) parasitics folder, $(2) output folder, $(3) mode_corner
+timing_run = TIMING_ODB=$(BUILD)/8_fill.odb TIMING_MODE=$(firstword $(subst _, ,$(3))) CORNER=$(lastword $(subst _, ,$(3))) \
+  TIMING_SPEF=$(1)/$(lastword $(subst _, ,$(3))).spef TIMING_OUT=$(2) LIB_FILES="$(call libs,$(lastword $(subst _, ,$(3))))" \
+  $(call layout,flow/timing.tcl,$(2)/$(3).log)
+
+$(BUILD)/timing/%.txt: $(call stamp,$(BUILD)/8_fill.odb $(BUILD)/parasitics/slow.spef $(LAYOUT_COMMON) $(MODE_SDCS) flow/timing.tcl)
 	@mkdir -p $(BUILD)/timing
-	TIMING_ODB=$(BUILD)/7_eco.odb TIMING_MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-	LIB_FILES="$(call libs,$(lastword $(subst _, ,$*)))" $(call layout,flow/timing.tcl,$(BUILD)/logs/8_timing_$*.log)
+	$(call timing_run,$(BUILD)/parasitics,$(BUILD)/timing,$*)
+
+$(BUILD)/fill_timing/%.txt: $(call stamp,$(BUILD)/8_fill.odb $(BUILD)/fill_parasitics/slow.spef $(LAYOUT_COMMON) $(MODE_SDCS) flow/timing.tcl)
+	@mkdir -p $(BUILD)/fill_timing
+	$(call timing_run,$(BUILD)/fill_parasitics,$(BUILD)/fill_timing,$*)
 
 $(BUILD)/timing.txt: $(foreach run,$(TIMING_RUNS),$(BUILD)/timing/$(run).txt)
 	@printf "%-8s %-6s %8s %8s\n" mode corner setup hold > $@
 	@cat $^ >> $@
 	@cat $@
+
+$(BUILD)/fill_timing.txt: $(foreach run,$(TIMING_RUNS),$(BUILD)/fill_timing/$(run).txt)
+	@printf "%-8s %-6s %8s %8s\n" mode corner setup hold > $@
+	@cat $^ >> $@
 
 # ----------------------------------------------------------------------------
 # GDS and picture
@@ -238,7 +273,7 @@ PICTURE_WIDTH_monowai_sic := 1000
 # ----------------------------------------------------------------------------
 VIEW_CORNERS := slow typ fast
 
-$(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/7_eco.odb $(BUILD)/parasitics/slow.spef $(LAYOUT_COMMON) $(SDC) flow/views.tcl)
+$(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/8_fill.odb $(BUILD)/parasitics/slow.spef $(LAYOUT_COMMON) $(SDC) flow/views.tcl)
 	@mkdir -p $(BUILD)/views
 	CORNER=$* LIB_FILES="$(call libs,$*)" $(call layout,flow/views.tcl,$(BUILD)/logs/5_views_$*.log)
 
@@ -260,6 +295,27 @@ stage-gds:
 # ----------------------------------------------------------------------------
 flat: check-clocks
 endif
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The free spares of a type nearest a point or an instance, for a change
+# after release:
+#   make spares-near LEVEL=sic_stage SPARE_MASTER='sg13g2_nand2_*' SPARE_AT='600 400'
+#   make spares-near LEVEL=monowai_sic SPARE_MASTER=sg13g2_dfrbpq_1 SPARE_AT=u_pll
+SPARE_DB    ?= $(BUILD)/8_fill.odb
+SPARE_COUNT ?= 5
+.PHONY: spares-near spares-table
+spares-near:
+	SPARE_DB=$(SPARE_DB) SPARE_MASTER='$(SPARE_MASTER)' SPARE_AT='$(SPARE_AT)' SPARE_COUNT=$(SPARE_COUNT) \
+	  $(LAYOUT_TOOL) -exit -no_splash flow/spare_query.tcl 2>&1 | sed -n '/^free spares/,$$p; /SPARE-QUERY/p'
+
+# Spares of the level by master and region, from the list that placement wrote
+spares-table:
+	@awk '!/^#/ && NF {count[$$4 " " $$1]++; masters[$$4]; regions[$$1]} \
+	  END {printf "%-18s", "master"; for (r in regions) printf " %8s", r; print ""; \
+	       for (m in masters) {printf "%-18s", m; for (r in regions) printf " %8d", count[m " " r]; print ""}}' \
+	  $(BUILD)/spares.txt | sort
 
 # ----------------------------------------------------------------------------
 # Equivalence of the netlists with the RTL
@@ -297,7 +353,7 @@ $(EQUIV)/place.pass: $(call stamp,$(BUILD)/4_place.odb $(BUILD)/synth.v tools/to
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn place cts route eco parasitics timing finish flat picture views equivalence ci-place versions
+.PHONY: synth floorplan pdn place cts route eco fill parasitics timing fill-timing finish flat picture views equivalence ci-place versions
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -305,8 +361,10 @@ place:     $(BUILD)/4_place.odb $(BUILD)/place.png
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
 eco:       $(BUILD)/7_eco.odb
+fill:      $(BUILD)/8_fill.odb
 parasitics: $(BUILD)/parasitics/slow.spef
 timing:    $(BUILD)/timing.txt
+fill-timing: $(BUILD)/fill_timing.txt
 finish:    $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/timing.txt
 picture:   $(BUILD)/place.png
 views:     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib)
@@ -335,7 +393,7 @@ expect_stop = ( ! $(4) $(call layout,$(2),$(1)/stage.log) ) && grep -q '$(3)' $(
 
 .PHONY: ci-negative
 ci-negative:
-	rm -rf $(CI_NEGATIVE) && mkdir -p $(addprefix $(CI_NEGATIVE)/,macro grid open unmatched chain)
+	rm -rf $(CI_NEGATIVE) && mkdir -p $(addprefix $(CI_NEGATIVE)/,macro grid open unmatched chain spare)
 	cp $(CI_BUILD)/synth.v $(CI_BUILD)/pins.tcl $(CI_NEGATIVE)/macro/
 	cat $(CI_BUILD)/macros.tcl $(CASES)/macro_off_grid.tcl > $(CI_NEGATIVE)/macro/macros.tcl
 	$(call expect_stop,$(CI_NEGATIVE)/macro,flow/floorplan.tcl,MACRO-FAULT u_est0.u_mem is off the placement grid,\
@@ -354,6 +412,12 @@ ci-negative:
 	awk 'NR == 3 {held = $$0; next} NR == 4 {print; print held; next} {print}' \
 	  $(CI_BUILD)/scan_chains.txt > $(CI_NEGATIVE)/chain/scan_chains.txt
 	$(call expect_stop,$(CI_NEGATIVE)/chain,flow/scan_trace.tcl,SCAN-FAULT,BUILD_DIR=$(CI_NEGATIVE)/chain)
+	SPARES_ODB=$(CI_BUILD)/4_place.odb SPARES_PROTECTED=0 BUILD_DIR=$(CI_BUILD) \
+	  $(call layout,flow/spares_check.tcl,$(CI_NEGATIVE)/spare/intact.log)
+	awk '!/^#/ && !moved {$$5 = sprintf("%.3f", $$5 + 0.48); moved = 1} {print}' $(CI_BUILD)/spares.txt \
+	  > $(CI_NEGATIVE)/spare/spares.txt
+	$(call expect_stop,$(CI_NEGATIVE)/spare,flow/spares_check.tcl,SPARE-FAULT .* stands at,\
+	  SPARES_ODB=$(CI_BUILD)/4_place.odb SPARES_PROTECTED=0 BUILD_DIR=$(CI_NEGATIVE)/spare)
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -370,10 +434,10 @@ versions:
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-flat-timing check-flat-signoff check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state \
-                  check-density check-bench-slots check-mutants-standin check-mutants-standin-sram
+                  report-density check-fill-bound check-bench-slots check-mutants-standin check-mutants-standin-sram
 # Each check once on bad inputs, where it must fail
 NEGATIVE_CHECKS := check-timing-negative check-utilization-negative check-pll-negative \
-                   check-scan-shift-negative check-four-state-negative check-density-negative \
+                   check-scan-shift-negative check-four-state-negative report-density-negative check-fill-bound-negative \
                    check-bench-slots-negative check-mutants-standin-negative \
                    check-mutants-standin-sram-negative check-bench-phase-negative
 SIGNOFF_CORNER_slow := slow_1p08V_125C

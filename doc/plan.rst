@@ -245,3 +245,43 @@ u_event_stretch       6       6            6          294
 level logic           304     276          0          2,910
 total                 14,940  13,621       3,598      277,482
 ====================  ======  ===========  =========  ==========
+
+8 Spare cells
+=============
+
+Each level carries spare cells for changes after release that alter metal
+and vias only. The change that such a block usually takes is a register
+field of a few bits with its write decode, one decode term, or one pipeline
+stage on a bus. One cluster covers a field of four bits: four flip-flops,
+four multiplexers to hold them, a decode term of NAND, NOR and inverter
+cells, and two buffers for a longer wire. A pipeline stage on a 16-bit bus
+takes the flip-flops of four neighbouring clusters. The cluster holds these
+cells, in the drive strengths that the design already uses.
+
+=================  =====  =====================================
+Cell               Count  Use
+=================  =====  =====================================
+sg13g2_dfrbpq_1    4      register bits, pipeline stages
+sg13g2_mux2_1      4      hold multiplexers, selects
+sg13g2_nand2_1     2      decode terms
+sg13g2_nand2_2     1      decode term with a larger load
+sg13g2_nor2_1      2      decode terms
+sg13g2_inv_1       2      polarity
+sg13g2_inv_4       1      polarity with a larger load
+sg13g2_buf_2       1      wire repair
+sg13g2_buf_4       1      wire repair
+=================  =====  =====================================
+
+The 18 cells of a cluster take 39 inputs, which five sg13g2_tielo cells hold
+low, at most eight inputs each. A spare flip-flop's clock and reset pins are
+tied low with the rest, so it stands in reset, joins no clock tree and no
+scan chain, and its output is left open like every other spare output.
+
+The clusters lie on a grid over the standard-cell area, so that no cell of
+the logic is farther than about 150 um from one. The partition has 21
+clusters: a grid of 3 x 2 in each band between the SRAMs, 2 x 4 in the east
+column and one east of u_hist. The top has 16: a grid of 2 x 4 in the west
+column, outside the PLL's keep-out, and four along each spine. This gives
+378 spare cells in the partition, 1.4% of its 27,783 logic cells, and 288 in
+the top, 2.1% of its 13,726. The spares and their ties are counted apart in
+every size figure, and no size target is judged with them.

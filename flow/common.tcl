@@ -12,6 +12,7 @@ set level    $::env(LEVEL)
 set build    $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(THREADS)
+source [file dirname [info script]]/check_spares.tcl
 
 # ----------------------------------------------------------------------------
 # Technology, cells and macros
@@ -157,9 +158,13 @@ proc note_cells {} {
   set count 0
   set area 0.0
   set macro_area 0.0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
     } elseif {![$master isFiller] && ![string match {sg13g2_decap_*} [$master getName]]
@@ -171,6 +176,7 @@ proc note_cells {} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   note "standard cells"                    $count
+  note "of which spares and their ties"    $spares
   note "standard cell area (um2)"          [format %.1f $area]
   note "utilization, cells over free core" [format %.3f [expr {$area / ($core_area - $macro_area)}]]
 }
@@ -216,10 +222,17 @@ proc extract_corners {folder} {
   file delete $folder/nominal.spef
 }
 
-# Scenes of other modes end in their corner's name (shift_slow).
-proc read_corner_spefs {folder} {
+# Scenes of other modes end in their corner's name (shift_slow). A corner
+# named fill and a corner (fillslow) reads the parasitics with the fill as
+# ground wires, from fill_folder.
+proc read_corner_spefs {folder {fill_folder ""}} {
   foreach scene [sta::corners] {
     set name [$scene name]
-    read_spef -corner $name $folder/[lindex [split $name _] end].spef
+    set corner [lindex [split $name _] end]
+    if {[regexp {^fill(.+)$} $corner -> base]} {
+      read_spef -corner $name $fill_folder/$base.spef
+    } else {
+      read_spef -corner $name $folder/$corner.spef
+    }
   }
 }

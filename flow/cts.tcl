@@ -29,6 +29,11 @@ if {[info exists cts_trunk_root]} {
 }
 note "clock tree (s)" [expr {[clock seconds] - $start}]
 
+# Spare flip-flops are protected once the tree is built (flow/spares.tcl).
+set spare_flops [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]]
+  && [[$inst getMaster] getName] in $spare_flop_masters ? [$inst getName] : [continue]}}]
+set_dont_touch [get_cells $spare_flops]
+
 # ----------------------------------------------------------------------------
 # Pins that drive their one load directly
 # ----------------------------------------------------------------------------
@@ -121,6 +126,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 source [file dirname [info script]]/check_supplies.tcl
+note "spares intact" [check_spares $build/spares.txt 1]
 
 estimate_parasitics -placement
 reread_modes

@@ -13,7 +13,9 @@ set enable_port [get_ports $scan_enable]
 # ----------------------------------------------------------------------------
 # Parasitics of the routed layout
 # ----------------------------------------------------------------------------
-read_corner_spefs $build/route_parasitics
+# The fill corners carry the fill stage's shapes as ground wires, which the
+# extraction does not see otherwise, so the repair holds both.
+read_corner_spefs $build/route_parasitics $build/route_fill_parasitics
 reread_modes
 note_slack "routed"
 
@@ -97,8 +99,9 @@ proc tie_tree {tie output} {
 
 set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set ties {}
+# Spare cells keep their own ties, and their spare buffers are no tie tree.
 foreach inst [$block getInsts] {
-  if {[dict exists $tie_outputs [[$inst getMaster] getName]]} {
+  if {[dict exists $tie_outputs [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend ties $inst
   }
 }
@@ -168,9 +171,8 @@ note "antenna nets after the repair" [check_antennas -report_file $build/eco_ant
 # ----------------------------------------------------------------------------
 check_placement -verbose
 source [file dirname [info script]]/check_supplies.tcl
+note "spares intact" [check_spares $build/spares.txt 1]
 note_cells
 
 write_db $build/7_eco.odb
-write_def $build/final.def
-write_verilog -remove_cells [concat $route_decap_cells $route_fill_cells] $build/final.v
 close $report

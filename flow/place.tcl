@@ -21,6 +21,46 @@ proc timing_note {stage tag} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells, fixed before anything else is placed
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Loads split off their net before repair
+# ----------------------------------------------------------------------------
+# Each entry {name buffer instances pin} of place_split_loads moves that pin
+# of every matching instance off the net it shares onto a buffer of its own
+# before global placement, so that placement and the electrical repair build
+# a tree for those loads apart from the net's others.
+foreach {name master pattern pin} $place_split_loads {
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend loads [$inst findITerm $pin]
+    }
+  }
+  set nets [lsort -unique [lmap iterm $loads {[$iterm getNet] getName}]]
+  if {![llength $loads] || [llength $nets] != 1} {
+    error "SPLIT-FAULT $name: [llength $loads] loads $pattern/$pin on nets $nets, one net expected"
+  }
+  set net [$block findNet [lindex $nets 0]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "SPLIT-FAULT $name: net [$net getName] has no driving cell"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  note "loads split off [$net getName]" "[llength $loads] $pattern/$pin on $name"
+}
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set start [clock seconds]
@@ -104,6 +144,7 @@ improve_placement
 check_placement -verbose
 global_connect
 source [file dirname [info script]]/check_supplies.tcl
+note "spares intact" [check_spares $build/spares.txt 0]
 timing_note "detailed placement" detailed
 source [file dirname [info script]]/scan_trace.tcl
 note "scan chains traced" "$traced_chains chains, $traced_flops flops"
@@ -112,6 +153,7 @@ note "scan chains traced" "$traced_chains chains, $traced_flops flops"
 # Figures
 # ----------------------------------------------------------------------------
 set cell_count 0
+set spare_count 0
 set cell_area  0.0
 set macro_area 0.0
 set dbu [$block getDbUnitsPerMicron]
@@ -123,11 +165,15 @@ foreach inst [$block getInsts] {
   } elseif {![$master isFiller]} {
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    }
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 note "standard cells"                    $cell_count
+note "of which spares and their ties"    $spare_count
 note "standard cell area (um2)"          [format %.1f $cell_area]
 note "macro area (um2)"                  [format %.1f $macro_area]
 note "core area (um2)"                   [format %.1f $core_area]

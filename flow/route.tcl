@@ -71,6 +71,7 @@ note "antenna nets after detailed route" [check_antennas -report_file $build/rou
 # ----------------------------------------------------------------------------
 check_placement -verbose
 source [file dirname [info script]]/check_supplies.tcl
+note "spares intact" [check_spares $build/spares.txt 1]
 note_cells
 
 write_db $build/6_route.odb

@@ -9,7 +9,7 @@ file mkdir $build/views
 # The constraints leave the port driving cells out for this session, which
 # would add the clock driver's delay to every arc of the view.
 set ::sdc_for_views 1
-load_design $build/7_eco.odb 1
+load_design $build/8_fill.odb 1
 read_spef $build/parasitics/$corner.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

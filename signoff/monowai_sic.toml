@@ -44,6 +44,15 @@ gds  = "build/handoff/gds/sic_stage.gds"
 lib  = { slow = "build/handoff/lib/sic_stage_slow.lib", typical = "build/handoff/lib/sic_stage_typ.lib", fast = "build/handoff/lib/sic_stage_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's density rules are judged here, on the top merged with its four
+# partitions, each of which carries its own fill (runs/fill.rst).
+[decks]
+density = true
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

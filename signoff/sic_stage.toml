@@ -24,6 +24,16 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's density rules ([decks] density) are left off here. The
+# partition's grid ends at TopMetal1 and it draws no TopMetal2, which belongs
+# to the top's grid above it, so alone it cannot meet the TopMetal2 rule
+# (TM2.c). Its fill is judged in the top's run, on the four copies in the
+# merged GDS.
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
