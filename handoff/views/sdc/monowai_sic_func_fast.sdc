@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                                early     late
-# clk_mdmn     u_sample_path.u_sample_fifo.memory[5][43]$_DFFE_PP0P_/CLK   0.4919   0.5446
-# clk_mdms     u_residual_egress.res_data[61]$_DFFE_PP0P_/CLK              1.1206   1.2397
-# clk_core     u_north_spine.head_data[10]$_DFFE_PP0P_/CLK                 1.6575   1.8331
-# clk_axi      u_register_file.cfg_data_lo[23]$_DFFE_PP0P_/CLK             0.3323   0.3682
+# clock        reference pin                                     early     late
+# clk_mdmn     u_estimate_fifo.memory[0][46]$_DFFE_PP0P_/CLK    0.5007   0.5544
+# clk_mdms     u_residual_egress.res_data[63]$_DFFE_PP0P_/CLK   1.3985   1.5467
+# clk_core     u_north_spine.spine_a_data[21]$_DFFE_PP0P_/CLK   1.6473   1.8220
+# clk_axi      u_register_file.axi_rvalid$_DFFE_PP0P_/CLK       0.3204   0.3550
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 10.7446 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.4919 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.2446 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.4919 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 12.1554 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.4919 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.7544 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.5007 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.2544 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.5007 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 12.1456 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.5007 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 10.1603 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.1206 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.8533 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.3985 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.0721 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 1.6575 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.4059 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.6575 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.061 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 1.6473 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 2.417 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.6473 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.8452 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.3323 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.1088 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.3323 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.832 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.3204 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.122 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.3204 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.2606 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.4919 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 12.1714 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.4919 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.2704 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.5007 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 12.1616 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.5007 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 13.9557 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.1206 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 11.4763 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.1206 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.2627 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.3985 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 11.1693 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.3985 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

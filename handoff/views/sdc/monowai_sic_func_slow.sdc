@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                     early     late
-# clk_mdmn     u_estimate_fifo.memory[6][36]$_DFFE_PP0P_/CLK    1.1576   1.2821
-# clk_mdms     u_residual_egress.res_data[34]$_DFFE_PP0P_/CLK   2.5849   2.8584
-# clk_core     u_meter_pre.power[0]$_DFFE_PP0P_/CLK             3.7143   4.1088
-# clk_axi      u_register_file.push_data[39]$_DFFE_PP0P_/CLK    0.7908   0.8766
+# clock        reference pin                                                    early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[6][58]$_DFFE_PP0P_/CLK       1.1978   1.3244
+# clk_mdms     u_residual_egress.res_data[10]$_DFFE_PP0P_/CLK                  2.9746   3.2880
+# clk_core     u_clock_reset.u_north_core_reset_sync.stages[1]$_DFF_PP0_/CLK   3.7575   4.1542
+# clk_axi      u_register_file.cfg_data_hi[10]$_DFFE_PP0P_/CLK                 0.7636   0.8445
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.4821 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 1.1576 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.9821 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 1.1576 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.4179 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -1.1576 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 11.5244 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 1.1978 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 14.0244 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 1.1978 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.3756 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -1.1978 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 8.5416 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -2.5849 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 8.112 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -2.9746 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 8.3478 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 3.7143 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 0.1302 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -3.7143 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 8.3932 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 3.7575 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 0.0848 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -3.7575 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 9.3536 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.7908 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 7.6004 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.7908 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 9.3215 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.7636 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 7.6325 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.7636 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.9981 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 1.1576 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.4339 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -1.1576 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 14.0404 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 1.1978 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.3916 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -1.1978 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 15.5744 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 2.5849 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 9.8576 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -2.5849 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 16.004 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 2.9746 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 9.428 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -2.9746 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

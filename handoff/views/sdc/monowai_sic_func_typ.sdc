@@ -8,10 +8,10 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                                     early     late
-# clk_mdmn     u_estimate_fifo.memory[4][12]$_DFFE_PP0P_/CLK    0.7317   0.8105
-# clk_mdms     u_residual_egress.res_data[34]$_DFFE_PP0P_/CLK   1.6561   1.8317
-# clk_core     u_sample_path.stage_data[14]$_DFFE_PP0P_/CLK     2.4076   2.6632
-# clk_axi      u_register_file.noise_pre[11]$_DFFE_PP0P_/CLK    0.4985   0.5528
+# clk_mdmn     u_estimate_fifo.memory[3][46]$_DFFE_PP0P_/CLK    0.7525   0.8334
+# clk_mdms     u_residual_egress.res_data[10]$_DFFE_PP0P_/CLK   1.9800   2.1900
+# clk_core     u_north_spine.spine_b_tag[7]$_DFF_PP0_/CLK       2.4374   2.6965
+# clk_axi      u_register_file.sticky[6]$_DFF_PP0_/CLK          0.4800   0.5322
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.0105 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.7317 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.5105 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.7317 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.8895 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.7317 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 11.0334 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.7525 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.5334 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.7525 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.8666 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.7525 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.5683 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.6561 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.21 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.98 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.9022 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 2.4076 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.5758 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.4076 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.9355 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 2.4374 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 1.5425 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.4374 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 9.0298 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.4985 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 7.9242 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.4985 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 9.0092 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.48 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 7.9448 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.48 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.5265 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.7317 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.9055 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.7317 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.5494 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.7525 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.8826 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.7525 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.5477 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.6561 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 10.8843 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.6561 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.906 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.98 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 10.526 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.98 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

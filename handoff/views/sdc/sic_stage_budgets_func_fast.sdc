@@ -7,8 +7,8 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                             early     late
-# clk_core     u_north.commit_chip[5]$_DFFE_PN0P_/CLK   0.4712   0.5208
+# clock        reference pin                                    early     late
+# clk_core     u_despread.accumulator[4][20]$_DFFE_PN0P_/CLK   0.5057   0.5589
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -59,7 +59,7 @@ set_load 0.02 [all_outputs]
 # must leave by 35%. The 10% between them covers the top's wire and the skew
 # between partitions.
 
-set_input_delay -clock clk_core -max 4.3355 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_input_delay -clock clk_core -min 0.4712 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_output_delay -clock clk_core -max 4.9892 [get_ports {res_out_* sym_* scan_out*}]
-set_output_delay -clock clk_core -min -0.4712 [get_ports {res_out_* sym_* scan_out*}]
+set_input_delay -clock clk_core -max 4.3736 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_input_delay -clock clk_core -min 0.5057 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_output_delay -clock clk_core -max 4.9511 [get_ports {res_out_* sym_* scan_out*}]
+set_output_delay -clock clk_core -min -0.5057 [get_ports {res_out_* sym_* scan_out*}]

@@ -7,8 +7,8 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                     early     late
-# clk_core     u_regen.term[12]$_DFF_PN0_/CLK   1.1029   1.2190
+# clock        reference pin                                 early     late
+# clk_core     u_north.settings_bank[594]$_DFFE_PN0P_/CLK   1.1909   1.3163
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -59,7 +59,7 @@ set_load 0.02 [all_outputs]
 # must leave by 35%. The 10% between them covers the top's wire and the skew
 # between partitions.
 
-set_input_delay -clock clk_core -max 5.0336 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_input_delay -clock clk_core -min 1.1029 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_output_delay -clock clk_core -max 4.2911 [get_ports {res_out_* sym_* scan_out*}]
-set_output_delay -clock clk_core -min -1.1029 [get_ports {res_out_* sym_* scan_out*}]
+set_input_delay -clock clk_core -max 5.1309 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_input_delay -clock clk_core -min 1.1909 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_output_delay -clock clk_core -max 4.1938 [get_ports {res_out_* sym_* scan_out*}]
+set_output_delay -clock clk_core -min -1.1909 [get_ports {res_out_* sym_* scan_out*}]
