@@ -14,15 +14,15 @@ monowai_sic,synth_cells,15104
 monowai_sic,timed_endpoints,19407
 monowai_sic,wire_length_um,1.96438e+06
 sic_stage,bench_cycles_per_chip,96
-sic_stage,cell_area_um2,586541
+sic_stage,cell_area_um2,588228
 sic_stage,core_area_um2,1.44476e+06
 sic_stage,die_area_um2,1.49671e+06
 sic_stage,excepted_endpoints,0
 sic_stage,exceptions,2
-sic_stage,hold_slack_ns,0.098216
+sic_stage,hold_slack_ns,0.091758
 sic_stage,period_ns,8.477
-sic_stage,power_mw,38.1043
-sic_stage,setup_slack_ns,1.16357
+sic_stage,power_mw,36.8497
+sic_stage,setup_slack_ns,1.2259
 sic_stage,synth_cells,29244
 sic_stage,timed_endpoints,28780
-sic_stage,wire_length_um,1.48508e+06
+sic_stage,wire_length_um,1.4971e+06
