@@ -223,7 +223,7 @@ def main():
         lines.extend(f"ERROR {error}" for error in errors)
         lines.append("result FAIL")
     else:
-        lines.append("limits are reported only: the blocks are handed over without fill")
+        lines.append("limits are reported only: the sign-off judges the kit's density rules on the top")
         lines.append("result PASS")
     text = "\n".join(lines) + "\n"
     if args.report:

@@ -10,9 +10,9 @@ two copies, one for each carrier, between the searcher to the north and the
 channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
 ``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``. The
-partition of the views below is signed off (run 29). The top passes every
-check of the sign-off but the mutant bar, which stays open (run 39, section
-11), so the top is not signed off.
+partition of the views below is signed off (run 43). The top's mutant bar
+stays open (section 12), so the top is not signed off. The run of each
+figure below is listed in runs/runs.rst.
 
 2 Hand-off views
 ================
@@ -57,8 +57,8 @@ so there is one SDC for each mode and corner. A maximum delay counts from
 the late arrival and a minimum delay from the early one, as the sign-off's
 timer counts from a reference pin. handoff/reference_arrivals.tcl measures
 the arrivals and handoff/write_sdc.tcl writes the SDCs. Flat timing on the
-hand-off netlist, parasitics and SDCs lies within 1 ps of the sign-off's
-slack in every mode and corner (``make check-flat-signoff``, runs 29 and 39).
+hand-off netlist, parasitics and SDCs is compared with the sign-off's slack
+in every mode and corner by ``make check-flat-signoff``.
 
 The LEF, Liberty and SDC files and the manifest are also committed in
 handoff/views/ (``make handoff-commit`` refreshes them), and the sign-off's
@@ -148,8 +148,8 @@ pins of 10 x 12 um at the east and west edges (18 VDD and 19 VSS pins east,
 16 of each west, where the PLL's keep-out interrupts the grid). The TopMetal1
 straps end in pins at the north and south edges. The chip's ring must join at
 least the TopMetal2 pins at the east and west edges, which the sign-off's
-static drop assumes (0.56% VDD and 0.53% VSS against 1%, and 0.06% inside
-the partition against 2%, runs 29 and 39).
+static drop assumes (1% allowed at the top and 2% inside the partition, whose
+drop is 0.05% in run 43).
 
 VDDPLL and VSSPLL are the PLL's own supply, on TopMetal1 pins at the west
 edge next to the PLL. The PLL draws 4 mA from them. They must be joined to the
@@ -180,8 +180,8 @@ beside it. clk_ref must be running before rst_pll_n is released.
 
 clk_axi_out is the AXI clock taken at the leaf level of its tree. The host
 times the AXI port from clk_axi_out at the pin, and the block holds
-clk_axi_out within 0.34 ns of its AXI port registers (0.241 ns at slow and
-0.099 ns at fast, make check-clocks on the layout of run 39).
+clk_axi_out within 0.34 ns of its AXI port registers (0.231 ns at slow and
+0.100 ns at fast, make check-clocks on the hand-off layout).
 
 clk_mdmn and clk_mdms are asynchronous to the core and to each other. Each
 may run up to 1% above or below its nominal frequency, independently of the
@@ -267,55 +267,108 @@ timing constraints, sections 4 and 5.
 
 The router's antenna repair left no antenna net at either level of the
 hand-off layout (route and repair reports of both levels), and the
-sign-off's antenna check passed at both levels (runs 29 and 39). That check
-reads the partitions by their abstracts. The kit's antenna deck, in a
-stricter copy that counts a diode only where it joins the net below the
-layer under test, found no marker in any of its 31 rules on the merged top
-GDS of run 39, which is the hand-off GDS (runs/hold_repair.rst, section 6).
+sign-off's antenna check passed on the partition (run 43). That check reads
+the partitions by their abstracts. The kit's antenna deck, in a stricter
+copy that counts a diode only where it joins the net below the layer under
+test, found no marker in any of its 31 rules on the merged top GDS of
+release 1.2 (runs/hold_repair.rst, section 6). The results on the GDS of
+this release are in runs/fill_and_spares.rst.
 
-10 Fill and metal density
+10 Metal fill and density
 =========================
 
-The block is handed over without metal fill and leaves the fill to the chip.
+Both levels carry metal fill of their own, drawn by the fill stage of the
+flow (flow/fill.tcl) after the routed repair. The fill is part of each
+level's database, DEF and GDS. The partition fills Metal1 to Metal5 and
+TopMetal1 in its own cell, so each of the four instances carries it, and
+draws no TopMetal2. The top fills every layer in its own area, TopMetal2
+over the partitions included. The shapes are the kit's: rectangles of 1 x 1
+to 5 x 5 um on Metal1 to Metal5, 1.2 um apart and 0.42 um from drawn metal,
+and 5 x 10 um on TopMetal1 and TopMetal2, 3.05 um apart and 3.0 um from
+drawn metal, on the kit's fill datatype 22. Fill keeps 1 um (3 um on the
+top metals) inside the die's edge. No fill lies over the PLL or inside its
+20 um keep-out, and the fill keeps the kit's distance from the PLL's own
+supply straps as from any drawn metal. On Metal4, Metal5 and TopMetal1 the
+fill stays 2 um off every clock net longer than 100 um and off its
+footprint on the layers above and below, so that it loads the clock trunks
+less (runs/fill_and_spares.rst).
 
-10.1 Metal density
-------------------
-
-The block is handed over without metal fill, so the chip's fill must bring
-every layer within the kit's density rules over the block. The table gives
-the metal density of each routing layer of the block (the top merged with
-the four partitions), over the whole die and over windows of 800 x 800 um
-stepped by 400 um, with a last row and column of windows flush with the
-upper and right edges. The global limits are those of rules M1.j and M1.k,
-Mn.j and Mn.k, TM1.c and TM1.d, and TM2.c and TM2.d of the kit's layout
-rules, and the window limits those of MnFil.h and MnFil.k, which apply to
-Metal1 to Metal5 only. The figures come from ``make check-density`` on
-the layout of run 39 (the method is in runs/density.rst).
+The sign-off runs the kit's density deck on the top's merged GDS, which
+holds the four partitions with their fill. Its figures for the block are
+given below, with the extremes over the 42 windows of 800 x 800 um from the
+project's report (``make report-density``) on the same GDS.
 
 ==========  ======  ==========  ==========  ============  ============
 Layer       Die     Window min  Window max  Global limit  Window limit
 ==========  ======  ==========  ==========  ============  ============
-Metal1      38.0%   36.7%       40.7%       35 to 60%     25 to 75%
-Metal2      11.0%   5.7%        17.7%       35 to 60%     25 to 75%
-Metal3      14.1%   6.5%        21.0%       35 to 60%     25 to 75%
-Metal4      10.6%   6.0%        19.6%       35 to 60%     25 to 75%
-Metal5      7.6%    2.6%        12.9%       35 to 60%     25 to 75%
-TopMetal1   9.6%    6.6%        11.8%       25 to 70%     none
-TopMetal2   30.9%   29.0%       31.9%       25 to 70%     none
+Activ       36.8%   -           -           35 to 55%     25 to 65%
+GatPoly     24.0%   -           -           15% or more   none
+Metal1      43.3%   41.2%       44.3%       35 to 60%     25 to 75%
+Metal2      39.1%   31.7%       42.7%       35 to 60%     25 to 75%
+Metal3      38.5%   31.6%       43.2%       35 to 60%     25 to 75%
+Metal4      41.3%   36.4%       44.6%       35 to 60%     25 to 75%
+Metal5      44.9%   40.6%       48.3%       35 to 60%     25 to 75%
+TopMetal1   28.6%   27.1%       30.3%       25 to 70%     none
+TopMetal2   51.4%   48.3%       52.1%       25 to 70%     none
 ==========  ======  ==========  ==========  ============  ============
 
-Metal2 to Metal5 and TopMetal1 are below the kit's minimum, over the die and
-in every window, and Metal1 and TopMetal2 are within their limits.
+Every layer meets the kit's rules over the die and in every window. Activ
+and GatPoly meet theirs with the cells, decap and SRAMs alone, so the block
+has no front-end fill, and the chip's own front-end fill cannot enter it.
+The partition alone meets every rule but TM2.c, since it draws no
+TopMetal2 (Metal2 35.6% over its die, its lowest margin).
 
-11 Open items
+The extraction of the flow and of the sign-off reads no fill, so the
+parasitics handed over leave it out. Fill extracted as metal tied to ground,
+a pessimistic bound on the floating fill, adds about 15% to the total net
+capacitance. The routed repair of both levels holds setup and hold with that
+bound as well, and every slack of both levels stays positive with it
+(``make check-fill-bound``).
+
+11 Spare cells
+==============
+
+Each level carries clusters of spare cells for changes after release in
+metal and vias only. A cluster holds four sg13g2_dfrbpq_1 flip-flops, four
+sg13g2_mux2_1 multiplexers, three NAND2, two NOR2, three inverters and two
+buffers, with five sg13g2_tielo cells that hold every input low. Every
+output is open, and a spare flip-flop's clock and reset pins are tied low,
+so it joins no clock tree and no scan chain. The spares are placed before
+the clock tree and are fixed and marked dont_touch in the database. Their
+instance names begin with ``spare_`` and name their region and cluster.
+The spares of each level are listed by type and region below.
+
+=================  =======  =======  =======  =======  =======  =======  =======
+Cell               Band A   Band B   East     North    West     North    South
+                   (part.)  (part.)  (part.)  (part.)  (top)    (top)    (top)
+=================  =======  =======  =======  =======  =======  =======  =======
+sg13g2_dfrbpq_1    24       24       32       4        32       16       16
+sg13g2_mux2_1      24       24       32       4        32       16       16
+sg13g2_nand2_1     12       12       16       2        16       8        8
+sg13g2_nand2_2     6        6        8        1        8        4        4
+sg13g2_nor2_1      12       12       16       2        16       8        8
+sg13g2_inv_1       12       12       16       2        16       8        8
+sg13g2_inv_4       6        6        8        1        8        4        4
+sg13g2_buf_2       6        6        8        1        8        4        4
+sg13g2_buf_4       6        6        8        1        8        4        4
+clusters           6        6        8        1        8        4        4
+=================  =======  =======  =======  =======  =======  =======  =======
+
+The partition holds 378 spares in 21 clusters, so the block holds 1,512 in
+its four partitions, and the top 288 in 16 clusters, with 105 and 80 tie
+cells. ``make spares-near LEVEL=... SPARE_MASTER=... SPARE_AT=...`` lists
+the free spares of a type nearest a point or an instance, with the tie nets
+that an ECO must disconnect, and ``make spares-table`` counts them.
+
+12 Open items
 =============
 
 The items below are open at hand-off.
 
 - The top is not signed off. Its mutant bar stands at 24 of 30 caught
-  against 26 (run 39). Five survivors are left undecided by the sign-off's
+  against 26. Five survivors are left undecided by the sign-off's
   proofs and are proved equal by the project's own stand-ins, and one
   survivor, which inverts clk_ref at the PLL, is a miss that the
   specification allows (runs/mutants.rst).
-- The block carries no metal fill, and Metal2 to TopMetal1 are below the
-  kit's minimum density (section 10).
+- The extraction reads no fill, so the hand-off parasitics leave it out
+  (section 10).

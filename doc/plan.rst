@@ -285,3 +285,16 @@ column, outside the PLL's keep-out, and four along each spine. This gives
 378 spare cells in the partition, 1.4% of its 27,783 logic cells, and 288 in
 the top, 2.1% of its 13,726. The spares and their ties are counted apart in
 every size figure, and no size target is judged with them.
+
+9 Metal fill
+============
+
+Both levels are filled to the kit's density rules by the flow, each in its
+own cell, so that the chip's fill need not enter the block (integration
+notes, section 10). Metal2 and Metal3 carry most of the partition's signal
+wires and leave the least room: with fill shapes down to 1 x 1 um they
+reach 35.6% and 36.1% over the partition, against the minimum of 35%.
+Metal4 to TopMetal1 have room to spare, so there the fill keeps 2 um off
+the clock trunks, which carry most of the clock's wire. The front
+end needs no fill, since the cells, decap and SRAMs give 36.8% Activ and
+24.0% GatPoly over the block.
