@@ -83,6 +83,29 @@ foreach group [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
 }
 close $groups
 
+# ----------------------------------------------------------------------------
+# Worst slack at each interface's ports
+# ----------------------------------------------------------------------------
+proc port_slack {direction patterns delay} {
+  set ports [get_ports -quiet $patterns -filter [expr {$direction eq "from" ? "direction == input" : "direction == output"}]]
+  if {![llength $ports]} {
+    return "-"
+  }
+  set paths [find_timing_paths -$direction $ports -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {![llength $paths]} {
+    return "-"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+set interfaces [open $out/${name}_ports.txt w]
+puts $interfaces [format "%-34s %8s %8s" ports setup hold]
+foreach {label direction patterns} $::env(FLAT_INTERFACES) {
+  puts $interfaces [format "%-34s %8s %8s" $label \
+    [port_slack $direction $patterns max] [port_slack $direction $patterns min]]
+}
+close $interfaces
+
 if {$worst_setup < 0 || $worst_hold < 0} {
   fail "negative slack in $mode at $corner: setup $worst_setup, hold $worst_hold ns"
 }

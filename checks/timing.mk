@@ -25,6 +25,10 @@ $(foreach mode,func shift,$(foreach corner,slow typ fast,\
 FLAT_GROUPS_func     ?= clk_core clk_axi clk_axi_out clk_mdmn clk_mdms
 FLAT_GROUPS_shift    ?= clk_scan
 
+# Interfaces of the specification's port budgets: label, from or to, ports
+FLAT_INTERFACES      ?= samples from smp_* estimates from {est_valid est_tag* est_data*} estimate-ready to est_ready \
+                        residual to res_* soft-symbols to sym_* AXI-inputs from axi_* AXI-outputs to axi_*
+
 CLOCK_CORNERS         ?= slow fast
 CLOCK_CORE            ?= clk_core
 CLOCK_ROOT            ?= u_pll/CLK
@@ -45,7 +49,7 @@ flat_libs = $(CELL_LIB_$(1)) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(S
 # $(1) script, $(2) mode, $(3) corner, $(4) output folder
 flat_session = FLAT_TOP=monowai_sic FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) \
   FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)_$(3)) FLAT_STAGE_SDC=$(FLAT_STAGE_SDC_$(2)_$(3)) \
-  FLAT_GROUPS="$(FLAT_GROUPS_$(2))" FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
+  FLAT_GROUPS="$(FLAT_GROUPS_$(2))" FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_INTERFACES='$(FLAT_INTERFACES)' \
   FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF_$(3)) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   CLOCK_CORE=$(CLOCK_CORE) CLOCK_ROOT=$(CLOCK_ROOT) CLOCK_DIVIDERS='$(CLOCK_DIVIDERS)' CLOCK_FORWARDED=$(CLOCK_FORWARDED) \
   CLOCK_FORWARDED_PORTS='$(CLOCK_FORWARDED_PORTS)' CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
@@ -77,6 +81,8 @@ check-flat-timing:
 	printf '%-6s %-5s %-5s %8s %8s  %s\n' mode corner check "slack" result "worst endpoint"; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_rows,$(FLAT_TIMING_OUT)/flat_$(mode)_$(corner).txt,2,$(FLAT_TIMING_OUT)/flat_timing_$(mode)_$(corner).log))) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  echo "worst slack at each interface, $(mode) $(corner):"; cat $(FLAT_TIMING_OUT)/flat_$(mode)_$(corner)_ports.txt || status=1;)) \
 	echo "slack in ns, limit 0; paths in $(FLAT_TIMING_OUT); $$((SECONDS - start)) s"; \
 	$(stale_note) \
 	exit $$status

@@ -18,6 +18,7 @@ LOWER  = 0.47
 # with the logic, because the final area that sized the core includes them.
 FILL_CLASSES  = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 FILL_NAMES    = ("sg13g2_fill_", "sg13g2_decap_")
+SPARE_PREFIX  = "spare_"
 ANTENNA_CLASS = "CORE ANTENNACELL"
 
 
@@ -198,7 +199,7 @@ def measure(arguments):
     design = read_def(arguments.def_path)
     core = core_box(design["rows"], sites, design["scale"])
 
-    parts = {"logic": [0, 0.0], "antenna": [0, 0.0], "fill": [0, 0.0]}
+    parts = {"logic": [0, 0.0], "antenna": [0, 0.0], "fill": [0, 0.0], "spare": [0, 0.0]}
     blocks = []
     for item in design["components"]:
         if item["master"] not in macros:
@@ -214,6 +215,8 @@ def measure(arguments):
             part = "antenna"
         elif kind.startswith(FILL_CLASSES) or item["master"].startswith(FILL_NAMES):
             part = "fill"
+        elif kind.startswith("CORE") and item["name"].startswith(SPARE_PREFIX):
+            part = "spare"
         elif kind.startswith("CORE"):
             part = "logic"
         else:
@@ -237,6 +240,7 @@ def measure(arguments):
         "core": core, "core_area": core_area, "macros": len(blocks), "macro_area": macro_area,
         "free": free, "parts": parts, "cells": cells, "utilization": cells / free,
         "halo_area": halo_area, "halo_utilization": cells / (free - halo_area),
+        "spare_utilization": (cells + parts["spare"][1]) / free,
     }
 
 
@@ -257,12 +261,15 @@ def write_report(path, figures, def_path):
         ("antenna diode area (um2)",               f"{parts['antenna'][1]:.1f}"),
         ("fill, decap and taps, left out",         parts["fill"][0]),
         ("fill, decap and tap area (um2)",         f"{parts['fill'][1]:.1f}"),
+        ("spares and their ties, left out",        parts["spare"][0]),
+        ("spare and tie area (um2)",               f"{parts['spare'][1]:.1f}"),
         ("counted cell area (um2)",                f"{figures['cells']:.1f}"),
         ("utilization",                            f"{figures['utilization']:.4f}"),
         ("target",                                 f"{TARGET:.3f}"),
         ("limits",                                 f"{LOWER:.3f} to {UPPER:.3f}"),
         ("halo ring area, not judged (um2)",       f"{figures['halo_area']:.1f}"),
         ("utilization inside halos, not judged",   f"{figures['halo_utilization']:.4f}"),
+        ("utilization with spares, not judged",    f"{figures['spare_utilization']:.4f}"),
         ("result",                                 verdict),
     ]
     text = "".join(f"{label:<40}{value}\n" for label, value in rows)
