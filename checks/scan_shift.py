@@ -115,12 +115,15 @@ def read_ports(netlist, module):
     ports = {}
     inside = False
     flops = 0
+    spares = 0
     with open(netlist) as handle:
         for line in handle:
             if re.match(rf"\s*module\s+{re.escape(module)}\b", line):
                 inside = True
             elif inside and re.match(r"\s*endmodule", line):
                 break
+            elif inside and re.match(r"\s*sg13g2_s?df\w*\s+spare_", line):
+                spares += 1
             elif inside and re.match(r"\s*sg13g2_s?df\w*\s", line):
                 flops += 1
             elif inside:
@@ -130,7 +133,7 @@ def read_ports(netlist, module):
                     ports[match.group(4)] = (match.group(1), width)
     if not ports:
         raise ChainError(f"module {module} not found in {netlist}")
-    return ports, flops
+    return ports, flops, spares
 
 
 # ----------------------------------------------------------------------------
@@ -174,10 +177,15 @@ def write_bench(args):
     chains = read_chains(args.chains)
     partition_chains = read_chains(args.partition_chains) if args.partition_chains else None
     flat = flatten(chains, partition_chains)
-    ports, netlist_flops = read_ports(args.netlist, args.level)
+    # Spare flip-flops stand outside every chain, with their clocks tied.
+    ports, netlist_flops, spare_flops = read_ports(args.netlist, args.level)
     own_flops = sum(1 for chain in chains for item in chain["items"] if item[0] == "flop")
     if own_flops != netlist_flops:
-        raise ChainError(f"the netlist holds {netlist_flops} flops and the chains {own_flops}")
+        raise ChainError(f"the netlist holds {netlist_flops} flops besides {spare_flops} spares, and the chains {own_flops}")
+    for chain in flat:
+        for _, path in chain["elements"]:
+            if any(name.startswith("spare_") for name in path):
+                raise ChainError(f"spare {'.'.join(path)} stands in chain {chain['scan_in']}")
 
     scan_width = ports.get("scan_in", ("input", 0))[1]
     if ports.get("scan_out", ("", 0))[1] != scan_width or not scan_width:
@@ -193,7 +201,8 @@ def write_bench(args):
         raise ChainError(f"{len(flat)} chains for {scan_width} scan ports")
 
     cycles = max(chain["flops"] for chain in flat) + TAIL
-    plan = {"level": args.level, "cycles": cycles, "netlist_flops": netlist_flops, "chains": []}
+    plan = {"level": args.level, "cycles": cycles, "netlist_flops": netlist_flops, "spare_flops": spare_flops,
+            "chains": []}
     text = []
     out = text.append
     out("// " + "=" * 76)
@@ -411,7 +420,8 @@ def write_report(args):
                      f"{order_checked - order_errors}/{order_checked}", result))
 
     lines = [f"Scan shift simulation of {plan['level']}, {plan['cycles']} shift cycles. Every one of the "
-             f"{plan['netlist_flops']} flops of the level's netlist stands in a chain.", ""]
+             f"{plan['netlist_flops']} flops of the level's netlist stands in a chain, and none of its "
+             f"{plan.get('spare_flops', 0)} spare flops.", ""]
     header = ("chain", "scan in", "scan out", "flops", "lockups", "length seen", "scan_out bits", "flop values", "result")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
