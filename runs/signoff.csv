@@ -1,18 +1,18 @@
 name,figure,value
 monowai_sic,bench_cycles_per_chip,96
-monowai_sic,cell_area_um2,408895
+monowai_sic,cell_area_um2,421095
 monowai_sic,core_area_um2,7.97056e+06
 monowai_sic,die_area_um2,8.12793e+06
-monowai_sic,excepted_endpoints,568
+monowai_sic,excepted_endpoints,570
 monowai_sic,exceptions,20
-monowai_sic,hold_slack_ns,0.049426
+monowai_sic,hold_slack_ns,0.053856
 monowai_sic,max_delays_ns,8.477
 monowai_sic,period_ns,50.862
-monowai_sic,power_mw,171.711
-monowai_sic,setup_slack_ns,0.45176
-monowai_sic,synth_cells,15104
-monowai_sic,timed_endpoints,19407
-monowai_sic,wire_length_um,1.96438e+06
+monowai_sic,power_mw,166.987
+monowai_sic,setup_slack_ns,0.296871
+monowai_sic,synth_cells,14990
+monowai_sic,timed_endpoints,19408
+monowai_sic,wire_length_um,1.97643e+06
 sic_stage,bench_cycles_per_chip,96
 sic_stage,cell_area_um2,588228
 sic_stage,core_area_um2,1.44476e+06
