@@ -25,12 +25,12 @@ into build/handoff/. The views are listed below.
 File                              Content
 ================================  ====================================================================
 gds/monowai_sic.gds               top with the four partitions and their SRAMs merged, the PLL as an
-                                  empty cell of its outline
-gds/sic_stage.gds                 the partition alone
+                                  empty cell of its outline, with the fill of both levels
+gds/sic_stage.gds                 the partition alone, with its fill
 netlist/monowai_sic_flat.v        top flattened through the four partitions, partition cells and nets
                                   named by their instance path (u_stage0/...)
-netlist/monowai_sic.v             hierarchical netlist of the top, partitions as cells
-netlist/sic_stage.v               netlist of the partition
+netlist/monowai_sic.v             hierarchical netlist of the top, partitions as cells, with its spares
+netlist/sic_stage.v               netlist of the partition, with its spares
 spef/monowai_sic_CORNER.spef      flat parasitics on the flat netlist's names, one for each RC corner
                                   (slow, typ, fast), every net across a partition pin in one D_NET
 sdc/monowai_sic_MODE_CORNER.sdc   top constraints of func and shift at each corner, self-contained
@@ -271,8 +271,8 @@ sign-off's antenna check passed on the partition (run 43). That check reads
 the partitions by their abstracts. The kit's antenna deck, in a stricter
 copy that counts a diode only where it joins the net below the layer under
 test, found no marker in any of its 31 rules on the merged top GDS of
-release 1.2 (runs/hold_repair.rst, section 6). The results on the GDS of
-this release are in runs/fill_and_spares.rst.
+release 1.2 (runs/hold_repair.rst, section 6), and none on the hand-off GDS
+of this release (sha256 49c7f47a..., runs/fill_and_spares.rst).
 
 10 Metal fill and density
 =========================
@@ -320,7 +320,7 @@ TopMetal2 (Metal2 35.6% over its die, its lowest margin).
 
 The extraction of the flow and of the sign-off reads no fill, so the
 parasitics handed over leave it out. Fill extracted as metal tied to ground,
-a pessimistic bound on the floating fill, adds about 15% to the total net
+a pessimistic bound on the floating fill, adds 13 to 15% to the total net
 capacitance. The routed repair of both levels holds setup and hold with that
 bound as well, and every slack of both levels stays positive with it
 (``make check-fill-bound``).
