@@ -11,7 +11,7 @@ read_def $::env(EXTRACT_DEF)
 # The extraction reads no fill. With EXTRACT_FILL set to ground, the fill of
 # the DEF is extracted as ground wires, and with trial, a routed layout
 # without fill gets the fill stage's shapes first, so that the repair on it
-# sees the load that fill adds (runs/fill.rst).
+# sees the load that fill adds (runs/fill_and_spares.rst).
 set fill_mode [expr {[info exists ::env(EXTRACT_FILL)] ? $::env(EXTRACT_FILL) : "none"}]
 set block [ord::get_db_block]
 if {$fill_mode eq "trial"} {

@@ -228,8 +228,9 @@ and both targets then passed in the same checkout, with the spares outside
 every chain at both levels::
 
     Scan shift simulation of sic_stage, 1282 shift cycles. Every one of the 4678 flops of the level's netlist stands in a chain, and none of its 84 spare flops.
-    Scan shift simulation of monowai_sic, 4792 shift cycles. Every one of the 3598 flops of the level's netlist stands in a chain, and none of its 64 spare flops. Flat timing
-on the hand-off views lay within 4.0 ps of the sign-off in every mode,
+    Scan shift simulation of monowai_sic, 4792 shift cycles. Every one of the 3598 flops of the level's netlist stands in a chain, and none of its 64 spare flops.
+
+Flat timing on the hand-off views lay within 4.0 ps of the sign-off in every mode,
 corner and check (``make check-flat-signoff``).
 
 The flow's own final timing (build/LEVEL/timing.txt) and the sign-off's

@@ -48,7 +48,7 @@ lib  = { slow = "build/handoff/lib/sic_stage_slow.lib", typical = "build/handoff
 # ----------------------------------------------------------------------------
 
 # The kit's density rules are judged here, on the top merged with its four
-# partitions, each of which carries its own fill (runs/fill.rst).
+# partitions, each of which carries its own fill (runs/fill_and_spares.rst).
 [decks]
 density = true
 
