@@ -611,3 +611,82 @@ accepted in the first cycle of ARVALID, and RVALID follows in the next cycle
 until RREADY. No AXI output depends on an AXI input within the same cycle. When a write and a read of the same register are accepted
 in the same cycle, the read returns the value before the write. Writes and
 reads to different registers do not interact.
+
+9 Metal revision 02
+===================
+
+Revision 02 is release 1.4, a change of the metal layers of the top alone.
+It adds a new-window flag to ROT_PRE and ROT_POST and raises the revision in
+ID. Everything that this section does not name is as in revision 01 (release
+1.3), so software written for revision 01 runs unchanged.
+
+9.1 Register changes
+--------------------
+
+The changed register bits are listed below.
+
+========  ========  ======  ==========  ======================================================
+Offset    Register  Bits    Reset       Content in revision 02
+========  ========  ======  ==========  ======================================================
+0x000     ID        31:0    0x53494302  design identifier; bits 7:0 are the metal revision,
+                                        0x01 for release 1.3 and 0x02 for release 1.4
+0x020     ROT_PRE   30      0           NEW: this read is the first to return this ROT
+0x028     ROT_POST  30      0           NEW: this read is the first to return this ROT
+========  ========  ======  ==========  ======================================================
+
+Bits 31 and 15:0 of ROT_PRE and ROT_POST, bits 29:16, and POWER_PRE and
+POWER_POST keep their meaning.
+
+9.2 New-window flag
+-------------------
+
+Each meter latches a new ROT at the end of every window, about once in
+0.83 ms. The first accepted read of the meter's ROT register that returns
+the new ROT returns NEW = 1, and every later read returns NEW = 0 until the
+next window's ROT is latched. NEW and the ROT field change together as seen at
+the AXI port, so a read that returns NEW = 0 returns the same ROT as the read
+before it. This holds at either phase of clk_axi against the latch: the meter
+latches on any clk_core edge, and a read accepted at the clk_axi edge on which
+ROT is latched returns the old ROT and the old NEW. A read accepted at the next
+clk_axi edge or later returns the new ROT with NEW = 1.
+
+NEW reads 0 whenever bit 31 reads 0. A read of ROT_PRE acts on the flag of
+ROT_PRE alone, and a read of ROT_POST on that of ROT_POST. A read of any other
+register, a read with SLVERR (an address off a word boundary) and a write
+leave both flags as they are.
+
+9.3 Resets
+----------
+
+The table gives what each reset alone does to NEW and what a read returns in
+the first cycle after the reset ends in which the slave accepts it.
+
+============  ================================================  ============================================
+Reset         Effect on NEW                                      First accepted read of ROT_PRE or ROT_POST
+============  ================================================  ============================================
+rst_core_n    cleared with the meter: bit 31, NEW and ROT read  0x00000000, until the first window after the
+              0 until a window ends after the reset             reset ends; that window's ROT then reads with
+                                                                bit 31 = 1 and NEW = 1, even if the last ROT
+                                                                before the reset had been read
+rst_mdmn_n    as rst_core_n, since it resets the core domain    as rst_core_n
+rst_axi_n     the read state is cleared while the meters run   bit 31, ROT as latched, and NEW equal to bit
+                                                                31: a ROT latched before the reset counts as
+                                                                not yet read
+rst_pll_n     both domains are held in reset until lock         as rst_core_n
+              returns, so as rst_core_n and rst_axi_n
+rst_mdms_n    none                                              as before the reset
+============  ================================================  ============================================
+
+Any combination of resets acts as the union of its rows, and a core reset
+with rst_axi_n leaves NEW = 0 with bit 31.
+
+9.4 POWER and ROT of one window
+-------------------------------
+
+P is latched three clk_core cycles before ROT. NEW covers the ROT field alone
+and says nothing of POWER_PRE or POWER_POST. A read of POWER that follows a
+read of ROT returns the same window's P, unless a window ended between the two
+reads or the ROT read fell within the three cycles between the two latches. A
+consistent pair is therefore read in the order ROT, POWER, ROT: when the second
+ROT read returns NEW = 0, the POWER read and the first ROT read belong to one
+window. When it returns NEW = 1 the pair is read again.
