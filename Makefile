@@ -540,9 +540,9 @@ handoff-files:
 	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/netlist/monowai_sic.v
 	cp $(HANDOFF_STAGE)/final.v $(HANDOFF)/netlist/sic_stage.v
 	$(foreach level,sic_stage monowai_sic,\
-	  $(call handoff_view,build/$(level)/views/$(level).lef,$(HANDOFF)/lef/$(level).lef,#,);\
+	  $(call handoff_view,$(handoff_build_$(level))/views/$(level).lef,$(HANDOFF)/lef/$(level).lef,#,);\
 	  $(foreach corner,$(VIEW_CORNERS),\
-	    $(call handoff_view,build/$(level)/views/$(level)_$(corner).lib,$(HANDOFF)/lib/$(level)_$(corner).lib,/*, */);))
+	    $(call handoff_view,$(handoff_build_$(level))/views/$(level)_$(corner).lib,$(HANDOFF)/lib/$(level)_$(corner).lib,/*, */);))
 	cp views/sic_pll.lef $(foreach corner,$(VIEW_CORNERS),views/sic_pll_$(corner).lib) rtl/models/sic_pll_model.sv $(HANDOFF)/pll/
 	cp doc/integration.rst doc/constraints.rst $(HANDOFF)/doc/
 	rm -rf $(HANDOFF)/logs
@@ -560,3 +560,4 @@ handoff-commit:
 
 include ci.mk
 include $(wildcard checks/*.mk)
+include eco/eco.mk
