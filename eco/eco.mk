@@ -179,3 +179,20 @@ eco-checks:
 eco-check-fill-bound: $(ECO_BUILD)/fill_timing.txt
 	@echo "monowai_sic_eco, fill as ground wires:"; cat $<
 	@$(call fill_bound_judge,$<) && echo "fill bound: every slack positive"
+
+# ----------------------------------------------------------------------------
+# The patched modules on the spare masters alone
+# ----------------------------------------------------------------------------
+# What resynthesis of each whole changed module would take from the spares,
+# beside the 26 gates of the patch at its smallest point.
+ECO_SPARE_MAP := $(ECO_BUILD)/spare_map
+
+.PHONY: eco-spare-map
+eco-spare-map: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_SPARE_MAP)
+	@for module in sic_register_file sic_rot_meter; do \
+	  FLOW_CFG=flow/monowai_sic.cfg SYNTH_OUT=$(ECO_SPARE_MAP) SYNTH_TOP=$$module SYNTH_LIB=$(CELL_LIB_slow) \
+	  SYNTH_RTL="$(ECO_SRC)/rtl/common/sic_sync2.sv $(ECO_SRC)/rtl/top/$$module.sv" \
+	  $(call synth_spares,$(ECO_SPARE_MAP)/$$module.log) || exit 1; \
+	  echo "$$module on the spare masters:"; grep -E 'sg13g2_|cells' $(ECO_SPARE_MAP)/$${module}_cells.txt; \
+	done
