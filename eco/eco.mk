@@ -196,3 +196,32 @@ eco-spare-map: $(ECO_SRC)/.patched
 	  $(call synth_spares,$(ECO_SPARE_MAP)/$$module.log) || exit 1; \
 	  echo "$$module on the spare masters:"; grep -E 'sg13g2_|cells' $(ECO_SPARE_MAP)/$${module}_cells.txt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Slew budget of the change's hops before routing
+# ----------------------------------------------------------------------------
+# The east end has no spare within 620 um: a hop from its meter's own flop
+# is set against a hop on Metal5 and the spine clusters' buffers. The
+# longest hops that the change took lie between the two west clusters.
+ECO_HOPS := east-meter-flop-to-south_15:sg13g2_sdfrbpq_1:sg13g2_sdfrbpq_1:4:620:Metal3 \
+            east-meter-flop-to-south_15:sg13g2_sdfrbpq_1:sg13g2_sdfrbpq_1:4:620:Metal5 \
+            south_15-buf_4-to-south_14:sg13g2_buf_4:sg13g2_buf_4:1:1241:Metal3 \
+            south_15-inv_4-to-south_14:sg13g2_inv_4:sg13g2_inv_4:1:1241:Metal3 \
+            ROT_POST-latch-flag-to-west_03:sg13g2_sdfrbpq_1:sg13g2_dfrbpq_1:1:190:Metal3 \
+            west_02-flag-mux-to-west_03:sg13g2_mux2_1:sg13g2_mux2_1:1:300:Metal3 \
+            west_02-read-nand-to-west_03:sg13g2_nand2_1:sg13g2_nand2_1:2:300:Metal3 \
+            accept-copy-buf_4-to-west_03:sg13g2_buf_4:sg13g2_nand2_1:3:300:Metal3
+
+.PHONY: eco-hop-budget
+eco-hop-budget:
+	$(PYTHON) flow/hop_budget.py --liberty $(CELL_LIB_slow) --rc $(PLATFORM)/setRC.tcl $(addprefix --hop ,$(ECO_HOPS))
+
+# ----------------------------------------------------------------------------
+# Reach of the spare grid at each level of release 1.3
+# ----------------------------------------------------------------------------
+.PHONY: eco-spare-reach
+eco-spare-reach:
+	@for level in sic_stage monowai_sic; do echo "$$level:"; \
+	  $(PYTHON) flow/spare_reach.py --def build/$$level/final.def --spares build/$$level/spares.txt || exit 1; done
+
+include eco/bench.mk

@@ -41,20 +41,23 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc nearest_spare {block master near} {
-  set points [lmap name $near {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "ECO-FAULT $name, named as near, is not in the start database"
-    }
-    centre $inst
-  }]
-  set px [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set py [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+# The free spare of a master in a cluster nearest the existing cells that a
+# gate connects to
+proc nearest_spare {block master cluster anchors} {
+  set xs {}
+  set ys {}
+  foreach anchor $anchors {
+    lassign [centre $anchor] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set px [expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : 0}]
+  set py [expr {[llength $ys] ? [tcl::mathop::+ {*}$ys] / [llength $ys] : 0}]
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || ![string match $master [[$inst getMaster] getName]] || ![spare_free $inst]} {
+    if {![string match spare_${cluster}_* [$inst getName]] || ![string match $master [[$inst getMaster] getName]]
+        || ![spare_free $inst]} {
       continue
     }
     lassign [centre $inst] x y
@@ -65,47 +68,56 @@ proc nearest_spare {block master near} {
     }
   }
   if {$best eq ""} {
-    error "ECO-FAULT no free $master spare"
+    error "ECO-FAULT no free $master spare in $cluster"
   }
   return [list $best $best_distance]
 }
 
 # Clock leaf and reset net of a domain nearest a point, with room for one
 # more load under the fanout limit
-proc domain_net {block patterns pin point} {
+proc under_limit {net} {
+  return [expr {[llength [$net getITerms]] - 1 < $::eco_max_fanout}]
+}
+
+proc nearest_net {candidates point} {
   lassign $point px py
   set best ""
   set best_distance 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match spare_* $name] || ![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set member 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set member 1
-      }
-    }
-    set iterm [$inst findITerm $pin]
-    if {!$member || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[llength [$net getITerms]] - 1 >= $::eco_max_fanout} {
-      continue
-    }
-    lassign [centre $inst] x y
+  foreach {net x y} $candidates {
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "ECO-FAULT no $pin net of [join $patterns {, }] under the fanout limit"
-  }
   return $best
+}
+
+proc domain_nets {block domain point} {
+  lassign [dict get $::eco_domains $domain] leaf_pattern registers
+  set leaves {}
+  set resets {}
+  foreach net [$block getNets] {
+    if {[string match $leaf_pattern [$net getName]] && [under_limit $net]} {
+      lappend leaves $net {*}[centre [[$net getFirstOutput] getInst]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach pattern $registers {
+      if {[string match $pattern [$inst getName]] && [under_limit [$iterm getNet]]} {
+        lappend resets [$iterm getNet] {*}[centre $inst]
+        break
+      }
+    }
+  }
+  if {![llength $leaves] || ![llength $resets]} {
+    error "ECO-FAULT no clock leaf or reset net of $domain under the fanout limit"
+  }
+  return [list [nearest_net $leaves $point] [nearest_net $resets $point]]
 }
 
 # ----------------------------------------------------------------------------
@@ -157,10 +169,21 @@ proc move_pin {iterm net} {
 }
 
 set spare_handle [open $build/spares_used.txt w]
-puts $spare_handle "# spares in use: gate instance master x_um y_um distance_um"
+puts $spare_handle "# spares in use: gate instance master x_um y_um distance_um (to the existing cells it connects to)"
 foreach gate $eco_gates {
-  lassign $gate name master inputs output_pin output_net domain near
-  lassign [nearest_spare $block $master $near] inst distance
+  lassign $gate name master inputs output_pin output_net domain cluster
+  set anchors {}
+  foreach {pin net_name} $inputs {
+    if {[dict exists $taps $net_name]} {
+      lappend anchors [[[dict get $taps $net_name] getFirstOutput] getInst]
+    }
+  }
+  foreach rewire $eco_rewires {
+    if {[lindex $rewire 2] eq $output_net} {
+      lappend anchors [$block findInst [lindex $rewire 0]]
+    }
+  }
+  lassign [nearest_spare $block $master $cluster $anchors] inst distance
   $inst setDoNotTouch 0
   foreach {pin net_name} $inputs {
     if {$net_name eq "tie"} {
@@ -169,16 +192,16 @@ foreach gate $eco_gates {
     move_pin [$inst findITerm $pin] [resolve $net_name]
   }
   if {$domain ne ""} {
-    set point [centre $inst]
-    set patterns [dict get $eco_domains $domain]
-    move_pin [$inst findITerm CLK] [domain_net $block $patterns CLK $point]
-    move_pin [$inst findITerm RESET_B] [domain_net $block $patterns RESET_B $point]
+    lassign [domain_nets $block $domain [centre $inst]] leaf reset
+    move_pin [$inst findITerm CLK] $leaf
+    move_pin [$inst findITerm RESET_B] $reset
   }
   move_pin [$inst findITerm $output_pin] [resolve $output_net]
   $inst setDoNotTouch 1
   lassign [$inst getLocation] x y
-  puts $spare_handle [format "%-16s %-20s %-16s %9.3f %9.3f %8.1f" $name [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
+  puts $spare_handle [format "%-16s %-20s %-16s %9.3f %9.3f %8s" $name [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {[llength $anchors] ? [format %.1f [expr {double($distance) / $dbu}]] : "-"}]]
   lappend used [$inst getName]
 }
 close $spare_handle

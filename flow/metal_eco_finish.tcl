@@ -17,10 +17,56 @@ source $build/eco_wires.tcl
 # Repair
 # ----------------------------------------------------------------------------
 # The route ran beside fixed shapes that stood for the held nets, which hid
-# the rules that join shapes of one net. The router mends what remains on the
-# whole layout, and the comparison with the start lists any other net that it
-# moved for it.
-detailed_route -output_drc $build/metal_eco_repair_drc.rpt -verbose 1 -no_timing
+# the rules that join shapes of one net. A notch between two shapes of one
+# changed net is filled with a patch, as the router's own patches do, and
+# whatever remains goes to the router, whose moves the comparison with the
+# start lists.
+proc violations {path} {
+  detailed_route -check_only -output_drc $path -verbose 0
+  set found {}
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach {-> type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {violation type: ([^\n]+)\n\s+srcs: ([^\n]*)\n\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend found [list $type [string trim $sources] $x0 $y0 $x1 $y1 $layer]
+  }
+  return $found
+}
+
+set changed_nets {}
+set handle [open $build/eco_nets.txt]
+foreach line [split [read $handle] \n] {
+  if {[llength $line]} {
+    lappend changed_nets [lindex $line 0]
+  }
+}
+close $handle
+
+set patches 0
+set encoder [odb::dbWireEncoder]
+foreach violation [violations $build/metal_eco_patch_drc.rpt] {
+  lassign $violation type sources x0 y0 x1 y1 layer
+  if {$type ne "Metal Spacing" || [llength $sources] != 1 || ![regexp {^net:(.+)$} $sources -> name]
+      || $name ni $changed_nets} {
+    continue
+  }
+  set net [$block findNet $name]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] px0 py0 px1 py1
+  set cx [expr {($px0 + $px1) / 2 / 5 * 5}]
+  set cy [expr {($py0 + $py1) / 2 / 5 * 5}]
+  $encoder append [$net getWire]
+  $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+  $encoder addPoint $cx $cy
+  $encoder addRect [expr {$px0 - $cx}] [expr {$py0 - $cy}] [expr {$px1 - $cx}] [expr {$py1 - $cy}]
+  $encoder end
+  incr patches
+}
+note "notches patched" $patches
+if {[llength [violations $build/metal_eco_repair_drc.rpt]]} {
+  detailed_route -output_drc $build/metal_eco_repair_drc.rpt -verbose 1 -no_timing
+  note "repaired by the router" yes
+}
 
 # ----------------------------------------------------------------------------
 # Fill again
