@@ -277,11 +277,22 @@ low, at most eight inputs each. A spare flip-flop's clock and reset pins are
 tied low with the rest, so it stands in reset, joins no clock tree and no
 scan chain, and its output is left open like every other spare output.
 
-The clusters lie on a grid over the standard-cell area, so that no cell of
-the logic is farther than about 150 um from one. The partition has 21
+The clusters lie on a grid over the standard-cell area. The partition has 21
 clusters: a grid of 3 x 2 in each band between the SRAMs, 2 x 4 in the east
 column and one east of u_hist. The top has 16: a grid of 2 x 4 in the west
-column, outside the PLL's keep-out, and four along each spine. This gives
+column, outside the PLL's keep-out, and four along each spine.
+
+The grid's reach differs between the levels (``make eco-spare-reach`` on
+the layouts of release 1.3). In the partition the median logic cell lies
+91 um from the nearest cluster and the farthest 182 um. The top's grid is
+much coarser. Its spine clusters stand 1,241 um apart and the grid stops at
+x = 5,563 um, so the east end, about 125 um wide with the egress FIFOs and the
+front of the post-cancellation meter, lies about 620 um from the nearest
+cluster. The farthest top cell, an output buffer at the east edge, lies
+979 um from one, and 56% of the top's logic cells lie more than 150 um away.
+A change at the east end must therefore reach a spine cluster over a long
+wire (section 10). The next change of base layers should add clusters to the
+east column and halve the spine pitch. This gives
 378 spare cells in the partition, 1.4% of its 27,783 logic cells, and 288 in
 the top, 2.1% of its 13,726. The spares and their ties are counted apart in
 every size figure, and no size target is judged with them.
@@ -298,3 +309,97 @@ Metal4 to TopMetal1 have room to spare, so there the fill keeps 2 um off
 the clock trunks, which carry most of the clock's wire. The front
 end needs no fill, since the cells, decap and SRAMs give 36.8% Activ and
 24.0% GatPoly over the block.
+
+10 Metal revision 02
+====================
+
+Release 1.4 changes the metal of the top alone, on its spares, to add the
+NEW flag of ROT_PRE and ROT_POST and the new ID (interface specification,
+section 9). The partition and every base layer stay as in release 1.3.
+
+10.1 Mapping
+------------
+
+The patched RTL adds two flip-flops to each meter, which hold a latch for
+two core cycles, and one flip-flop per ROT register in the register file,
+which holds that the current ROT has been read. Synthesized whole onto the
+spare masters alone, the register file would take 1,139 cells and the meter
+1,874 (``make eco-spare-map``), so the change is patched at its smallest
+point instead: the data pins of the new flip-flops and the data pins of
+read-data bits 30, 1 and 0. The patch takes existing nets wherever the
+netlist already has the term, each proved over its sources before the stage
+runs: the read accepted at an aligned address, the index decodes of ROT_PRE
+and ROT_POST, the accepted read of ID, and each meter's latch and
+window-ended flags. It then needs 27 spare gates.
+
+=================  =====  ==================================================
+Master             Count  Use
+=================  =====  ==================================================
+sg13g2_dfrbpq_1    6      latch flags (two per meter), read flags (two)
+sg13g2_nand2_1/_2  6      selects of the ROT registers, read-flag logic
+sg13g2_nor2_1      2      latch seen in either cycle
+sg13g2_mux2_1      8      AND and OR terms, read-data bits 30, 1 and 0
+sg13g2_inv_1/_4    2      buffered copy of the ID select
+sg13g2_buf_2/_4    3      copies of two taps, hold delay of a read flag
+=================  =====  ==================================================
+
+A multiplexer with a tied input serves as an AND gate, and one whose data
+input equals its select as an OR gate, so that the change fits the two west
+clusters beside the register file, west_02 and west_03, which lie 300 um
+apart. The gates of ROT_PRE sit in west_02 and those of ROT_POST in west_03,
+beside their taps, so that each net between the clusters is driven by a
+flip-flop, a multiplexer or a buffer. An estimate of each such hop and of each tap
+into the clusters, from the driver's Liberty table at its loads and the
+layer's resistance and capacitance, gives at most 0.50 ns at the slow corner
+against the slew limit of 0.8 ns (``make eco-hop-budget``). The estimate is
+a guide only: on the first split, by nearest spare alone, it gave 0.57 ns
+for a NAND2 across the gap where the sign-off measured 0.81 ns, and the ID
+select on a NOR2 there reached 1.03 ns.
+
+The meter after cancellation keeps its front end at the east end, but the
+placement of release 1.3 put its last stages (latch flag, ROT and window
+flag) beside the register file in the west column, 190 um from west_03. The
+change therefore needs no wire from the east end. Had it needed one, the
+meter's own flip-flop would have reached the nearest spine cluster, 620 um
+away, at an estimated 0.80 ns on Metal3 with its four loads, and at 0.42 ns
+on Metal5.
+
+Each new flip-flop takes its clock from the nearest leaf of its own tree
+with fewer than eight sinks, and its reset from the nearest reset net of its
+domain's registers under the same limit. In shift mode every tree carries
+clk_scan, and the read flag of ROT_POST is clocked 0.17 ns after the latch
+flags that feed it. Its data therefore takes a turn through the spare
+buffer of west_02, which holds hold at the fast corner.
+
+10.2 Nets and masks
+-------------------
+
+The change needs the nets below. A new net is drawn whole. An existing net
+that only gains a load keeps its wires and gains a branch. A net that loses
+a pin (a spare's tie, or the old data net of a read-data bit) keeps only the
+wiring that reaches its other pins, and the router draws the rest.
+
+===========================================  =====
+Nets                                         Count
+===========================================  =====
+New nets, one per spare gate                 27
+Tapped nets that gain a load                 8
+Clock leaves of the six new flip-flops       5
+Reset nets of the six new flip-flops         5
+Old data nets of read-data bits 30, 1, 0     3
+Tie nets of the used spares                  10
+Total                                        58
+===========================================  =====
+
+The route holds every other net of the top as fixed shapes, so that the
+router can neither move nor rip it up, and puts the changed nets' wiring into
+release 1.3's database. Two notches between shapes of one changed net on
+Metal1 are filled with patches, as the router's own patches do. No other net
+changes.
+
+The spares are on Metal1 pins, and every gate and tap lies within 400 um,
+so Metal2 and Metal3 with Via1 and Via2 carry the whole change. Fill on
+Metal1 to Metal3 is taken out within 4 um of each changed net's pins and
+drawn again after the route. Metal4, Metal5, TopMetal1, TopMetal2 and their
+vias, and every base layer, are those of release 1.3, so the change needs
+five new masks: Metal1, Via1, Metal2, Via2 and Metal3.

@@ -201,16 +201,22 @@ eco-spare-map: $(ECO_SRC)/.patched
 # Slew budget of the change's hops before routing
 # ----------------------------------------------------------------------------
 # The east end has no spare within 620 um: a hop from its meter's own flop
-# is set against a hop on Metal5 and the spine clusters' buffers. The
-# longest hops that the change took lie between the two west clusters.
+# is set against a hop on Metal5 and the spine clusters' buffers. The other
+# hops are the change's own: its taps into the west clusters and each net
+# between them, 300 um apart, with the driver's loads.
 ECO_HOPS := east-meter-flop-to-south_15:sg13g2_sdfrbpq_1:sg13g2_sdfrbpq_1:4:620:Metal3 \
             east-meter-flop-to-south_15:sg13g2_sdfrbpq_1:sg13g2_sdfrbpq_1:4:620:Metal5 \
             south_15-buf_4-to-south_14:sg13g2_buf_4:sg13g2_buf_4:1:1241:Metal3 \
             south_15-inv_4-to-south_14:sg13g2_inv_4:sg13g2_inv_4:1:1241:Metal3 \
-            ROT_POST-latch-flag-to-west_03:sg13g2_sdfrbpq_1:sg13g2_dfrbpq_1:1:190:Metal3 \
-            west_02-flag-mux-to-west_03:sg13g2_mux2_1:sg13g2_mux2_1:1:300:Metal3 \
-            west_02-read-nand-to-west_03:sg13g2_nand2_1:sg13g2_nand2_1:2:300:Metal3 \
-            accept-copy-buf_4-to-west_03:sg13g2_buf_4:sg13g2_nand2_1:3:300:Metal3
+            post-latch-flag-to-west_03:sg13g2_sdfrbpq_1:sg13g2_dfrbpq_1:5:190:Metal3 \
+            pre-latch-flag-to-west_02:sg13g2_sdfrbpq_1:sg13g2_dfrbpq_1:4:390:Metal3 \
+            pre-window-flag-to-west_02:sg13g2_sdfrbpq_1:sg13g2_mux2_1:4:390:Metal3 \
+            accept-term-to-west_02:sg13g2_nor2b_2:sg13g2_buf_4:7:230:Metal3 \
+            accept-copy-west_02-to-west_03:sg13g2_buf_4:sg13g2_nand2_1:2:300:Metal3 \
+            index-copy-west_03-to-west_02:sg13g2_buf_4:sg13g2_nand2_1:1:300:Metal3 \
+            post-flag-west_03-to-west_02:sg13g2_mux2_1:sg13g2_mux2_1:2:300:Metal3 \
+            post-read-next-west_03-to-west_02:sg13g2_nand2_2:sg13g2_buf_2:1:300:Metal3 \
+            post-hold-buffer-west_02-to-west_03:sg13g2_buf_2:sg13g2_dfrbpq_1:1:300:Metal3
 
 .PHONY: eco-hop-budget
 eco-hop-budget:
