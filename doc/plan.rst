@@ -391,6 +391,10 @@ Tie nets of the used spares                  10
 Total                                        58
 ===========================================  =====
 
+The sign-off's figure of rerouted nets also counts the fill of the changed
+layers as one, as a run on a copy of release 1.3's DEF with one fill shape
+taken out showed (one rerouted net, no other change), so its bound is 59.
+
 The route holds every other net of the top as fixed shapes, so that the
 router can neither move nor rip it up, and puts the changed nets' wiring into
 release 1.3's database. Two notches between shapes of one changed net on

@@ -48,6 +48,7 @@ eco-synth: $(ECO_BUILD)/synth.v
 ECO_START      ?= build/monowai_sic/8_fill.odb
 ECO_START_V    ?= build/monowai_sic/final.v
 ECO_START_DEF  ?= build/monowai_sic/final.def
+ECO_START_SPARES ?= build/monowai_sic/spares.txt
 ECO_MASKS      := Metal1 Via1 Metal2 Via2 Metal3
 ECO_CFG        := flow/monowai_sic_eco.cfg
 ECO_MACRO_LEFS := $(STAGE_VIEWS)/sic_stage.lef views/sic_pll.lef
@@ -56,6 +57,7 @@ eco_layout      = LEVEL=monowai_sic FLOW_CFG=$(ECO_CFG) BUILD_DIR=$(ECO_BUILD) S
                   MACRO_LEFS="$(ECO_MACRO_LEFS)" LIB_FILES="$(call eco_libs,slow)" $(call layout,$(1),$(2))
 
 ECO_SCRIPTS := flow/metal_eco.tcl flow/eco_route.tcl flow/metal_eco_finish.tcl flow/eco_points.py flow/eco_route.py \
+               flow/check_spares_used.tcl flow/check_spares.tcl \
                flow/eco_diff.py flow/common.tcl flow/fill_shapes.tcl flow/check_supplies.tcl
 
 # Taps proved, gates put on spares and fill cleared; the changed nets routed
@@ -71,7 +73,7 @@ $(ECO_BUILD)/8_fill.odb: $(call stamp,$(ECO_START) $(ECO_START_V) $(ECO_CFG) flo
 	ECO_HELD_DEF=$(ECO_BUILD)/eco_held.def $(call eco_layout,flow/eco_route.tcl,$(ECO_BUILD)/logs/9_eco_route.log)
 	$(PYTHON) flow/eco_route.py wires --routed $(ECO_BUILD)/eco_route.def --changed $(ECO_BUILD)/eco_nets.txt \
 	  --out $(ECO_BUILD)/eco_wires.tcl
-	$(call eco_layout,flow/metal_eco_finish.tcl,$(ECO_BUILD)/logs/9_metal_eco_finish.log)
+	ECO_SPARES=$(ECO_START_SPARES) $(call eco_layout,flow/metal_eco_finish.tcl,$(ECO_BUILD)/logs/9_metal_eco_finish.log)
 	@printf "%-40s %s\n" "router violations, whole layout" "$$(grep -c '^violation type' $(ECO_BUILD)/metal_eco_drc.rpt || true)" \
 	  >> $(ECO_BUILD)/metal_eco_finish_report.txt
 	@cat $(ECO_BUILD)/metal_eco_report.txt $(ECO_BUILD)/metal_eco_finish_report.txt
@@ -225,9 +227,42 @@ eco-hop-budget:
 # ----------------------------------------------------------------------------
 # Reach of the spare grid at each level of release 1.3
 # ----------------------------------------------------------------------------
+# Spares of the changed top by master and region, free and in use
+.PHONY: eco-spares-table
+eco-spares-table:
+	@awk 'NR == FNR {if (!/^#/ && NF) used[$$2] = 1; next} !/^#/ && NF {count[$$4, $$1, ($$3 in used)]++; masters[$$4]} \
+	  END {printf "%-18s", "master"; split("west north south", regions); \
+	       for (r = 1; r <= 3; r++) printf " %6s free %6s used", regions[r], regions[r]; print ""; \
+	       for (m in masters) {printf "%-18s", m; for (r = 1; r <= 3; r++) printf " %11d %11d", count[m, regions[r], 0], count[m, regions[r], 1]; print ""}}' \
+	  $(ECO_BUILD)/spares_used.txt $(ECO_START_SPARES) | sort
+
 .PHONY: eco-spare-reach
 eco-spare-reach:
 	@for level in sic_stage monowai_sic; do echo "$$level:"; \
 	  $(PYTHON) flow/spare_reach.py --def build/$$level/final.def --spares build/$$level/spares.txt || exit 1; done
 
 include eco/bench.mk
+
+# ----------------------------------------------------------------------------
+# The ECO's own checks once on bad inputs
+# ----------------------------------------------------------------------------
+# A tap claimed with the wrong function, a change compared against fewer
+# masks than it drew, and a used spare listed off its place must each stop.
+ECO_NEGATIVE := build/checks_eco/negative
+ECO_NEGATIVE_CHECKS := eco-negative eco-bench-negative eco-bench-netlist-negative eco-four-state-negative
+
+.PHONY: eco-negative
+eco-negative:
+	rm -rf $(ECO_NEGATIVE) && mkdir -p $(ECO_NEGATIVE)
+	! $(PYTHON) flow/eco_points.py --netlist $(ECO_START_V) --liberty $(CELL_LIB_typ) --max-sources 16 \
+	  --taps tests/cases/eco/taps_bad.cfg > $(ECO_NEGATIVE)/taps.log 2>&1
+	grep -q 'TAP-FAULT _00426_ is not' $(ECO_NEGATIVE)/taps.log && echo "failed as expected: TAP-FAULT _00426_"
+	! $(PYTHON) flow/eco_diff.py --start $(ECO_START_DEF) --final $(ECO_BUILD)/final.def --report $(ECO_NEGATIVE)/diff.txt \
+	  --allowed Metal1 Via1 Metal2 Via2 > $(ECO_NEGATIVE)/diff.log 2>&1
+	grep -q 'masks changed outside the allowed *Metal3' $(ECO_NEGATIVE)/diff.txt && echo "failed as expected: Metal3 outside the allowed"
+	awk -v used="$$(awk '!/^#/ && NF {print $$2; exit}' $(ECO_BUILD)/spares_used.txt)" \
+	  '!/^#/ && $$3 == used {$$5 = sprintf("%.3f", $$5 + 0.48)} {print}' $(ECO_START_SPARES) > $(ECO_NEGATIVE)/spares.txt
+	! $(eco_env) LIB_FILES="$(call eco_libs,slow)" SPARES_ODB=$(ECO_BUILD)/8_fill.odb SPARES_LISTING=$(ECO_NEGATIVE)/spares.txt \
+	  SPARES_USED=$(ECO_BUILD)/spares_used.txt BUILD_DIR=$(ECO_NEGATIVE) \
+	  $(call layout,tests/cases/eco/spares_used_check.tcl,$(ECO_NEGATIVE)/spares.log)
+	grep -q 'SPARE-FAULT used spare' $(ECO_NEGATIVE)/spares.log && echo "failed as expected: SPARE-FAULT used spare"

@@ -168,6 +168,7 @@ proc move_pin {iterm net} {
   }
 }
 
+set clock_sinks {}
 set spare_handle [open $build/spares_used.txt w]
 puts $spare_handle "# spares in use: gate instance master x_um y_um distance_um (to the existing cells it connects to)"
 foreach gate $eco_gates {
@@ -193,8 +194,13 @@ foreach gate $eco_gates {
   }
   if {$domain ne ""} {
     lassign [domain_nets $block $domain [centre $inst]] leaf reset
+    set sinks [expr {[llength [$leaf getITerms]] - 1}]
     move_pin [$inst findITerm CLK] $leaf
     move_pin [$inst findITerm RESET_B] $reset
+    lassign [centre [[$leaf getFirstOutput] getInst]] lx ly
+    lassign [centre $inst] sx sy
+    lappend clock_sinks [format "%-16s %-20s %-26s %2d %8.1f" $name [$inst getName] [$leaf getName] $sinks \
+      [expr {double(abs($lx - $sx) + abs($ly - $sy)) / $dbu}]]
   }
   move_pin [$inst findITerm $output_pin] [resolve $output_net]
   $inst setDoNotTouch 1
@@ -205,6 +211,10 @@ foreach gate $eco_gates {
   lappend used [$inst getName]
 }
 close $spare_handle
+set handle [open $build/eco_clock_sinks.txt w]
+puts $handle "# new clock sinks: gate instance leaf sinks_before distance_um (leaf buffer to flip-flop)"
+puts $handle [join $clock_sinks \n]
+close $handle
 
 foreach rewire $eco_rewires {
   lassign $rewire inst_name pin net_name old_tap

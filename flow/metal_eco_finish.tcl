@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/fill_shapes.tcl
+source [file dirname [info script]]/check_spares_used.tcl
 source $build/eco_cleared.tcl
 load_design $build/eco_edit.odb 1
 set block [ord::get_db_block]
@@ -88,6 +89,9 @@ note "fill shapes drawn again" [expr {[llength [$block getFills]] - $fill_before
 detailed_route -check_only -output_drc $build/metal_eco_drc.rpt -verbose 0
 check_placement -verbose
 source [file dirname [info script]]/check_supplies.tcl
+lassign [check_spares_used $::env(ECO_SPARES) $build/spares_used.txt] free in_use
+note "spares free and intact" $free
+note "spares in use and in place" $in_use
 note_cells
 
 write_db $build/8_fill.odb

@@ -181,10 +181,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# 27 new nets and 31 whose pins change (doc/plan.rst, section 10)
+# 27 new nets and 31 whose pins change, and the fill of the changed layers,
+# which the figure counts as one more (doc/plan.rst, section 10)
 [[goal]]
 figure = "nets_rerouted"
-max    = 58
+max    = 59
 
 # ----------------------------------------------------------------------------
 # Hand-off views
