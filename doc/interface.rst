@@ -645,10 +645,13 @@ Each meter latches a new ROT at the end of every window, about once in
 the new ROT returns NEW = 1, and every later read returns NEW = 0 until the
 next window's ROT is latched. NEW and the ROT field change together as seen at
 the AXI port, so a read that returns NEW = 0 returns the same ROT as the read
-before it. This holds at either phase of clk_axi against the latch: the meter
-latches on any clk_core edge, and a read accepted at the clk_axi edge on which
-ROT is latched returns the old ROT and the old NEW. A read accepted at the next
-clk_axi edge or later returns the new ROT with NEW = 1.
+before it. This holds at either phase of clk_axi against the latch, since the
+meter latches on any clk_core edge. A read accepted at a clk_axi edge before
+the one on which ROT is latched returns the old ROT and the old NEW. A read
+accepted at that same edge returns either the old ROT with the old NEW or
+the new ROT with NEW = 1, and the first read that returns the new ROT always
+returns NEW = 1. A read accepted at a later edge returns the new ROT, with
+NEW = 1 unless an earlier read has already returned it.
 
 NEW reads 0 whenever bit 31 reads 0. A read of ROT_PRE acts on the flag of
 ROT_PRE alone, and a read of ROT_POST on that of ROT_POST. A read of any other
