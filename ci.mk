@@ -21,13 +21,25 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/gen_cases.log
 	for folder in $(CI_OUT)/cases/*; do diff -r tests/cases/$$(basename $$folder) $$folder || exit 1; done
 	@echo "vectors: the committed cases equal the generator's output"
+	$(MAKE) --no-print-directory eco-model
 
 # ----------------------------------------------------------------------------
 # Lock, design, testbench and mutants of both levels
 # ----------------------------------------------------------------------------
-ci-function:
-	signoff run signoff/sic_stage.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/sic_stage_function
-	signoff run signoff/monowai_sic.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/monowai_sic_function
+# The three configurations run side by side, each in its own folder, and
+# each log is shown whole once all have ended.
+CI_FUNCTION_LEVELS := sic_stage monowai_sic monowai_sic_eco
+
+ci-function: eco-sources
+	@mkdir -p $(CI_SIGNOFF); start=$$SECONDS; jobs=""; \
+	for level in $(CI_FUNCTION_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/$${level}_function \
+	    > $(CI_SIGNOFF)/$${level}_function.log 2>&1 & jobs="$$jobs $$level:$$!"; \
+	done; \
+	status=0; for job in $$jobs; do \
+	  wait $${job#*:} || status=1; cat $(CI_SIGNOFF)/$${job%%:*}_function.log; \
+	done; \
+	echo "function checks of $(CI_FUNCTION_LEVELS) in $$((SECONDS - start)) s"; exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed partition with the RTL

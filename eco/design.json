@@ -89,7 +89,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/revision02",
+      "tests/cases/early_commit"
     ],
     "seconds": 40,
     "plusargs": [
@@ -104,7 +105,13 @@
       "+test=reset_edges",
       "+test=reset_sweep",
       "+test=shift",
-      "+test=rate"
+      "+test=rate",
+      "+test=rot_flag",
+      "+test=rot_latch",
+      "+test=rot_pair",
+      "+test=rot_resets",
+      "+test=rot_resets_together",
+      "+test=revision_id"
     ]
   },
   "spec": "doc/interface.rst",
