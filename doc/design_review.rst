@@ -74,6 +74,31 @@ S7     The integration notes said the 20 um round the PLL holds no  medium    Th
        and the zone reaches within 0.2 um of the west edge
 =====  ===========================================================  ========  ==========================================================  ===========================================
 
+The change of metal revision 02 (interface specification, section 9, and
+plan, section 10) was worked through in the same way, with reads placed on
+and around a meter's latch at both clk_axi phases, each reset alone between a
+latch and a read, and a wire from the east end to the nearest spare. The
+findings are these.
+
+=====  ===========================================================  ========  ==========================================================  ===========================================
+Id     Failing case                                                 Severity  Fix                                                         Covered by
+=====  ===========================================================  ========  ==========================================================  ===========================================
+E1     NEW set from the meter's last stage lets a read at one       high      The meter flags each latch for two core cycles, which       test=rot_latch (reads on, before and after
+       clk_axi phase return a new ROT with NEW = 0, and flag the              covers the first clk_axi edge that sees the new ROT at      the latch at both phases), test=rot_pair
+       stale figure on the next read                                          either phase; the read flag is in the clk_axi domain
+E2     No spare lies within 620 um of the east end, and the         medium    The change takes the meter's latch stage, which release     make eco-hop-budget (0.80 ns on Metal3 and
+       meter's own flop cannot drive that hop on Metal3 within                1.3 placed 190 um from a west cluster, so no hop from the   0.42 ns on Metal5 from the east end),
+       the 0.8 ns slew limit                                                  east end is drawn; the plan gives the grid's real reach     make eco-spare-reach; sign-off electrical
+E3     A core or modem reset clears the meter but not a flag        high      NEW is gated by the meter's window flag, and the first      test=rot_resets, test=rot_resets_together,
+       reset by the AXI reset, so ROT_POST reads NEW = 1 beside               latch after a core reset clears the read flag through the   make eco-four-state
+       ROT = 0 and bit 31 = 0                                                 meter's latch flag
+E4     The old ID and ROT format sit in the model, the committed    medium    The model, case generator and four-state bench are patched  make eco-model (in CI), make eco-four-state,
+       cases and the four-state bench, so a patch of RTL and                  too, and the changed cases stand in tests/cases/revision02  make eco-bench-negative
+       testbench alone fails every case and the four-state check
+E5     CI with lock, design and bench alone on the ECO lets a       medium    CI runs the ECO's configuration with coverage and mutants   make ci (ci-function on all three
+       landing weaken the new bit's test unseen                               as well, beside the partition and the frozen top            configurations)
+=====  ===========================================================  ========  ==========================================================  ===========================================
+
 2 Budgets recomputed
 ====================
 

@@ -11,7 +11,7 @@ channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
 ``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``. The
 partition of the views below is signed off (run 43). The top's mutant bar
-stays open (section 12), so the top is not signed off. The run of each
+stays open (section 13), so the top is not signed off. The run of each
 figure below is listed in runs/runs.rst.
 
 2 Hand-off views
@@ -360,7 +360,55 @@ cells. ``make spares-near LEVEL=... SPARE_MASTER=... SPARE_AT=...`` lists
 the free spares of a type nearest a point or an instance, with the tie nets
 that an ECO must disconnect, and ``make spares-table`` counts them.
 
-12 Open items
+12 Release 1.4
+==============
+
+Release 1.4 is metal revision 02 of the top, made on the top's own spares
+after release 1.3 (interface specification, section 9). It adds the NEW
+flag to bit 30 of ROT_PRE and ROT_POST and reads ID as 0x53494302, whose low
+byte is the metal revision. The partition and every base layer are those of
+release 1.3, and the top's outline, pins and cell placement are unchanged,
+so the chip's floorplan, its connections to the block and its own fill
+stand as they are.
+
+``make eco-handoff`` writes release 1.4's hand-off into build/handoff_eco/,
+with the top built by the ECO and the partition of release 1.3. The views
+compare with release 1.3's as follows.
+
+==============================  ===========================================================
+View                            Against release 1.3
+==============================  ===========================================================
+gds/monowai_sic.gds             new: Metal1, Via1, Metal2, Via2 and Metal3 differ, with
+                                their fill; every other layer is equal
+gds/sic_stage.gds               equal
+lef/monowai_sic.lef             equal but for the line that names its source
+lef/sic_stage.lef, lib/sic_*    equal
+lib/monowai_sic_CORNER.lib      new: the arcs of the AXI read data move by a few ps
+netlist/monowai_sic.v           new: 27 spares are wired into the logic
+netlist/monowai_sic_flat.v      new, for the same reason
+netlist/sic_stage.v             equal
+spef/monowai_sic_CORNER.spef    new: the changed nets and their neighbours' coupling
+sdc/monowai_sic_*.sdc           new: the reference arrivals move by a few ps
+sdc/sic_stage_budgets_*.sdc     equal
+pll/, doc/                      equal but for these notes
+==============================  ===========================================================
+
+The mask shop needs five new masks, Metal1, Via1, Metal2, Via2 and Metal3,
+for the block's area. Release 1.4's LEF, Liberty and SDC views are committed
+in handoff/revision02/ with their manifest, beside release 1.3's in
+handoff/views/.
+
+The change used 27 of the top's 288 spares, all in the west clusters
+west_02 and west_03: six flip-flops, eight multiplexers, six NAND2, two
+NOR2, two inverters and three buffers (``make eco-spares-table``). The six
+used flip-flops joined clock leaves of clk_core and clk_axi and stand in no
+scan chain, since the spares carry no scan multiplexer and a metal change
+cannot add one. The 261 other spares are free, and ``make spares-near``
+lists them as before. Core skew and insertion stay at 0.719 ns and
+4.478 ns at the slow corner, and clk_axi_out at the AXI registers at
+0.231 ns, as in release 1.3.
+
+13 Open items
 =============
 
 The items below are open at hand-off.

@@ -665,16 +665,16 @@ The table gives what each reset alone does to NEW and what a read returns in
 the first cycle after the reset ends in which the slave accepts it.
 
 ============  ================================================  ============================================
-Reset         Effect on NEW                                      First accepted read of ROT_PRE or ROT_POST
+Reset         Effect on NEW                                     First accepted read of ROT_PRE or ROT_POST
 ============  ================================================  ============================================
-rst_core_n    cleared with the meter: bit 31, NEW and ROT read  0x00000000, until the first window after the
-              0 until a window ends after the reset             reset ends; that window's ROT then reads with
-                                                                bit 31 = 1 and NEW = 1, even if the last ROT
-                                                                before the reset had been read
+rst_core_n    cleared with the meter: bit 31, NEW and ROT read  0x00000000 until the first window after the
+              0 until a window ends after the reset             reset ends; that window's ROT then reads
+                                                                with bit 31 = 1 and NEW = 1, even if the
+                                                                last ROT before the reset had been read
 rst_mdmn_n    as rst_core_n, since it resets the core domain    as rst_core_n
-rst_axi_n     the read state is cleared while the meters run   bit 31, ROT as latched, and NEW equal to bit
-                                                                31: a ROT latched before the reset counts as
-                                                                not yet read
+rst_axi_n     the read state is cleared while the meters run    bit 31, ROT as latched, and NEW equal to
+                                                                bit 31: a ROT latched before the reset
+                                                                counts as not yet read
 rst_pll_n     both domains are held in reset until lock         as rst_core_n
               returns, so as rst_core_n and rst_axi_n
 rst_mdms_n    none                                              as before the reset

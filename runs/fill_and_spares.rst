@@ -237,19 +237,19 @@ The flow's own final timing (build/LEVEL/timing.txt) and the sign-off's
 slack of run 46 are compared below, in ns. The worst setup and hold of
 each level agree within 1.1 ps.
 
-======  =====  ======  ==========  ==========  ==========  ==========
-Mode    Corner Check   Partition   Partition   Top         Top
-                       flow        sign-off    flow        sign-off
-======  =====  ======  ==========  ==========  ==========  ==========
-func    slow   setup   1.226       1.226       0.296       0.297
-func    typ    setup   1.814       1.868       1.728       1.889
-func    fast   setup   2.157       2.193       2.458       2.567
-shift   slow   setup   12.319      12.337      7.432       7.432
-func    fast   hold    0.092       0.092       0.118       0.119
-shift   slow   hold    0.280       0.279       0.200       0.283
-shift   typ    hold    0.169       0.168       0.091       0.189
-shift   fast   hold    0.092       0.092       0.055       0.054
-======  =====  ======  ==========  ==========  ==========  ==========
+======  ======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Check   Partition   Partition   Top         Top
+                        flow        sign-off    flow        sign-off
+======  ======  ======  ==========  ==========  ==========  ==========
+func    slow    setup   1.226       1.226       0.296       0.297
+func    typ     setup   1.814       1.868       1.728       1.889
+func    fast    setup   2.157       2.193       2.458       2.567
+shift   slow    setup   12.319      12.337      7.432       7.432
+func    fast    hold    0.092       0.092       0.118       0.119
+shift   slow    hold    0.280       0.279       0.200       0.283
+shift   typ     hold    0.169       0.168       0.091       0.189
+shift   fast    hold    0.092       0.092       0.055       0.054
+======  ======  ======  ==========  ==========  ==========  ==========
 
 The rows that differ by more than 20 ps are port paths whose budget counts
 from a reference register (the partition's scan_out[0], and at the top

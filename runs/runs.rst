@@ -56,7 +56,7 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 41     both                 6c0ad95        make signoff      +0.452  0.000   +0.049  0         0      -           hold_repair.rst
 42     monowai_sic          6c0ad95        release FAIL      +0.452  0.000   +0.049  0         0      408,895     hold_repair.rst
 43     sic_stage            9510288        sign-off PASS     +1.226  0.000   +0.092  0         0      588,228     fill_and_spares.rst
-44     monowai_sic          9510288        drc, lvs, routing -       -       -       0         error  -           fill_and_spares.rst
+44     monowai_sic          9510288        drc, lvs, route   -       -       -       0         error  -           fill_and_spares.rst
 45     monowai_sic          9510288        power, ir         -       -       -       -         -      421,095     fill_and_spares.rst
 46     both                 ec5f3da        make signoff      +0.297  0.000   +0.054  0         0      421,095     fill_and_spares.rst
 47     sic_stage            ec5f3da        release PASS      +1.226  0.000   +0.092  0         0      588,228     fill_and_spares.rst
