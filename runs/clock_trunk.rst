@@ -114,7 +114,7 @@ router violations                0                0                0
 The trunk leaves more margin to both clock limits (1.056 ns to insertion and
 0.461 ns to skew, against 0.870 ns and 0.378 ns). It costs setup margin.
 The worst setup path at the slow corner runs from the core reset
-synchronizer to the scan lockup latch scan_lockup_12_scan_in_0_ and was
+synchronizer to the scan lockup latch ``scan_lockup_12_scan_in_0_`` and was
 repaired to exactly zero. With the tool's tree the worst path is the
 reset into u_stage3 at +0.115 ns, which the trunk holds at +0.326 ns.
 

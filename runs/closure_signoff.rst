@@ -57,16 +57,16 @@ rebuilt checks all passed. Its mutant check gave the same seven survivors
 in the same draw as before, 23 of 30 caught against 26 (runs/mutants.rst).
 The main figures of both runs are listed below.
 
-=============================  =============  =============
-Figure                         sic_stage      monowai_sic
-=============================  =============  =============
-setup slack, worst (ns)        +0.534         +0.214
-hold slack, worst (ns)         +0.100         +0.114
-cell area (um2)                596,794        424,459
-power (mW)                     38.10          172.30
-static drop VDD, VSS           0.066%, 0.034% 0.557%, 0.525%
-synthesized cells              29,244         15,014
-=============================  =============  =============
+=============================  ===============  ===============
+Figure                         sic_stage        monowai_sic
+=============================  ===============  ===============
+setup slack, worst (ns)        +0.534           +0.214
+hold slack, worst (ns)         +0.100           +0.114
+cell area (um2)                596,794          424,459
+power (mW)                     38.10            172.30
+static drop VDD, VSS           0.066%, 0.034%   0.557%, 0.525%
+synthesized cells              29,244           15,014
+=============================  ===============  ===============
 
 3 Flow against sign-off
 =======================

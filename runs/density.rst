@@ -16,15 +16,15 @@ last row and column flush with the upper and right edges, which gives 9
 windows on the partition and 42 on the top. The limits are the kit's rules
 below, from its layout rules and density deck.
 
-=================  ==================================  ===========
-Rules              Measure                             Limits
-=================  ==================================  ===========
-M1.j, M1.k         global Metal1                       35 to 60%
-Mn.j, Mn.k         global Metal2 to Metal5             35 to 60%
-TM1.c, TM1.d       global TopMetal1                    25 to 70%
-TM2.c, TM2.d       global TopMetal2                    25 to 70%
-MnFil.h, MnFil.k   Metal1 to Metal5, any 800 um window 25 to 75%
-=================  ==================================  ===========
+=================  ====================================  ===========
+Rules              Measure                               Limits
+=================  ====================================  ===========
+M1.j, M1.k         global Metal1                         35 to 60%
+Mn.j, Mn.k         global Metal2 to Metal5               35 to 60%
+TM1.c, TM1.d       global TopMetal1                      25 to 70%
+TM2.c, TM2.d       global TopMetal2                      25 to 70%
+MnFil.h, MnFil.k   Metal1 to Metal5, any 800 um window   25 to 75%
+=================  ====================================  ===========
 
 The block is handed over without fill, so the check reports the figures
 against these limits and does not fail on them. It fails when a GDS is

@@ -47,7 +47,7 @@ counts from another reference and is not the figure of the plan.
 ==========================
 
 The partition failed only on record (no row yet in runs/signoff.csv) and on
-a pending row for gatesim that no longer failed:
+a pending row for gatesim that no longer failed::
 
     gatesim      FAIL   24 of 25 items passed   (pending row with nothing under it)
     slack        PASS   42 of 42 items passed
@@ -56,7 +56,7 @@ a pending row for gatesim that no longer failed:
     ir           PASS   2 of 2 items passed
     record       ERROR  run: runs/signoff.csv has no row for sic_stage
 
-The top failed on these items, each listed in signoff/pending:
+The top failed on these items, each listed in signoff/pending::
 
     slack        FAIL   setup/func/slow: -0.061 ns, u_register_file.push_tag[8]
                         to u_north_spine.head_data[19]; 5 of 7766 endpoints

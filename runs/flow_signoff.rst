@@ -73,7 +73,7 @@ top hold cells (named by the repair)  2,127        1,779
 ====================================  ===========  ===========
 
 4 Whole sign-off of the partition (run 19)
-=========================================
+==========================================
 
 The partition's layout of d191518 then went through the whole sign-off with
 ``--record`` (build/signoff/sic_stage, 23 minutes), which renewed its rows of

@@ -1,6 +1,6 @@
-==========================================================
+===============================================================
 Runs 28 to 34: partition budgets from the mean register arrival
-==========================================================
+===============================================================
 
 1 Cause
 =======
@@ -133,16 +133,16 @@ The flow's final timing (build/LEVEL/timing.txt) and the sign-off's slack
 items of runs 29 and 31 are compared below, in ns. The worst setup and hold
 of each level agree within 1 ps.
 
-======  =====  ==========  ==========  ==========  ==========
-Mode    Corner Partition   Partition   Top         Top
-               flow        sign-off    flow        sign-off
-======  =====  ==========  ==========  ==========  ==========
-func    slow   1.163       1.164       0.711       0.711
-func    typ    1.998       2.052       1.914       2.046
-func    fast   2.266       2.302       2.605       2.695
-shift   slow   12.591      12.645      7.517       7.517
-hold    fast   0.098       0.098       0.131       0.131
-======  =====  ==========  ==========  ==========  ==========
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Partition   Partition   Top         Top
+                flow        sign-off    flow        sign-off
+======  ======  ==========  ==========  ==========  ==========
+func    slow    1.163       1.164       0.711       0.711
+func    typ     1.998       2.052       1.914       2.046
+func    fast    2.266       2.302       2.605       2.695
+shift   slow    12.591      12.645      7.517       7.517
+hold    fast    0.098       0.098       0.131       0.131
+======  ======  ==========  ==========  ==========  ==========
 
 The setup figures that differ are port paths whose budget counts from a
 reference register. The flow's timer takes that register's early arrival
