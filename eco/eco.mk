@@ -167,7 +167,20 @@ ECO_CHECK_FLAGS   = FLAT_HANDOFF=$(ECO_HANDOFF) FLAT_SIGNOFF_TOP=$(ECO_SIGNOFF_O
                     LAYOUT_TOP_BUILD=$(ECO_BUILD) LAYOUT_CHECKS=$(ECO_CHECKS)/layout \
                     SIM_TOP_NETLIST=$(ECO_BUILD)/final.v SIM_CHECKS=$(ECO_CHECKS)/simulation \
                     DENSITY_OUT=$(ECO_CHECKS) DENSITY_GDS="monowai_sic=$(ECO_BUILD)/final.gds"
-ECO_OWN_CHECKS   := check-flat-timing check-flat-signoff check-clocks check-pll check-scan-shift-monowai_sic report-density
+ECO_OWN_CHECKS   := check-flat-timing check-flat-signoff check-clocks check-pll check-scan-shift-monowai_sic report-density \
+                    eco-mask-diff
+
+# Every GDS layer of the changed top against release 1.3's, by XOR; only the
+# drawing and fill of Metal1 to Metal3 and the cuts of Via1 and Via2 may
+# differ.
+ECO_GDS_LAYERS := 8/0 8/22 19/0 10/0 10/22 29/0 30/0 30/22
+ECO_START_GDS  ?= build/monowai_sic/final.gds
+
+.PHONY: eco-mask-diff
+eco-mask-diff:
+	@mkdir -p $(ECO_CHECKS)
+	$(PYTHON_EXE) flow/mask_diff.py --before $(ECO_START_GDS) --after $(ECO_BUILD)/final.gds --top monowai_sic \
+	  --allowed $(ECO_GDS_LAYERS) --threads 4 | tee $(ECO_CHECKS)/mask_diff.txt
 
 .PHONY: eco-checks eco-check-fill-bound
 eco-checks:
@@ -247,7 +260,8 @@ include eco/bench.mk
 # The ECO's own checks once on bad inputs
 # ----------------------------------------------------------------------------
 # A tap claimed with the wrong function, a change compared against fewer
-# masks than it drew, and a used spare listed off its place must each stop.
+# masks than it drew, in the DEF and in the GDS, and a used spare listed off
+# its place must each stop.
 ECO_NEGATIVE := build/checks_eco/negative
 ECO_NEGATIVE_CHECKS := eco-negative eco-bench-negative eco-bench-netlist-negative eco-four-state-negative
 
@@ -266,3 +280,7 @@ eco-negative:
 	  SPARES_USED=$(ECO_BUILD)/spares_used.txt BUILD_DIR=$(ECO_NEGATIVE) \
 	  $(call layout,tests/cases/eco/spares_used_check.tcl,$(ECO_NEGATIVE)/spares.log)
 	grep -q 'SPARE-FAULT used spare' $(ECO_NEGATIVE)/spares.log && echo "failed as expected: SPARE-FAULT used spare"
+	! $(PYTHON_EXE) flow/mask_diff.py --before $(ECO_START_GDS) --after $(ECO_BUILD)/final.gds --top monowai_sic \
+	  --allowed $(filter-out 30/0,$(ECO_GDS_LAYERS)) --threads 4 > $(ECO_NEGATIVE)/masks.log 2>&1
+	grep -q 'MASK-FAULT layers differ outside the allowed: 30/0' $(ECO_NEGATIVE)/masks.log \
+	  && echo "failed as expected: MASK-FAULT 30/0"
