@@ -278,7 +278,7 @@
      expect_read(REG_STATUS, 32'h1, 32'h1, OKAY, "power-up PLL_LOCK");
    endtask
  
-@@ -1781,19 +1953,657 @@
+@@ -1781,19 +1953,693 @@
    endtask
  
    // ==========================================================================
@@ -481,14 +481,19 @@
 +  // Judge of the logged reads
 +  // ==========================================================================
 +  // Replays the register rules of revision 02 (interface specification,
-+  // sections 9.2 to 9.4) over the logged reads in their order. A read sees a
-+  // latch that came strictly before its edge, so a read at the latch edge
-+  // returns the old ROT and NEW. P is latched three core cycles before ROT.
-+  // A core reset clears the meter, and an AXI reset makes a latched ROT
-+  // unread again.
++  // sections 9.2 to 9.4) over the logged reads in their order. A read sees
++  // every latch before its edge. A read on the latch edge itself may return
++  // either the old ROT with the old NEW or the new ROT with NEW = 1, and the
++  // reads after it are judged on the value that it returned. P is latched
++  // three core cycles before ROT. A core reset clears the meter, and an AXI
++  // reset makes a latched ROT unread again.
 +  localparam realtime SAME_EDGE = 0.01;
 +
-+  realtime     judged_rot_read [METERS] = '{-1.0e9, -1.0e9};
++  int          returned_latch [METERS] = '{-1, -1};
++  realtime     returned_at [METERS] = '{-1.0e9, -1.0e9};
++  int          edge_reads = 0;
++  int          edge_old [METERS] = '{0, 0};
++  int          edge_new [METERS] = '{0, 0};
 +  int          judged = 0;
 +  int          pair_stage [METERS] = '{0, 0};
 +  int          pair_window [METERS];
@@ -520,13 +525,21 @@
 +    return found;
 +  endfunction
 +
++  // ROT register as a read returns it with latch `index` (-1 for none)
++  function automatic logic [31:0] rot_value(int meter, int index, realtime at);
++    bit unread;
++    if (index < 0) return '0;
++    unread = !(returned_latch[meter] == index && returned_at[meter] > last_reset(1'b1, at));
++    return {1'b1, unread, 14'd0, latch_rots[meter][index]};
++  endfunction
++
 +  task automatic judge_reads(string what);
 +    realtime     at;
 +    logic [11:0] address;
-+    logic [31:0] seen, expected;
++    logic [31:0] seen, expected, on_edge;
 +    logic [1:0]  resp, expected_resp;
-+    int          meter, index;
-+    bit          unread;
++    int          meter, index, latest;
++    string       choices;
 +    for (int i = 0; i < log_time.size(); i++) begin
 +      at       = log_time[i];
 +      address  = log_address[i];
@@ -535,16 +548,27 @@
 +      expected_resp = OKAY;
 +      meter = (address == REG_ROT_POST || address == REG_POWER_POST) ? 1 : 0;
 +      index = -1;
++      choices = "";
 +      case (address)
 +        REG_ROT_PRE, REG_ROT_POST: begin
-+          index = seen_latch(meter, 1'b0, at);
-+          if (index < 0) expected = '0;
-+          else begin
-+            unread = !(judged_rot_read[meter] > latch_times[meter][index] + SAME_EDGE &&
-+                       judged_rot_read[meter] > last_reset(1'b1, at));
-+            expected = {1'b1, unread, 14'd0, latch_rots[meter][index]};
++          index    = seen_latch(meter, 1'b0, at);
++          expected = rot_value(meter, index, at);
++          latest   = seen_latch(meter, 1'b0, at, 1'b1);
++          if (latest != index) begin
++            edge_reads++;
++            on_edge = rot_value(meter, latest, at);
++            if (seen === on_edge && seen[30] === 1'b1) begin
++              index    = latest;
++              expected = on_edge;
++              edge_new[meter]++;
++            end else if (seen === expected) begin
++              edge_old[meter]++;
++            end else begin
++              choices = $sformatf(" or, on this latch edge, %08h", on_edge);
++            end
 +          end
-+          judged_rot_read[meter] = at;
++          returned_latch[meter] = index;
++          returned_at[meter]    = at;
 +        end
 +        // Revision 02 leaves POWER as it was and does not say which P a read
 +        // on the edge of the P latch returns, so either is taken.
@@ -567,8 +591,8 @@
 +                                                     REG_POWER_POST, REG_ID})) begin
 +        fail($sformatf("%s: no rule to judge a read of %s", what, register_name(address)));
 +      end else if (seen !== expected || resp !== expected_resp) begin
-+        fail($sformatf("%s: read of %s accepted at %0.3f ns (clk_axi edge %0d) gave %08h/%b, expected %08h/%b%s",
-+                       what, register_name(address), at, log_edge[i], seen, resp, expected, expected_resp,
++        fail($sformatf("%s: read of %s accepted at %0.3f ns (clk_axi edge %0d) gave %08h/%b, expected %08h/%b%s%s",
++                       what, register_name(address), at, log_edge[i], seen, resp, expected, expected_resp, choices,
 +                       read_mismatch(address, seen, expected, '1)));
 +      end
 +
@@ -621,9 +645,13 @@
 +      latch_rots[meter].delete();
 +      latch_powers[meter].delete();
 +      latch_offset[meter]    = -1;
-+      judged_rot_read[meter] = -1.0e9;
++      returned_latch[meter]  = -1;
++      returned_at[meter]     = -1.0e9;
++      edge_old[meter]        = 0;
++      edge_new[meter]        = 0;
 +      pair_stage[meter]      = 0;
 +    end
++    edge_reads = 0;
 +    meters_cleared();
 +    write_noise(0, noise_pre, "ROT setup");
 +    write_noise(1, noise_post, "ROT setup");
@@ -655,11 +683,14 @@
 +  task automatic report_latches(string what);
 +    $display("%s: %0d reads judged; latches seen: ROT_PRE %0d, ROT_POST %0d; latch %0d and %0d core cycles after the strobe",
 +             what, judged, latch_times[0].size(), latch_times[1].size(), latch_offset[0], latch_offset[1]);
++    $display("%s: %0d ROT reads on a latch edge; old pair: ROT_PRE %0d, ROT_POST %0d; new ROT with NEW = 1: ROT_PRE %0d, ROT_POST %0d",
++             what, edge_reads, edge_old[0], edge_old[1], edge_new[0], edge_new[1]);
 +  endtask
 +
 +  // Waits for the next latch whose cycle the probes foresee, and gives its
-+  // meter, the edge B at or before it (the last edge whose read returns the
-+  // old ROT) and its phase: 0 when the latch falls on an edge of clk_axi.
++  // meter, the edge B at or before it (the last edge whose read may return
++  // the old ROT) and its phase: 0 when the latch falls on an edge of clk_axi,
++  // which is then B.
 +  int taken_latch [METERS] = '{-1, -1};
 +
 +  task automatic wait_plan(string what, output int meter, output int edge_before, output int phase);
@@ -690,14 +721,18 @@
 +  //
 +  // rot_latch (finding 1): three reads of the meter's ROT at the edges
 +  // B - 1, B + 1 and B + 3 (variant 0) or B, B + 2 and B + 4 (variant 1),
-+  // until both variants have met both phases. The read at B or before returns
-+  // the old ROT and NEW, the next one the new ROT with NEW = 1, and the last
-+  // one NEW = 0.
++  // until both variants have met both phases. A read before B returns the
++  // old ROT and NEW. At phase 1 the read at B does too, the next one returns
++  // the new ROT with NEW = 1 and the last one NEW = 0. At phase 0 the read at
++  // B may return the new ROT with NEW = 1 instead, and the reads after it
++  // follow from the value it gave.
 +  //
 +  // rot_pair: nine reads that alternate between the meter's ROT
 +  // and POWER every second edge from B - 6 + shift, with shifts 0 to 3, so
 +  // that the reads fall on every edge around both latches (P is latched
 +  // three core cycles before ROT).
++  //
++  // Both runs fail when no ROT read fell on a latch edge.
 +  task automatic run_rot_placed();
 +    bit       pair;
 +    bit [3:0] done;
@@ -743,6 +778,7 @@
 +      fail($sformatf("rot_pair (ROT, POWER, ROT order): latches at clk_axi phase %0d only in %0d latches", phases[1], turns));
 +    if (!pair && done != 4'hF)
 +      fail($sformatf("rot_latch (finding 1): phases and variants met %b of 1111 in %0d latches", done, turns));
++    if (edge_reads == 0) fail($sformatf("%s: no ROT read fell on a latch edge in %0d latches", test_name, turns));
 +    check_rot_status(test_name);
 +    report_latches(test_name);
 +  endtask
@@ -938,7 +974,7 @@
          run_model_case();
        "commit": begin
          run_model_case();
-@@ -1809,6 +2619,10 @@
+@@ -1809,6 +2655,10 @@
        "reset_sweep":  run_reset_sweep();
        "shift":        run_shift();
        "rate":         run_rate();
