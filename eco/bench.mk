@@ -34,6 +34,12 @@ eco_passed = test "$$(cat $(1)/sim.log.status)" = 0 && grep -q '^BENCH PASS' $(1
 # $(1) folder, $(2) text that the failed run must hold
 eco_failed_on = test "$$(cat $(1)/sim.log.status)" != 0 && grep -q '^BENCH FAIL' $(1)/sim.log && grep -qF -- '$(2)' $(1)/sim.log
 
+# Folder of a run: its plusargs without their leading '+', joined by commas,
+# for make and for the shell. A run that carries several tests joins them by
+# '+' in one plusarg.
+eco_run_folder       = $(subst $(space),$(comma),$(patsubst +%,%,$(subst $(comma),$(space),$(1))))
+eco_run_folder_shell = $$(echo $(1) | sed -e 's/^+//' -e 's/,+/,/g')
+
 # Seconds since $(1), a start in nanoseconds, with one decimal
 eco_seconds = $$(( ($$(date +%s%N) - $(1)) / 1000000000 )).$$(( ($$(date +%s%N) - $(1)) / 100000000 % 10 ))
 
@@ -85,10 +91,10 @@ eco-bench: $(ECO_SRC)/.patched
 	@failed=""; for run in $(ECO_RUNS); do \
 	  start=$$(date +%s%N); \
 	  $(MAKE) --no-print-directory eco-bench-run ECO_RUN=$$run > /dev/null 2>&1; \
-	  folder=$(ECO_BENCH_OUT)/$$(echo $$run | tr -d +); \
+	  folder=$(ECO_BENCH_OUT)/$(call eco_run_folder_shell,$$run); \
 	  seconds=$(call eco_seconds,$$start); \
-	  if $(call eco_passed,$$folder); then printf 'passed: %-28s %6s s\n' $$run $$seconds; \
-	  else printf 'FAILED: %-28s %6s s  %s\n' $$run $$seconds "$$(grep -m 1 -E '^ERROR|^BENCH FAIL' $$folder/sim.log | cut -c 1-220)"; \
+	  if $(call eco_passed,$$folder); then printf 'passed: %-36s %6s s\n' $$run $$seconds; \
+	  else printf 'FAILED: %-36s %6s s  %s\n' $$run $$seconds "$$(grep -m 1 -E '^ERROR|^BENCH FAIL' $$folder/sim.log | cut -c 1-220)"; \
 	       failed="$$failed $$run"; fi; \
 	done; \
 	echo "$$failed" > $(ECO_BENCH_OUT)/failed.txt
@@ -97,13 +103,13 @@ eco-bench: $(ECO_SRC)/.patched
 	  || { tail -20 build.log; echo "ECO-FAULT Verilator build of the revision 02 testbench failed"; exit 1; }
 	@echo "Verilator build: $(ECO_VERILATOR)/obj/V$(ECO_BENCH_TOP)"
 	@failed=""; first=$$(date +%s%N); for run in $(ECO_RUNS); do \
-	  log=$(ECO_VERILATOR)/$$(echo $$run | tr -d +).log; \
+	  log=$(ECO_VERILATOR)/$(call eco_run_folder_shell,$$run).log; \
 	  start=$$(date +%s%N); \
 	  timeout $(ECO_LIMIT) $(ECO_VERILATOR)/obj/V$(ECO_BENCH_TOP) $$(echo $$run | tr , ' ') +period_ns=$(ECO_PERIOD) > $$log 2>&1; \
 	  status=$$?; seconds=$(call eco_seconds,$$start); \
 	  if [ $$status = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|%Error' $$log; \
-	  then printf 'Verilator passed: %-28s %6s s\n' $$run $$seconds; \
-	  else printf 'Verilator FAILED: %-28s %6s s  %s\n' $$run $$seconds "$$(grep -m 1 -E 'Error|BENCH FAIL' $$log | cut -c 1-200)"; \
+	  then printf 'Verilator passed: %-36s %6s s\n' $$run $$seconds; \
+	  else printf 'Verilator FAILED: %-36s %6s s  %s\n' $$run $$seconds "$$(grep -m 1 -E 'Error|BENCH FAIL' $$log | cut -c 1-200)"; \
 	       failed="$$failed $$run"; fi; \
 	done; \
 	echo "Verilator runs together: $(call eco_seconds,$$first) s"; \
@@ -112,7 +118,7 @@ eco-bench: $(ECO_SRC)/.patched
 	echo "eco-bench: every run passed in the simulator and in Verilator"
 
 eco-bench-run:
-	$(call eco_sim,$(ECO_BENCH_OUT)/$(subst +,,$(ECO_RUN)),$(call eco_sources,$(ECO_BENCH_RTL)),$(ECO_TB),$(subst $(comma), ,$(ECO_RUN)) +period_ns=$(ECO_PERIOD))
+	$(call eco_sim,$(ECO_BENCH_OUT)/$(call eco_run_folder,$(ECO_RUN)),$(call eco_sources,$(ECO_BENCH_RTL)),$(ECO_TB),$(subst $(comma), ,$(ECO_RUN)) +period_ns=$(ECO_PERIOD))
 
 # ----------------------------------------------------------------------------
 # Testbench on the release 1.3 RTL and netlist
@@ -135,24 +141,25 @@ eco-bench-negative: $(ECO_SRC)/.patched
 	$(call eco_failed_on,$(ECO_BENCH_NEGATIVE)/rot_resets,ROT_POST $(ECO_NEW_MESSAGE))
 	@echo "failed as expected: rot_resets: ROT_POST $(ECO_NEW_MESSAGE)"
 
-# The netlist has no hierarchy below the top for the latch probes, so only
-# the runs that need none go there.
+# The same tests on release 1.3's netlist, and rot_latch, whose reads are
+# placed from the ports alone
 ECO_NETLIST_NEGATIVE := $(ECO_OUT)/bench_netlist_negative
 
 .PHONY: eco-bench-netlist-negative
 eco-bench-netlist-negative: $(ECO_SRC)/.patched
 	$(call sim_require,$(SIM_MODELS) $(SIM_TOP_SET))
 	rm -rf $(ECO_NETLIST_NEGATIVE) && mkdir -p $(ECO_NETLIST_NEGATIVE)
-	$(call eco_sim,$(ECO_NETLIST_NEGATIVE)/revision_id,$(SIM_MODELS) $(SIM_TOP_SET),$(ECO_TB),+test=revision_id +period_ns=$(ECO_PERIOD),BENCH_PORTS_ONLY)
+	$(call eco_sim,$(ECO_NETLIST_NEGATIVE)/revision_id,$(SIM_MODELS) $(SIM_TOP_SET),$(ECO_TB),+test=revision_id +period_ns=$(ECO_PERIOD))
 	$(call eco_failed_on,$(ECO_NETLIST_NEGATIVE)/revision_id,$(ECO_ID_MESSAGE))
 	@echo "failed as expected: revision_id on $(SIM_TOP_NETLIST): $(ECO_ID_MESSAGE)"
-	$(call eco_sim,$(ECO_NETLIST_NEGATIVE)/rot_flag,$(SIM_MODELS) $(SIM_TOP_SET),$(ECO_TB),+test=rot_flag +period_ns=$(ECO_PERIOD),BENCH_PORTS_ONLY)
+	$(call eco_sim,$(ECO_NETLIST_NEGATIVE)/rot_flag,$(SIM_MODELS) $(SIM_TOP_SET),$(ECO_TB),+test=rot_flag +period_ns=$(ECO_PERIOD))
 	$(call eco_failed_on,$(ECO_NETLIST_NEGATIVE)/rot_flag,ROT_PRE $(ECO_NEW_MESSAGE))
 	$(call eco_failed_on,$(ECO_NETLIST_NEGATIVE)/rot_flag,$(ECO_ID_MESSAGE))
 	@echo "failed as expected: rot_flag on $(SIM_TOP_NETLIST): ROT_PRE $(ECO_NEW_MESSAGE), and $(ECO_ID_MESSAGE)"
-	$(call eco_sim,$(ECO_NETLIST_NEGATIVE)/rot_latch,$(SIM_MODELS) $(SIM_TOP_SET),$(ECO_TB),+test=rot_latch +period_ns=$(ECO_PERIOD),BENCH_PORTS_ONLY)
-	$(call eco_failed_on,$(ECO_NETLIST_NEGATIVE)/rot_latch,places reads with the latch probes)
-	@echo "failed as expected: rot_latch on a netlist: the run needs the latch probes"
+	$(call eco_sim,$(ECO_NETLIST_NEGATIVE)/rot_latch,$(SIM_MODELS) $(SIM_TOP_SET),$(ECO_TB),+test=rot_latch +period_ns=$(ECO_PERIOD))
+	$(call eco_failed_on,$(ECO_NETLIST_NEGATIVE)/rot_latch,ROT_PRE $(ECO_NEW_MESSAGE))
+	$(call eco_failed_on,$(ECO_NETLIST_NEGATIVE)/rot_latch,ROT_POST $(ECO_NEW_MESSAGE))
+	@echo "failed as expected: rot_latch on $(SIM_TOP_NETLIST): ROT_PRE and ROT_POST $(ECO_NEW_MESSAGE)"
 
 # ----------------------------------------------------------------------------
 # Four-state run of a revision 02 netlist

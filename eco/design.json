@@ -100,18 +100,12 @@
       "+test=delay_jump",
       "+test=partial_update",
       "+test=late_commit",
-      "+test=axi",
-      "+test=resets_alone",
-      "+test=reset_edges",
+      "+test=axi+rot_flag+revision_id",
+      "+test=resets_alone+rot_resets",
+      "+test=reset_edges+rot_resets_together",
       "+test=reset_sweep",
       "+test=shift",
-      "+test=rate",
-      "+test=rot_flag",
-      "+test=rot_latch",
-      "+test=rot_pair",
-      "+test=rot_resets",
-      "+test=rot_resets_together",
-      "+test=revision_id"
+      "+test=rate+rot_latch+rot_pair"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,7 @@
    endtask
  
    // ==========================================================================
-@@ -382,6 +392,68 @@
+@@ -382,6 +392,98 @@
    bit      smp_decoy = 1'b0;
    int      smp_sync_sent = -1;
  
@@ -66,6 +66,13 @@
 +  bit free_run   = 1'b0;
 +  int free_sent  = 0;
 +  int free_epoch = -1;
++
++  // Write time of each word of the epoch, and the P and ROT of each window
++  // (index 0 for window 1) once its last word is written
++  realtime     free_times [$];
++  int          window_powers [$];
++  logic [15:0] window_rots [2][$];
++  logic [12:0] noise_now [2] = '{13'd0, 13'd0};
 +
 +  function automatic logic [63:0] free_word(int epoch, int position);
 +    /* verilator no_inline_task */
@@ -108,18 +115,41 @@
 +    return 16'(256 * exponent + fraction);
 +  endfunction
 +
++  function automatic void free_windows_cleared();
++    free_times.delete();
++    window_powers.delete();
++    window_rots[0].delete();
++    window_rots[1].delete();
++  endfunction
++
++  // The post meter sees each word PIPE_WORDS later, and both latch with the
++  // NOISE that the bench has written by then.
++  function automatic void free_word_sent();
++    int position;
++    position = free_sent;
++    free_times.push_back($realtime);
++    if (position % WINDOW_WORDS == WINDOW_WORDS - 1) begin
++      window_powers.push_back(window_power(free_epoch, position / WINDOW_WORDS));
++      window_rots[0].push_back(log_power(window_powers[$]) - 16'(noise_now[0]));
++    end
++    position = position - PIPE_WORDS;
++    if (position >= 0 && position % WINDOW_WORDS == WINDOW_WORDS - 1)
++      window_rots[1].push_back(log_power(window_powers[position / WINDOW_WORDS]) - 16'(noise_now[1]));
++  endfunction
++
 +  task automatic free_start();
 +    free_run   = 1'b0;
 +    free_epoch = free_epoch + 1;
 +    free_sent  = 0;
 +    smp_phase  = 0;
++    free_windows_cleared();
 +    free_run   = 1'b1;
 +  endtask
 +
    initial begin
      smp_valid = 1'b0;
      smp_sync  = 1'b0;
-@@ -404,6 +476,14 @@
+@@ -404,6 +506,15 @@
          smp_sent = smp_sent + 1;
        end
        smp_phase = (smp_phase + 1) % 16;
@@ -128,13 +158,14 @@
 +        smp_valid <= 1'b1;
 +        smp_sync  <= free_sent == 0;
 +        smp_data  <= free_word(free_epoch, free_sent);
++        free_word_sent();
 +        free_sent++;
 +      end
 +      smp_phase = (smp_phase + 1) % 16;
      end
    end
  
-@@ -681,6 +761,56 @@
+@@ -681,6 +792,56 @@
      axi_access(1'b0, '0, '0, '0, 1'b1, addr, unused_resp, data, resp, done);
    endtask
  
@@ -191,7 +222,7 @@
    task automatic expect_write(logic [11:0] addr, logic [31:0] data, logic [1:0] resp, string what);
      logic [1:0] got;
      axi_write(addr, data, 4'hF, got);
-@@ -694,8 +824,9 @@
+@@ -694,8 +855,9 @@
      logic [1:0]  got_resp;
      axi_read(addr, got, got_resp);
      if (got_resp !== resp || (got & mask) !== (value & mask))
@@ -203,7 +234,7 @@
    endtask
  
    task automatic read_register(logic [11:0] addr, output logic [31:0] value);
-@@ -732,8 +863,9 @@
+@@ -732,8 +894,9 @@
            8'd2: begin
              axi_read(line[91:80], data, resp);
              if (resp !== line[97:96] || (data & line[47:16]) !== (line[79:48] & line[47:16]))
@@ -215,61 +246,70 @@
            end
            default: fail($sformatf("AXI line %0d has unknown operation %0d", axi_next, line[111:104]));
          endcase
-@@ -867,6 +999,38 @@
+@@ -867,6 +1030,53 @@
    endtask
  
    // ==========================================================================
 +  // ROT reference state
 +  // ==========================================================================
-+  // What the bench knows of each meter (0 for ROT_PRE, 1 for ROT_POST): the
-+  // NOISE that it wrote, the times of the resets, and each latch that the
-+  // probes found, with the ROT and P that the bench's own words give.
++  // What the judge of the ROT runs holds for each meter (0 for ROT_PRE, 1 for
++  // ROT_POST): the last window that a read showed, the window whose ROT a
++  // read returned since the read state was last cleared, and the ROT, POWER,
++  // ROT order in progress.
 +  localparam int METERS = 2;
 +
-+  logic [12:0] noise_now [METERS] = '{13'd0, 13'd0};
-+  realtime     core_reset_times [$];
-+  realtime     axi_reset_times [$];
++  // A meter latches about three chips after the bench writes the last word
++  // of a window, the time that the word spends in the sample FIFO and on its
++  // way into the meter. A read may show the window from LATCH_FROM chips
++  // after that write, and must show it after LATCH_TO chips.
++  localparam real LATCH_FROM = 1.5;
++  localparam real LATCH_TO   = 4.5;
 +
-+  realtime     latch_times  [METERS][$];
-+  realtime     power_times  [METERS][$];
-+  logic [15:0] latch_rots   [METERS][$];
-+  int          latch_powers [METERS][$];
++  int          rot_shown     [METERS] = '{0, 0};
++  int          rot_returned  [METERS] = '{-1, -1};
++  int          rot_edge      [METERS] = '{-1, -1};
++  int          power_shown   [METERS] = '{0, 0};
++  int          pair_stage    [METERS] = '{0, 0};
++  int          pair_window   [METERS] = '{0, 0};
++  logic [31:0] pair_power    [METERS] = '{32'd0, 32'd0};
++  int          bracketed     [METERS] = '{0, 0};
++  int          bracket_edges [2] = '{0, 0};
++  int          reads_judged = 0;
++  int          pairs_judged = 0;
 +
-+  int meter_words   [METERS] = '{-1, -1};
-+  int meter_epoch   [METERS] = '{0, 0};
-+  int meter_windows [METERS] = '{0, 0};
-+  int end_strobe    [METERS] = '{-1, -1};
-+  int next_latch    [METERS] = '{-1, -1};
++  function automatic string meter_name(int meter);
++    return (meter == 0) ? "ROT_PRE" : "ROT_POST";
++  endfunction
 +
++  // A core reset clears both meters, and the stream starts again
 +  function automatic void meters_cleared();
-+    for (int m = 0; m < METERS; m++) begin
-+      meter_words[m]   = -1;
-+      meter_windows[m] = 0;
-+      end_strobe[m]    = -1;
-+      next_latch[m]    = -1;
-+    end
++    free_windows_cleared();
++    rot_shown   = '{0, 0};
++    power_shown = '{0, 0};
++    pair_stage  = '{0, 0};
++  endfunction
++
++  // An AXI reset makes a latched ROT unread and clears NOISE
++  function automatic void read_state_cleared();
++    rot_returned = '{-1, -1};
++    pair_stage   = '{0, 0};
++    noise_now    = '{13'd0, 13'd0};
 +  endfunction
 +
 +  // ==========================================================================
    // Reset windows and known values
    // ==========================================================================
    // Ports behind a reset must stay closed. A reset on the far side of a
-@@ -1037,6 +1201,14 @@
+@@ -1037,6 +1247,8 @@
      if (which[RESET_MDMN]) rst_mdmn_n = 1'b0;
      if (which[RESET_MDMS]) rst_mdms_n = 1'b0;
      if (which[RESET_AXI])  axi_abort  = 1'b1;
-+    if (which[RESET_PLL] || which[RESET_CORE] || which[RESET_MDMN]) begin
-+      core_reset_times.push_back($realtime);
-+      meters_cleared();
-+    end
-+    if (which[RESET_PLL] || which[RESET_AXI]) begin
-+      axi_reset_times.push_back($realtime);
-+      noise_now = '{13'd0, 13'd0};
-+    end
++    if (which[RESET_PLL] || which[RESET_CORE] || which[RESET_MDMN]) meters_cleared();
++    if (which[RESET_PLL] || which[RESET_AXI]) read_state_cleared();
      if (which[RESET_CORE])
        fork
          begin
-@@ -1139,7 +1311,7 @@
+@@ -1139,7 +1351,7 @@
      wait_pll_clock("power-up");
      check_axi_period(2.0 * core_period, "power-up");
      armed = 1'b1;
@@ -278,128 +318,19 @@
      expect_read(REG_STATUS, 32'h1, 32'h1, OKAY, "power-up PLL_LOCK");
    endtask
  
-@@ -1781,19 +1953,693 @@
+@@ -1781,36 +1993,579 @@
    endtask
  
    // ==========================================================================
-+  // Latch probes
-+  // ==========================================================================
-+  // The ROT runs look inside the design only to place their reads against a
-+  // meter's latch. The partition ports give the core clock, the chip strobe
-+  // and the words that each meter sees, and the meters' outputs show the
-+  // latch. Every verdict comes from what the AXI port returns. A build with
-+  // BENCH_PORTS_ONLY (netlists) leaves the probes out, and the runs that
-+  // need them fail.
-+  int          core_cycle = 0;
-+  realtime     core_rise = 0.0;
-+  realtime     core_times [64];
-+  int          map_edge = -1;
-+  int          map_cycle = -1;
-+  int          latch_offset [METERS] = '{-1, -1};
-+  logic        last_ended [METERS];
-+  logic [15:0] last_rot [METERS];
-+  bit          probes_on = 1'b0;
-+  event        probe_step;
-+
-+  function automatic string meter_name(int meter);
-+    return (meter == 0) ? "ROT_PRE" : "ROT_POST";
-+  endfunction
-+
-+  function automatic void meter_word(int meter, logic sync);
-+    if (sync === 1'b1) begin
-+      meter_words[meter]   = 1;
-+      meter_windows[meter] = 0;
-+      meter_epoch[meter]   = free_epoch;
-+    end else if (meter_words[meter] >= 0) begin
-+      meter_words[meter]++;
-+    end
-+  endfunction
-+
-+  // The period whose strobe finds 2,046 words of a window counted carries the
-+  // window's last two words, and the latch comes a fixed number of core
-+  // cycles after that strobe. The first latch of each meter measures it.
-+  function automatic void strobe_seen();
-+    for (int meter = 0; meter < METERS; meter++)
-+      if (meter_words[meter] >= 0 && meter_words[meter] % WINDOW_WORDS == WINDOW_WORDS - 2) begin
-+        end_strobe[meter] = core_cycle;
-+        if (latch_offset[meter] >= 0) next_latch[meter] = core_cycle + latch_offset[meter];
-+      end
-+  endfunction
-+
-+  function automatic void latch_seen(int meter);
-+    int offset, power;
-+    if (end_strobe[meter] < 0) begin
-+      fail($sformatf("latch probe: %s latched in core cycle %0d with no window end due (%0d words counted)",
-+                     meter_name(meter), core_cycle, meter_words[meter]));
-+    end else begin
-+      offset = core_cycle - end_strobe[meter];
-+      if (latch_offset[meter] < 0) latch_offset[meter] = offset;
-+      else if (offset != latch_offset[meter])
-+        fail($sformatf("latch probe: %s latched %0d core cycles after the strobe of its last words, %0d before",
-+                       meter_name(meter), offset, latch_offset[meter]));
-+    end
-+    if (next_latch[meter] >= 0 && next_latch[meter] != core_cycle)
-+      fail($sformatf("latch probe: %s latched in core cycle %0d, its reads were placed for cycle %0d",
-+                     meter_name(meter), core_cycle, next_latch[meter]));
-+    power = window_power(meter_epoch[meter], meter_windows[meter]);
-+    latch_times[meter].push_back(core_times[core_cycle % 64]);
-+    power_times[meter].push_back(core_times[(core_cycle - 3) % 64]);
-+    latch_powers[meter].push_back(power);
-+    latch_rots[meter].push_back(log_power(power) - 16'(noise_now[meter]));
-+    meter_windows[meter]++;
-+    end_strobe[meter] = -1;
-+    next_latch[meter] = -1;
-+  endfunction
-+
-+`ifndef BENCH_PORTS_ONLY
-+  always @(posedge dut.u_stage0.clk) core_rise = $realtime;
-+
-+  always @(negedge dut.u_stage0.clk) begin
-+    logic        ended [METERS];
-+    logic [15:0] rot [METERS];
-+    core_cycle++;
-+    core_times[core_cycle % 64] = core_rise;
-+
-+    // clk_axi_out is high in the half cycles that follow its rising edge
-+    if (clk_axi_out === 1'b1) begin
-+      map_edge  = axi_edges;
-+      map_cycle = core_cycle;
-+    end
-+
-+    if (probes_on) begin
-+      if (dut.u_stage0.nsp_strobe === 1'b1) strobe_seen();
-+      if (dut.u_stage0.res_in_valid === 1'b1) meter_word(0, dut.u_stage0.res_in_sync);
-+      if (dut.u_stage3.res_out_valid === 1'b1) meter_word(1, dut.u_stage3.res_out_sync);
-+      ended[0] = dut.u_meter_pre.window_ended;
-+      ended[1] = dut.u_meter_post.window_ended;
-+      rot[0]   = dut.u_meter_pre.rot;
-+      rot[1]   = dut.u_meter_post.rot;
-+      for (int meter = 0; meter < METERS; meter++) begin
-+        if (ended[meter] === 1'b1 && (last_ended[meter] !== 1'b1 || rot[meter] !== last_rot[meter]))
-+          latch_seen(meter);
-+        last_ended[meter] = ended[meter];
-+        last_rot[meter]   = rot[meter];
-+      end
-+    end
-+    -> probe_step;
-+  end
-+`endif
-+
-+  // ==========================================================================
 +  // Reads at chosen clk_axi edges
 +  // ==========================================================================
 +  // Each read of a train is accepted at the edge given, numbered as
 +  // axi_edges counts them. An edge of -1 takes the first edge at which the
 +  // slave accepts the read, raised at once. RREADY is high before RVALID
 +  // rises, so the reads of a train can follow each other every second edge.
++  // Each read is judged as soon as its data is in.
 +  int          train_edge [$];
 +  logic [11:0] train_address [$];
-+
-+  realtime     log_time [$];
-+  logic [11:0] log_address [$];
-+  logic [31:0] log_data [$];
-+  logic [1:0]  log_resp [$];
-+  int          log_edge [$];
 +
 +  task automatic train_add(int edge_number, logic [11:0] address);
 +    train_edge.push_back(edge_number);
@@ -411,7 +342,7 @@
 +    logic        ready, valid;
 +    logic [31:0] data;
 +    logic [1:0]  resp;
-+    int          waited;
++    int          taken_edge, waited;
 +    bit          broken;
 +    broken = 1'b0;
 +    for (int i = 0; i < train_edge.size(); i++) begin
@@ -438,6 +369,7 @@
 +        taken_at = $realtime;
 +        ready    = axi_arready;
 +        #(AXI_HOLD);
++        taken_edge = axi_edges;
 +        if (ready === 1'b1) break;
 +        waited++;
 +        if (train_edge[i] >= 0 || waited > 200) begin
@@ -450,7 +382,6 @@
 +      if (broken) break;
 +      axi_arvalid = 1'b0;
 +      r_owed      = 1'b1;
-+      log_edge.push_back(axi_edges);
 +
 +      // data phase
 +      @(posedge clk_axi_out);
@@ -463,14 +394,10 @@
 +      if (valid !== 1'b1) begin
 +        fail($sformatf("%s: RVALID %b in the cycle after the read of %s was accepted", what, valid,
 +                       register_name(train_address[i])));
-+        void'(log_edge.pop_back());
 +        broken = 1'b1;
 +        break;
 +      end
-+      log_time.push_back(taken_at);
-+      log_address.push_back(train_address[i]);
-+      log_data.push_back(data);
-+      log_resp.push_back(resp);
++      judge_read(train_address[i], data, resp, taken_at, taken_edge, what);
 +    end
 +    if (broken) axi_idle();
 +    train_edge.delete();
@@ -478,198 +405,169 @@
 +  endtask
 +
 +  // ==========================================================================
-+  // Judge of the logged reads
++  // Judge of the ROT and POWER reads
 +  // ==========================================================================
-+  // Replays the register rules of revision 02 (interface specification,
-+  // sections 9.2 to 9.4) over the logged reads in their order. A read sees
-+  // every latch before its edge. A read on the latch edge itself may return
-+  // either the old ROT with the old NEW or the new ROT with NEW = 1, and the
-+  // reads after it are judged on the value that it returned. P is latched
-+  // three core cycles before ROT. A core reset clears the meter, and an AXI
-+  // reset makes a latched ROT unread again.
-+  localparam realtime SAME_EDGE = 0.01;
++  // Each read is judged on its own data, in the order of the reads, by the
++  // register rules of revision 02 (interface specification, sections 9.2 to
++  // 9.4). The ROT field of a meter shows each window at most once, in order,
++  // and only between the bounds that the bench's own words give. The first
++  // read of a new ROT returns NEW = 1 and every later read of it NEW = 0,
++  // and a read on the latch edge itself may return either ROT.
++  function automatic logic [11:0] rot_address(int meter);
++    return (meter != 0) ? REG_ROT_POST : REG_ROT_PRE;
++  endfunction
 +
-+  int          returned_latch [METERS] = '{-1, -1};
-+  realtime     returned_at [METERS] = '{-1.0e9, -1.0e9};
-+  int          edge_reads = 0;
-+  int          edge_old [METERS] = '{0, 0};
-+  int          edge_new [METERS] = '{0, 0};
-+  int          judged = 0;
-+  int          pair_stage [METERS] = '{0, 0};
-+  int          pair_window [METERS];
-+  int          pair_power [METERS];
++  function automatic logic [11:0] power_address(int meter);
++    return (meter != 0) ? REG_POWER_POST : REG_POWER_PRE;
++  endfunction
 +
-+  function automatic realtime last_reset(bit axi_side, realtime at);
-+    realtime found;
-+    found = -1.0e9;
-+    if (axi_side) begin
-+      foreach (axi_reset_times[i]) if (axi_reset_times[i] < at && axi_reset_times[i] > found) found = axi_reset_times[i];
-+    end else begin
-+      foreach (core_reset_times[i]) if (core_reset_times[i] < at && core_reset_times[i] > found) found = core_reset_times[i];
++  function automatic int window_last_word(int meter, int window);
++    return WINDOW_WORDS * window - 1 + ((meter != 0) ? PIPE_WORDS : 0);
++  endfunction
++
++  // Windows of a meter that a read accepted at `at` may show and must show
++  function automatic void windows_by(int meter, realtime at, output int may, output int must);
++    realtime written;
++    may  = 0;
++    must = 0;
++    for (int window = 1; window <= window_rots[meter].size(); window++) begin
++      written = free_times[window_last_word(meter, window)];
++      if (at > written + LATCH_FROM * chip_period) may = window;
++      if (at > written + LATCH_TO * chip_period) must = window;
 +    end
-+    return found;
 +  endfunction
 +
-+  // Index of the last latch (or P latch) of a meter that a read at `at`
-+  // sees, or with `same_edge` also one on the read's own edge
-+  function automatic int seen_latch(int meter, bit power, realtime at, bit same_edge = 1'b0);
-+    realtime cleared;
-+    realtime latched;
-+    int      found;
-+    cleared = last_reset(1'b0, at);
-+    found = -1;
-+    for (int i = 0; i < latch_times[meter].size(); i++) begin
-+      latched = power ? power_times[meter][i] : latch_times[meter][i];
-+      if (latched < at + (same_edge ? SAME_EDGE : -SAME_EDGE) && latched > cleared) found = i;
-+    end
-+    return found;
++  // ROT register as a read returns it with window `window` (0 for none)
++  function automatic logic [31:0] rot_register(int meter, int window);
++    if (window <= 0) return '0;
++    return {1'b1, window != rot_returned[meter], 14'd0, window_rots[meter][window - 1]};
 +  endfunction
 +
-+  // ROT register as a read returns it with latch `index` (-1 for none)
-+  function automatic logic [31:0] rot_value(int meter, int index, realtime at);
-+    bit unread;
-+    if (index < 0) return '0;
-+    unread = !(returned_latch[meter] == index && returned_at[meter] > last_reset(1'b1, at));
-+    return {1'b1, unread, 14'd0, latch_rots[meter][index]};
++  function automatic logic [31:0] power_register(int window);
++    return (window <= 0) ? '0 : 32'(window_powers[window - 1]);
 +  endfunction
 +
-+  task automatic judge_reads(string what);
-+    realtime     at;
-+    logic [11:0] address;
-+    logic [31:0] seen, expected, on_edge;
-+    logic [1:0]  resp, expected_resp;
-+    int          meter, index, latest;
-+    string       choices;
-+    for (int i = 0; i < log_time.size(); i++) begin
-+      at       = log_time[i];
-+      address  = log_address[i];
-+      seen     = log_data[i];
-+      resp     = log_resp[i];
-+      expected_resp = OKAY;
-+      meter = (address == REG_ROT_POST || address == REG_POWER_POST) ? 1 : 0;
-+      index = -1;
-+      choices = "";
-+      case (address)
-+        REG_ROT_PRE, REG_ROT_POST: begin
-+          index    = seen_latch(meter, 1'b0, at);
-+          expected = rot_value(meter, index, at);
-+          latest   = seen_latch(meter, 1'b0, at, 1'b1);
-+          if (latest != index) begin
-+            edge_reads++;
-+            on_edge = rot_value(meter, latest, at);
-+            if (seen === on_edge && seen[30] === 1'b1) begin
-+              index    = latest;
-+              expected = on_edge;
-+              edge_new[meter]++;
-+            end else if (seen === expected) begin
-+              edge_old[meter]++;
-+            end else begin
-+              choices = $sformatf(" or, on this latch edge, %08h", on_edge);
-+            end
++  function automatic void judge_read(logic [11:0] address, logic [31:0] seen, logic [1:0] resp,
++                                     realtime at, int edge_number, string what);
++    int          meter, may, must, lowest, shown;
++    logic [31:0] expected;
++    logic [1:0]  expected_resp;
++    string       bounds;
++    meter = (address == REG_ROT_POST || address == REG_POWER_POST) ? 1 : 0;
++    windows_by(meter, at, may, must);
++    expected      = '0;
++    expected_resp = OKAY;
++    shown  = -1;
++    bounds = "";
++    case (address)
++      REG_ROT_PRE, REG_ROT_POST: begin
++        lowest = (must > rot_shown[meter]) ? must : rot_shown[meter];
++        if (seen[31] === 1'b0 && lowest == 0) shown = 0;
++        if (seen[31] === 1'b1)
++          for (int window = (lowest > 1) ? lowest : 1; window <= may && shown < 0; window++)
++            if (seen[15:0] === window_rots[meter][window - 1]) shown = window;
++        expected = rot_register(meter, (shown < 0) ? lowest : shown);
++        if (shown < 0) begin
++          bounds = $sformatf(" (window %0d to %0d, %0d shown before)", lowest, may, rot_shown[meter]);
++          for (int window = 1; window <= window_rots[meter].size(); window++)
++            if (seen[31] === 1'b1 && seen[15:0] === window_rots[meter][window - 1])
++              bounds = {bounds, $sformatf(", the ROT of window %0d", window)};
++        end
++
++        // ROT, POWER, ROT: a second ROT of the same window with NEW = 0
++        // vouches for the P
++        if (pair_stage[meter] == 2 && seen[30] === 1'b0 && shown >= 0 && shown == pair_window[meter]) begin
++          pairs_judged++;
++          if (pair_power[meter] !== power_register(pair_window[meter]))
++            fail($sformatf("%s: ROT, POWER, ROT of %s read NEW 0 at %0.3f ns, but %s %0d is not the P of the window of the first ROT (%0d)",
++                           what, meter_name(meter), at, register_name(power_address(meter)), pair_power[meter],
++                           power_register(pair_window[meter])));
++        end
++        pair_stage[meter]  = (shown >= 0) ? 1 : 0;
++        pair_window[meter] = shown;
++
++        if (shown >= 0) begin
++          if (shown == rot_shown[meter] + 1 && edge_number - rot_edge[meter] == 2) begin
++            bracketed[meter]++;
++            bracket_edges[edge_number % 2]++;
 +          end
-+          returned_latch[meter] = index;
-+          returned_at[meter]    = at;
++          rot_shown[meter] = shown;
++          if (shown > 0) rot_returned[meter] = shown;
 +        end
-+        // Revision 02 leaves POWER as it was and does not say which P a read
-+        // on the edge of the P latch returns, so either is taken.
-+        REG_POWER_PRE, REG_POWER_POST: begin
-+          index = seen_latch(meter, 1'b1, at);
-+          expected = index < 0 ? '0 : 32'(latch_powers[meter][index]);
-+          if (seen !== expected && seen_latch(meter, 1'b1, at, 1'b1) != index) begin
-+            index = seen_latch(meter, 1'b1, at, 1'b1);
-+            expected = 32'(latch_powers[meter][index]);
-+          end
-+        end
-+        REG_ID: expected = ID_VALUE;
-+        default: begin
-+          expected      = '0;
-+          expected_resp = address[1:0] != 2'b00 ? SLVERR : OKAY;
-+        end
-+      endcase
-+      judged++;
-+      if (address[1:0] == 2'b00 && !(address inside {REG_ROT_PRE, REG_ROT_POST, REG_POWER_PRE,
-+                                                     REG_POWER_POST, REG_ID})) begin
-+        fail($sformatf("%s: no rule to judge a read of %s", what, register_name(address)));
-+      end else if (seen !== expected || resp !== expected_resp) begin
-+        fail($sformatf("%s: read of %s accepted at %0.3f ns (clk_axi edge %0d) gave %08h/%b, expected %08h/%b%s%s",
-+                       what, register_name(address), at, log_edge[i], seen, resp, expected, expected_resp, choices,
-+                       read_mismatch(address, seen, expected, '1)));
++        rot_edge[meter] = edge_number;
 +      end
 +
-+      // A read order of ROT, POWER, ROT whose second ROT reads NEW = 0 must
-+      // give one window's ROT and P.
-+      if (address == REG_ROT_PRE || address == REG_ROT_POST) begin
-+        if (pair_stage[meter] == 2 && seen[31] === 1'b1 && seen[30] === 1'b0 &&
-+            pair_power[meter] !== (pair_window[meter] < 0 ? 0 : latch_powers[meter][pair_window[meter]]))
-+          fail($sformatf("%s: ROT, POWER, ROT of %s read NEW 0 at %0.3f ns, but %s %0d is not the P of the window of the first ROT (%0d)",
-+                         what, meter_name(meter), at, (meter != 0) ? "POWER_POST" : "POWER_PRE", pair_power[meter],
-+                         pair_window[meter] < 0 ? 0 : latch_powers[meter][pair_window[meter]]));
-+        pair_stage[meter]  = 1;
-+        pair_window[meter] = seen === expected ? index : -2;
-+      end else if ((address == REG_POWER_PRE || address == REG_POWER_POST) && pair_stage[meter] == 1 &&
-+                   pair_window[meter] != -2) begin
-+        pair_stage[meter] = 2;
-+        pair_power[meter] = int'(seen);
-+      end else if (address == REG_POWER_PRE || address == REG_POWER_POST) begin
-+        pair_stage[meter] = 0;
++      // P is latched three core cycles before ROT, well inside the bounds
++      REG_POWER_PRE, REG_POWER_POST: begin
++        lowest = (must > power_shown[meter]) ? must : power_shown[meter];
++        if (seen === 32'd0 && lowest == 0) shown = 0;
++        for (int window = (lowest > 1) ? lowest : 1; window <= may && shown < 0; window++)
++          if (seen === power_register(window)) shown = window;
++        expected = power_register((shown < 0) ? lowest : shown);
++        if (shown < 0) bounds = $sformatf(" (window %0d to %0d, %0d shown before)", lowest, may, power_shown[meter]);
++        else power_shown[meter] = shown;
++        if (pair_stage[meter] == 1) begin
++          pair_stage[meter] = 2;
++          pair_power[meter] = seen;
++        end else begin
++          pair_stage[meter] = 0;
++        end
 +      end
-+    end
-+    log_time.delete();
-+    log_address.delete();
-+    log_data.delete();
-+    log_resp.delete();
-+    log_edge.delete();
-+  endtask
++
++      REG_ID: expected = ID_VALUE;
++      default: begin
++        if (address[1:0] != 2'b00) expected_resp = SLVERR;
++        else fail($sformatf("%s: no rule to judge a read of %s", what, register_name(address)));
++      end
++    endcase
++    reads_judged++;
++    if (seen !== expected || resp !== expected_resp)
++      fail($sformatf("%s: read of %s accepted at %0.3f ns (clk_axi edge %0d) gave %08h/%b, expected %08h/%b%s%s",
++                     what, register_name(address), at, edge_number, seen, resp, expected, expected_resp, bounds,
++                     read_mismatch(address, seen, expected, '1)));
++  endfunction
 +
 +  // ==========================================================================
 +  // ROT runs: common steps
 +  // ==========================================================================
-+  task automatic needs_probes();
-+`ifdef BENCH_PORTS_ONLY
-+    fail($sformatf("run %s places reads with the latch probes, which this build leaves out", test_name));
-+    finish_run();
-+`endif
-+  endtask
-+
 +  task automatic write_noise(int meter, logic [12:0] value, string what);
 +    expect_write((meter != 0) ? REG_NOISE_POST : REG_NOISE_PRE, 32'(value), OKAY, what);
 +    noise_now[meter] = value;
 +  endtask
 +
 +  task automatic rot_setup(logic [12:0] noise_pre, logic [12:0] noise_post);
-+    core_reset_times.delete();
-+    axi_reset_times.delete();
-+    for (int meter = 0; meter < METERS; meter++) begin
-+      latch_times[meter].delete();
-+      power_times[meter].delete();
-+      latch_rots[meter].delete();
-+      latch_powers[meter].delete();
-+      latch_offset[meter]    = -1;
-+      returned_latch[meter]  = -1;
-+      returned_at[meter]     = -1.0e9;
-+      edge_old[meter]        = 0;
-+      edge_new[meter]        = 0;
-+      pair_stage[meter]      = 0;
-+    end
-+    edge_reads = 0;
 +    meters_cleared();
++    read_state_cleared();
++    rot_edge      = '{-1, -1};
++    bracketed     = '{0, 0};
++    bracket_edges = '{0, 0};
++    reads_judged  = 0;
++    pairs_judged  = 0;
 +    write_noise(0, noise_pre, "ROT setup");
 +    write_noise(1, noise_post, "ROT setup");
-+    probes_on  = 1'b1;
 +    free_epoch = -1;
 +    free_start();
 +  endtask
 +
-+  task automatic wait_latch(int meter, int windows, string what);
++  task automatic wait_window_words(int meter, int window, string what);
 +    realtime start;
 +    start = $realtime;
-+    while (meter_windows[meter] < windows) begin
-+      @(probe_step);
-+      if ($realtime - start > 1200.0 * chip_period) begin
-+        fail($sformatf("%s: %s latched fewer than %0d windows within 1,200 chips", what, meter_name(meter), windows));
++    while (window_rots[meter].size() < window) begin
++      @(posedge clk_mdmn);
++      if ($realtime - start > 2200.0 * chip_period) begin
++        fail($sformatf("%s: the last word of window %0d of %s not sent within 2,200 chips", what, window,
++                       meter_name(meter)));
 +        finish_run();
 +      end
 +    end
++  endtask
++
++  // Waits until window `window` of a meter must have latched
++  task automatic wait_window(int meter, int window, string what);
++    realtime latched;
++    wait_window_words(meter, window, what);
++    latched = free_times[window_last_word(meter, window)] + LATCH_TO * chip_period;
++    if ($realtime < latched) #(latched - $realtime);
 +  endtask
 +
 +  task automatic check_rot_status(string what);
@@ -680,107 +578,78 @@
 +                     what, status));
 +  endtask
 +
-+  task automatic report_latches(string what);
-+    $display("%s: %0d reads judged; latches seen: ROT_PRE %0d, ROT_POST %0d; latch %0d and %0d core cycles after the strobe",
-+             what, judged, latch_times[0].size(), latch_times[1].size(), latch_offset[0], latch_offset[1]);
-+    $display("%s: %0d ROT reads on a latch edge; old pair: ROT_PRE %0d, ROT_POST %0d; new ROT with NEW = 1: ROT_PRE %0d, ROT_POST %0d",
-+             what, edge_reads, edge_old[0], edge_old[1], edge_new[0], edge_new[1]);
-+  endtask
-+
-+  // Waits for the next latch whose cycle the probes foresee, and gives its
-+  // meter, the edge B at or before it (the last edge whose read may return
-+  // the old ROT) and its phase: 0 when the latch falls on an edge of clk_axi,
-+  // which is then B.
-+  int taken_latch [METERS] = '{-1, -1};
-+
-+  task automatic wait_plan(string what, output int meter, output int edge_before, output int phase);
-+    realtime start;
-+    start = $realtime;
-+    forever begin
-+      @(probe_step);
-+      for (int candidate = 0; candidate < METERS; candidate++)
-+        if (next_latch[candidate] >= 0 && next_latch[candidate] != taken_latch[candidate]) begin
-+          meter = candidate;
-+          taken_latch[meter] = next_latch[meter];
-+          phase = (next_latch[meter] - map_cycle) % 2;
-+          edge_before = map_edge + (next_latch[meter] - phase - map_cycle) / 2;
-+          return;
-+        end
-+      if ($realtime - start > 2200.0 * chip_period) begin
-+        fail($sformatf("%s: no meter latch foreseen within 2,200 chips", what));
-+        finish_run();
-+      end
-+    end
++  task automatic report_reads(string what);
++    $display("%s: %0d reads judged, %0d ROT, POWER, ROT orders closed by NEW = 0", what, reads_judged, pairs_judged);
++    if (bracketed[0] + bracketed[1] > 0)
++      $display("%s: windows bracketed by ROT reads 2 clk_axi cycles apart: ROT_PRE %0d, ROT_POST %0d; first reads of the new ROT at even clk_axi_out edges %0d, odd %0d",
++               what, bracketed[0], bracketed[1], bracket_edges[0], bracket_edges[1]);
 +  endtask
 +
 +  // ==========================================================================
-+  // rot_latch and rot_pair: reads placed against the latch
++  // rot_latch and rot_pair: reads around each window end
 +  // ==========================================================================
-+  // clk_mdmn runs 0.5% fast, so that periods of 95 core cycles move the latch
-+  // between the two phases of clk_axi.
++  // clk_mdmn runs 0.5% fast, so that periods of 95 core cycles move each
++  // latch against clk_axi from window to window. The reads of a train run
++  // back to back from before the first bound to after the second, and each
++  // train starts one clk_axi_out edge later than the one before it.
 +  //
-+  // rot_latch (finding 1): three reads of the meter's ROT at the edges
-+  // B - 1, B + 1 and B + 3 (variant 0) or B, B + 2 and B + 4 (variant 1),
-+  // until both variants have met both phases. A read before B returns the
-+  // old ROT and NEW. At phase 1 the read at B does too, the next one returns
-+  // the new ROT with NEW = 1 and the last one NEW = 0. At phase 0 the read at
-+  // B may return the new ROT with NEW = 1 instead, and the reads after it
-+  // follow from the value it gave.
++  // rot_latch (finding 1): ROT alone, every second edge, so that each window
++  // is bracketed by two reads 2 clk_axi cycles apart, on even edges in one
++  // train and on odd edges in the next.
 +  //
-+  // rot_pair: nine reads that alternate between the meter's ROT
-+  // and POWER every second edge from B - 6 + shift, with shifts 0 to 3, so
-+  // that the reads fall on every edge around both latches (P is latched
-+  // three core cycles before ROT).
-+  //
-+  // Both runs fail when no ROT read fell on a latch edge.
-+  task automatic run_rot_placed();
-+    bit       pair;
-+    bit [3:0] done;
-+    bit [1:0] phases;
-+    int       meter, edge_before, phase, variant, first, reads, turns;
-+    string    what;
-+    needs_probes();
-+    pair = test_name == "rot_pair";
++  // rot_pair: ROT and POWER in turn, with ROT on each of the four edges
++  // modulo 4 in turn, so that the reads fall on every edge around both
++  // latches.
++  task automatic run_rot_trains();
++    bit      pair;
++    int      trains, meter, spacing, reads, first;
++    int      next_window [METERS];
++    realtime written, from, to;
++    string   what;
++    pair   = test_name == "rot_pair";
++    trains = pair ? 6 : 8;
 +    mdmn_period = mdmn_period / 1.005;
-+    set_watchdog(9000.0 * chip_period + 200000.0);
++    set_watchdog(6000.0 * chip_period + 200000.0);
 +    power_up();
 +    rot_setup(pair ? 13'h0D00 : 13'h0E00, pair ? 13'h0B40 : 13'h0C80);
-+    done   = '0;
-+    phases = '0;
-+    turns  = 0;
-+    while (turns < (pair ? 10 : 14) && !(pair ? turns >= 4 && phases == 2'b11 : done == 4'hF)) begin
-+      wait_plan(test_name, meter, edge_before, phase);
-+      phases[phase] = 1'b1;
-+      if (pair) begin
-+        first = edge_before - 6 + turns % 4;
-+        reads = 9;
-+        what  = $sformatf("rot_pair (ROT, POWER, ROT order), %s latch at clk_axi phase %0d, first ROT at edge B - %0d",
-+                          meter_name(meter), phase, 6 - turns % 4);
-+      end else begin
-+        variant = done[2 * phase] ? 1 : 0;
-+        if (done[2 * phase] && done[2 * phase + 1]) variant = turns % 2;
-+        first = edge_before - 1 + variant;
-+        reads = 3;
-+        what  = $sformatf("rot_latch (finding 1), %s latch at clk_axi phase %0d, reads at edges ", meter_name(meter), phase);
-+        if (variant != 0) what = {what, "B, B + 2, B + 4"};
-+        else what = {what, "B - 1, B + 1, B + 3"};
-+        done[2 * phase + variant] = 1'b1;
-+      end
++    next_window = '{1, 1};
++
++    spacing = pair ? 4 : 2;
++    for (int train = 0; train < trains; train++) begin
++      // next window end of either meter
++      meter = (window_last_word(0, next_window[0]) < window_last_word(1, next_window[1])) ? 0 : 1;
++      what  = $sformatf("%s, window %0d of %s", pair ? "rot_pair (ROT, POWER, ROT order)" : "rot_latch (finding 1)",
++                        next_window[meter], meter_name(meter));
++      wait_window_words(meter, next_window[meter], what);
++      written = free_times[window_last_word(meter, next_window[meter])];
++      from    = written + LATCH_FROM * chip_period;
++      to      = written + LATCH_TO * chip_period;
++
++      // Reads from just before the first bound, in an odd count so that a
++      // ROT read comes last
++      if ($realtime < from - 16.0 * core_period) #(from - 16.0 * core_period - $realtime);
++      @(posedge clk_axi_out);
++      #(AXI_HOLD);
++      first = axi_edges + 1;
++      first = first + (train - first % spacing + spacing) % spacing;
++      reads = ($rtoi((to - $realtime) / (4.0 * core_period)) + 4) | 1;
 +      for (int read = 0; read < reads; read++)
-+        train_add(first + 2 * read, (read % 2 != 0 && pair) ? ((meter != 0) ? REG_POWER_POST : REG_POWER_PRE)
-+                                                            : ((meter != 0) ? REG_ROT_POST : REG_ROT_PRE));
++        train_add(first + 2 * read, (pair && read % 2 != 0) ? power_address(meter) : rot_address(meter));
 +      train_run(what);
-+      judge_reads(what);
-+      $display("%s: placed", what);
-+      turns++;
++      if (rot_shown[meter] != next_window[meter])
++        fail($sformatf("%s: the reads ended on window %0d", what, rot_shown[meter]));
++      next_window[meter]++;
 +    end
-+    if (pair && phases != 2'b11)
-+      fail($sformatf("rot_pair (ROT, POWER, ROT order): latches at clk_axi phase %0d only in %0d latches", phases[1], turns));
-+    if (!pair && done != 4'hF)
-+      fail($sformatf("rot_latch (finding 1): phases and variants met %b of 1111 in %0d latches", done, turns));
-+    if (edge_reads == 0) fail($sformatf("%s: no ROT read fell on a latch edge in %0d latches", test_name, turns));
++
++    if (!pair && bracketed[0] + bracketed[1] != trains)
++      fail($sformatf("rot_latch (finding 1): %0d of %0d windows bracketed by reads 2 clk_axi cycles apart",
++                     bracketed[0] + bracketed[1], trains));
++    if (!pair && (bracket_edges[0] == 0 || bracket_edges[1] == 0))
++      fail("rot_latch (finding 1): the first reads of a new ROT fell on one parity of clk_axi_out edges only");
++    if (pair && pairs_judged < trains)
++      fail($sformatf("rot_pair (ROT, POWER, ROT order): %0d orders closed by NEW = 0 in %0d windows", pairs_judged, trains));
 +    check_rot_status(test_name);
-+    report_latches(test_name);
++    report_reads(test_name);
 +  endtask
 +
 +  // ==========================================================================
@@ -811,8 +680,8 @@
 +  logic [47:0] step_reads [$];
 +  string       step_what [$];
 +
-+  // A step waits for window `windows` of `meter` to latch (none for a
-+  // meter of -1), then reads, or asserts resets and reads in the first
++  // A step waits until window `windows` of `meter` must have latched (none
++  // for a meter of -1), then reads, or asserts resets and reads in the first
 +  // cycle after them.
 +  function automatic void step(int kind, int meter, int windows, bit [4:0] resets, string what,
 +                               logic [11:0] first = NO_READ, logic [11:0] second = NO_READ,
@@ -862,8 +731,12 @@
 +    bit          core_side;
 +    logic [47:0] reads;
 +    string       what;
-+    needs_probes();
 +    step_kind.delete();
++    step_meter.delete();
++    step_windows.delete();
++    step_resets.delete();
++    step_reads.delete();
++    step_what.delete();
 +    if (test_name == "rot_resets") plan_rot_resets();
 +    else plan_rot_resets_together();
 +    set_watchdog(9000.0 * chip_period + 400000.0);
@@ -875,10 +748,7 @@
 +      resets = step_resets[index];
 +      reads  = step_reads[index];
 +      what   = step_what[index];
-+      if (step_meter[index] >= 0) begin
-+        wait_latch(step_meter[index], step_windows[index], what);
-+        repeat (6) @(probe_step);
-+      end
++      if (step_meter[index] >= 0) wait_window(step_meter[index], step_windows[index], what);
 +      for (int read = 0; read < 4; read++)
 +        if (reads[12 * read +: 12] != NO_READ) train_add(-1, reads[12 * read +: 12]);
 +
@@ -913,7 +783,6 @@
 +        STEP_NOISE: expect_read(REG_NOISE_PRE, 32'h0, 32'h1FFF, OKAY, what);
 +        default: fail($sformatf("%s: no step of kind %0d", what, step_kind[index]));
 +      endcase
-+      judge_reads(what);
 +
 +      if (step_kind[index] == STEP_RESET && core_side) begin
 +        #(16.0 * mdmn_period);
@@ -921,7 +790,7 @@
 +      end
 +    end
 +    check_rot_status(test_name);
-+    report_latches(test_name);
++    report_reads(test_name);
 +  endtask
 +
 +  // ==========================================================================
@@ -939,49 +808,116 @@
 +    expect_read(REG_ID, ID_VALUE, '1, OKAY, "revision_id (finding 4), after rst_core_n");
 +  endtask
 +
-+  // The runs of revision 02 go in a process of their own, which keeps each
++  // The tests of revision 02 go in a process of their own, which keeps each
 +  // process of a compiled build a moderate size.
-+  event revision_run_start;
-+  event revision_run_done;
++  bit revision_busy = 1'b0;
 +
 +  initial forever begin
-+    @(revision_run_start);
++    wait (revision_busy);
 +    case (test_name)
-+      "rot_latch", "rot_pair":              run_rot_placed();
++      "rot_latch", "rot_pair":              run_rot_trains();
 +      "rot_resets", "rot_resets_together":  run_rot_steps();
 +      default:                              run_revision_id();
 +    endcase
-+    -> revision_run_done;
++    revision_busy = 1'b0;
 +  end
 +
 +  // ==========================================================================
    // Run selection
    // ==========================================================================
++  // A run carries one test or several joined by '+', which follow each
++  // other, each from a power-up of its own.
++  string run_tests [$];
++  string case_given = "";
++
++  // Stops the traffic of a test and puts back what a test may change, so
++  // that the next one starts as it would in a run of its own.
++  task automatic end_test();
++    take_axi();
++    est_run = 1'b0;
++    wait_est_idle(64.0 * chip_period, $sformatf("end of test %s", test_name));
++    smp_run            = 1'b0;
++    free_run           = 1'b0;
++    res_enable         = 1'b0;
++    sym_enable         = 1'b0;
++    axi_read_lag       = 0;
++    sync_latency_check = 1'b1;
++    mdmn_period        = ref_period / 2.0;
++    mdms_period        = ref_period / 2.0;
++    #(8.0 * ref_period);
++  endtask
++
    initial begin
++    int start;
      #0.5;
-     if (case_name == "") begin
+-    if (case_name == "") begin
++    case_given = case_name;
++    start = 0;
++    for (int i = 0; i <= test_name.len(); i++)
++      if (i == test_name.len() || test_name[i] == "+") begin
++        run_tests.push_back(test_name.substr(start, i - 1));
++        start = i + 1;
++      end
++
++    foreach (run_tests[index]) begin
++      if (index > 0) end_test();
++      test_name = run_tests[index];
++      case_name = case_given;
++      if (case_name == "") begin
++        case (test_name)
++          "resets_alone", "reset_edges", "reset_sweep", "rate", "shift", "rot_latch", "rot_pair",
++          "rot_resets", "rot_resets_together", "revision_id": case_name = "workload";
++          default: case_name = test_name;
++        endcase
++      end
++      $display("run %s (test %0d of %0d), case %s, clk_ref %0.3f ns", test_name, index + 1, run_tests.size(),
++               case_name, ref_period);
        case (test_name)
 -        "resets_alone", "reset_edges", "reset_sweep", "rate", "shift": case_name = "workload";
-+        "resets_alone", "reset_edges", "reset_sweep", "rate", "shift", "rot_latch", "rot_pair",
-+        "rot_resets", "rot_resets_together", "revision_id": case_name = "workload";
-         default: case_name = test_name;
+-        default: case_name = test_name;
++        "workload", "delay_extremes", "delay_jump", "partial_update", "late_commit", "axi", "rot_flag":
++          run_model_case();
++        "commit": begin
++          run_model_case();
++          stop_traffic();
++
++          // clk_mdmn 0.5% fast, so that periods of 95 cycles mix with those of 96
++          case_name = "early_commit";
++          mdmn_period = mdmn_period / 1.005;
++          run_model_case();
++        end
++        "resets_alone": run_resets_alone();
++        "reset_edges":  run_reset_edges();
++        "reset_sweep":  run_reset_sweep();
++        "shift":        run_shift();
++        "rate":         run_rate();
++        "rot_latch", "rot_pair", "rot_resets", "rot_resets_together", "revision_id": begin
++          revision_busy = 1'b1;
++          wait (!revision_busy);
++        end
++        default:        fail($sformatf("unknown test %s", test_name));
        endcase
      end
-     $display("run %s, case %s, clk_ref %0.3f ns", test_name, case_name, ref_period);
-     case (test_name)
+-    $display("run %s, case %s, clk_ref %0.3f ns", test_name, case_name, ref_period);
+-    case (test_name)
 -      "workload", "delay_extremes", "delay_jump", "partial_update", "late_commit", "axi":
-+      "workload", "delay_extremes", "delay_jump", "partial_update", "late_commit", "axi", "rot_flag":
-         run_model_case();
-       "commit": begin
-         run_model_case();
-@@ -1809,6 +2655,10 @@
-       "reset_sweep":  run_reset_sweep();
-       "shift":        run_shift();
-       "rate":         run_rate();
-+      "rot_latch", "rot_pair", "rot_resets", "rot_resets_together", "revision_id": begin
-+        -> revision_run_start;
-+        @(revision_run_done);
-+      end
-       default:        fail($sformatf("unknown run %s", test_name));
-     endcase
+-        run_model_case();
+-      "commit": begin
+-        run_model_case();
+-        stop_traffic();
+-
+-        // clk_mdmn 0.5% fast, so that periods of 95 cycles mix with those of 96
+-        case_name = "early_commit";
+-        mdmn_period = mdmn_period / 1.005;
+-        run_model_case();
+-      end
+-      "resets_alone": run_resets_alone();
+-      "reset_edges":  run_reset_edges();
+-      "reset_sweep":  run_reset_sweep();
+-      "shift":        run_shift();
+-      "rate":         run_rate();
+-      default:        fail($sformatf("unknown run %s", test_name));
+-    endcase
      report_phase();
+     finish_run();
+   end
