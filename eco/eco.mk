@@ -152,8 +152,13 @@ ECO_HANDOFF_VIEWS := handoff/revision02
 eco-handoff: eco-finish $(ECO_BUILD)/parasitics/slow.spef
 	$(MAKE) handoff-files HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP=$(ECO_BUILD)
 
+# The committed manifest also says which views equal release 1.3's.
 eco-handoff-commit:
 	$(MAKE) handoff-commit HANDOFF=$(ECO_HANDOFF) HANDOFF_VIEWS=$(ECO_HANDOFF_VIEWS)
+	awk 'NR == FNR {if (!/^#/) before[$$2] = $$1; next} !/^#/ {state[$$2 in before && before[$$2] == $$1 ? "equal" : "changed"] = \
+	  state[$$2 in before && before[$$2] == $$1 ? "equal" : "changed"] " " $$2} \
+	  END {print "# equal to release 1.3 (handoff/views/MANIFEST):" state["equal"]; print "# changed:" state["changed"]}' \
+	  handoff/views/MANIFEST $(ECO_HANDOFF)/MANIFEST | fold -w 100 -s | sed '2,$$s/^\([^#]\)/#   \1/' >> $(ECO_HANDOFF_VIEWS)/MANIFEST
 
 # ----------------------------------------------------------------------------
 # The project's own checks on the changed top
@@ -284,3 +289,14 @@ eco-negative:
 	  --allowed $(filter-out 30/0,$(ECO_GDS_LAYERS)) --threads 4 > $(ECO_NEGATIVE)/masks.log 2>&1
 	grep -q 'MASK-FAULT layers differ outside the allowed: 30/0' $(ECO_NEGATIVE)/masks.log \
 	  && echo "failed as expected: MASK-FAULT 30/0"
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+# New drawing of Metal1 to Metal3, Via1 and Via2 in red over the unchanged
+# drawing in grey, in the west column between the clusters west_02 and
+# west_03.
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.gds
+	$(PYTHON_EXE) flow/eco_picture.py --before $(ECO_START_GDS) --after $(ECO_BUILD)/final.gds --top monowai_sic \
+	  --box 120 500 490 700 --layers 8/0 10/0 30/0 19/0 29/0 --out $(ECO_BUILD)/change.png --width 1400
