@@ -293,10 +293,13 @@ eco-negative:
 # ----------------------------------------------------------------------------
 # Picture of the change
 # ----------------------------------------------------------------------------
-# New drawing of Metal1 to Metal3, Via1 and Via2 in red over the unchanged
-# drawing in grey, in the west column between the clusters west_02 and
-# west_03.
+# The routed top, and the new drawing of Metal1 to Metal3, Via1 and Via2 in
+# red over the unchanged drawing in grey, in the west column between the
+# clusters west_02 and west_03.
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/final.gds
+	$(eco_env) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_WIDTH=1000 PICTURE=$(ECO_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(ECO_BUILD)/logs/picture_final.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/logs/picture_final.log; false)
 	$(PYTHON_EXE) flow/eco_picture.py --before $(ECO_START_GDS) --after $(ECO_BUILD)/final.gds --top monowai_sic \
 	  --box 120 500 490 700 --layers 8/0 10/0 30/0 19/0 29/0 --out $(ECO_BUILD)/change.png --width 1400
