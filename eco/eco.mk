@@ -144,12 +144,13 @@ eco-timing: $(ECO_BUILD)/timing.txt
 # ----------------------------------------------------------------------------
 # Hand-off views of release 1.4
 # ----------------------------------------------------------------------------
-# The changed top with release 1.3's partition
+# The changed top with release 1.3's partition. The patched sources and
+# their synthesis come first, since the ECO's sign-off reads them.
 ECO_HANDOFF       := build/handoff_eco
 ECO_HANDOFF_VIEWS := handoff/revision02
 
 .PHONY: eco-handoff eco-handoff-commit
-eco-handoff: eco-finish $(ECO_BUILD)/parasitics/slow.spef
+eco-handoff: eco-synth eco-finish $(ECO_BUILD)/parasitics/slow.spef
 	$(MAKE) handoff-files HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP=$(ECO_BUILD)
 
 # The committed manifest also says which views equal release 1.3's.
