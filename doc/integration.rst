@@ -10,8 +10,9 @@ two copies, one for each carrier, between the searcher to the north and the
 channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
 ``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``. The
-partition of the views below is signed off (run 43). The top's mutant bar
-stays open (section 13), so the top is not signed off. The run of each
+partition of the views below is signed off (runs 43 and 56). The top's
+mutant bar stays open (section 13), in release 1.3 and in release 1.4
+(section 12), so the top is not signed off. The run of each
 figure below is listed in runs/runs.rst.
 
 2 Hand-off views

@@ -1,5 +1,5 @@
 =====================================================
-Runs 49 to 56: metal revision 02 of the top on spares
+Runs 49 to 57: metal revision 02 of the top on spares
 =====================================================
 
 1 Change
@@ -125,14 +125,13 @@ Density over the die moved by less than 0.1 point on each changed layer
 ==================
 
 Release 1.3's top and the ECO top are compared below, with the sign-off's
-slack of run 46 (release 1.3) and run 51 (the ECO layout, whose GDS and DEF
-equal those of run 55), in ns.
+slack of both in the clean checkout of cedb0b4 (run 56), in ns.
 
 ======  ======  ==========  ==========  ==========  ==========
 Mode    Corner  Setup 1.3   Setup 1.4   Hold 1.3    Hold 1.4
 ======  ======  ==========  ==========  ==========  ==========
 func    slow    0.297       0.297       0.330       0.260
-func    typ     1.889       1.889       0.199       0.139
+func    typ     1.889       1.889       0.198       0.139
 func    fast    2.567       2.567       0.119       0.070
 shift   slow    7.432       7.431       0.283       0.174
 shift   typ     7.845       7.844       0.189       0.135
@@ -150,6 +149,7 @@ core insertion, slow             4.477 ns         4.478 ns
 core skew, slow                  0.719 ns         0.719 ns
 clk_axi_out to AXI registers     0.231 / 0.100    0.231 / 0.100
 top core sinks                   2,120            2,124
+clock slew at registers, typ     72.1 ps          103.4 ps
 hold cells                       692              692
 cells, spares and ties in        22,414           22,414
 spares free / in use             288 / 0          261 / 27
@@ -183,4 +183,45 @@ had been placed by probes of the meters. The bench now folds its new tests
 into the AXI, reset and rate runs, 12 runs in all, places those reads from
 its own word times and judges them from the AXI data alone. Design, bench,
 coverage (99.79% of lines, 98.57% of branches) and gatesim then passed, the
-runs taking 24.6 s together in Verilator.
+runs taking 24.6 s together in Verilator (run 55, at 152839d). The mutants
+of run 55 were the frozen top's 30 and 20, and the same five survivors were
+left undecided, so the ECO's configuration carries the frozen top's 'tool:'
+row with its figure, 24 of 30 caught.
+
+6 make signoff in a clean checkout (run 56)
+===========================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of cedb0b4
+in 2 h 2 min. It rebuilt release 1.3 to its MANIFEST's checksums but for the
+SPEF date lines and the integration notes, made the ECO to the same GDS and
+DEF as the working build, and ran the sign-off on each level::
+
+    SIGNOFF PASS sic_stage: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN monowai_sic (not signed off): 30 passed; open: mutants
+    SIGNOFF FAIL monowai_sic_eco (not signed off): 19 passed; failed: design, bench, coverage, gatesim, size, equiv, rtl, macros, power, ir, levels, goals
+            error run: files.synth: there is no file build/monowai_sic_eco/synth.v
+            fail files: 31 named files do not exist: build/eco/src/rtl/common/sic_clock_buffer.sv, ...
+
+The layout needs neither the patched sources nor their synthesis, so the
+target had built neither. Commit f214882 makes ``make eco-handoff`` build
+them. In the same checkout, pulled to f214882, ``make eco-synth`` built
+them and the changed top's whole run was made again with ``--record``, on
+the same layout::
+
+    SIGNOFF OPEN monowai_sic_eco (not signed off): 31 passed; open: mutants; not applicable: faults, record
+    OPEN  mutants      1 of 2 items passed, 993 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+This time the check's proof decided survivor 4 (equivalent) and left 2, 6,
+17 and 22 undecided, so the 'tool:' row's figure stands at 25 of 30. The
+frozen, goals (nets_rerouted 59, cells added, removed, moved and resized 0),
+DRC with the density deck, LVS, gatesim, power (167.03 mW against 166.99)
+and IR drop (0.539%) items passed. Every project check and negative case of
+the target passed; the ECO's checks (``make eco-checks``) were run again in
+the checkout against this run's output. The clock slew at the registers
+rose from 72.1 to 103.4 ps at the typical corner against the limit of
+150 ps, on the new flip-flops, which sit up to 157 um from their leaf
+buffers. A whole ``make signoff`` from a clean checkout of f214882 or later,
+and ``signoff run --release`` on either level, were not run for lack of
+time; the partition's release run of release 1.3 (run 47) stands on the
+same layout and configuration.

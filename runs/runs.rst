@@ -61,4 +61,14 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 46     both                 ec5f3da        make signoff      +0.297  0.000   +0.054  0         0      421,095     fill_and_spares.rst
 47     sic_stage            ec5f3da        release PASS      +1.226  0.000   +0.092  0         0      588,228     fill_and_spares.rst
 48     monowai_sic          ec5f3da        release FAIL      +0.297  0.000   +0.054  0         0      421,095     fill_and_spares.rst
+49     both                 ae143e8        rebuild of 1.3    +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+50     monowai_sic_eco      2b86a74        logic, timing     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+51     monowai_sic_eco      306530f        frozen, timing    +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+52     monowai_sic          a8fc7d1        mutants           -       -       -       -         -      -           metal_eco.rst
+53     monowai_sic_eco      5f267e0        drc, lvs          -       -       -       -         0      421,095     metal_eco.rst
+54     monowai_sic_eco      f5f7189        function          -       -       -       -         -      -           metal_eco.rst
+55     monowai_sic_eco      152839d        function          -       -       -       -         -      -           metal_eco.rst
+56     sic_stage            cedb0b4        sign-off PASS     +1.226  0.000   +0.092  0         0      588,228     metal_eco.rst
+56     monowai_sic          cedb0b4        sign-off OPEN     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+56     monowai_sic_eco      f214882        sign-off OPEN     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

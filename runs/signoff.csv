@@ -13,6 +13,20 @@ monowai_sic,setup_slack_ns,0.296871
 monowai_sic,synth_cells,14990
 monowai_sic,timed_endpoints,19408
 monowai_sic,wire_length_um,1.97643e+06
+monowai_sic_eco,bench_cycles_per_chip,96
+monowai_sic_eco,cell_area_um2,421095
+monowai_sic_eco,core_area_um2,7.97056e+06
+monowai_sic_eco,die_area_um2,8.12793e+06
+monowai_sic_eco,excepted_endpoints,570
+monowai_sic_eco,exceptions,20
+monowai_sic_eco,hold_slack_ns,0.054101
+monowai_sic_eco,max_delays_ns,8.477
+monowai_sic_eco,period_ns,50.862
+monowai_sic_eco,power_mw,167.029
+monowai_sic_eco,setup_slack_ns,0.296872
+monowai_sic_eco,synth_cells,15000
+monowai_sic_eco,timed_endpoints,19426
+monowai_sic_eco,wire_length_um,1.98185e+06
 sic_stage,bench_cycles_per_chip,96
 sic_stage,cell_area_um2,588228
 sic_stage,core_area_um2,1.44476e+06
