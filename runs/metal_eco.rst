@@ -225,3 +225,11 @@ buffers. A whole ``make signoff`` from a clean checkout of f214882 or later,
 and ``signoff run --release`` on either level, were not run for lack of
 time; the partition's release run of release 1.3 (run 47) stands on the
 same layout and configuration.
+
+7 Continuous integration
+========================
+
+CI (``.ci/run``, an empty HOME, a clean clone) passed at commit 71126a2 in
+767 s, of which the function checks of the partition, the frozen top and
+the changed top, side by side, took 570 s. At cedb0b4 it had passed in
+901 s while the clean build of run 56 ran beside it.

@@ -51,7 +51,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test and vectors of both releases, lock, design, testbench, coverage and mutants of the partition, the frozen top and the changed top side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
+| `make ci` | the test command (767 s at 71126a2): model self-test and vectors of both releases, lock, design, testbench, coverage and mutants of the partition, the frozen top and the changed top side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level of release 1.3 from RTL to GDS in build/ (synthesis, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
 | `make eco-sources`, `eco-synth`, `eco-layout`, `eco-finish` | revision 02: the patched sources in build/eco/src, their synthesis as the equivalence reference, the metal ECO on release 1.3's top, and its GDS, parasitics, timing and views in build/monowai_sic_eco |
