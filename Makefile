@@ -436,12 +436,13 @@ versions:
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-flat-timing check-flat-signoff check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state \
-                  report-density check-fill-bound check-bench-slots check-mutants-standin check-mutants-standin-sram
+                  report-density check-fill-bound check-bench-slots check-mutants-standin check-mutants-standin-sram \
+                  check-view-corners
 # Each check once on bad inputs, where it must fail
 NEGATIVE_CHECKS := check-timing-negative check-utilization-negative check-pll-negative \
                    check-scan-shift-negative check-four-state-negative report-density-negative check-fill-bound-negative \
                    check-bench-slots-negative check-mutants-standin-negative \
-                   check-mutants-standin-sram-negative check-bench-phase-negative
+                   check-mutants-standin-sram-negative check-bench-phase-negative check-view-corners-negative
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
