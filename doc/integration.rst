@@ -10,7 +10,7 @@ two copies, one for each carrier, between the searcher to the north and the
 channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
 ``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``. The
-partition of the views below is signed off (runs 43 and 56). The top's
+partition of the views below is signed off (runs 43, 56 and 57). The top's
 mutant bar stays open (section 13), in release 1.3 and in release 1.4
 (section 12), so the top is not signed off. The run of each
 figure below is listed in runs/runs.rst.
@@ -59,7 +59,13 @@ the late arrival and a minimum delay from the early one, as the sign-off's
 timer counts from a reference pin. handoff/reference_arrivals.tcl measures
 the arrivals and handoff/write_sdc.tcl writes the SDCs. Flat timing on the
 hand-off netlist, parasitics and SDCs is compared with the sign-off's slack
-in every mode and corner by ``make check-flat-signoff``.
+in every mode and corner by ``make check-flat-signoff``. A view written with
+several corners loaded could carry the slow corner's delays in its fast
+view and hide hold misses at the level that reads it, so each view is
+written in a session of its own (flow/views.tcl), and ``make
+check-view-corners`` requires every delay arc of the three views of each
+level to be ordered fast < typ < slow; on the views of run 57 the fast
+view's smallest delays are 0.39 to 0.53 of the slow view's.
 
 The LEF, Liberty and SDC files and the manifest are also committed in
 handoff/views/ (``make handoff-commit`` refreshes them), and the sign-off's
@@ -414,9 +420,10 @@ lists them as before. Core skew and insertion stay at 0.719 ns and
 
 The items below are open at hand-off.
 
-- The top is not signed off. Its mutant bar stands at 24 of 30 caught
-  against 26. Five survivors are left undecided by the sign-off's
-  proofs and are proved equal by the project's own stand-ins, and one
+- The top is not signed off. Its mutant bar stands at 25 of 30 caught
+  against 26 (run 57, at release 1.3's top and at release 1.4's). The
+  survivors that the sign-off's proofs leave undecided, four or five from
+  run to run, are proved equal by the project's own stand-ins, and one
   survivor, which inverts clk_ref at the PLL, is a miss that the
   specification allows (runs/mutants.rst).
 - The extraction reads no fill, so the hand-off parasitics leave it out

@@ -38,28 +38,33 @@ mapping and the masks.
 ==========
 
 ``make signoff`` was run with ``--record`` in a clean checkout of commit
-cedb0b4 (run 56). It built both levels of release 1.3 to the checksums of
-release 1.3's MANIFEST (but for the SPEF date lines and the integration
-notes), made the ECO on that top, and ran the sign-off on each level. The
-changed top's run failed there on files that the target had not built, the
-patched sources and their synthesis, since the layout needs neither.
-Commit f214882 makes ``make eco-handoff`` build them, and the changed top's
-whole run was then made with ``--record`` in the same checkout at that
-commit, on the same layout (run 56). The verdicts are below.
+09d6faf, with an empty build folder (run 57). It built both levels of
+release 1.3 to the checksums of release 1.3's MANIFEST (but for the SPEF
+date lines and the integration notes), made the ECO on that top, built its
+hand-off views, ran the sign-off on each level and then every project check
+and negative case, which all passed. ``signoff run --release`` then ran on
+the partition (run 58) and on the changed top (run 59) in the same
+checkout, one at a time. The verdicts are below. An earlier clean run at
+cedb0b4 (run 56) had failed the changed top on the patched sources and
+their synthesis, which the target did not yet build (commit f214882
+mended it); run 57 gave every figure of run 56 again.
 
 ================  ===  =======  ==============  ===========================================
 Level             Run  Commit   Verdict         Open
 ================  ===  =======  ==============  ===========================================
-sic_stage         56   cedb0b4  SIGNOFF PASS    nothing
-monowai_sic       56   cedb0b4  SIGNOFF OPEN    mutants, 24 of 30 caught against 26
-monowai_sic_eco   56   f214882  SIGNOFF OPEN    mutants, 25 of 30 caught against 26
+sic_stage         57   09d6faf  SIGNOFF PASS    nothing
+monowai_sic       57   09d6faf  SIGNOFF OPEN    mutants, 25 of 30 caught against 26
+monowai_sic_eco   57   09d6faf  SIGNOFF OPEN    mutants, 25 of 30 caught against 26
+sic_stage         58   09d6faf  SIGNOFF PASS    nothing (``--release``)
+monowai_sic_eco   59   09d6faf  SIGNOFF FAIL    mutants (``--release`` admits no open item)
 ================  ===  =======  ==============  ===========================================
 
 4 Views
 =======
 
 The hand-off of release 1.4 holds the files below, built by
-``make eco-handoff`` in run 56. Each checksum is the start of the file's
+``make eco-handoff`` in run 57, byte for byte as in run 56 but for the SPEF
+date lines and the integration notes. Each checksum is the start of the file's
 sha256 in handoff/revision02/MANIFEST, and the third column says whether it
 equals release 1.3's. The top's LEF differs only in its first line, which
 names the folder it was written from. The SPEF files carry the date of their
@@ -73,9 +78,9 @@ gds/sic_stage.gds                     c2f68519517f8998  equal             partit
 netlist/monowai_sic_flat.v            7ebf4b962aedc06a  new               top flattened through the partitions
 netlist/monowai_sic.v                 abaf21a88c679c4a  new               top, partitions as cells, with its spares
 netlist/sic_stage.v                   c2c14189300602c5  equal             partition, with its spares
-spef/monowai_sic_slow.spef            543c1f78f0e215d8  new               flat parasitics, slow RC corner
-spef/monowai_sic_typ.spef             90e4ebb3f6a8bad7  new               flat parasitics, nominal
-spef/monowai_sic_fast.spef            7cfd0dc1b2b97856  new               flat parasitics, fast RC corner
+spef/monowai_sic_slow.spef            a0132fad013d34e2  new               flat parasitics, slow RC corner
+spef/monowai_sic_typ.spef             1d9cb6c9d7b98584  new               flat parasitics, nominal
+spef/monowai_sic_fast.spef            d1db51423cd2f0b1  new               flat parasitics, fast RC corner
 sdc/monowai_sic_func_slow.sdc         de0272434d244997  new               top constraints, func, slow
 sdc/monowai_sic_func_typ.sdc          a6c4e6ca1c09d7a4  new               top constraints, func, typ
 sdc/monowai_sic_func_fast.sdc         1af4d82d4ea262ed  new               top constraints, func, fast
@@ -101,7 +106,7 @@ pll/sic_pll_slow.lib                  0faa6cc94c2fcb39  equal             PLL ti
 pll/sic_pll_typ.lib                   0aedc560212fd7b1  equal             PLL timing view, typ
 pll/sic_pll_fast.lib                  1d4a83deb566bba9  equal             PLL timing view, fast
 pll/sic_pll_model.sv                  16ee02d1ff4ecc1d  equal             PLL behavioural model
-doc/integration.rst                   e6de0797a7dc6f1f  new               integration notes at cedb0b4
+doc/integration.rst                   96d64ac5d1c4e64e  new               integration notes at 09d6faf
 doc/constraints.rst                   731bc1ee0ea24f2f  equal             timing constraints
 ====================================  ================  ================  ============================================
 
@@ -114,16 +119,16 @@ made it. The README gives every target against its figure.
 ==================================  ==========================  ==================
 Figure                              Value                       Run
 ==================================  ==========================  ==================
-setup slack, partition / top        +1.226 / +0.297 ns          56
-hold slack, partition / top         +0.092 / +0.054 ns          56
-cells added, removed, moved         0, 0, 0                     56 (frozen, goals)
-nets rerouted                       59 (58 nets and fill)       56 (goals)
-masks changed                       Metal1, Via1, Metal2,       eco-mask-diff
+setup slack, partition / top        +1.226 / +0.297 ns          56, 57
+hold slack, partition / top         +0.092 / +0.054 ns          56, 57
+cells added, removed, moved         0, 0, 0                     56, 57 (frozen, goals)
+nets rerouted                       59 (58 nets and fill)       56, 57 (goals)
+masks changed                       Metal1, Via1, Metal2,       eco-mask-diff, 57
                                     Via2, Metal3
 spares used / free, top             27 / 261                    eco-spares-table
-core clock insertion, skew          4.478 ns, 0.719 ns          eco-checks
-static drop, partition / top        0.046% / 0.539%             56
-DRC, LVS, antenna                   clean at both levels        56
+core clock insertion, skew          4.478 ns, 0.719 ns          eco-checks, 57
+static drop, partition / top        0.046% / 0.539%             56, 57
+DRC, LVS, antenna                   clean at both levels        56, 57
 ==================================  ==========================  ==================
 
 6 Open items
@@ -132,15 +137,16 @@ DRC, LVS, antenna                   clean at both levels        56
 The items below are open in this release.
 
 - The top is not signed off, in release 1.3 or 1.4. Its mutant bar stands
-  at 24 of 30 caught (release 1.3) and 25 of 30 (release 1.4) against 26.
+  at 25 of 30 caught in run 57 at both tops (24 of 30 for release 1.3 in
+  earlier runs, where the check left one more survivor undecided) against
+  26.
   The survivors that the sign-off's proofs leave undecided are proved equal
   at their modules' ports by the project's stand-ins, and one, which inverts
   clk_ref at the PLL, is a miss that the specification allows
   (runs/mutants.rst).
-- ``signoff run --release`` was not run on release 1.4 for lack of time.
-  The partition's release run of release 1.3 (run 47) stands on the same
-  layout and configuration. A whole ``make signoff`` from a clean checkout
-  of f214882 or later has not been run (section 3).
+- ``signoff run --release`` gives SIGNOFF FAIL on the changed top (run 59)
+  on its mutant row alone, since a release admits no open item; the
+  partition passes it (run 58).
 - The clock slew at the top's registers rose from 72 to 103 ps at the
   typical corner, against the limit of 150 ps.
 - The top's spare grid reaches the east end only over about 620 um

@@ -1,5 +1,5 @@
 =====================================================
-Runs 49 to 57: metal revision 02 of the top on spares
+Runs 49 to 59: metal revision 02 of the top on spares
 =====================================================
 
 1 Change
@@ -221,12 +221,70 @@ the target passed; the ECO's checks (``make eco-checks``) were run again in
 the checkout against this run's output. The clock slew at the registers
 rose from 72.1 to 103.4 ps at the typical corner against the limit of
 150 ps, on the new flip-flops, which sit up to 157 um from their leaf
-buffers. A whole ``make signoff`` from a clean checkout of f214882 or later,
-and ``signoff run --release`` on either level, were not run for lack of
-time; the partition's release run of release 1.3 (run 47) stands on the
-same layout and configuration.
+buffers. The whole ``make signoff`` from a clean checkout and the release
+runs followed in runs 57 to 59 (section 7).
 
-7 Continuous integration
+7 make signoff and the release runs in a clean checkout (runs 57 to 59)
+=======================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a new clean checkout of
+09d6faf, with an empty build folder, in 1 h 43 min (run 57): both levels of
+release 1.3 and their hand-off views in 7 min, the ECO and its views in
+4 min, the partition's sign-off in 15 min, the frozen top's and the changed
+top's in 24 min each, the project's checks in 24 min and their negative
+cases in 4 min. The three verdicts came from the one target::
+
+    SIGNOFF PASS sic_stage: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN monowai_sic (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record
+    SIGNOFF OPEN monowai_sic_eco (not signed off): 31 passed; open: mutants; not applicable: faults, record
+    make signoff: failed: monowai_sic monowai_sic_eco
+
+The target fails, as it must, because the tops are not SIGNOFF PASS. Every
+project check, the ECO's (``make eco-checks``) among them, and every
+negative case passed. ``--record`` left runs/signoff.csv as it was, and
+every figure of the three report.json files equals run 56's but the
+simulation times and the frozen top's mutant figure. Each hand-off file of
+release 1.3 and of release 1.4 is byte for byte the one that run 56 built,
+but for the SPEF date lines, the integration notes and the manifests, so
+release 1.3's MANIFEST holds again. The flat timing, clock, fill bound and
+mask comparison figures of the ECO equal section 4's.
+
+The mutant check was taken again on both tops, as the 'tool:' rows ask.
+Both drew the same 30 and 20 mutants as before. At the frozen top the
+check proved survivor 4 equivalent this time and left 2, 6, 17 and 22
+undecided, 25 of 30 (742 s); at the changed top it gave the same, as in
+run 56 (906 s). Survivor 26 stays a miss at both. The rows stand.
+
+``signoff run --release`` then ran in the same checkout, one level at a
+time, each with its own folder:
+
+- the partition (run 58, 10 min): SIGNOFF PASS, 31 passed, the record
+  check among them (every figure within its bound of runs/signoff.csv);
+- the changed top (run 59, 26 min): SIGNOFF FAIL on mutants alone, 32
+  passed, record, [frozen], goals and DRC with the density deck among
+  them. A release admits no open item, so the mutant row, open under its
+  'tool:' reason, fails there; the check left the same survivors::
+
+      FAIL  mutants      1 of 2 items passed, 968 s
+              fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+      SIGNOFF FAIL monowai_sic_eco (not signed off): 32 passed; failed: mutants; not applicable: faults
+
+The frozen top's release run was not repeated; it failed the same way on
+release 1.3 (run 48).
+
+The timing views of the hand-off were read by a new project check,
+``make check-view-corners`` (commit c093100), run from the main tree on
+this checkout's hand-off folders: every delay arc of the views of the
+partition, release 1.3's top and the changed top is ordered fast < typ <
+slow, the fast view's smallest delays lying at 0.39 to 0.53 of the slow
+view's, and each view has its own corner's nominal voltage and
+temperature. Each view is written in a session with only its own corner
+loaded (flow/views.tcl), so the fast view cannot carry the slow corner's
+delays. The check fails, as it must, on the partition's slow view named as
+its fast one, on an arc taken out of the typical view and on a missing
+view.
+
+8 Continuous integration
 ========================
 
 CI (``.ci/run``, an empty HOME, a clean clone) passed at commit 71126a2 in

@@ -71,4 +71,9 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 56     sic_stage            cedb0b4        sign-off PASS     +1.226  0.000   +0.092  0         0      588,228     metal_eco.rst
 56     monowai_sic          cedb0b4        sign-off OPEN     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
 56     monowai_sic_eco      f214882        sign-off OPEN     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+57     sic_stage            09d6faf        sign-off PASS     +1.226  0.000   +0.092  0         0      588,228     metal_eco.rst
+57     monowai_sic          09d6faf        sign-off OPEN     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+57     monowai_sic_eco      09d6faf        sign-off OPEN     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+58     sic_stage            09d6faf        release PASS      +1.226  0.000   +0.092  0         0      588,228     metal_eco.rst
+59     monowai_sic_eco      09d6faf        release FAIL      +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
