@@ -279,6 +279,19 @@ $(BUILD)/views/$(LEVEL)_%.lib: $(call stamp,$(BUILD)/8_fill.odb $(BUILD)/parasit
 
 $(BUILD)/views/$(LEVEL).lef: $(BUILD)/views/$(LEVEL)_slow.lib
 
+# Clock arrivals and hold at the fast corner in a session with slow and fast
+# loaded, as the layout stages have them, and in one with fast alone; a
+# report of the routed level, which builds nothing (runs/metal_eco.rst).
+.PHONY: corner-latency
+corner-latency:
+	@for file in $(BUILD)/8_fill.odb $(BUILD)/parasitics/slow.spef $(BUILD)/parasitics/fast.spef; do \
+	  test -s $$file || { echo "missing input $$file"; exit 1; }; done
+	LATENCY_REPORT=$(BUILD)/corner_latency_slow_fast.txt CORNERS="slow fast" \
+	  $(call layout,flow/corner_latency.tcl,$(BUILD)/logs/corner_latency_slow_fast.log)
+	LATENCY_REPORT=$(BUILD)/corner_latency_fast.txt CORNER=fast LIB_FILES="$(call libs,fast)" \
+	  $(call layout,flow/corner_latency.tcl,$(BUILD)/logs/corner_latency_fast.log)
+	diff $(BUILD)/corner_latency_slow_fast.txt $(BUILD)/corner_latency_fast.txt || true
+
 STAGE_VIEW_FILES := $(STAGE_VIEWS)/sic_stage.lef $(foreach corner,$(VIEW_CORNERS),$(STAGE_VIEWS)/sic_stage_$(corner).lib)
 
 ifeq ($(LEVEL),monowai_sic)

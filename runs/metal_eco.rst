@@ -284,6 +284,27 @@ delays. The check fails, as it must, on the partition's slow view named as
 its fast one, on an arc taken out of the typical view and on a missing
 view.
 
+The layout stages load the slow and fast corners in one session, in which
+a divided clock could take the slow corner's latency up to its divider at
+the fast corner too, so that the flow would repair hold misses that the
+sign-off, one corner a session, does not see. ``make corner-latency``
+(flow/corner_latency.tcl) reads a routed level once with both corners and
+once with the fast corner alone, and reports each clock's register arrivals
+and each path group's worst hold at the fast corner. On run 57's layouts of
+the partition, release 1.3's top and the changed top, every clock's
+arrivals agree to 0.1 ps between the two sessions, the divided clk_axi's
+among them (late mean 1.9344 ns at the frozen top, 1.9350 ns at the
+changed top). The worst hold of each group agrees too, but for the
+partition's clk_core and asynchronous groups, which the session of two
+corners reads 5.3 and 5.2 ps worse (0.0769 against 0.0822 ns), and the
+top's clk_mdms output paths, which it reads 13.3 ps better (0.1568
+against 0.1435 ns), where the port budgets count from a reference register
+that the constraints pick at the session's first corner. The flow's hold
+repair therefore saw no slow latency at the fast corner; it repaired the
+partition with at most 5 ps of extra margin, and the top's clk_mdms outputs
+with 13 ps less than a session of one corner reads, which the sign-off's
+own hold at the fast corner (+0.054 ns in shift, +0.070 ns in func) covers.
+
 8 Continuous integration
 ========================
 
