@@ -311,4 +311,5 @@ own hold at the fast corner (+0.054 ns in shift, +0.070 ns in func) covers.
 CI (``.ci/run``, an empty HOME, a clean clone) passed at commit 71126a2 in
 767 s, of which the function checks of the partition, the frozen top and
 the changed top, side by side, took 570 s. At cedb0b4 it had passed in
-901 s while the clean build of run 56 ran beside it.
+901 s while the clean build of run 56 ran beside it. At 8c93f5f, with the
+records of runs 57 to 59, it passed in 793 s.

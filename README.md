@@ -4,7 +4,7 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-This is release 1.4 of the block, metal revision 02. It adds the NEW flag to bit 30 of ROT_PRE and ROT_POST and reads ID as 0x53494302 (specification, section 9), as a metal-only ECO of release 1.3's routed top on the top's own spare cells: 27 spares are wired in, no cell is added, moved or removed, and only Metal1, Via1, Metal2, Via2 and Metal3 differ from release 1.3. The partition and every base layer are those of release 1.3, whose RTL, testbench, model and scripts stand unchanged; the change lives as patches in eco/ and a flow stage on release 1.3's database (doc/plan.rst, section 10; runs/metal_eco.rst). Its layouts and hand-off views were built by `make signoff` with `--record` in a clean checkout of commit 09d6faf with an empty build folder (run 57), byte for byte as in the earlier clean run at cedb0b4 (run 56) but for the SPEF date lines; later commits add a project check of the timing views (`make check-view-corners`) and change only records and documents. The picture shows the routed top of release 1.4 (`make eco-picture`); the change lies in a few wires of the west column, drawn apart in doc/images/monowai_sic_eco_change.png. The partition is signed off (SIGNOFF PASS). The changed top passes every check of the sign-off but the mutant bar, which stands open on the same 'tool:' row as the frozen top's (see Status), so **the top, and with it the design, is not signed off**. The table gives every target of the specification with its figure on the layouts of release 1.4, the run or check that measured it and the commit of that run.
+This is release 1.4 of the block, metal revision 02. It adds the NEW flag to bit 30 of ROT_PRE and ROT_POST and reads ID as 0x53494302 (specification, section 9), as a metal-only ECO of release 1.3's routed top on the top's own spare cells: 27 spares are wired in, no cell is added, moved or removed, and only Metal1, Via1, Metal2, Via2 and Metal3 differ from release 1.3. The partition and every base layer are those of release 1.3, whose RTL, testbench, model and scripts stand unchanged; the change lives as patches in eco/ and a flow stage on release 1.3's database (doc/plan.rst, section 10; runs/metal_eco.rst). Its layouts and hand-off views were built by `make signoff` with `--record` in a clean checkout of commit 09d6faf with an empty build folder (run 57), byte for byte as in the earlier clean run at cedb0b4 (run 56) but for the SPEF date lines; later commits add a project check of the timing views (`make check-view-corners`) and a report of clock latency by session corners (`make corner-latency`), and change only records and documents. The picture shows the routed top of release 1.4 (`make eco-picture`); the change lies in a few wires of the west column, drawn apart in doc/images/monowai_sic_eco_change.png. The partition is signed off (SIGNOFF PASS). The changed top passes every check of the sign-off but the mutant bar, which stands open on the same 'tool:' row as the frozen top's (see Status), so **the top, and with it the design, is not signed off**. The table gives every target of the specification with its figure on the layouts of release 1.4, the run or check that measured it and the commit of that run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -51,7 +51,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (767 s at 71126a2): model self-test and vectors of both releases, lock, design, testbench, coverage and mutants of the partition, the frozen top and the changed top side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
+| `make ci` | the test command (793 s at 8c93f5f): model self-test and vectors of both releases, lock, design, testbench, coverage and mutants of the partition, the frozen top and the changed top side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level of release 1.3 from RTL to GDS in build/ (synthesis, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
 | `make eco-sources`, `eco-synth`, `eco-layout`, `eco-finish` | revision 02: the patched sources in build/eco/src, their synthesis as the equivalence reference, the metal ECO on release 1.3's top, and its GDS, parasitics, timing and views in build/monowai_sic_eco |
@@ -60,6 +60,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | `make eco-spares-table`, `eco-spare-map`, `eco-hop-budget`, `eco-spare-reach` | spares free and used by region, the changed modules mapped whole onto the spare masters, slew estimates of the change's hops, and the spare grid's reach |
 | `make signoff` | both levels to GDS with their hand-off views, the metal ECO, the sign-off command on the partition, the frozen top and the changed top, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 57, from a clean checkout of 09d6faf, 1 h 43 min) |
 | `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state`, `check-fill-bound`, `check-view-corners` | one project check on the routed levels of release 1.3 in build/ (the last on the hand-off timing views of both releases); `make report-density` gives the density figures |
+| `make LEVEL=... corner-latency` | clock arrivals and hold by group at the fast corner of a routed level, read with slow and fast loaded and with fast alone (runs/metal_eco.rst, section 7) |
 | `make spares-near`, `make spares-table` | the free spare cells of a type nearest a point or an instance, and the spares by type and region (doc/integration.rst, section 11) |
 | `make check-mutants-standin`, `check-mutants-standin-sram` | the stand-in proofs of the top's undecided mutant survivors |
 | `make handoff`, `make eco-handoff` | the block's views for chip integration in build/handoff/ (release 1.3) and build/handoff_eco/ (release 1.4) (doc/integration.rst) |
