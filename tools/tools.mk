@@ -66,9 +66,3 @@ gate_sim = timeout $(5) $(SIM_TOOL) sim -f $(1) $(2) --top $(3) -nospecify --see
            $(addprefix -D,$(7)) > $(4) 2>&1; echo $$? > $(4).status
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
-
-# ----------------------------------------------------------------------------
-# A patched module on the spare masters alone
-# ----------------------------------------------------------------------------
-# $(1) log file; the settings come from the environment of the recipe.
-synth_spares = $(SYNTH_TOOL) tools/synth_spares.tcl > $(1) 2>&1 || (tail -20 $(1); false)
