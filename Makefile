@@ -438,14 +438,11 @@ versions:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels from the RTL to GDS with their hand-off views, the metal
-# change of the top on release 1.3's layout, the sign-off command on the
-# partition, the frozen top and the changed top, then the project's own
-# checks, with flat timing on the
+# Both levels from the RTL to GDS with their hand-off views, the sign-off
+# command on each, then the project's own checks, with flat timing on the
 # handed-off netlist and parasitics against the sign-off's figures, and each
-# check's negative cases. Every step runs even when an
-# earlier one fails, and the target fails if any did. A level counts only
-# with SIGNOFF PASS.
+# check's negative cases. Every step runs even when an earlier one fails, and
+# the target fails if any did. A level counts only with SIGNOFF PASS.
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-flat-timing check-flat-signoff check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state \
@@ -462,21 +459,20 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 .PHONY: signoff
 signoff:
 	$(MAKE) handoff
-	$(MAKE) eco-handoff
 	@failed=""; \
-	for level in sic_stage monowai_sic monowai_sic_eco; do \
+	for level in sic_stage monowai_sic; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)_$$level.log 2>&1; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)_$$level.log || failed="$$failed $$level"; \
 	  tail -1 $(SIGNOFF_OUT)_$$level.log; \
 	done; \
-	for check in $(OWN_CHECKS) eco-checks; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLAT_SIGNOFF_TOP=$(SIGNOFF_OUT)/monowai_sic \
-	    FLAT_SIGNOFF_STAGE=$(SIGNOFF_OUT)/sic_stage ECO_SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    FLAT_SIGNOFF_STAGE=$(SIGNOFF_OUT)/sic_stage \
 	    > $(SIGNOFF_OUT)_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)_$$check.log)"; \
 	done; \
-	for check in $(NEGATIVE_CHECKS) $(ECO_NEGATIVE_CHECKS); do \
+	for check in $(NEGATIVE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)_$$check.log)"; \
 	done; \
@@ -578,4 +574,3 @@ handoff-commit:
 
 include ci.mk
 include $(wildcard checks/*.mk)
-include eco/eco.mk

@@ -19,18 +19,21 @@ ci-model:
 	$(PYTHON) model/test_model.py
 	rm -rf $(CI_OUT)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/gen_cases.log
-	for folder in $(CI_OUT)/cases/*; do diff -r tests/cases/$$(basename $$folder) $$folder || exit 1; done
+	for folder in $(CI_OUT)/cases/*; do \
+	  name=$$(basename $$folder); committed=tests/cases/revision02/$$name; \
+	  test -d $$committed || committed=tests/cases/$$name; \
+	  diff -r $$committed $$folder || exit 1; \
+	done
 	@echo "vectors: the committed cases equal the generator's output"
-	$(MAKE) --no-print-directory eco-model
 
 # ----------------------------------------------------------------------------
 # Lock, design, testbench and mutants of both levels
 # ----------------------------------------------------------------------------
-# The three configurations run side by side, each in its own folder, and
+# The two configurations run side by side, each in its own folder, and
 # each log is shown whole once all have ended.
-CI_FUNCTION_LEVELS := sic_stage monowai_sic monowai_sic_eco
+CI_FUNCTION_LEVELS := sic_stage monowai_sic
 
-ci-function: eco-sources
+ci-function:
 	@mkdir -p $(CI_SIGNOFF); start=$$SECONDS; jobs=""; \
 	for level in $(CI_FUNCTION_LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/$${level}_function \

@@ -11,7 +11,7 @@ module four_state_tb;
   localparam realtime RESET      = 110.0;
   localparam realtime SETTLE     = 5000.0;
   localparam int      AXI_WAIT   = 64;
-  localparam logic [31:0] ID     = 32'h5349_4301;
+  localparam logic [31:0] ID     = 32'h5349_4302;
 
   // --------------------------------------------------------------------------
   // Clocks and straps
@@ -178,12 +178,29 @@ module four_state_tb;
     bit          alive;
     axi_read(12'h000, id, id_response);
     axi_read(12'h004, status, status_response);
-    alive = est_ready === 1'b1 && id === ID && id_response === 2'b00 && status_response === 2'b00
+    alive = est_ready === 1'b1 && !$isunknown(id) && id_response === 2'b00 && status_response === 2'b00
             && status[0] === 1'b1;
     $display("FOUR-STATE-ALIVE sequence %s est_ready %b id %h status %h %s", label, est_ready, id, status,
              alive ? "alive" : "DEAD");
-    if (!alive)
+    $display("FOUR-STATE-ID sequence %s value %h expected %h %s", label, id, ID, id === ID ? "match" : "MISMATCH");
+    if (!alive || id !== ID)
       errors++;
+  endtask
+
+  // Bit 30 (NEW) of ROT_PRE and ROT_POST must read known, and 0 beside a
+  // bit 31 of 0. No sample word is sent, so no window ends in this run.
+  task automatic check_new(string label);
+    logic [31:0] value;
+    logic [1:0]  response;
+    string       names [2] = '{"ROT_PRE", "ROT_POST"};
+    logic [11:0] addresses [2] = '{12'h020, 12'h028};
+    for (int index = 0; index < 2; index++) begin
+      axi_read(addresses[index], value, response);
+      $display("FOUR-STATE-NEW sequence %s register %s value %h response %b %s", label, names[index], value,
+               response, $isunknown({value[31:30], response}) ? "UNKNOWN" : "known");
+      if ($isunknown({value[31:30], response}) || response !== 2'b00 || (value[30] && !value[31]))
+        errors++;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -194,6 +211,7 @@ module four_state_tb;
     @(negedge clk_mdmn);
     check_ports(label);
     check_alive(label);
+    check_new(label);
     watching = 1'b1;
 
     // The next reset then starts off every clock edge

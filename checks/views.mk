@@ -4,12 +4,10 @@
 
 # A view written with several corners loaded can carry the slow corner's
 # delays in the fast view, and so hide hold misses at the level that reads
-# it. The check reads the views as handed off, of release 1.3 and of the
-# changed top, and builds nothing.
+# it. The check reads the views as handed off, and builds nothing.
 VIEW_CHECK_OUT      := build/checks/views
 VIEW_CHECK_NEGATIVE := build/checks/views_negative
 VIEW_CHECK_LIBS     ?= $(HANDOFF)/lib
-VIEW_CHECK_ECO_LIBS ?= $(ECO_HANDOFF)/lib
 
 # $(1) level name, $(2) folder of its views, $(3) file stem
 view_check_level = --level $(1) $(2)/$(3)_fast.lib $(2)/$(3)_typ.lib $(2)/$(3)_slow.lib
@@ -19,8 +17,7 @@ check-view-corners:
 	@mkdir -p $(VIEW_CHECK_OUT)
 	$(PYTHON) checks/view_corners.py --report $(VIEW_CHECK_OUT)/views.txt \
 	  $(call view_check_level,sic_stage,$(VIEW_CHECK_LIBS),sic_stage) \
-	  $(call view_check_level,monowai_sic,$(VIEW_CHECK_LIBS),monowai_sic) \
-	  $(call view_check_level,monowai_sic_eco,$(VIEW_CHECK_ECO_LIBS),monowai_sic)
+	  $(call view_check_level,monowai_sic,$(VIEW_CHECK_LIBS),monowai_sic)
 
 # The partition's fast view replaced by its slow one under the fast corner's
 # name and nominal values, as a session with both corners loaded would write

@@ -52,7 +52,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/revision02",
+      "tests/cases/early_commit"
     ],
     "seconds": 40,
     "instance": "dut.u_stage0",
@@ -63,12 +64,12 @@
       "+test=delay_jump",
       "+test=partial_update",
       "+test=late_commit",
-      "+test=axi",
-      "+test=resets_alone",
-      "+test=reset_edges",
+      "+test=axi+rot_flag+revision_id",
+      "+test=resets_alone+rot_resets",
+      "+test=reset_edges+rot_resets_together",
       "+test=reset_sweep",
       "+test=shift",
-      "+test=rate"
+      "+test=rate+rot_latch+rot_pair"
     ]
   },
   "spec": "doc/interface.rst",

@@ -571,7 +571,7 @@ word. Unused register bits read as 0.
 =======  ============  ======  ==========  ==================================================
 Offset   Register      Access  Reset       Content
 =======  ============  ======  ==========  ==================================================
-0x000    ID            RO      0x53494301  design identifier
+0x000    ID            RO      0x53494302  design identifier, function revision 02 (section 9)
 0x004    STATUS        RO/W1C  0           status bits below
 0x008    CFG_DATA_LO   RW      0           spine word data, bits 31:0
 0x00C    CFG_DATA_HI   RW      0           spine word data, bits 63:32
@@ -612,13 +612,21 @@ until RREADY. No AXI output depends on an AXI input within the same cycle. When 
 in the same cycle, the read returns the value before the write. Writes and
 reads to different registers do not interact.
 
-9 Metal revision 02
-===================
+9 Function revision 02
+======================
 
-Revision 02 is release 1.4, a change of the metal layers of the top alone.
-It adds a new-window flag to ROT_PRE and ROT_POST and raises the revision in
-ID. Everything that this section does not name is as in revision 01 (release
-1.3), so software written for revision 01 runs unchanged.
+Function revision 02 adds a new-window flag to ROT_PRE and ROT_POST and
+raises ID to 0x53494302. It was first built as release 1.4, a change of the
+top's metal layers on release 1.3, and is the function of release 2.0, a new
+mask set. Everything that this section does not name is as in revision 01
+(release 1.3), so software written for revision 01 runs unchanged.
+
+ID names the function and the register map, not the mask set. A release that
+changes neither, whatever its masks, keeps ID. A change of function or of
+the register map raises the low byte, so that software can tell it apart.
+Each release names its mask set in its hand-off notes (release 1.4 is metal
+revision 02 of the release 1.3 masks, and release 2.0 a new set of all
+layers).
 
 9.1 Register changes
 --------------------
@@ -628,8 +636,9 @@ The changed register bits are listed below.
 ========  ========  ======  ==========  ======================================================
 Offset    Register  Bits    Reset       Content in revision 02
 ========  ========  ======  ==========  ======================================================
-0x000     ID        31:0    0x53494302  design identifier; bits 7:0 are the metal revision,
-                                        0x01 for release 1.3 and 0x02 for release 1.4
+0x000     ID        31:0    0x53494302  design identifier; bits 7:0 are the function
+                                        revision, 0x01 for release 1.3 and 0x02 for
+                                        releases 1.4 and 2.0
 0x020     ROT_PRE   30      0           NEW: this read is the first to return this ROT
 0x028     ROT_POST  30      0           NEW: this read is the first to return this ROT
 ========  ========  ======  ==========  ======================================================

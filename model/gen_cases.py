@@ -88,9 +88,11 @@ class Case:
         self.operations.append(dict(offer=offer, op=OP_WRITE, address=address,
                                     data=data, mask=0, expect=expect))
 
-    def read(self, offer, address, mask=0xFFFFFFFF, expect=None):
+    def read(self, offer, address, mask=0xFFFFFFFF, expect=None, check=None):
+        """The bench compares the bits of mask, the generator those of check."""
         self.operations.append(dict(offer=offer, op=OP_READ, address=address,
-                                    data=0, mask=mask, expect=expect))
+                                    data=0, mask=mask, expect=expect,
+                                    check=mask if check is None else check))
 
     def push(self, offer, tag, data):
         self.write(offer, model.CFG_DATA_LO_ADDRESS, data & 0xFFFFFFFF)
@@ -345,8 +347,52 @@ def case_early_commit():
     return case
 
 
+def case_rot_flag():
+    case = Case("rot_flag", chips=2100, seed=909)
+    flags = model.ROT_ENDED | model.ROT_NEW
+    unaligned = model.ROT_PRE_ADDRESS + 2
+    case.read(8, model.ID_ADDRESS, expect=model.DESIGN_ID)
+    case.write(8, model.NOISE_PRE_ADDRESS, 0x0E00)
+    case.write(8, model.NOISE_POST_ADDRESS, 0x0C00)
+    for stage in range(4):
+        case.configure(8, stage, range(USERS))
+        case.commit(8, stage, 64 if stage == 0 else 0)
+
+    # No window has ended, so NEW reads 0 beside bit 31
+    case.read(16, model.ROT_PRE_ADDRESS, expect=0)
+    case.read(16, model.ROT_POST_ADDRESS, expect=0)
+
+    # Pre window ends at n0 = 1023. Reads of other registers, a refused read
+    # and writes come first and must leave its flag set.
+    case.read(2080, model.POWER_PRE_ADDRESS)
+    case.read(2080, model.ID_ADDRESS, expect=model.DESIGN_ID)
+    case.read(2080, model.ROT_POST_ADDRESS, expect=0)
+    case.read(2080, model.POWER_POST_ADDRESS, expect=0)
+    case.read(2080, unaligned, expect=0)
+    case.write(2080, model.NOISE_PRE_ADDRESS, 0x0E00)
+    case.write(2080, model.STATUS_ADDRESS, model.STICKY_BITS)
+    case.write(2080, model.ROT_PRE_ADDRESS, 0xFFFFFFFF, expect=model.SLVERR)
+    case.read(2090, model.ROT_PRE_ADDRESS, expect=flags, check=flags)
+    case.read(2090, model.ROT_PRE_ADDRESS, expect=model.ROT_ENDED, check=flags)
+    case.read(2090, model.POWER_PRE_ADDRESS)
+    case.read(2090, model.ROT_PRE_ADDRESS, expect=model.ROT_ENDED, check=flags)
+
+    # Post window ends at n0 = 1791, and ROT_PRE stays read
+    case.read(3600, model.ROT_PRE_ADDRESS, expect=model.ROT_ENDED, check=flags)
+    case.read(3600, model.ROT_POST_ADDRESS, expect=flags, check=flags)
+    case.read(3600, model.ROT_POST_ADDRESS, expect=model.ROT_ENDED, check=flags)
+
+    # Second pre window ends at n0 = 2047
+    case.read(4120, model.ROT_POST_ADDRESS, expect=model.ROT_ENDED, check=flags)
+    case.read(4120, model.ROT_PRE_ADDRESS, expect=flags, check=flags)
+    case.read(4120, model.ROT_PRE_ADDRESS, expect=model.ROT_ENDED, check=flags)
+    case.read(4130, model.STATUS_ADDRESS, STATUS_MASK, STATUS_IDLE)
+    return case
+
+
 CASES = (case_workload, case_delay_extremes, case_commit, case_delay_jump,
-         case_partial_update, case_late_commit, case_axi, case_early_commit)
+         case_partial_update, case_late_commit, case_axi, case_early_commit,
+         case_rot_flag)
 
 
 # ----------------------------------------------------------------------------
@@ -563,7 +609,7 @@ def check_expectations(case, run):
                 raise SystemExit("%s: write 0x%03x answered %d, case expects %d"
                                  % (case.name, operation["address"], resp, operation["expect"]))
         elif operation["expect"] is not None:
-            mask = operation["mask"]
+            mask = operation["check"]
             if data & mask != operation["expect"] & mask:
                 raise SystemExit("%s: read 0x%03x gave 0x%08x, case expects 0x%08x"
                                  % (case.name, operation["address"], data, operation["expect"]))

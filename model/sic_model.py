@@ -12,7 +12,7 @@ STAGE_DELAY   = 192
 DESPREAD_LAG  = 64
 SPREAD_LAG    = 128
 WINDOW_WORDS  = 2048
-DESIGN_ID     = 0x53494301
+DESIGN_ID     = 0x53494302
 FACTORS       = (16, 32, 64, 64)
 
 TYPE_ESTIMATE = 0
@@ -446,6 +446,7 @@ class Meter:
         self.power = 0
         self.rot = 0
         self.ended = False
+        self.unread = False
         self.windows = 0
 
     def take(self, words, noise):
@@ -460,6 +461,7 @@ class Meter:
                 self.power = self.total
                 self.rot = (log_power(self.total) - noise) & 0xFFFF
                 self.ended = True
+                self.unread = True
                 self.windows += 1
                 self.words = 0
                 self.total = 0
@@ -498,6 +500,18 @@ STICKY_BITS   = 0x7E
 
 NOISE_MASK = 0x1FFF
 
+ROT_ENDED = 1 << 31
+ROT_NEW   = 1 << 30
+
+# Domains that each reset port clears (interface specification, section 2.3)
+RESET_DOMAINS = {
+    "rst_pll_n":  ("core", "axi"),
+    "rst_core_n": ("core",),
+    "rst_axi_n":  ("axi",),
+    "rst_mdmn_n": ("core",),
+    "rst_mdms_n": (),
+}
+
 
 def merge_bytes(old, value, strobe):
     result = old
@@ -516,6 +530,8 @@ class Top:
     """The core from the sample FIFO to the residual and symbol FIFOs."""
 
     def __init__(self, users=8, datapath=True):
+        self.users = users
+        self.datapath = datapath
         self.stages = [Stage(k, users, datapath) for k in range(STAGES)]
         self.count = None
         self.estimates = deque()
@@ -530,6 +546,40 @@ class Top:
         self.meters = (Meter(), Meter())
         self.forwarded = []
         self.east = [None] * STAGES
+
+    # Resets
+
+    def reset(self, *ports):
+        """Resets asserted together act as the union of their domains."""
+        domains = set()
+        for port in ports:
+            if port not in RESET_DOMAINS:
+                raise ValueError("no reset port %s" % port)
+            domains.update(RESET_DOMAINS[port])
+        if "core" in domains:
+            self.reset_core()
+        if "axi" in domains:
+            self.reset_axi()
+
+    def reset_core(self):
+        self.stages = [Stage(k, self.users, self.datapath) for k in range(STAGES)]
+        self.count = None
+        self.estimates.clear()
+        self.hold_until = [None] * STAGES
+        self.last_source = None
+        self.meters = (Meter(), Meter())
+        self.east = [None] * STAGES
+
+    def reset_axi(self):
+        self.config_low = 0
+        self.config_high = 0
+        self.last_tag = 0
+        self.noise = [0, 0]
+        self.sticky = 0
+
+        # A ROT latched before the reset counts as not yet read
+        for meter in self.meters:
+            meter.unread = meter.ended
 
     # Sample path and chain
 
@@ -665,7 +715,10 @@ class Top:
             value = self.meters[address == POWER_POST_ADDRESS].power
         elif address in (ROT_PRE_ADDRESS, ROT_POST_ADDRESS):
             meter = self.meters[address == ROT_POST_ADDRESS]
-            value = meter.ended << 31 | meter.rot
+            value = meter.rot
+            if meter.ended:
+                value |= ROT_ENDED | (ROT_NEW if meter.unread else 0)
+            meter.unread = False
         elif address == CHIP_ADDRESS:
             value = running << 31 | ((self.count or 0) % PN_CHIPS)
         elif address == PENDING_ADDRESS:

@@ -299,8 +299,140 @@ def test_meter_window():
     power = 2048 * 26
     assert top.read(model.POWER_PRE_ADDRESS) == (power, model.OKAY)
     rot = (model.log_power(power) - 0x1400) & 0xFFFF
-    assert top.read(model.ROT_PRE_ADDRESS) == (0x80000000 | rot, model.OKAY)
+    assert top.read(model.ROT_PRE_ADDRESS) == (0xC0000000 | rot, model.OKAY)
     assert rot & 0x8000
+
+
+# ----------------------------------------------------------------------------
+# Metal revision 02
+# ----------------------------------------------------------------------------
+
+FLAGS = model.ROT_ENDED | model.ROT_NEW
+
+
+def run_periods(top, periods, scale=1):
+    """Words whose power grows with scale, sync on the first period."""
+    word = model.pack_word([3 * scale, -4 * scale, 0, 1, 0, 0, 0, scale])
+    for _ in range(periods):
+        top.period([(top.count is None, word), (0, word)])
+
+
+def rot_read(top, address):
+    value, resp = top.read(address)
+    assert resp == model.OKAY
+    return value
+
+
+def test_design_id():
+    assert model.DESIGN_ID == 0x53494302
+    assert model.Top().read(model.ID_ADDRESS) == (0x53494302, model.OKAY)
+    assert model.DESIGN_ID & 0xFF == 0x02
+
+
+def test_new_flag_window():
+    top = model.Top(datapath=False)
+    run_periods(top, 1023)
+    assert rot_read(top, model.ROT_PRE_ADDRESS) == 0
+    run_periods(top, 1)
+    first = rot_read(top, model.ROT_PRE_ADDRESS)
+    assert first & FLAGS == FLAGS
+    again = rot_read(top, model.ROT_PRE_ADDRESS)
+    assert again == first & ~model.ROT_NEW
+
+    # The next window's ROT reads new once more
+    run_periods(top, 1024, scale=2)
+    second = rot_read(top, model.ROT_PRE_ADDRESS)
+    assert second & FLAGS == FLAGS and second & 0xFFFF != first & 0xFFFF
+    assert rot_read(top, model.ROT_PRE_ADDRESS) == second & ~model.ROT_NEW
+
+
+def test_new_flag_other_accesses():
+    top = model.Top(datapath=False)
+    run_periods(top, 1024)
+
+    # Other registers, a refused read and writes leave the flag set
+    for address in (model.ID_ADDRESS, model.POWER_PRE_ADDRESS, model.ROT_POST_ADDRESS,
+                    model.POWER_POST_ADDRESS, model.STATUS_ADDRESS, model.ROT_PRE_ADDRESS + 2):
+        top.read(address)
+    assert top.read(model.ROT_PRE_ADDRESS + 1) == (0, model.SLVERR)
+    top.write(model.NOISE_PRE_ADDRESS, 0x100)
+    top.write(model.ROT_PRE_ADDRESS, 0xFFFFFFFF)
+    assert rot_read(top, model.ROT_PRE_ADDRESS) & FLAGS == FLAGS
+
+    # Each register has a flag of its own
+    run_periods(top, 768)
+    assert rot_read(top, model.ROT_PRE_ADDRESS) & FLAGS == model.ROT_ENDED
+    assert rot_read(top, model.ROT_POST_ADDRESS) & FLAGS == FLAGS
+    assert rot_read(top, model.ROT_POST_ADDRESS) & FLAGS == model.ROT_ENDED
+
+
+def test_new_flag_never_without_window():
+    top = model.Top(datapath=False)
+    for _ in range(1023):
+        run_periods(top, 1)
+        for address in (model.ROT_PRE_ADDRESS, model.ROT_POST_ADDRESS):
+            assert rot_read(top, address) == 0
+    top.reset("rst_axi_n")
+    assert rot_read(top, model.ROT_PRE_ADDRESS) == 0
+
+
+def test_new_flag_core_resets():
+    for ports in (("rst_core_n",), ("rst_mdmn_n",), ("rst_pll_n",), ("rst_core_n", "rst_mdms_n")):
+        top = model.Top(datapath=False)
+        run_periods(top, 1024)
+        read = rot_read(top, model.ROT_PRE_ADDRESS)
+        assert read & FLAGS == FLAGS
+        top.reset(*ports)
+        for address in (model.ROT_PRE_ADDRESS, model.ROT_POST_ADDRESS):
+            assert rot_read(top, address) == 0, ports
+
+        # The first window after the reset reads new, although the last
+        # ROT before it had been read
+        run_periods(top, 1024)
+        assert rot_read(top, model.ROT_PRE_ADDRESS) == read, ports
+
+
+def test_new_flag_axi_reset():
+    top = model.Top(datapath=False)
+    top.write(model.NOISE_PRE_ADDRESS, 0x200)
+    run_periods(top, 1024)
+    read = rot_read(top, model.ROT_PRE_ADDRESS)
+    assert read & FLAGS == FLAGS
+    assert rot_read(top, model.ROT_PRE_ADDRESS) & FLAGS == model.ROT_ENDED
+
+    # The ROT latched before the reset counts as unread, NOISE only acts
+    # on the next window
+    top.reset("rst_axi_n")
+    assert rot_read(top, model.ROT_PRE_ADDRESS) == read
+    assert rot_read(top, model.ROT_PRE_ADDRESS) == read & ~model.ROT_NEW
+    assert rot_read(top, model.ROT_POST_ADDRESS) == 0
+    assert top.read(model.NOISE_PRE_ADDRESS) == (0, model.OKAY)
+
+
+def test_new_flag_resets_together():
+    top = model.Top(datapath=False)
+    run_periods(top, 1024)
+    top.reset("rst_core_n", "rst_axi_n")
+    assert rot_read(top, model.ROT_PRE_ADDRESS) == 0
+
+    # rst_mdms_n alone leaves the flag and the ROT as they were
+    run_periods(top, 1024)
+    top.reset("rst_mdms_n")
+    assert rot_read(top, model.ROT_PRE_ADDRESS) & FLAGS == FLAGS
+    top.reset("rst_mdms_n")
+    assert rot_read(top, model.ROT_PRE_ADDRESS) & FLAGS == model.ROT_ENDED
+
+
+def test_rot_flag_case():
+    case = gen_cases.case_rot_flag()
+    run = gen_cases.Run(case, gen_cases.FORWARD_MARGIN)
+    gen_cases.check_expectations(case, run)
+    news = [(operation["offer"], operation["address"]) for operation, (_, data, _) in
+            zip(case.operations, run.results) if operation["op"] == gen_cases.OP_READ
+            and operation["address"] in (model.ROT_PRE_ADDRESS, model.ROT_POST_ADDRESS)
+            and data & model.ROT_NEW]
+    assert news == [(2090, model.ROT_PRE_ADDRESS), (3600, model.ROT_POST_ADDRESS),
+                    (4120, model.ROT_PRE_ADDRESS)]
 
 
 def test_source_alternation():

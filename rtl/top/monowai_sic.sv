@@ -364,6 +364,8 @@ module monowai_sic (
   logic [15:0] rot_post;
   logic        window_pre;
   logic        window_post;
+  logic        rot_changed_pre;
+  logic        rot_changed_post;
 
   sic_rot_meter u_meter_pre (
     .clk          (clk_core),
@@ -374,7 +376,8 @@ module monowai_sic (
     .noise        (noise_pre),
     .power        (power_pre),
     .rot          (rot_pre),
-    .window_ended (window_pre)
+    .window_ended (window_pre),
+    .rot_changed  (rot_changed_pre)
   );
 
   sic_rot_meter u_meter_post (
@@ -386,7 +389,8 @@ module monowai_sic (
     .noise        (noise_post),
     .power        (power_post),
     .rot          (rot_post),
-    .window_ended (window_post)
+    .window_ended (window_post),
+    .rot_changed  (rot_changed_post)
   );
 
   // ---------------------------------------------------------------------------
@@ -435,9 +439,11 @@ module monowai_sic (
     .power_pre        (power_pre),
     .rot_pre          (rot_pre),
     .window_pre       (window_pre),
+    .rot_changed_pre  (rot_changed_pre),
     .power_post       (power_post),
     .rot_post         (rot_post),
     .window_post      (window_post),
+    .rot_changed_post (rot_changed_post),
     .events           (status_events),
     .push_acknowledge (push_acknowledge),
     .push_request     (push_request),

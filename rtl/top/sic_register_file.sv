@@ -32,9 +32,11 @@ module sic_register_file (
   input  logic [28:0] power_pre,
   input  logic [15:0] rot_pre,
   input  logic        window_pre,
+  input  logic        rot_changed_pre,
   input  logic [28:0] power_post,
   input  logic [15:0] rot_post,
   input  logic        window_post,
+  input  logic        rot_changed_post,
   input  logic [5:0]  events,
 
   input  logic        push_acknowledge,
@@ -63,7 +65,7 @@ module sic_register_file (
   localparam logic [9:0]  INDEX_CHIP        = 10'h00B;
   localparam logic [9:0]  INDEX_PENDING     = 10'h00C;
 
-  localparam logic [31:0] DESIGN_ID         = 32'h5349_4301;
+  localparam logic [31:0] DESIGN_ID         = 32'h5349_4302;
   localparam logic [1:0]  RESPONSE_OKAY     = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR   = 2'b10;
 
@@ -89,6 +91,9 @@ module sic_register_file (
   logic [9:0]  read_index;
   logic        read_error;
   logic [31:0] read_value;
+  logic [1:0]  rot_read;
+  logic [1:0]  rot_read_accept;
+  logic [1:0]  rot_new;
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
     logic [31:0] result;
@@ -230,9 +235,9 @@ module sic_register_file (
       INDEX_NOISE_PRE:   read_value = {19'd0, noise_pre};
       INDEX_NOISE_POST:  read_value = {19'd0, noise_post};
       INDEX_POWER_PRE:   read_value = {3'd0, power_pre};
-      INDEX_ROT_PRE:     read_value = {window_pre, 15'd0, rot_pre};
+      INDEX_ROT_PRE:     read_value = {window_pre, rot_new[0], 14'd0, rot_pre};
       INDEX_POWER_POST:  read_value = {3'd0, power_post};
-      INDEX_ROT_POST:    read_value = {window_post, 15'd0, rot_post};
+      INDEX_ROT_POST:    read_value = {window_post, rot_new[1], 14'd0, rot_post};
       INDEX_CHIP:        read_value = {running, 16'd0, chip};
       INDEX_PENDING:     read_value = {28'd0, pending};
       default: begin
@@ -244,6 +249,36 @@ module sic_register_file (
     if (axi_araddr[1:0] != 2'd0) begin
       read_value = '0;
       read_error = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // New-window flags of ROT_PRE and ROT_POST
+  // ---------------------------------------------------------------------------
+
+  // A ROT is new until its register is read. The meter flags a latch for two
+  // core cycles, which covers the first clk_axi edge that sees the new ROT,
+  // so the flag and the figure change together at either phase. The flag
+  // follows window_ended, so a core reset clears it with the meter.
+  assign rot_read_accept[0] = read_accept & (read_index == INDEX_ROT_PRE) & (axi_araddr[1:0] == 2'd0);
+  assign rot_read_accept[1] = read_accept & (read_index == INDEX_ROT_POST) & (axi_araddr[1:0] == 2'd0);
+  assign rot_new[0]         = window_pre & (~rot_read[0] | rot_changed_pre);
+  assign rot_new[1]         = window_post & (~rot_read[1] | rot_changed_post);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      rot_read <= '0;
+    end else begin
+      if (rot_read_accept[0]) begin
+        rot_read[0] <= 1'b1;
+      end else if (rot_changed_pre) begin
+        rot_read[0] <= 1'b0;
+      end
+      if (rot_read_accept[1]) begin
+        rot_read[1] <= 1'b1;
+      end else if (rot_changed_post) begin
+        rot_read[1] <= 1'b0;
+      end
     end
   end
 

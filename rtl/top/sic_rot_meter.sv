@@ -11,7 +11,8 @@ module sic_rot_meter (
   input  logic [12:0] noise,
   output logic [28:0] power,
   output logic [15:0] rot,
-  output logic        window_ended
+  output logic        window_ended,
+  output logic        rot_changed
 );
 
   localparam logic [10:0] LAST_WORD = 11'd2047;
@@ -52,6 +53,7 @@ module sic_rot_meter (
   logic               leading_done;
   logic               log_done;
   logic [12:0]        log_power;
+  logic [1:0]         rot_age;
 
   // ---------------------------------------------------------------------------
   // Word buffer, one antenna per cycle
@@ -192,5 +194,17 @@ module sic_rot_meter (
       window_ended <= 1'b1;
     end
   end
+
+  // A new ROT is flagged for two core cycles, so that exactly one clk_axi
+  // edge sees the flag whichever phase the latch falls on.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      rot_age <= '0;
+    end else begin
+      rot_age <= {rot_age[0], log_done};
+    end
+  end
+
+  assign rot_changed = |rot_age;
 
 endmodule
