@@ -50,6 +50,16 @@ foreach pattern $keep_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+set gating_options [list -cells $synth_clock_gate_cell -min_bits $synth_clock_gate_min_bits \
+                        -max_bits $synth_clock_gate_max_bits]
+if {[llength $synth_clock_gate_except]} {
+  lappend gating_options -except $synth_clock_gate_except
+}
+set_clock_gating {*}$gating_options
+
+# ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
 synthesize -effort $synth_effort -stages $out/stages
@@ -58,3 +68,4 @@ report_cell_usage > $out/synth_stat.txt
 report_design_area >> $out/synth_stat.txt
 report_checks -path_count 5 > $out/synth_paths.txt
 write_netlist $out/synth.v
+write_hints $out/hints

@@ -34,13 +34,17 @@ equiv_reference = $(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(3)) $(addpre
 # $(1) job file, $(2) top, $(3) folder of ref.v and net.v below the build
 # folder, $(4) libraries, $(5) clocks, $(6) inputs held at 0, $(7) claim:
 # rtl (registers free, an x of the RTL may take any value, guided by the
-# synthesis stages) or paired (register by register, for two netlists).
+# synthesis hints) or paired (register by register, for two netlists).
+# The hints name the keys that their moves need (clock_gates: as_enables for
+# inferred gates), and the job takes them from there.
+equiv_hints = $(patsubst %/$(2)/job.yaml,%,$(1))/hints/hints.lec
 equiv_job = printf '%s\n' \
   "input_paths: ['$(3)/ref.v', '$(3)/net.v']" \
   "verilog_design1_top: '$(2)'" \
   "verilog_design2_top: '$(2)'" \
   "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(abspath $(lib))'))]" \
-  $(if $(filter rtl,$(7)),"mode: replace" "golden_x: dont_care" "coarse_cells: true" "hints: ['stages']") \
+  $(if $(filter rtl,$(7)),"mode: replace" "golden_x: dont_care" "coarse_cells: true" "hints: ['hints']" \
+    "$$(sed -n 's/^# the job needs //p' $(call equiv_hints,$(1),$(3)))") \
   $(if $(filter paired,$(7)),"registers: paired" "control_rule: off") \
   $(if $(and $(filter rtl,$(7)),$(word 2,$(5))),"control_rule: off") \
   "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(5),'$(clock)'))]" \
