@@ -141,6 +141,101 @@ In shift mode one mux per domain selects clk_scan. The top has one scan chain
 per domain and four chains through the partitions, with a lockup latch at
 every change of tree.
 
+4.1 Clock gating
+----------------
+
+Synthesis turns the load condition of every register bank into a latch clock
+gate of the kit (sg13g2_slgcp_1), whose enable is the whole load condition,
+and removes the bank's feedback multiplexers. Synthesis leaves the gate's test
+enable tied low, and scan insertion joins it to scan_en. A bank is gated from
+3 bits up, and one gate takes at most 8 bits, so that the single buffer that
+the layout puts after each gate drives its bank within the fanout limit of 8
+of the kit's Liberty. A larger bank gets several gates on one enable.
+
+A gate pays in area where the multiplexers that it removes outweigh the gate
+and its leaf buffer. The areas are these.
+
+==========================  ================  ==========
+Item                        Cell              Area (um2)
+==========================  ================  ==========
+Clock gate                  sg13g2_slgcp_1    30.845
+Leaf buffer                 sg13g2_buf_4      14.515
+Leaf buffer, larger         sg13g2_buf_8      23.587
+Feedback multiplexer a bit  sg13g2_mux2_1     18.144
+==========================  ================  ==========
+
+A gate with a buf_4 equals 2.5 multiplexers and one with a buf_8 equals 3.0,
+so a bank of 3 bits is the least that pays in area.
+
+In energy, N flip-flops clocked every cycle are held against the gate, which
+sees every clock edge and passes it to the bank only in the cycles that load
+it, a share d of all cycles (the load duty). The energies below are the
+internal energies of one clock cycle (rise and fall) at the typical corner
+(1.20 V, 25 C), at a clock slew of 0.1 ns, with the register holding its
+value. The scan flop that scan insertion places costs the same at 0 and less
+at 1, so the smaller figure is used for both.
+
+====================================================  ==================  ===========
+Energy                                                Cell                pJ a cycle
+====================================================  ==================  ===========
+Flip-flop clock pin, holding 0 / 1                    sg13g2_dfrbpq_1     0.0208 / 0.0314
+Scan flip-flop clock pin, holding 0 / 1               sg13g2_sdfrbpq_1    0.0208 / 0.0214
+Gate clock pin, every cycle                           sg13g2_slgcp_1      0.0145
+Gate clock to gated clock, each loading cycle         sg13g2_slgcp_1      0.0147
+Gate enable, rise and fall once a load                sg13g2_slgcp_1      0.0460
+====================================================  ==================  ===========
+
+A gate saves energy where N x 0.0208 x (1 - d) exceeds 0.0145 + d x (0.0147
++ 0.0460). The least bank that pays therefore grows with the load duty, as the
+table shows. The leaf buffer is left out, because the ungated tree drives the
+same pins through a leaf buffer of its own, and the switched capacitance of
+the clock pins and wire, which gating also saves, is left out too, so the
+figures favour the ungated bank.
+
+==========  =====================
+Load duty   Least bank that pays
+==========  =====================
+0.10        2 bits
+0.25        2 bits
+0.39        3 bits
+0.50        5 bits
+0.67        8 bits
+==========  =====================
+
+Most banks of the design load once in a sample, a symbol or a chip, well
+under a duty of 0.39, so the least bank is set at 3 bits by area, where it
+saves energy up to a duty of 0.39, and banks of 8 bits up to 0.67. The load
+duty of each bank was not measured for this choice.
+
+The AXI port registers stay ungated, because clk_axi_out is held within
+0.34 ns of them and a gate adds 0.3 to 0.5 ns of insertion. They are the
+registers that launch an AXI output or load from an AXI input (the set
+that ``make check-clocks`` measures), 212 bits, all in the register file,
+and are named to synthesis as exceptions.
+
+==================  ====  ==================================
+Register            Bits  AXI port
+==================  ====  ==================================
+active              1     drives arready
+write_ready         1     loads from the valids, drives awready and wready
+axi_bvalid          1     drives bvalid
+axi_bresp           2     drives bresp
+axi_rvalid          1     drives rvalid
+axi_rdata           32    drives rdata
+axi_rresp           2     drives rresp
+cfg_data_lo         32    loads from wdata
+cfg_data_hi         32    loads from wdata
+noise_pre           13    loads from wdata
+noise_post          13    loads from wdata
+sticky              6     loads from wdata
+rot_read            2     loads from araddr
+push_request        1     loads from awaddr
+push_tag            9     loads from wdata
+push_data           64    loads on a write to awaddr
+==================  ====  ==================================
+
+The other registers on clk_axi are gated wherever they meet the least bank.
+
 5 Power
 =======
 
