@@ -64,6 +64,27 @@ proc load_design {odb {tree_built 0}} {
   puts "cells kept as instantiated: $kept"
 }
 
+# Clock gates that synthesis inferred: every gate of the kit that is not a
+# kept cell of the RTL.
+proc inferred_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::scan_clock_gates} {
+      continue
+    }
+    set kept 0
+    foreach pattern $::keep_cells {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # Constraints of every mode with the tree built. The functional mode keeps
 # the corners of the session, and each other mode gets a scene per corner.
 proc load_modes {} {

@@ -15,6 +15,49 @@ proc clock_figures {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf buffers of the clock gates
+# ----------------------------------------------------------------------------
+# The kit's only gate has drive 1 and no larger twin for the repair to take.
+# Each inferred gate therefore drives one buffer, which starts the leaf level
+# of its bank, and both stand at the bank's centre.
+set gate_buffers [dict create]
+set dbu [$block getDbUnitsPerMicron]
+foreach gate [inferred_gates $block] {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set master [expr {[llength $loads] > $cts_cluster_size ? $cts_gate_buffer_large : $cts_gate_buffer_small}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$gate getName]_leaf"]
+  set leaf [odb::dbNet_create $block "[$gated getName]_leaf"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $leaf
+  $leaf setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {$x - round(4 * $dbu)}] $y
+  dict incr gate_buffers $master
+}
+detailed_placement
+dict for {master count} $gate_buffers {
+  note "gate leaf buffers $master" $count
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 set start [clock seconds]

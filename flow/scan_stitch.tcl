@@ -136,8 +136,11 @@ proc clock_root {inst patterns} {
   return ""
 }
 
-# The clock net of a flop seen through buffers and inverters, which names the
-# branch of the tree behind the last gate or mux.
+# The clock net of a flop seen through buffers, inverters and the gates that
+# scan opens, which names the branch of the tree behind the last gate or mux.
+# Gates that synthesis inferred open with the scan enable and are balanced
+# into the tree that feeds them, so a chain needs no lockup between their
+# branches. Gates of the RTL are kept cells and still end a branch.
 proc clock_tree {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -147,10 +150,17 @@ proc clock_tree {inst} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       return [$net getName]
     }
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {$driver in $::gates} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$net getName]
+    }
   }
   return ""
 }
@@ -177,6 +187,7 @@ proc lockup {net clock name near} {
 # ----------------------------------------------------------------------------
 # Flops by clock domain
 # ----------------------------------------------------------------------------
+set gates [inferred_gates $block]
 set flops {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $twins [[$inst getMaster] getName]] >= 0} {

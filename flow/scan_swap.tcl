@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_swap.tcl  Replaces every flop by its scan twin
+# scan_swap.tcl  Scan twins and clock gate test enables
 # ============================================================================
 
 set block  [ord::get_db_block]
@@ -41,3 +41,37 @@ foreach {twin count} $counts {
   puts [format "scan twin   %-20s %7d" $twin $count]
 }
 puts [format "scan flops  %-20s %7d" total $swapped]
+
+# ----------------------------------------------------------------------------
+# Test enables of the inferred clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of every gate that it infers low. Each is
+# joined to the scan enable, so that shift clocks every gated register. A
+# gate whose test enable the RTL drives keeps it.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_clock_gates} {
+    continue
+  }
+  set pin [$inst findITerm SCE]
+  set net [$pin getNet]
+  if {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      continue
+    }
+    $pin disconnect
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  $pin connect $enable
+  incr joined
+}
+puts [format "gate test enables joined  %7d" $joined]
