@@ -256,6 +256,54 @@ a partition and 1.0% at the top, since the drops add. The PLL's own supply
 VDDPLL and VSSPLL reaches only its pins over TopMetal1 straps from the west
 die edge, held to 1.0% at 4 mA within its own limit of 2%.
 
+5.1 Workload power and gating plan
+----------------------------------
+
+Release 1.4 draws 36.85 mW in the partition and 167.0 mW in the whole block
+on the sign-off's workload at the typical corner. The specification's
+targets for release 2.0 are at most 25.8 mW and 125 mW. In the partition
+the clock network takes 8.60 mW (its 738 leaf buffers 6.48 mW), the
+registers 23.56 mW, of which about 11.9 mW are clock pins while a flip-flop
+holds its value, the logic 3.28 mW and the SRAMs 1.41 mW. The breakdown by
+unit and the load duty of every bank are recorded in the run record "Power
+baseline of release 1.4 by register" (``make report-power``, ``make
+report-load-duty``).
+
+Stopping each bank's clock in the cycles in which it does not load saves at
+most 9.80 mW in the partition and 6.50 mW in the top's own registers. The
+whole block then reaches 121.3 mW, within its target. The partition reaches
+27.05 mW, so it needs part of the leaf buffers' power too. The gates of
+section 4.1 therefore stand before the leaf buffers, each of which then
+switches only in its bank's loading cycles. The gates are placed as follows.
+
+- Every bank of u_north, u_east, u_input, u_south, u_despread, u_regen,
+  u_spread, both code generators and the sequencer that loads in at most
+  half the cycles. The largest are u_north.settings_bank, delay_bank and
+  estimate_data, u_south.hold, u_input's capture words, u_east.residual,
+  u_regen.previous and u_despread.accumulator, which together hold about
+  4.9 mW. The entry banks of u_north load only while a stage is configured.
+- At the top, the four FIFO memories, both meters' slot words and the spine
+  words on clk_core and clk_mdmn, which all load in under 7% of cycles.
+
+The following stay ungated.
+
+- Banks that load in more than half the cycles, where a gate saves little
+  or nothing: the period counter, the finger and address pipelines of
+  u_despread and u_regen, u_regen.term, select_older and the other words
+  of the older chip, the AXI clock divider and the chip timer.
+- The AXI port registers on clk_axi (section 4.1).
+- The SRAM enables, which already assert only in access cycles.
+
+Operand isolation is not planned for release 2.0. The multipliers of
+u_despread see new operands in 23 to 25% of cycles and use them in the 2%
+in which a finger is fetched, but the whole of u_despread's logic draws
+only 0.83 mW (u_regen's 1.69 mW) in the breakdown. The input buffer's read
+register (u_input.sample_data) feeds cancellation in cycles 2 and 3 and is
+not isolated, so only the estimate operand could be. Should the layout of
+release 2.0 miss the partition's target, isolation at the inputs of
+u_despread's multipliers from u_despread.estimate_data comes next, with
+that line of the breakdown as its reason.
+
 6 Timing budgets
 ================
 
