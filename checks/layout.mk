@@ -81,6 +81,16 @@ check-utilization-negative:
 	  $(UTIL_DEF) $(UTIL_DEF) > $(LAYOUT_NEGATIVE)/util_extra_cells.def
 	$(call layout_expect_fail,util_extra_cells,utilization.txt,^result *FAIL,\
 	  check-utilization UTIL_DEF=$(LAYOUT_NEGATIVE)/util_extra_cells.def)
+	awk 'NR == FNR {if (/^COMPONENTS/) on = 1; else if (/^END COMPONENTS/) on = 0; \
+	       else if (on && /^ *- / && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(fill|decap)/ && ++logic % 20 == 0) dropped++; next} \
+	     /^COMPONENTS/ {print "COMPONENTS", $$2 - dropped, ";"; on = 1; next} \
+	     /^END COMPONENTS/ {on = 0} \
+	     on && /^ *- / && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(fill|decap)/ && ++seen % 20 == 0 {skip = 1} \
+	     skip {if (/;[ \t]*$$/) skip = 0; next} \
+	     {print}' \
+	  $(UTIL_DEF) $(UTIL_DEF) > $(LAYOUT_NEGATIVE)/util_fewer_cells.def
+	$(call layout_expect_fail,util_fewer_cells,utilization.txt,^result *FAIL,\
+	  check-utilization UTIL_DEF=$(LAYOUT_NEGATIVE)/util_fewer_cells.def)
 	awk '/^END COMPONENTS/ {dropped = 1} /^ *- / && !dropped && ++seen == 1000 {next} {print}' \
 	  $(UTIL_DEF) > $(LAYOUT_NEGATIVE)/util_short.def
 	$(call layout_expect_fail,util_short,utilization.txt,ERROR DEF declares,\

@@ -10,9 +10,10 @@ import sys
 # Target of the specification
 # ----------------------------------------------------------------------------
 TARGET = 0.52
-# Above 52.5% the logic has outgrown the core's sizing, and below 47% a tenth of the core idles in all four copies.
+# The core is sized for 52% within half a point either way. Above it the logic
+# has outgrown the sizing, and below it the outline is larger than it need be.
 UPPER  = 0.525
-LOWER  = 0.47
+LOWER  = 0.515
 
 # Cells that are not logic, by LEF class and by name. Antenna diodes count
 # with the logic, because the final area that sized the core includes them.
