@@ -121,7 +121,9 @@ reached::
 The nine gates of the top sit on clk_core, which comes from the PLL's black
 box through the clock mux and the core gate, and no job clock reaches it
 (the job lists clk_ref, clk_scan, clk_mdmn and clk_mdms), so the gates were
-not taken as enables there. This is the likely cause, not a proved one.
+not taken as enables there. This is the likely cause, not a proved one. A second
+job with the five reset ports named (held for 4 cycles) was inconclusive in
+the same way (build/gating/monowai_sic/equiv/try).
 
 The sign-off's own equiv and rtl checks passed on the partition (``signoff
 run`` with a copy of the level's configuration pointing at the gated
