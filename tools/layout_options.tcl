@@ -16,3 +16,9 @@ set hold_repair_flags {}
 if {[info exists hold_repair_missed_only] && $hold_repair_missed_only} {
   set hold_repair_flags {-hold_missed_only}
 }
+
+# clock_tree_synthesis: laypnr copies the buffers of the clock network where
+# a cluster suits it, and then drives the copies behind a clock gate with a
+# root buffer. Each inferred gate must drive its one leaf buffer, so the tree
+# makes no copies.
+set tree_flags {-no_gate_clones}
