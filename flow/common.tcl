@@ -5,6 +5,7 @@
 source $::env(FLOW_CFG)
 # Options that only the layout tool of record takes; without it, none.
 set hold_repair_flags {}
+set tree_flags {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }

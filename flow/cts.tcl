@@ -64,7 +64,7 @@ set start [clock seconds]
 estimate_parasitics -placement
 set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
                     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-                    -max_skew $cts_max_skew -apply_ndr none]
+                    -max_skew $cts_max_skew -apply_ndr none {*}$tree_flags]
 if {[info exists cts_trunk_root]} {
   source [file dirname [info script]]/clock_trunk.tcl
 } else {
