@@ -65,6 +65,12 @@ estimate_parasitics -placement
 set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
                     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
                     -max_skew $cts_max_skew -apply_ndr none {*}$tree_flags]
+# With root nets named, the tree leaves the nets behind the gates as they
+# are and counts the time behind each gate into its balance, so a bank keeps
+# its one leaf buffer.
+if {[llength $cts_root_nets]} {
+  lappend tree_options -clk_nets $cts_root_nets
+}
 if {[info exists cts_trunk_root]} {
   source [file dirname [info script]]/clock_trunk.tcl
 } else {
