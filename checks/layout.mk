@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk  Utilization, PLL keep-out and PLL supply checks
+# layout.mk  Utilization, clock gates, PLL keep-out and supply
 # ============================================================================
 
 # The checks read the routed results as they stand and build nothing, so a
@@ -17,6 +17,10 @@ UTIL_HALO        := $(shell sed -n 's/^set fp_macro_halo *//p' flow/sic_stage.cf
 PLL_DEF          ?= $(LAYOUT_TOP_BUILD)/final.def
 PLL_TOP_LEFS     ?= $(TECH_LEF) $(CELL_LEF) $(STAGE_VIEWS)/sic_stage.lef views/sic_pll.lef
 
+GATE_DEF         ?= $(STAGE_BUILD)/final.def
+GATE_LEFS        ?= $(UTIL_LEFS)
+GATE_REACH_UM    := $(shell sed -n 's/^set cts_cluster_diameter *//p' flow/sic_stage.cfg)
+
 # $(1) files that must exist and not be empty
 layout_inputs = for file in $(1); do test -s $$file || { echo "missing input $$file"; exit 1; }; done
 
@@ -31,6 +35,32 @@ check-utilization:
 	@$(call layout_inputs,$(UTIL_DEF) $(UTIL_LEFS))
 	$(PYTHON) checks/util_partition.py --def $(UTIL_DEF) --lef $(UTIL_LEFS) --macros $(UTIL_MACROS) \
 	  --halo $(UTIL_HALO) --report $(LAYOUT_CHECKS)/utilization.txt
+
+# ----------------------------------------------------------------------------
+# Inferred clock gates of the partition
+# ----------------------------------------------------------------------------
+# Each gate drives one leaf buffer, which drives register clock pins alone,
+# and both stand within a cluster's span of their bank's centre.
+.PHONY: check-gate-placement check-gate-placement-negative
+check-gate-placement: THREADS := $(LAYOUT_THREADS)
+check-gate-placement:
+	@mkdir -p $(LAYOUT_CHECKS) && rm -f $(LAYOUT_CHECKS)/gate_placement.*
+	@$(call layout_inputs,$(GATE_DEF) $(GATE_LEFS))
+	GATE_DESIGN=$(GATE_DEF) GATE_LEFS="$(GATE_LEFS)" GATE_REPORT=$(LAYOUT_CHECKS)/gate_placement.txt \
+	GATE_MASTERS=sg13g2_slgcp_1 GATE_LEAF_MASTERS="sg13g2_buf_4 sg13g2_buf_8" GATE_KEPT='*.u_cell' \
+	GATE_REACH_UM=$(GATE_REACH_UM) $(call layout,checks/gate_placement.tcl,$(LAYOUT_CHECKS)/gate_placement.log)
+	@tail -1 $(LAYOUT_CHECKS)/gate_placement.txt
+
+# The first inferred gate moved 300 um east of its bank
+check-gate-placement-negative:
+	rm -rf $(LAYOUT_NEGATIVE)/gate_* && mkdir -p $(LAYOUT_NEGATIVE)
+	@$(call layout_inputs,$(GATE_DEF))
+	awk '!moved && /^ *- clockgate\$$_1 sg13g2_slgcp_1 / && match($$0, /\( [0-9]+ [0-9]+ \)/) \
+	       {split(substr($$0, RSTART + 2, RLENGTH - 4), at, " "); \
+	        $$0 = substr($$0, 1, RSTART - 1) "( " at[1] + 300000 " " at[2] " )" substr($$0, RSTART + RLENGTH); moved = 1} \
+	     {print} END {if (!moved) exit 1}' $(GATE_DEF) > $(LAYOUT_NEGATIVE)/gate_moved.def
+	$(call layout_expect_fail,gate_moved,gate_placement.txt,GATE-FAULT gate clockgate.*_1 stands,\
+	  check-gate-placement GATE_DEF=$(LAYOUT_NEGATIVE)/gate_moved.def)
 
 # ----------------------------------------------------------------------------
 # PLL keep-out and own supply

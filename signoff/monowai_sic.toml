@@ -148,6 +148,20 @@ stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL ties scan_out low, and the chains through the partitions rewire their scan inputs, which each partition ignores with scan_en low"
 
 # ----------------------------------------------------------------------------
+# Goals of release 2.0
+# ----------------------------------------------------------------------------
+
+# Power at the sign-off's workload and a die smaller than the last mask
+# set's (release 1.4: 167.0 mW and 8,127,929 um2 (run 57))
+[[goal]]
+figure = "power_mw"
+max    = 125.0
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8127928
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

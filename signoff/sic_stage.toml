@@ -75,6 +75,20 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Goals of release 2.0
+# ----------------------------------------------------------------------------
+
+# Power at the sign-off's workload and a die smaller than the last mask
+# set's (release 1.4: 36.85 mW and 1,496,707 um2 (run 57))
+[[goal]]
+figure = "power_mw"
+max    = 25.8
+
+[[goal]]
+figure = "die_area_um2"
+max    = 1496706
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
