@@ -103,6 +103,16 @@ check-scan-shift-negative:
 	$(call scan_case,no_chains,sic_stage,SIM_STAGE_CHAINS=$(SCAN_NEGATIVE)/no_chains/scan_chains.txt,SIM-FAULT missing input)
 	$(call scan_case,no_simulator,sic_stage,SIM_TOOL=$(SCAN_NEGATIVE)/no_simulator/simulator,ended with status 127)
 
+	mkdir -p $(SCAN_NEGATIVE)/gate_test_low
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  gate = re.search(r"sg13g2_slgcp_1 \\clockgate\S*\s+\(.*?\);", text, re.S); \
+	  sys.exit("no inferred clock gate in " + sys.argv[1]) if gate is None else None; \
+	  cell = re.sub(r"\.SCE\([^)]*\)", ".SCE(1'"'"'b0)", gate.group(0)); \
+	  print(text[:gate.start()] + cell + text[gate.end():], end="")' \
+	  $(SIM_STAGE_NETLIST) > $(SCAN_NEGATIVE)/gate_test_low/final.v
+	! cmp -s $(SIM_STAGE_NETLIST) $(SCAN_NEGATIVE)/gate_test_low/final.v
+	$(call scan_case,gate_test_low,sic_stage,SIM_STAGE_NETLIST=$(SCAN_NEGATIVE)/gate_test_low/final.v,flop values wrong)
+
 	grep -v '^endmodule' $(SIM_STAGE_NETLIST) > $(SCAN_NEGATIVE)/compile/final.v
 	$(call scan_case,compile,sic_stage,SIM_STAGE_NETLIST=$(SCAN_NEGATIVE)/compile/final.v,ended with status 1$$)
 	$(call scan_case,time_out,monowai_sic,SIM_LIMIT=1,ended with status 124)
