@@ -151,12 +151,61 @@ if {$tie_output eq "NULL"} {
   error "SPARE-FAULT $spare_tie has no output L_LO"
 }
 
+# ----------------------------------------------------------------------------
+# Region bounds from the floorplan
+# ----------------------------------------------------------------------------
+# A bound is an edge of the die, the core or a placed macro, such as
+# u_stage3.x1 or u_ib.y1+halo (u_ib stands for the one macro u_ib.*), with an
+# optional offset in um or by the macro halo, so that the grid follows the
+# outline.
+proc spare_edge {term} {
+  if {[string is double -strict $term]} {
+    return $term
+  }
+  if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)\.(x0|y0|x1|y1)(?:([+-])(halo|[0-9.]+))?$} $term -> name edge sign offset]} {
+    error "SPARE-FAULT region bound $term is not NAME.EDGE with an optional offset"
+  }
+  switch -- $name {
+    die     { set box [$::spare_block getDieArea] }
+    core    { set box [$::spare_block getCoreArea] }
+    default {
+      set found {}
+      foreach inst [$::spare_block getInsts] {
+        if {[[$inst getMaster] isBlock] && [$inst isPlaced]
+            && ([$inst getName] eq $name || [string match "$name.*" [$inst getName]])} {
+          lappend found $inst
+        }
+      }
+      if {[llength $found] != 1} {
+        error "SPARE-FAULT region bound $term names [llength $found] placed macros, not one"
+      }
+      set box [[lindex $found 0] getBBox]
+    }
+  }
+  set value [spare_um [$box [dict get {x0 xMin y0 yMin x1 xMax y1 yMax} $edge]]]
+  if {$offset eq "halo"} {
+    set offset $::fp_macro_halo
+  }
+  if {$offset ne ""} {
+    set value [expr {$sign eq "+" ? $value + $offset : $value - $offset}]
+  }
+  return $value
+}
+
+# ----------------------------------------------------------------------------
+# Clusters on each region's grid
+# ----------------------------------------------------------------------------
 set listing [open $build/spares.txt w]
 puts $listing "# spares of $level: region cluster instance master x_um y_um"
 set clusters 0
 set spares 0
 foreach region $spare_regions {
-  lassign $region region_name rx0 ry0 rx1 ry1 columns grid_rows
+  lassign $region region_name bx0 by0 bx1 by1 columns grid_rows
+  lassign [lmap term [list $bx0 $by0 $bx1 $by1] {spare_edge $term}] rx0 ry0 rx1 ry1
+  if {$rx1 <= $rx0 || $ry1 <= $ry0} {
+    error "SPARE-FAULT region $region_name is empty: $rx0 $ry0 $rx1 $ry1 um"
+  }
+  puts [format "spare region %-6s %9.2f %9.2f %9.2f %9.2f um, %d x %d" $region_name $rx0 $ry0 $rx1 $ry1 $columns $grid_rows]
   for {set j 0} {$j < $grid_rows} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
       set cx [expr {round(($rx0 + ($i + 0.5) * ($rx1 - $rx0) / $columns) * $spare_dbu)}]
