@@ -6,16 +6,17 @@
 # Fill shapes of the kit
 # ----------------------------------------------------------------------------
 # Metal1 to Metal5: rectangles from 5 x 5 um, the kit's widest fill shape
-# (MFil.a2), down to its 1 x 1 um square, largest first, 1.2 um apart and
-# 0.42 um from drawn metal (MFil.c). TopMetal1 and TopMetal2: the kit's
-# 5 x 10 um shape, 3.05 um apart and 3.0 um from drawn metal (TM1Fil.c,
-# TM2Fil.c). Shapes keep as far from the die's edge as from drawn metal,
-# and 1 um on the lower layers, clear of the wires that meet the block's
-# edge from outside.
+# (MFil.a2), down to its 1 x 1 um square, largest first, 0.42 um from drawn
+# metal (MFil.c), and 1.2 um apart or as fill_space sets for the layer.
+# TopMetal1 and TopMetal2: the kit's 5 x 10 um shape, 3.05 um apart and
+# 3.0 um from drawn metal (TM1Fil.c, TM2Fil.c). Shapes keep as far from the
+# die's edge as from drawn metal, and 1 um on the lower layers, clear of the
+# wires that meet the block's edge from outside.
 set metal_shapes {{5.0 5.0} {5.0 3.0} {5.0 2.0} {5.0 1.5} {5.0 1.0} {3.0 1.0} {2.0 1.0} {1.5 1.0} {1.0 1.0}}
 set fill_rules [dict create]
 foreach {layer gds} {Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67} {
-  dict set fill_rules $layer [list $gds $metal_shapes 1.2 0.42 1.0]
+  set space [expr {[dict exists $fill_space $layer] ? [dict get $fill_space $layer] : 1.2}]
+  dict set fill_rules $layer [list $gds $metal_shapes $space 0.42 1.0]
 }
 foreach {layer gds} {TopMetal1 126 TopMetal2 134} {
   dict set fill_rules $layer [list $gds {{10.0 5.0}} 3.05 3.0 3.0]
