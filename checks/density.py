@@ -134,17 +134,30 @@ def state(value, limits):
     return "within"
 
 
+# Margin in points over the minimum, the least of which is reported for
+# each level, over the die and in a window.
+def margin(value, limits):
+    return (value - limits[0]) * 100
+
+
 def level_lines(label, path, results):
     die = results[0]["die"]
     windows = max(result.get("windows", 0) for result in results)
     lines = [f"level {label}  {path}  die {die[0]:.2f} x {die[1]:.2f} um  "
              f"windows {WINDOW:.0f} x {WINDOW:.0f} um, step {WINDOW_STEP:.0f} um, {windows} in all",
-             f"{'layer':<10} {'metal um2':>12} {'global':>7} {'rules':<12} {'limits':<9} {'state':<10} "
-             f"{'win min':>7} {'win max':>7} {'rules':<16} {'state':<10}"]
+             f"{'layer':<10} {'metal um2':>12} {'global':>7} {'margin':>7} {'rules':<12} {'limits':<9} {'state':<10} "
+             f"{'win min':>7} {'margin':>7} {'win max':>7} {'rules':<16} {'state':<10}"]
+    least_global = least_window = None
     for (name, _, global_rules, global_limits, window_rules), result in zip(LAYERS, results):
         if result.get("unused"):
             lines.append(f"{name:<10} {'none':>12}  not used by this level, no figure")
             continue
+        global_margin = margin(result["global"], global_limits)
+        if least_global is None or global_margin < least_global[0]:
+            least_global = (global_margin, name)
+        window_margin = margin(result["window_min"], WINDOW_LIMITS) if window_rules else None
+        if window_margin is not None and (least_window is None or window_margin < least_window[0]):
+            least_window = (window_margin, name)
         global_state = state(result["global"], global_limits)
         limits = f"{global_limits[0] * 100:.0f}-{global_limits[1] * 100:.0f}%"
         if window_rules:
@@ -155,11 +168,15 @@ def level_lines(label, path, results):
         else:
             window_state = "no rule"
             window_rule = "-"
-        lines.append(f"{name:<10} {result['area']:>12.0f} {result['global'] * 100:>6.1f}% {'/'.join(global_rules):<12} "
-                     f"{limits:<9} {global_state:<10} {result['window_min'] * 100:>6.1f}% "
-                     f"{result['window_max'] * 100:>6.1f}% {window_rule:<16} {window_state:<10} "
+        window_text = f"{window_margin:>+7.2f}" if window_margin is not None else f"{'-':>7}"
+        lines.append(f"{name:<10} {result['area']:>12.0f} {result['global'] * 100:>6.2f}% {global_margin:>+7.2f} "
+                     f"{'/'.join(global_rules):<12} "
+                     f"{limits:<9} {global_state:<10} {result['window_min'] * 100:>6.2f}% {window_text} "
+                     f"{result['window_max'] * 100:>6.2f}% {window_rule:<16} {window_state:<10} "
                      f"min at {result['window_min_at'][0]:.0f},{result['window_min_at'][1]:.0f}  "
                      f"max at {result['window_max_at'][0]:.0f},{result['window_max_at'][1]:.0f}")
+    lines.append(f"least margin {label}: {least_global[0]:+.2f} points over the die ({least_global[1]})"
+                 + (f", {least_window[0]:+.2f} points in a window ({least_window[1]})" if least_window else ""))
     return lines
 
 
