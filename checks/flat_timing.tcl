@@ -84,6 +84,37 @@ foreach group [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
 close $groups
 
 # ----------------------------------------------------------------------------
+# Enables of the kit's clock gates
+# ----------------------------------------------------------------------------
+# The gating checks (enable setup to the gate's clock, and hold after it)
+# are in their clock's group above. Their own worst slacks are written apart.
+set gate_pins {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  lappend gate_pins [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+}
+set gates [open $out/${name}_gates.txt w]
+puts $gates [format "%-6s %-5s %6d gates" $mode $corner [llength $gate_pins]]
+foreach delay {max min} {
+  if {![llength $gate_pins]} {
+    break
+  }
+  with_output_to_variable text {report_checks -to $gate_pins -path_delay $delay -format end -digits 3 \
+                                  -sort_by_slack -group_path_count 1}
+  set found 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) .*\s(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+      puts $gates [format "%-6s %-5s %-5s %8.3f  %s" $mode $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack $endpoint]
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    fail "no $delay gating check at the clock gates"
+  }
+}
+close $gates
+
+# ----------------------------------------------------------------------------
 # Worst slack at each interface's ports
 # ----------------------------------------------------------------------------
 proc port_slack {direction patterns delay} {
