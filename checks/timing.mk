@@ -174,6 +174,13 @@ check-timing-negative:
 	@$(call slow_clock_cell,$(TIMING_NEGATIVE)/input/slow_forward.v,$(CLOCK_FORWARDED))
 	@$(call timing_expect_fault,forwarded,check-clocks,clk_axi_out to AXI registers over the limit at slow,\
 	  CLOCK_CORNERS=slow FLAT_NETLIST=$(TIMING_NEGATIVE)/input/slow_forward.v)
+	@# Delay cells in place of the leaf driver of an AXI port register and the
+	@# buffer before it, as a gate on that branch below the tap would add
+	@net=$$(awk 'index($$0, "u_register_file.axi_rdata[0]$$") {on = 1} \
+	    on && match($$0, /[.]CLK[(][^)]*[)]/) {print substr($$0, RSTART + 5, RLENGTH - 6); exit}' $(FLAT_NETLIST)) \
+	  && test -n "$$net" && $(call slow_clock_cell,$(TIMING_NEGATIVE)/input/gated_port.v,$$net)
+	@$(call timing_expect_fault,gated,check-clocks,clk_axi_out to AXI registers over the limit at slow,\
+	  CLOCK_CORNERS=slow FLAT_NETLIST=$(TIMING_NEGATIVE)/input/gated_port.v)
 	@$(call timing_expect_fault,registers,check-clocks,core registers: ,\
 	  CLOCK_CORNERS=slow CLOCK_CORE=clk_mdmn)
 	@# Flat results of the good run, with func at fast taken from the hold case's
