@@ -99,6 +99,41 @@ E5     CI with lock, design and bench alone on the ECO lets a       medium    CI
        landing weaken the new bit's test unseen                               as well, beside the partition and the frozen top            configurations)
 =====  ===========================================================  ========  ==========================================================  ===========================================
 
+The make targets named in rows E1 to E5 ran the patched sources of release
+1.4 and left the build when revision 02 was folded into the mainline. They
+run at the release commit 3c18f62. In release 2.0 the bench runs named there
+(test=rot_latch, rot_pair, rot_resets and rot_resets_together) cover E1 and
+E3 on the RTL and the netlists of both levels, make check-four-state covers
+E3 on the routed top, make ci-model covers E4, and make ci runs both
+configurations with coverage and mutants (E5). E2 is closed by the top's
+spare grid over the east end (make check-spare-reach).
+
+Release 2.0 (plan, sections 4.1 and 5.1) was worked through against the
+same documents, with the kit's Liberty for the gate. Its findings, and the
+test or run that covers each, are these.
+
+=====  ===========================================================  ========  ==========================================================  ===========================================
+Id     Failing case                                                 Severity  Fix                                                         Covered by
+=====  ===========================================================  ========  ==========================================================  ===========================================
+P1     Gates and operand holds written by hand miss loads: the      high      Gates are inferred by synthesis from the RTL's own load     sign-off equiv and rtl, gatesim and bench
+       input buffer's read register also feeds cancellation, and              conditions, with the RTL frozen; the proof uses the         on both levels; make equivalence
+       a gate on regeneration's previous chip keyed to pass 0                 synthesis hints; no operand isolation was made              (synthesis and placed netlist of the
+       misses the hand-over after each commit                                                                                             partition)
+P2     A gate on an AXI port register takes it 0.3 to 0.5 ns        medium    The AXI port registers (212 bits) are named to synthesis    make check-clocks (clk_axi_out 0.175 ns
+       after clk_axi_out, and the forwarded clock's tap walk                  as exceptions; the top has no inferred gate at all          at slow) and its negative case gated
+       stops at gate pins                                                                                                                 (1.633 ns); make report-clock-gates
+P3     "52% within one point" passes 52.6 to 53%, which the         medium    The window is 51.5 to 52.5%, and the sizing rule was        make check-utilization (52.05%) and its
+       utilization check fails, and the sizing rule was fitted                refitted on a trial route of the gated netlist              negative case util_fewer_cells
+       on the netlist with multiplexers
+P4     The gate has drive 1 and no larger twin; unpadded skew       medium    Each gate drives one buf_4 or buf_8 leaf buffer at its      make check-gate-placement, make
+       reaches about 1.0 ns and padded insertion about 4.8 to                 bank's centre; the tree is built on the clock net and       check-clocks (4.656 ns, 0.446 ns), flat
+       5.0 ns against 5.1                                                     counts the time behind each gate                            gating checks, sign-off clocks and
+                                                                                                                                          electrical
+P5     Keeping ID 0x53494302 while ID's low byte is the metal       medium    Section 9 of the specification says that ID names the       test=axi+rot_flag+revision_id; the
+       revision would misstate the new mask set's revision                    function and register map, and the hand-off notes name      integration notes, section 12
+                                                                              the mask set
+=====  ===========================================================  ========  ==========================================================  ===========================================
+
 2 Budgets recomputed
 ====================
 
