@@ -57,23 +57,32 @@ synthesis at a utilization of 52%, counted over the core less the macros:
 
 The outline is square, so that four partitions and their channels fill the
 4:1 die. Scan, the clock tree and timing repair add to the synthesized area,
-so the flow sizes the core from the area expected after routing:
+so the flow sizes the core from the area expected after routing, spares
+aside:
 
-    A_final = 1.204 x A_synthesis + 33,600 um2
+    A_final = g x A_synthesis + A_tree
     A       = A_macros + A_final / 0.52
 
-With the 465,895 um2 of the first synthesis this gives
+Release 1.3 fitted g = 1.204 and A_tree = 33,600 um2 on the netlist with
+feedback multiplexers, which gave a die of 1222.08 x 1224.72 um. The gated
+netlist of release 2.0 has less logic for the same scan flops, so scan adds a
+larger share, and its tree is built on the clock net alone with one leaf
+buffer a gate. On the trial route of the gated netlist (run 65) placement
+grew 439,173 um2 of synthesis to 539,269 um2 and routing added 19,058 um2,
+so g = 1.228 and A_tree = 19,060 um2:
 
-    A_final = 1.204 x 465,895 + 33,600 = 594,538 um2
-    A       = 300,569 + 594,538 / 0.52 = 1,443,912 um2
+    A_final = 1.228 x 439,173 + 19,060 = 558,365 um2
+    A       = 300,569 + 558,365 / 0.52 = 1,374,348 um2
 
-a core of 1201.92 x 1202.04 um inside a margin of 10 um, so a die of
-1222.08 x 1224.72 um. The routed partition of the frozen RTL holds
-586,541 um2 of cells, 51.26% of the free core (``make check-utilization``
-on the layout of run 29).
-The top is then 600 um (west end) + 4 x 1222.08 um + 3 x 24.96 um (channels)
-+ 125 um (east end) wide and 1224.72 um + two channels of about 102 um high,
-5688.48 x 1428.84 um (3.98:1).
+The square side is 1172.33 um. Sites of 0.48 um and rows of 3.78 um round
+it to a core of 1172.64 x 1175.58 um inside a margin of 10 um, so a die of
+1192.80 x 1198.26 um. The routed partition holds 561,098 um2 of cells,
+spares aside, 52.05% of the free core (``make check-utilization``, run 66),
+within the window of 51.5 to 52.5%. The SRAMs (784.48 um wide) and the pins
+do not bound this outline: the east column is still 378 um wide.
+The top is then 600 um (west end) + 4 x 1192.80 um + 3 x 24.96 um (channels)
++ 125.28 um (east end) wide and 1198.26 um + two channels of 102.06 um high,
+5571.36 x 1402.38 um (3.97:1).
 
 2.3 Pins
 --------
@@ -87,7 +96,7 @@ edge and the symbol and scan pins on the south edge.
 3 Top level
 ===========
 
-The die is 5688.48 x 1428.84 um (3.98:1). The PLL sits against the west
+The die is 5571.36 x 1402.38 um (3.97:1). The PLL sits against the west
 edge, with a keep-out of 20 um that holds no cell, core net or core grid. Its
 rows are removed, and routing on every layer is blocked there except for a
 corridor from the PLL's signal pins to the keep-out's east edge. The west
@@ -119,6 +128,16 @@ every clk_core register and SRAM clock pin. Insertion is the latest such
 arrival, and skew the latest less the earliest. The AXI divider register is
 left out of the skew and reported apart, because it is clocked early on
 purpose (below). Its data loads are timed as any other path.
+
+In release 2.0 the partition's tree is built on its clock net alone, and
+each inferred gate with its leaf buffer is a sink whose time behind it the
+tree counts (section 4.1). The gate level, from a gate's clock pin to its
+flip-flops, takes 0.31 to 0.42 ns at slow (run 66), within the 0.3 to
+0.5 ns expected. The tree clocks the gates that much earlier than the
+ungated flip-flops, so the gates sit higher in the tree and the insertion
+from the PLL pin grows only from 4.48 to 4.66 ns against 5.1 ns, while the
+skew falls from 0.72 to 0.45 ns, within the aim of 0.75 ns (``make
+check-clocks``, run 67). No bank therefore had to be gated wider or higher.
 
 A designed trunk was also tried: placed buffers from the gate through the
 north channel to the middle of the row, a two-level H-tree to the four
@@ -304,6 +323,12 @@ release 2.0 miss the partition's target, isolation at the inputs of
 u_despread's multipliers from u_despread.estimate_data comes next, with
 that line of the breakdown as its reason.
 
+Synthesis gated the partition as planned, but at the top it found no load
+condition to gate beyond the egress words, so the top's FIFO memories,
+meters and spine words stay on the ungated tree (runs/clock_gating.rst). The
+partition's routed layout draws 25.53 mW on the same workload (run 66), so
+no isolation was made.
+
 6 Timing budgets
 ================
 
@@ -420,13 +445,17 @@ low, at most eight inputs each. A spare flip-flop's clock and reset pins are
 tied low with the rest, so it stands in reset, joins no clock tree and no
 scan chain, and its output is left open like every other spare output.
 
-The clusters lie on a grid over the standard-cell area. The partition has 21
-clusters: a grid of 3 x 2 in each band between the SRAMs, 2 x 4 in the east
-column and one east of u_hist. The top has 16: a grid of 2 x 4 in the west
-column, outside the PLL's keep-out, and four along each spine.
+The clusters lie on a grid over the standard-cell area, in regions bounded
+by edges of the core and of the placed macros, so that the grid follows the
+outline. The partition has 21 clusters: a grid of 3 x 2 in each band between
+the SRAMs, 2 x 4 in the east column and one east of u_hist. In release 2.0
+the top has 34: a grid of 2 x 4 in the west column, outside the PLL's
+keep-out, eleven along each spine and a column of four in the east end
+(runs/spares_and_fill_2_0.rst). ``make check-spare-reach`` holds every
+logic cell of the top within 250 um of a complete cluster and every cell of
+the partition within 182 um.
 
-The grid's reach differs between the levels (``make eco-spare-reach`` on
-the layouts of release 1.3). In the partition the median logic cell lies
+Release 1.3's grid reached as follows, on its layouts. In the partition the median logic cell lies
 91 um from the nearest cluster and the farthest 182 um. The top's grid is
 much coarser. Its spine clusters stand 1,241 um apart and the grid stops at
 x = 5,563 um, so the east end, about 125 um wide with the egress FIFOs and the
