@@ -9,11 +9,20 @@ monowai-sic is delivered as a hard block for the channel card, which places
 two copies, one for each carrier, between the searcher to the north and the
 channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
-``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``. The
-partition of the views below is signed off (runs 43, 56 and 57). The top's
-mutant bar stays open (section 13), in release 1.3 and in release 1.4
-(section 12), so the top is not signed off. The run of each
-figure below is listed in runs/runs.rst.
+``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``.
+
+These notes describe release 2.0, a new mask set of all layers at both
+levels with the function of release 1.4 (function revision 02, ID
+0x53494302, interface specification, section 9). Synthesis now infers clock
+gates in the partition, and the partition and the top have new, smaller
+outlines, so every layer differs from release 1.4, and so do most pin
+positions and the spare grid (section 12).
+
+The layouts and views were built by ``make handoff`` in a clean checkout of
+commit 557e60b (run 68, 529 s). Every figure below comes from that build,
+from the flow's own reports or from a project check run afterwards on the
+same build folder, and names its check. The sign-off has not been run on
+these layouts, so neither level of release 2.0 is signed off (section 13).
 
 2 Hand-off views
 ================
@@ -49,101 +58,111 @@ The corners are slow (1.08 V, 125 C, +12% capacitance), typ (1.20 V, 25 C,
 nominal) and fast (1.32 V, -40 C, -12% capacitance). The constraints in
 constraints/ count the port budgets of the modem ports, of the scan ports
 and of every partition port from the mean clock arrival at the level's
-registers, which a helper of the sign-off tool finds on the layout. The
-hand-off SDCs hold that arrival as a value instead: each lists the reference
+registers, which a function of the sign-off tool finds on the layout. The
+hand-off SDCs hold that arrival as a value instead. Each lists the reference
 register and its early and late arrival, measured on the routed level (the
 top with the partition views) as the sign-off measures them, and adds it to
-the port delays. The values differ by corner,
-so there is one SDC for each mode and corner. A maximum delay counts from
-the late arrival and a minimum delay from the early one, as the sign-off's
-timer counts from a reference pin. handoff/reference_arrivals.tcl measures
-the arrivals and handoff/write_sdc.tcl writes the SDCs. Flat timing on the
-hand-off netlist, parasitics and SDCs is compared with the sign-off's slack
-in every mode and corner by ``make check-flat-signoff``. A view written with
-several corners loaded could carry the slow corner's delays in its fast
-view and hide hold misses at the level that reads it, so each view is
-written in a session of its own (flow/views.tcl), and ``make
-check-view-corners`` requires every delay arc of the three views of each
-level to be ordered fast < typ < slow; on the views of run 57 the fast
-view's smallest delays are 0.39 to 0.53 of the slow view's.
+the port delays. The values differ by corner, so there is one SDC for each
+mode and corner. A maximum delay counts from the late arrival and a minimum
+delay from the early one, as the sign-off's timer counts from a reference
+pin. handoff/reference_arrivals.tcl measures the arrivals and
+handoff/write_sdc.tcl writes the SDCs.
 
-The LEF, Liberty and SDC files and the manifest are also committed in
-handoff/views/ (``make handoff-commit`` refreshes them), and the sign-off's
-rebuilt check compares each LEF, Liberty and SDC with the one just built.
-The netlists, GDS and SPEF are never committed. They are checked by their
-manifest entry only, with ``sha256sum -c MANIFEST`` in build/handoff/. The
-manifest itself changes with every build, because it names the commit.
+A view written with several corners loaded could carry the slow corner's
+delays in its fast view and hide hold misses at the level that reads it, so
+each view is written in a session of its own (flow/views.tcl). ``make
+check-view-corners`` requires every delay arc of the three views of each
+level to be ordered fast < typ < slow. On the views of run 68 the fast
+view's smallest delays are 0.39 to 0.53 of the slow view's. ``make
+check-flat-signoff`` compares flat timing on the hand-off netlist,
+parasitics and SDCs with the sign-off's slack in every mode and corner. It
+needs a sign-off run and has not been run on release 2.0.
+
+The LEF, Liberty and SDC files of release 2.0 and their manifest, as built
+in run 68, are committed in handoff/views/ (``make handoff-commit``
+refreshes them), and the sign-off's rebuilt check compares each LEF, Liberty
+and SDC with the one just built. The views of releases 1.3 and 1.4 are kept
+as records in handoff/records/, whose README names the commit and command
+that rebuild each (section 12). The netlists, GDS and SPEF are never
+committed. They are checked by their manifest entry only, with ``sha256sum
+-c MANIFEST`` in build/handoff/. The manifest changes with every build,
+because it names the commit. The manifest of run 68 names commit 557e60b.
+Its entry for doc/integration.rst is that of the earlier edition, which
+described releases 1.3 and 1.4, because these notes were rewritten after
+that build.
 
 3 Outline and pins
 ==================
 
-The die is 5688.48 x 1428.84 um, and each partition 1222.08 x 1224.72 um. The
-west edge holds the PLL and the
-sample, AXI, reset, test and reference pins, the north edge the estimate port
-at its west end, the east edge the residual port and the south edge the soft
-symbols at its east end.
+The die is 5571.36 x 1402.38 um (3.97:1), and each partition 1192.80 x
+1198.26 um. The partitions stand in one row at y = 102.06 um, the first at
+x = 600.00 um and the others at a pitch of 1217.76 um, which leaves channels
+of 24.96 um between them and an east end of 125.28 um. The west edge holds
+the PLL and the sample, AXI, reset, test and reference pins, the north edge
+the estimate port at its west end, the east edge the residual port and the
+south edge the soft symbols at its east end.
 
 The pins by edge are listed below, with their span along the edge (x on the
 north and south edges, y on the east and west edges, from the die origin).
-The table is written by handoff/pin_table.py from the routed DEF of the
-hand-off build (runs/handoff.rst).
+The table is generated by handoff/pin_table.py from the routed DEF of run 68
+(build/monowai_sic/final.def) and is given here as the script printed it.
 
 =====  =========  ===========  ======  =====  ==================  ===========================
 Edge   Layer      Pins         Dir     Count  Span (um)           Bit order
 =====  =========  ===========  ======  =====  ==================  ===========================
-north  TopMetal1  VSS          inout   75     23.68 to 5618.08    -
+north  TopMetal1  VSS          inout   74     23.68 to 5542.48    -
 north  Metal4     clk_mdmn     input   1      39.84 to 39.84      -
 north  Metal4     est_valid    input   1      47.04 to 47.04      -
 north  Metal4     est_ready    output  1      54.24 to 54.24      -
 north  Metal4     est_tag      input   9      61.44 to 119.04     [0] to [8], west to east
-north  TopMetal1  VDD          inout   75     61.48 to 5655.88    -
+north  TopMetal1  VDD          inout   73     61.48 to 5504.68    -
 north  Metal4     est_data     input   64     126.24 to 579.84    [0] to [63], west to east
-east   TopMetal2  VSS          inout   19     31.34 to 1392.14    -
-east   Metal3     res_valid    output  1      31.92 to 31.92      -
+east   TopMetal2  VSS          inout   18     31.34 to 1316.54    -
+east   Metal3     res_valid    output  1      32.34 to 32.34      -
 east   Metal3     res_sync     output  1      52.92 to 52.92      -
 east   TopMetal2  VDD          inout   18     69.14 to 1354.34    -
-east   Metal3     res_data     output  64     73.92 to 1396.92    [0] to [63], south to north
-south  TopMetal1  VSS          inout   75     23.68 to 5618.08    -
-south  TopMetal1  VDD          inout   75     61.48 to 5655.88    -
-south  Metal4     clk_mdms     input   1      5566.08 to 5566.08  -
-south  Metal4     sym_valid    output  1      5570.40 to 5570.40  -
-south  Metal4     sym_data     output  22     5574.72 to 5665.44  [0] to [21], west to east
-west   Metal3     clk_ref      input   1      29.82 to 29.82      -
-west   TopMetal2  VSS          inout   16     31.34 to 1392.14    -
-west   Metal3     clk_scan     input   1      32.76 to 32.76      -
-west   Metal3     clk_axi_out  output  1      35.70 to 35.70      -
-west   Metal3     rst_pll_n    input   1      38.64 to 38.64      -
-west   Metal3     rst_core_n   input   1      41.58 to 41.58      -
-west   Metal3     rst_axi_n    input   1      44.52 to 44.52      -
-west   Metal3     rst_mdmn_n   input   1      47.46 to 47.46      -
-west   Metal3     rst_mdms_n   input   1      50.40 to 50.40      -
-west   Metal3     test_mode    input   1      53.34 to 53.34      -
-west   Metal3     scan_en      input   1      56.28 to 56.28      -
-west   Metal3     scan_in      input   8      59.22 to 79.80      [0] to [7], south to north
-west   TopMetal2  VDD          inout   16     69.14 to 1354.34    -
-west   Metal3     scan_out     output  8      82.74 to 103.32     [0] to [7], south to north
-west   Metal3     smp_valid    input   1      106.26 to 106.26    -
-west   Metal3     smp_sync     input   1      109.20 to 109.20    -
-west   Metal3     smp_data     input   64     112.14 to 297.36    [0] to [63], south to north
-west   Metal3     axi_awvalid  input   1      300.30 to 300.30    -
-west   Metal3     axi_awready  output  1      303.24 to 303.24    -
-west   Metal3     axi_awaddr   input   12     306.18 to 338.52    [0] to [11], south to north
-west   Metal3     axi_wvalid   input   1      341.46 to 341.46    -
-west   Metal3     axi_wready   output  1      344.40 to 344.40    -
-west   Metal3     axi_wdata    input   32     347.34 to 438.48    [0] to [31], south to north
-west   Metal3     axi_wstrb    input   4      441.42 to 450.24    [0] to [3], south to north
-west   Metal3     axi_bvalid   output  1      453.18 to 453.18    -
-west   Metal3     axi_bready   input   1      456.12 to 456.12    -
-west   Metal3     axi_bresp    output  2      459.06 to 462.00    [0] to [1], south to north
-west   Metal3     axi_arvalid  input   1      464.94 to 464.94    -
-west   Metal3     axi_arready  output  1      467.88 to 467.88    -
-west   Metal3     axi_araddr   input   12     470.82 to 503.16    [0] to [11], south to north
-west   Metal3     axi_rvalid   output  1      506.10 to 506.10    -
-west   Metal3     axi_rready   input   1      509.04 to 509.04    -
-west   Metal3     axi_rdata    output  32     511.98 to 603.12    [0] to [31], south to north
-west   Metal3     axi_rresp    output  2      606.06 to 609.00    [0] to [1], south to north
-west   TopMetal1  VSSPLL       inout   1      678.82 to 678.82    -
-west   TopMetal1  VDDPLL       inout   1      748.82 to 748.82    -
+east   Metal3     res_data     output  64     73.50 to 1370.04    [0] to [63], south to north
+south  TopMetal1  VSS          inout   74     23.68 to 5542.48    -
+south  TopMetal1  VDD          inout   73     61.48 to 5504.68    -
+south  Metal4     clk_mdms     input   1      5448.96 to 5448.96  -
+south  Metal4     sym_valid    output  1      5453.28 to 5453.28  -
+south  Metal4     sym_data     output  22     5457.60 to 5548.32  [0] to [21], west to east
+west   Metal3     clk_ref      input   1      22.26 to 22.26      -
+west   Metal3     clk_scan     input   1      25.20 to 25.20      -
+west   Metal3     clk_axi_out  output  1      28.14 to 28.14      -
+west   Metal3     rst_pll_n    input   1      31.08 to 31.08      -
+west   TopMetal2  VSS          inout   15     31.34 to 1316.54    -
+west   Metal3     rst_core_n   input   1      34.02 to 34.02      -
+west   Metal3     rst_axi_n    input   1      36.96 to 36.96      -
+west   Metal3     rst_mdmn_n   input   1      39.90 to 39.90      -
+west   Metal3     rst_mdms_n   input   1      42.84 to 42.84      -
+west   Metal3     test_mode    input   1      45.78 to 45.78      -
+west   Metal3     scan_en      input   1      48.72 to 48.72      -
+west   Metal3     scan_in      input   8      51.66 to 72.24      [0] to [7], south to north
+west   TopMetal2  VDD          inout   15     69.14 to 1354.34    -
+west   Metal3     scan_out     output  8      75.18 to 95.76      [0] to [7], south to north
+west   Metal3     smp_valid    input   1      98.70 to 98.70      -
+west   Metal3     smp_sync     input   1      101.64 to 101.64    -
+west   Metal3     smp_data     input   64     104.58 to 289.80    [0] to [63], south to north
+west   Metal3     axi_awvalid  input   1      292.74 to 292.74    -
+west   Metal3     axi_awready  output  1      295.68 to 295.68    -
+west   Metal3     axi_awaddr   input   12     298.62 to 330.96    [0] to [11], south to north
+west   Metal3     axi_wvalid   input   1      333.90 to 333.90    -
+west   Metal3     axi_wready   output  1      336.84 to 336.84    -
+west   Metal3     axi_wdata    input   32     339.78 to 430.92    [0] to [31], south to north
+west   Metal3     axi_wstrb    input   4      433.86 to 442.68    [0] to [3], south to north
+west   Metal3     axi_bvalid   output  1      445.62 to 445.62    -
+west   Metal3     axi_bready   input   1      448.56 to 448.56    -
+west   Metal3     axi_bresp    output  2      451.50 to 454.44    [0] to [1], south to north
+west   Metal3     axi_arvalid  input   1      457.38 to 457.38    -
+west   Metal3     axi_arready  output  1      460.32 to 460.32    -
+west   Metal3     axi_araddr   input   12     463.26 to 495.60    [0] to [11], south to north
+west   Metal3     axi_rvalid   output  1      498.54 to 498.54    -
+west   Metal3     axi_rready   input   1      501.48 to 501.48    -
+west   Metal3     axi_rdata    output  32     504.42 to 595.56    [0] to [31], south to north
+west   Metal3     axi_rresp    output  2      598.50 to 601.44    [0] to [1], south to north
+west   TopMetal1  VSSPLL       inout   1      663.70 to 663.70    -
+west   TopMetal1  VDDPLL       inout   1      733.70 to 733.70    -
 =====  =========  ===========  ======  =====  ==================  ===========================
 
 4 Power
@@ -151,20 +170,26 @@ west   TopMetal1  VDDPLL       inout   1      748.82 to 748.82    -
 
 The core supplies VDD and VSS enter through the ends of the top grid's
 straps. The TopMetal2 straps are 12 um wide at a pitch of 75.6 um and end in
-pins of 10 x 12 um at the east and west edges (18 VDD and 19 VSS pins east,
-16 of each west, where the PLL's keep-out interrupts the grid). The TopMetal1
-straps end in pins at the north and south edges. The chip's ring must join at
-least the TopMetal2 pins at the east and west edges, which the sign-off's
-static drop assumes (1% allowed at the top and 2% inside the partition, whose
-drop is 0.05% in run 43).
+pins of 10 x 12 um at the east and west edges (18 VDD and 18 VSS pins east,
+15 of each west, where the PLL's keep-out interrupts the grid). The TopMetal1
+straps end in pins of 2.2 x 10 um at the north and south edges. The chip's
+ring must join at least the TopMetal2 pins at the east and west edges, which
+the sign-off's static drop assumes. The drop may reach 1% at the top and 2%
+inside the partition. The sign-off's drop analysis has not been run on
+release 2.0. The flow's own estimate after placement, with default activity
+and an ideal clock, reads 0.70% (VDD) and 0.80% (VSS) at the top and 0.12%
+and 0.13% in the partition (placement reports of run 68).
 
-VDDPLL and VSSPLL are the PLL's own supply, on TopMetal1 pins at the west
-edge next to the PLL. The PLL draws 4 mA from them. They must be joined to the
-analog supply only and never to the core grid. Within 20 um of the PLL the
-block holds no cell and no wiring but the PLL's supply straps and the four
-nets to its signal pins, which leave through a 2 um corridor on its east
-side. The PLL stands 20.16 um from the west edge, so the keep-out ends inside
-the die, and the chip's own cells and wiring must stay outside the die there.
+VDDPLL and VSSPLL are the PLL's own supply, on TopMetal1 pins of 6 x 6 um at
+the west edge next to the PLL. The PLL draws 4 mA from them. They must be
+joined to the analog supply only and never to the core grid. Their drop is
+0.028% on each net against the PLL's own limit of 2% (``make check-pll`` on
+run 68). Within 20 um of the PLL the block holds no cell and no wiring but
+the PLL's supply straps and the four nets to its signal pins, which leave
+through a 2 um corridor on its east side, and the same check found no cell
+and no core net shape in that keep-out. The PLL stands 20.16 um from the
+west edge, so the keep-out ends inside the die, and the chip's own cells and
+wiring must stay outside the die there.
 
 5 Clocks
 ========
@@ -185,10 +210,36 @@ The PLL multiplies clk_ref by 6 to the core clock of 8.477 ns. Its output CLK
 drives at most 40 fF (its Liberty limit) and reaches only the clock mux
 beside it. clk_ref must be running before rst_pll_n is released.
 
+The core clock reaches 20,852 register and SRAM clock pins of both levels:
+2,124 at the top, 18,712 in the four partitions and 16 at the SRAMs. Measured
+flat at the slow corner from the
+PLL pin, its insertion is 4.656 ns against the limit of 5.1 ns and its skew
+0.446 ns against 0.8 ns (``make check-clocks`` on the hand-off netlist and
+parasitics of run 68).
+
+In the partition, synthesis turns the load condition of each register bank
+into a latch clock gate of the kit (sg13g2_slgcp_1, instances
+``clockgate$_N``), one gate for at most 8 bits. The partition holds 348
+gates for 2,396 of its 4,678 flip-flops. Each gate drives one sg13g2_buf_4
+leaf buffer, which drives its bank's clock pins alone, and both stand within
+27.9 um of the bank's centre (``make check-gate-placement``, limit 60 um).
+The clock tree balances the gated banks with the ungated ones. Scan
+insertion joins the test enable (SCE) of every gate to scan_en, so every
+gated bank is clocked while scan_en is asserted. The top has no inferred
+gate, and its one gate cell is the core clock gate, whose test enable is
+test_mode.
+
+Flat timing writes the worst enable checks at the gate cells apart
+(``build/checks/timing/flat/*_gates.txt``). Over the 1,393 gate cells of the
+flat netlist (four times 348, and the core clock gate) the worst enable
+setup is +2.144 ns at the slow corner and the worst hold +0.292 ns at the
+fast corner (``make check-flat-timing`` on run 68).
+
 clk_axi_out is the AXI clock taken at the leaf level of its tree. The host
 times the AXI port from clk_axi_out at the pin, and the block holds
-clk_axi_out within 0.34 ns of its AXI port registers (0.231 ns at slow and
-0.100 ns at fast, make check-clocks on the hand-off layout).
+clk_axi_out within 0.34 ns of its 212 AXI port registers, which synthesis
+leaves ungated. The figure is 0.175 ns at slow and 0.074 ns at fast
+(``make check-clocks`` on run 68).
 
 clk_mdmn and clk_mdms are asynchronous to the core and to each other. Each
 may run up to 1% above or below its nominal frequency, independently of the
@@ -222,14 +273,14 @@ full.
 
 The block has eight scan chains. Shift mode is set by test_mode = 1 and
 scan_en = 1, in which every clock mux selects clk_scan. The chains are listed
-below, with their lengths from the scan stitching of the hand-off layout
-(build/monowai_sic/scan_chains.txt).
+below, with their lengths from the scan stitching of run 68
+(build/monowai_sic/scan_chains.txt and build/sic_stage/scan_chains.txt).
 
 =====  ===========  ============  =========  ==============================================
 Chain  Input        Output        Length     Content
 =====  ===========  ============  =========  ==============================================
-0      scan_in[0]   scan_out[0]   2,121      top, clk_core domain
-1      scan_in[1]   scan_out[1]   212        top, clk_axi domain
+0      scan_in[0]   scan_out[0]   2,125      top, clk_core domain
+1      scan_in[1]   scan_out[1]   214        top, clk_axi domain
 2      scan_in[2]   scan_out[2]   1,142      top, clk_mdmn domain
 3      scan_in[3]   scan_out[3]   123        top, clk_mdms domain
 4      scan_in[4]   scan_out[4]   4 x 1,170  chain 0 of u_stage0 to u_stage3 in turn
@@ -238,9 +289,17 @@ Chain  Input        Output        Length     Content
 7      scan_in[7]   scan_out[7]   4 x 1,168  chain 3 of u_stage0 to u_stage3 in turn
 =====  ===========  ============  =========  ==============================================
 
-A lockup latch sits at every change of clock tree along a chain. In func the
-scan ports still toggle, and each is held to the budget of its domain
-(section 8).
+The chains shift through the gated branches of the partition without lockup
+latches, because each inferred gate is open while scan_en is asserted and
+its branch is balanced into the tree that feeds it. A lockup latch is placed
+only where a chain passes to another branch behind a clock mux or the core
+clock gate. The block has one, in chain 0, between the reset synchronizers
+ahead of the core clock gate and the registers behind it. The simulator
+shifted every chain of the routed netlists of both levels, with all 4,678
+flip-flops of the partition and 3,604 of the top in their chains and no
+spare flip-flop, and every chain passed (``make check-scan-shift`` on run
+68). In func the scan ports still toggle, and each is held to the budget of
+its domain (section 8).
 
 8 Port budgets
 ==============
@@ -269,17 +328,18 @@ data and scan ports, shift    clk_scan     16.0        16.0         mean registe
 The reasons for each budget, and the partition's own budgets, are in the
 timing constraints, sections 4 and 5.
 
+``make check-flat-timing`` on the hand-off netlist, parasitics and SDCs of
+run 68 meets every budget in both modes and at every corner. Its least
+interface slacks are +3.983 ns setup (AXI inputs, func, slow) and +0.029 ns
+hold (AXI inputs, shift, fast), and its least slack on any path is +0.469 ns
+setup (func, slow).
+
 9 Antennas
 ==========
 
-The router's antenna repair left no antenna net at either level of the
-hand-off layout (route and repair reports of both levels), and the
-sign-off's antenna check passed on the partition (run 43). That check reads
-the partitions by their abstracts. The kit's antenna deck, in a stricter
-copy that counts a diode only where it joins the net below the layer under
-test, found no marker in any of its 31 rules on the merged top GDS of
-release 1.2 (runs/hold_repair.rst, section 6), and none on the hand-off GDS
-of this release (sha256 49c7f47a..., runs/fill_and_spares.rst).
+The router's antenna repair left no antenna net at either level of run 68
+(route and repair reports of both levels). The sign-off's antenna check and
+the kit's antenna deck have not been run on the layouts of release 2.0.
 
 10 Metal fill and density
 =========================
@@ -290,47 +350,54 @@ level's database, DEF and GDS. The partition fills Metal1 to Metal5 and
 TopMetal1 in its own cell, so each of the four instances carries it, and
 draws no TopMetal2. The top fills every layer in its own area, TopMetal2
 over the partitions included. The shapes are the kit's: rectangles of 1 x 1
-to 5 x 5 um on Metal1 to Metal5, 1.2 um apart and 0.42 um from drawn metal,
-and 5 x 10 um on TopMetal1 and TopMetal2, 3.05 um apart and 3.0 um from
-drawn metal, on the kit's fill datatype 22. Fill keeps 1 um (3 um on the
-top metals) inside the die's edge. No fill lies over the PLL or inside its
-20 um keep-out, and the fill keeps the kit's distance from the PLL's own
-supply straps as from any drawn metal. On Metal4, Metal5 and TopMetal1 the
-fill stays 2 um off every clock net longer than 100 um and off its
-footprint on the layers above and below, so that it loads the clock trunks
-less (runs/fill_and_spares.rst).
+to 5 x 5 um on Metal1 to Metal5, 0.42 um from drawn metal, and 5 x 10 um on
+TopMetal1 and TopMetal2, 3.05 um apart and 3.0 um from drawn metal, on the
+kit's fill datatype 22. Fill shapes on Metal1 to Metal5 stand 1.2 um apart,
+except on Metal2 and Metal3 of the partition, where they stand 1.0 um apart
+to keep those layers more than a point over the kit's minimum
+(runs/spares_and_fill_2_0.rst). Fill keeps 1 um (3 um on the top metals)
+inside the die's edge. No fill lies over the PLL or inside its 20 um
+keep-out, and the fill keeps the kit's distance from the PLL's own supply
+straps as from any drawn metal. On Metal4, Metal5 and TopMetal1 the fill
+stays 2 um off every clock net longer than 100 um and off its footprint on
+the layers above and below, so that it loads the clock trunks less
+(runs/fill_and_spares.rst).
 
-The sign-off runs the kit's density deck on the top's merged GDS, which
-holds the four partitions with their fill. Its figures for the block are
-given below, with the extremes over the 42 windows of 800 x 800 um from the
-project's report (``make report-density``) on the same GDS.
+The metal density of the block is given below, from ``make report-density``
+on the top's GDS of run 68, which holds the four partitions with their
+fill. The windows are 800 x 800 um at a step of 400 um, 39 in all.
 
 ==========  ======  ==========  ==========  ============  ============
 Layer       Die     Window min  Window max  Global limit  Window limit
 ==========  ======  ==========  ==========  ============  ============
-Activ       36.8%   -           -           35 to 55%     25 to 65%
-GatPoly     24.0%   -           -           15% or more   none
-Metal1      43.3%   41.2%       44.3%       35 to 60%     25 to 75%
-Metal2      39.1%   31.7%       42.7%       35 to 60%     25 to 75%
-Metal3      38.5%   31.6%       43.2%       35 to 60%     25 to 75%
-Metal4      41.3%   36.4%       44.6%       35 to 60%     25 to 75%
-Metal5      44.9%   40.6%       48.3%       35 to 60%     25 to 75%
-TopMetal1   28.6%   27.1%       30.3%       25 to 70%     none
-TopMetal2   51.4%   48.3%       52.1%       25 to 70%     none
+Metal1      43.28%  41.08%      44.17%      35 to 60%     25 to 75%
+Metal2      40.11%  33.89%      42.02%      35 to 60%     25 to 75%
+Metal3      39.86%  33.95%      42.56%      35 to 60%     25 to 75%
+Metal4      38.43%  31.96%      42.64%      35 to 60%     25 to 75%
+Metal5      41.83%  36.03%      46.23%      35 to 60%     25 to 75%
+TopMetal1   27.29%  24.78%      30.03%      25 to 70%     none
+TopMetal2   51.24%  47.75%      52.00%      25 to 70%     none
 ==========  ======  ==========  ==========  ============  ============
 
-Every layer meets the kit's rules over the die and in every window. Activ
-and GatPoly meet theirs with the cells, decap and SRAMs alone, so the block
-has no front-end fill, and the chip's own front-end fill cannot enter it.
-The partition alone meets every rule but TM2.c, since it draws no
-TopMetal2 (Metal2 35.6% over its die, its lowest margin).
+Every metal meets the kit's limits over the die and in every window. The
+least margin over the die is TopMetal1 at +2.29 points and in a window
+Metal4 at +6.96 points. The partition alone meets every limit but that of
+TopMetal2, which it does not draw. Its least margin is Metal2 at 37.09%,
++2.09 points (same report). Activ and GatPoly take no fill, and the chip's
+own front-end fill cannot enter the block. The kit's density deck, which
+reads them, has not been run on the GDS of run 68. On a build of the same
+spare and fill changes at commit 0acdc20, at a slightly larger outline, it
+read Activ 36.67% (+1.67 points over 35%) and GatPoly 23.83% on the top
+(runs/spares_and_fill_2_0.rst).
 
 The extraction of the flow and of the sign-off reads no fill, so the
-parasitics handed over leave it out. Fill extracted as metal tied to ground,
-a pessimistic bound on the floating fill, adds 13 to 15% to the total net
-capacitance. The routed repair of both levels holds setup and hold with that
-bound as well, and every slack of both levels stays positive with it
-(``make check-fill-bound``).
+parasitics handed over leave it out. The routed repair of both levels also
+times the layout with the fill extracted as metal tied to ground, a
+pessimistic bound on the floating fill. ``make check-fill-bound``, which
+judges both levels with that bound, has not been run on run 68. The top's
+repair report of run 68 reads hold -0.063 ns in shift at the fast corner
+with the bound and -0.048 ns without it, in a session with every corner
+loaded, where the top's final timing without fill reads +0.030 ns.
 
 11 Spare cells
 ==============
@@ -343,88 +410,91 @@ output is open, and a spare flip-flop's clock and reset pins are tied low,
 so it joins no clock tree and no scan chain. The spares are placed before
 the clock tree and are fixed and marked dont_touch in the database. Their
 instance names begin with ``spare_`` and name their region and cluster.
-The spares of each level are listed by type and region below.
+Each region is bounded by edges of the core and of the placed macros, so
+the grid follows the outline. The top's north and south regions lie in the
+channels along the spines, with eleven clusters each, and its east region
+covers the east end. The spares of each level are listed by type and region
+below (``make spares-table LEVEL=sic_stage`` and ``LEVEL=monowai_sic`` on
+run 68).
 
-=================  =======  =======  =======  =======  =======  =======  =======
-Cell               Band A   Band B   East     North    West     North    South
-                   (part.)  (part.)  (part.)  (part.)  (top)    (top)    (top)
-=================  =======  =======  =======  =======  =======  =======  =======
-sg13g2_dfrbpq_1    24       24       32       4        32       16       16
-sg13g2_mux2_1      24       24       32       4        32       16       16
-sg13g2_nand2_1     12       12       16       2        16       8        8
-sg13g2_nand2_2     6        6        8        1        8        4        4
-sg13g2_nor2_1      12       12       16       2        16       8        8
-sg13g2_inv_1       12       12       16       2        16       8        8
-sg13g2_inv_4       6        6        8        1        8        4        4
-sg13g2_buf_2       6        6        8        1        8        4        4
-sg13g2_buf_4       6        6        8        1        8        4        4
-clusters           6        6        8        1        8        4        4
-=================  =======  =======  =======  =======  =======  =======  =======
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+Cell               Band A   Band B   East     North    West     North    South    East
+                   (part.)  (part.)  (part.)  (part.)  (top)    (top)    (top)    (top)
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+sg13g2_dfrbpq_1    24       24       32       4        32       44       44       16
+sg13g2_mux2_1      24       24       32       4        32       44       44       16
+sg13g2_nand2_1     12       12       16       2        16       22       22       8
+sg13g2_nand2_2     6        6        8        1        8        11       11       4
+sg13g2_nor2_1      12       12       16       2        16       22       22       8
+sg13g2_inv_1       12       12       16       2        16       22       22       8
+sg13g2_inv_4       6        6        8        1        8        11       11       4
+sg13g2_buf_2       6        6        8        1        8        11       11       4
+sg13g2_buf_4       6        6        8        1        8        11       11       4
+clusters           6        6        8        1        8        11       11       4
+=================  =======  =======  =======  =======  =======  =======  =======  =======
 
 The partition holds 378 spares in 21 clusters, so the block holds 1,512 in
-its four partitions, and the top 288 in 16 clusters, with 105 and 80 tie
-cells. ``make spares-near LEVEL=... SPARE_MASTER=... SPARE_AT=...`` lists
-the free spares of a type nearest a point or an instance, with the tie nets
-that an ECO must disconnect, and ``make spares-table`` counts them.
+its four partitions, and the top 612 in 34 clusters, with 105 and 170 tie
+cells. Every spare of release 2.0 is free. ``make check-spare-reach``
+requires every logic cell of a routed level to lie within a limit of a
+cluster that holds every type. Its figures on run 68 are given below.
 
-12 Release 1.4
-==============
+===========  ========  ===============  =============  ======  ================
+Level        Clusters  Median distance  Farthest cell  Limit   Cells over limit
+===========  ========  ===============  =============  ======  ================
+sic_stage    21        84 um            177 um         182 um  0
+monowai_sic  34        111 um           225 um         250 um  0
+===========  ========  ===============  =============  ======  ================
 
-Release 1.4 is metal revision 02 of the top, made on the top's own spares
-after release 1.3 (interface specification, section 9). It adds the NEW
-flag to bit 30 of ROT_PRE and ROT_POST and reads ID as 0x53494302, whose low
-byte is the metal revision. The partition and every base layer are those of
-release 1.3, and the top's outline, pins and cell placement are unchanged,
-so the chip's floorplan, its connections to the block and its own fill
-stand as they are.
+``make spares-near LEVEL=... SPARE_MASTER=... SPARE_AT=...`` lists the free
+spares of a type nearest a point or an instance, with the tie nets that an
+ECO must disconnect.
 
-``make eco-handoff`` writes release 1.4's hand-off into build/handoff_eco/,
-with the top built by the ECO and the partition of release 1.3. The views
-compare with release 1.3's as follows.
+12 Releases
+===========
 
-==============================  ===========================================================
-View                            Against release 1.3
-==============================  ===========================================================
-gds/monowai_sic.gds             new: Metal1, Via1, Metal2, Via2 and Metal3 differ, with
-                                their fill; every other layer is equal
-gds/sic_stage.gds               equal
-lef/monowai_sic.lef             equal but for the line that names its source
-lef/sic_stage.lef, lib/sic_*    equal
-lib/monowai_sic_CORNER.lib      new: the arcs of the AXI read data move by a few ps
-netlist/monowai_sic.v           new: 27 spares are wired into the logic
-netlist/monowai_sic_flat.v      new, for the same reason
-netlist/sic_stage.v             equal
-spef/monowai_sic_CORNER.spef    new: the changed nets and their neighbours' coupling
-sdc/monowai_sic_*.sdc           new: the reference arrivals move by a few ps
-sdc/sic_stage_budgets_*.sdc     equal
-pll/, doc/                      equal but for these notes
-==============================  ===========================================================
+The releases of the block are listed below. ID reads the function
+revision in its low byte and names the function and register map, not the
+mask set (interface specification, section 9).
 
-The mask shop needs five new masks, Metal1, Via1, Metal2, Via2 and Metal3,
-for the block's area. Release 1.4's LEF, Liberty and SDC views are committed
-in handoff/revision02/ with their manifest, beside release 1.3's in
-handoff/views/.
+=======  ====================================  ==========  ===========================  ========  ============================
+Release  Mask set                              ID          Views                        Built at  Rebuild
+=======  ====================================  ==========  ===========================  ========  ============================
+1.3      first set, all layers of both levels  0x53494301  handoff/records/release_1_3  1ca802d   ``make handoff``, run 60
+1.4      metal revision 02 of the 1.3 set,     0x53494302  handoff/records/release_1_4  3c18f62   ``make handoff eco-handoff``,
+         the top's Metal1, Via1, Metal2, Via2                                                     run 61
+         and Metal3
+2.0      new set, all layers of both levels    0x53494302  handoff/views                557e60b   ``make handoff``, run 68
+=======  ====================================  ==========  ===========================  ========  ============================
 
-The change used 27 of the top's 288 spares, all in the west clusters
-west_02 and west_03: six flip-flops, eight multiplexers, six NAND2, two
-NOR2, two inverters and three buffers (``make eco-spares-table``). The six
-used flip-flops joined clock leaves of clk_core and clk_axi and stand in no
-scan chain, since the spares carry no scan multiplexer and a metal change
-cannot add one. The 261 other spares are free, and ``make spares-near``
-lists them as before. Core skew and insertion stay at 0.719 ns and
-4.478 ns at the slow corner, and clk_axi_out at the AXI registers at
-0.231 ns, as in release 1.3.
+Release 1.4 added the NEW flag to bit 30 of ROT_PRE and ROT_POST and raised
+ID to 0x53494302. It was made as a metal change on 27 of the top's spares,
+with the partition and every base layer of release 1.3. Release 2.0 keeps
+that function, now part of the RTL, and is built from RTL to GDS at both
+levels. Its outline, most pin positions, partitions and fill are new, so
+the chip's floorplan, its wiring to the block and its own fill must be made
+again from release 2.0's views, and no view of release 1.3 or 1.4 fits it.
+
+Releases 1.3 and 1.4 are rebuilt from their own commits in a clean
+checkout, not from this tree. In runs 60 and 61 every GDS, netlist, LEF,
+Liberty and SDC file of each matched its manifest, and only the SPEF date
+lines and the integration notes differed (handoff/records/README.rst).
 
 13 Open items
 =============
 
 The items below are open at hand-off.
 
-- The top is not signed off. Its mutant bar stands at 25 of 30 caught
-  against 26 (run 57, at release 1.3's top and at release 1.4's). The
-  survivors that the sign-off's proofs leave undecided, four or five from
-  run to run, are proved equal by the project's own stand-ins, and one
-  survivor, which inverts clk_ref at the PLL, is a miss that the
-  specification allows (runs/mutants.rst).
-- The extraction reads no fill, so the hand-off parasitics leave it out
-  (section 10).
+- Release 2.0 is not signed off, because the sign-off has not been run on
+  the layouts of run 68. ``make check-flat-signoff``, which needs the
+  sign-off's results, ``make check-fill-bound`` and the kit's antenna and
+  density decks have not been run on them either (sections 2, 9 and 10).
+- The top's mutant bar stands at 25 of 30 caught against 26, on its
+  'tool:' row in signoff/pending, as last measured in run 57 on release
+  1.4's top, whose RTL release 2.0 keeps. The survivors that the
+  sign-off's proofs leave undecided are proved equal by the project's own
+  stand-ins, and one survivor, which inverts clk_ref at the PLL, is a miss
+  that the specification allows (runs/mutants.rst). ``make signoff`` fails
+  while that row is open.
+- The extraction reads no fill, so the hand-off parasitics leave it out,
+  and the fill bound of release 2.0 is unchecked (section 10).
