@@ -19,10 +19,12 @@ outlines, so every layer differs from release 1.4, and so do most pin
 positions and the spare grid (section 12).
 
 The layouts and views were built by ``make handoff`` in a clean checkout of
-commit 557e60b (run 68, 529 s). Every figure below comes from that build,
-from the flow's own reports or from a project check run afterwards on the
-same build folder, and names its check. The sign-off has not been run on
-these layouts, so neither level of release 2.0 is signed off (section 13).
+commit 557e60b (run 68, 529 s), and built again with the same cell areas by
+``make signoff`` in a clean checkout of d32b4be (run 69), which signed off
+the partition (SIGNOFF PASS) and left the top SIGNOFF OPEN on its mutant bar
+alone (section 13). Every figure below comes from run 68, from the flow's
+own reports or from a project check run afterwards on the same build
+folder, and names its check; those of the sign-off name run 69.
 
 2 Hand-off views
 ================
@@ -75,8 +77,8 @@ check-view-corners`` requires every delay arc of the three views of each
 level to be ordered fast < typ < slow. On the views of run 68 the fast
 view's smallest delays are 0.39 to 0.53 of the slow view's. ``make
 check-flat-signoff`` compares flat timing on the hand-off netlist,
-parasitics and SDCs with the sign-off's slack in every mode and corner. It
-needs a sign-off run and has not been run on release 2.0.
+parasitics and SDCs with the sign-off's slack in every mode and corner. In
+run 69 they agree within 7.8 ps, against a limit of 20 ps.
 
 The LEF, Liberty and SDC files of release 2.0 and their manifest, as built
 in run 68, are committed in handoff/views/ (``make handoff-commit``
@@ -175,10 +177,11 @@ pins of 10 x 12 um at the east and west edges (18 VDD and 18 VSS pins east,
 straps end in pins of 2.2 x 10 um at the north and south edges. The chip's
 ring must join at least the TopMetal2 pins at the east and west edges, which
 the sign-off's static drop assumes. The drop may reach 1% at the top and 2%
-inside the partition. The sign-off's drop analysis has not been run on
-release 2.0. The flow's own estimate after placement, with default activity
-and an ideal clock, reads 0.70% (VDD) and 0.80% (VSS) at the top and 0.12%
-and 0.13% in the partition (placement reports of run 68).
+inside the partition. The sign-off's static drop at the workload's power
+is 0.386% at the top and 0.038% in the partition (run 69). The flow's own
+estimate after placement, with default activity and an ideal clock, reads
+0.70% (VDD) and 0.80% (VSS) at the top and 0.12% and 0.13% in the partition
+(placement reports of run 68).
 
 VDDPLL and VSSPLL are the PLL's own supply, on TopMetal1 pins of 6 x 6 um at
 the west edge next to the PLL. The PLL draws 4 mA from them. They must be
@@ -338,8 +341,9 @@ setup (func, slow).
 ==========
 
 The router's antenna repair left no antenna net at either level of run 68
-(route and repair reports of both levels). The sign-off's antenna check and
-the kit's antenna deck have not been run on the layouts of release 2.0.
+(route and repair reports of both levels), and the sign-off's antenna
+check passes at both levels (run 69). The stricter copy of the kit's
+antenna deck was not run on release 2.0.
 
 10 Metal fill and density
 =========================
@@ -384,20 +388,21 @@ least margin over the die is TopMetal1 at +2.29 points and in a window
 Metal4 at +6.96 points. The partition alone meets every limit but that of
 TopMetal2, which it does not draw. Its least margin is Metal2 at 37.09%,
 +2.09 points (same report). Activ and GatPoly take no fill, and the chip's
-own front-end fill cannot enter the block. The kit's density deck, which
-reads them, has not been run on the GDS of run 68. On a build of the same
-spare and fill changes at commit 0acdc20, at a slightly larger outline, it
+own front-end fill cannot enter the block. The sign-off's DRC runs the
+kit's density deck, which reads them, on the top merged with its four
+partitions, and it passes (run 69). On a build of the same spare and fill
+changes at commit 0acdc20, at a slightly larger outline, the deck alone
 read Activ 36.67% (+1.67 points over 35%) and GatPoly 23.83% on the top
 (runs/spares_and_fill_2_0.rst).
 
 The extraction of the flow and of the sign-off reads no fill, so the
 parasitics handed over leave it out. The routed repair of both levels also
 times the layout with the fill extracted as metal tied to ground, a
-pessimistic bound on the floating fill. ``make check-fill-bound``, which
-judges both levels with that bound, has not been run on run 68. The top's
-repair report of run 68 reads hold -0.063 ns in shift at the fast corner
-with the bound and -0.048 ns without it, in a session with every corner
-loaded, where the top's final timing without fill reads +0.030 ns.
+pessimistic bound on the floating fill. ``make check-fill-bound`` judges
+both levels with that bound: every slack is positive, and the least is the
+top's shift hold at the fast corner, +0.052 ns (runs 68 and 69). The repair
+on the routed top reads that bound and mends the hold misses that it shows
+before the repair (-0.063 ns).
 
 11 Spare cells
 ==============
@@ -485,16 +490,14 @@ lines and the integration notes differed (handoff/records/README.rst).
 
 The items below are open at hand-off.
 
-- Release 2.0 is not signed off, because the sign-off has not been run on
-  the layouts of run 68. ``make check-flat-signoff``, which needs the
-  sign-off's results, ``make check-fill-bound`` and the kit's antenna and
-  density decks have not been run on them either (sections 2, 9 and 10).
+- The top is not signed off: ``make signoff`` in run 69 gave SIGNOFF OPEN
+  on its mutant bar alone. The partition is signed off (SIGNOFF PASS).
 - The top's mutant bar stands at 25 of 30 caught against 26, on its
-  'tool:' row in signoff/pending, as last measured in run 57 on release
+  'tool:' row in signoff/pending, in run 69 as in run 57 on release
   1.4's top, whose RTL release 2.0 keeps. The survivors that the
   sign-off's proofs leave undecided are proved equal by the project's own
   stand-ins, and one survivor, which inverts clk_ref at the PLL, is a miss
   that the specification allows (runs/mutants.rst). ``make signoff`` fails
   while that row is open.
-- The extraction reads no fill, so the hand-off parasitics leave it out,
-  and the fill bound of release 2.0 is unchecked (section 10).
+- The extraction reads no fill, so the hand-off parasitics leave it out.
+  The fill bound holds every slack positive (section 10).
