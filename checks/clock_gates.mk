@@ -21,17 +21,12 @@ report-clock-gates:
 	@mkdir -p $(dir $(CLOCK_GATES_REPORT))
 	$(call clock_gates,$(CLOCK_GATES_NETLIST),$(LEVEL),$(CLOCK_GATES_REPORT))
 
-# One AXI port register of the top moved behind the first inferred gate
+# One AXI port register of the top put behind a gate of its own, since the
+# top has no inferred gate
 report-clock-gates-negative:
 	rm -rf $(CLOCK_GATES_NEGATIVE) && mkdir -p $(CLOCK_GATES_NEGATIVE)
-	@gated=$$(awk '/^ *sg13g2_slgcp_1 clockgate/ {on = 1} on && match($$0, /\.GCLK\([^)]*\)/) \
-	  {print substr($$0, RSTART + 6, RLENGTH - 7); exit}' $(CLOCK_GATES_TOP)/synth.v); \
-	test -n "$$gated" || { echo "no inferred gate in $(CLOCK_GATES_TOP)/synth.v"; exit 1; }; \
-	awk -v register='$(CLOCK_GATES_AXI_CASE)' -v gated="$$gated" \
-	  'index($$0, " \\" register "$$") {on = 1} on && /\.CLK\(/ {sub(/\.CLK\([^)]*\)/, ".CLK(" gated ")"); on = 0; moved = 1} {print} \
-	   END {if (!moved) exit 1}' $(CLOCK_GATES_TOP)/synth.v > $(CLOCK_GATES_NEGATIVE)/synth.v \
-	  || { echo "$(CLOCK_GATES_AXI_CASE) not found in $(CLOCK_GATES_TOP)/synth.v"; exit 1; }; \
-	echo "$(CLOCK_GATES_AXI_CASE) now clocked by $$gated"
+	$(PYTHON) tests/cases/clock_gates/axi_behind_gate.py $(CLOCK_GATES_TOP)/synth.v '$(CLOCK_GATES_AXI_CASE)' \
+	  $(CLOCK_GATES_NEGATIVE)/synth.v
 	! $(call clock_gates,$(CLOCK_GATES_NEGATIVE)/synth.v,monowai_sic,$(CLOCK_GATES_NEGATIVE)/clock_gates.txt) \
 	  > $(CLOCK_GATES_NEGATIVE)/report.log 2>&1
 	grep -q '^$(CLOCK_GATES_AXI_FAULT)' $(CLOCK_GATES_NEGATIVE)/clock_gates.txt
