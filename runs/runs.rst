@@ -76,4 +76,17 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 57     monowai_sic_eco      09d6faf        sign-off OPEN     +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
 58     sic_stage            09d6faf        release PASS      +1.226  0.000   +0.092  0         0      588,228     metal_eco.rst
 59     monowai_sic_eco      09d6faf        release FAIL      +0.297  0.000   +0.054  0         0      421,095     metal_eco.rst
+60     sic_stage            1ca802d        hand-off          -       -       -       -         -      -           release_2_0.rst
+60     monowai_sic          1ca802d        hand-off          -       -       -       -         -      -           release_2_0.rst
+61     monowai_sic_eco      3c18f62        hand-off          -       -       -       -         -      -           release_2_0.rst
+62     both                 8e577fe        function          -       -       -       -         -      -           release_2_0.rst
+63     sic_stage            ab317aa        power             +1.247  0.000   +0.063  -         0      574,684     release_2_0.rst
+64     sic_stage            0acdc20        power             -       -       -       -         0      568,172     release_2_0.rst
+65     sic_stage            0acdc20        routing           +1.245  0.000   +0.026  181       0      566,519     release_2_0.rst
+66     sic_stage            e820551        power             +1.291  0.000   +0.040  121       0      569,290     release_2_0.rst
+67     monowai_sic          e820551        flat timing       +0.469  0.000   +0.069  0         0      423,935     release_2_0.rst
+68     sic_stage            557e60b        hand-off          -       -       -       121       0      569,290     release_2_0.rst
+68     monowai_sic          557e60b        hand-off          -       -       -       0         0      423,935     release_2_0.rst
+69     sic_stage            d32b4be        sign-off PASS     +1.292  0.000   +0.092  121       0      569,290     release_2_0.rst
+69     monowai_sic          d32b4be        sign-off OPEN     +0.465  0.000   +0.029  0         0      423,989     release_2_0.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

@@ -4,46 +4,51 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-This is release 1.4 of the block, metal revision 02. It adds the NEW flag to bit 30 of ROT_PRE and ROT_POST and reads ID as 0x53494302 (specification, section 9), as a metal-only ECO of release 1.3's routed top on the top's own spare cells: 27 spares are wired in, no cell is added, moved or removed, and only Metal1, Via1, Metal2, Via2 and Metal3 differ from release 1.3. The partition and every base layer are those of release 1.3, whose RTL, testbench, model and scripts stand unchanged; the change lives as patches in eco/ and a flow stage on release 1.3's database (doc/plan.rst, section 10; runs/metal_eco.rst). Its layouts and hand-off views were built by `make signoff` with `--record` in a clean checkout of commit 09d6faf with an empty build folder (run 57), byte for byte as in the earlier clean run at cedb0b4 (run 56) but for the SPEF date lines; later commits add a project check of the timing views (`make check-view-corners`) and a report of clock latency by session corners (`make corner-latency`), and change only records and documents. The picture shows the routed top of release 1.4 (`make eco-picture`); the change lies in a few wires of the west column, drawn apart in doc/images/monowai_sic_eco_change.png. The partition is signed off (SIGNOFF PASS). The changed top passes every check of the sign-off but the mutant bar, which stands open on the same 'tool:' row as the frozen top's (see Status), so **the top, and with it the design, is not signed off**. The table gives every target of the specification with its figure on the layouts of release 1.4, the run or check that measured it and the commit of that run.
+This is release 2.0 of the block, a new mask set of all layers with the function of release 1.4 (function revision 02: NEW in bit 30 of ROT_PRE and ROT_POST, ID 0x53494302; specification, section 9). Synthesis infers clock gates from the RTL's own load conditions, which stops the clock of 2,396 of the partition's 4,678 flip-flops in the cycles in which they do not load, and the partition shrinks to 52% utilization. The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stands open on the same 'tool:' row as in release 1.4 (see Status), so **the top, and with it the design, is not signed off**. The table gives every target of the specification and each goal of release 2.0 with its figure, the run or check that measured it and the commit of that run. The figures come from run 69, `make signoff` with `--record` in a clean checkout of d32b4be (runs/release_2_0.rst), unless the table names another run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification or goal | Measured | Run, check |
 |---|---|---|---|
-| Core clock | 8.477 ns at slow 1.08 V, 125 C, with OCV and 0.25 ns setup uncertainty (150 ps of PLL jitter) | setup slack +1.226 ns (partition), +0.297 ns (top); the flow's worst setup and hold within 1 ps of the sign-off's | sign-off slack, run 57 (09d6faf) |
-| Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.092 ns (partition), +0.054 ns (top) | sign-off slack, run 57 |
-| Input delays | samples 10.2 ns and estimates 12.7 ns on the modem clock, AXI 8.5 ns | worst setup slack at slow: samples +10.676, estimates +9.053, AXI inputs +3.850 ns; hold at fast +0.206, +0.187, +0.408 ns | make check-flat-timing on release 1.4's hand-off views, run 57 |
-| Output delays | residual and soft symbols 11.4 ns and estimate ready 12.7 ns on the modem clock, AXI 7.6 ns | worst setup slack at slow: residual +12.552, soft symbols +11.667, estimate ready +10.743, AXI outputs +7.890 ns; hold at fast +0.163, +0.380, +0.328, +0.134 ns | make check-flat-timing, run 57 |
-| Flat timing | budgets per partition, flat timing with extracted parasitics across both levels in every mode | within 4.0 ps of the sign-off in every mode, corner and check, on the hand-off netlist, SPEF and SDCs | make check-flat-signoff (make eco-checks), run 57 |
-| Throughput | 96 core cycles per chip, residual delayed by exactly 192 chips | 96 cycles per chip; 192 chips at every stage | sign-off bench, run 57 |
-| Estimate slot | an estimate word reaches the farthest partition's SRAMs within 5 cycles | within its slot at every stage | make check-bench-slots, run 57 |
-| Partition size | 17,000 cells estimated, at most 34,000 | 27,783 logic cells, buffers, ties and spares aside | sign-off size, run 57 |
-| Top size | 13,000 cells estimated, at most 26,000 | 13,728 logic cells in the resynthesized revision 02, buffers, ties and spares aside | sign-off size, run 57 |
-| Partition utilization | 52% | 50.7% of the core less the macros, routed, spares aside (51.4% with them) | make check-utilization, run 57 |
-| Outline | 4:1, channels at most 25 um | 5688.48 x 1428.84 um (3.98:1), channels 24.96 um | doc/plan.rst 2.2, sign-off goals, run 57 |
-| Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns | 4.478 ns, 0.719 ns over all core registers and SRAMs of both levels, the six new sinks included | make check-clocks (make eco-checks), run 57 |
-| clk_axi_out | the AXI clock at the boundary, within 0.34 ns of the AXI port registers | 0.231 ns (slow), 0.100 ns (fast) | make check-clocks, run 57 |
-| Routing layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1 in the partition, TopMetal1 and TopMetal2 at the top | 0 router violations; DRC and LVS pass at both levels | sign-off routing, drc, lvs, run 57 |
-| Static IR drop | core 3% (2% partition, 1% top) | 0.046% partition; 0.539% top (167.0 mW) | sign-off ir, run 57 |
-| PLL supply | 2% at 4 mA, reaching only the PLL's own pins | 0.028% on VDDPLL and VSSPLL; no shape touches them but their own straps and pins | make check-pll (make eco-checks), run 57 |
-| PLL keep-out | 20 um free of cells, core nets and grid | no cell, core net, grid or fill shape in it; only the PLL's four signal nets leave through its east corridor | make check-pll, run 57 |
-| PLL output load | at most 40 fF | 5.0 fF at slow (2.6 fF of the clock mux's pin, 2.4 fF of wire); the change leaves every layer from Via3 up and the clock tree as they are | the timer's report_net at ec5f3da; sign-off electrical against the PLL view's 40 fF limit, run 57 |
-| Metal density | the kit's density rules, in the block, since the chip's fill cannot enter it | every rule met over the die and in every window; least margin Activ 36.8% and Metal3 38.5% over the die (minimum 35%), Metal3 31.6% in its lowest window (minimum 25%) | sign-off drc with the density deck, runs 53 (5f267e0), 56 and 57; make report-density |
-| Spare cells | a few percent of the logic cells, on a grid, none in the PLL keep-out | 378 in the partition (1.4%), 288 in the top (2.1%), of which 27 are used by revision 02 and 261 free | make eco-spares-table, doc/integration.rst sections 11 and 12 |
-| Metal revision 02 | NEW in ROT_PRE and ROT_POST bit 30 and ID 0x53494302, as a metal-only ECO on spares | the patched testbench passes on the RTL, both netlists and four-state, and fails on release 1.3 on the bit and on ID; no cell added, removed, moved or resized; 59 nets rerouted (goal 59); Metal1, Via1, Metal2, Via2 and Metal3 changed, every other layer equal | sign-off bench, gatesim, frozen and goals, run 57; make eco-bench-negative, eco-mask-diff |
-| Coverage | 90% lines and branches | 100% / 97.9% (partition), 99.8% / 98.6% (top, revision 02) | sign-off coverage, runs 55 (152839d), 56 and 57 |
-| Mutants | 26 of 30 and 14 of 20 control | 27 of 30 and 19 of 20 (partition); **25 of 30** and 18 of 20 at both tops, release 1.3's and revision 02 (24 of 30 at release 1.3's top in runs up to 56, where the check left one more survivor undecided) | sign-off mutants, run 57 |
+| Power, partition | goal: at most 25.8 mW at the sign-off's workload (release 1.4: 36.85 mW) | **25.53 mW** (30.7% less): clock 6.93, registers 13.79, logic 3.40, SRAMs 1.41 mW | sign-off power and goals, run 69 |
+| Power, block | goal: at most 125 mW (release 1.4: 167.0 mW) | **121.94 mW** (27.0% less), of which the four partitions 102.13 mW | sign-off power and goals, run 69 |
+| Clock gating | gates inferred from the RTL's load conditions, kit gate, AXI port registers ungated | partition: 348 gates for 2,396 of 4,678 flip-flops, each driving one buf_4 leaf buffer within 27.9 um of its bank's centre (limit 60 um); top: none (see Status) | make report-clock-gates, check-gate-placement, run 69 |
+| Partition utilization | 52%, between 51.5% and 52.5% | 52.05% of the core less the macros, routed, spares aside | make check-utilization, run 69 |
+| Die area | goal: below release 1.4's 1,496,707 and 8,127,929 um2 | partition 1192.80 x 1198.26 um (1,429,285 um2, 4.5% less); top 5571.36 x 1402.38 um (7,813,164 um2, 3.9% less) | sign-off goals, run 69 |
+| Outline | 4:1, channels at most 25 um | 3.97:1, channels 24.96 um | doc/plan.rst 2.2, run 69 |
+| Core clock | 8.477 ns at slow 1.08 V, 125 C, with OCV and 0.25 ns setup uncertainty (150 ps of PLL jitter) | setup slack +1.292 ns (partition), +0.465 ns (top); flat +0.469 ns | sign-off slack, make check-flat-timing, run 69 |
+| Hold | 0.05 ns uncertainty, every mode, slow and fast | +0.092 ns (partition), +0.029 ns (top, shift at fast) | sign-off slack, run 69 |
+| Clock gating checks | enable setup at slow with OCV and uncertainty, hold at fast | +2.144 ns and +0.292 ns at the worst of the 1,393 gates, flat | make check-flat-timing, run 69 |
+| Input delays | samples 10.2 ns and estimates 12.7 ns on the modem clock, AXI 8.5 ns | worst setup slack at slow: samples +10.144, estimates +9.217, AXI inputs +3.983 ns; hold at fast +0.116, +0.115, +0.274 ns | make check-flat-timing, run 69 |
+| Output delays | residual and soft symbols 11.4 ns and estimate ready 12.7 ns on the modem clock, AXI 7.6 ns | worst setup slack at slow: residual +11.572, soft symbols +11.254, estimate ready +10.537, AXI outputs +8.018 ns; hold at fast +0.665, +0.475, +0.371, +0.176 ns | make check-flat-timing, run 69 |
+| Flat timing | budgets per partition, flat timing with extracted parasitics across both levels in every mode | within 7.8 ps of the sign-off in every mode, corner and check | make check-flat-signoff, run 69 |
+| Core clock insertion, skew | 5.1 ns from the PLL pin, 0.8 ns; aim 0.75 ns | 4.656 ns, 0.446 ns over all core registers and SRAMs of both levels | make check-clocks, run 69 |
+| clk_axi_out | within 0.34 ns of the AXI port registers | 0.175 ns (slow), 0.074 ns (fast) | make check-clocks, run 69 |
+| Clock slew | 150 ps at the typical corner | 98.5 ps (partition), 55.1 ps (top) | sign-off electrical, run 69 |
+| Throughput | 96 core cycles per chip, residual delayed by exactly 192 chips | 96 cycles per chip; 192 chips at every stage | sign-off bench, run 69 |
+| Estimate slot | an estimate word reaches the farthest partition's SRAMs within 5 cycles | within its slot at every stage | make check-bench-slots, run 69 |
+| Partition size | 17,000 cells estimated, at most 34,000 | 24,989 logic cells, buffers, ties and spares aside | sign-off size, run 69 |
+| Top size | 13,000 cells estimated, at most 26,000 | 13,768 logic cells | sign-off size, run 69 |
+| Routing layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1 in the partition, TopMetal1 and TopMetal2 at the top | 0 router violations; DRC, antenna and LVS pass at both levels | sign-off routing, drc, antenna, lvs, run 69 |
+| Static IR drop | core 3% (2% partition, 1% top) | 0.038% partition; 0.386% top | sign-off ir, run 69 |
+| PLL supply, keep-out, load | 2% at 4 mA on its own pins; 20 um free of cells, core nets and grid; at most 40 fF | 0.028% on VDDPLL and VSSPLL; the keep-out holds only the PLL's four signal nets in its corridor; the load is judged by the sign-off against the view's 40 fF | make check-pll, sign-off electrical, run 69 |
+| Metal density | the kit's density rules, in the block | every rule met; least margin over the die Metal2 +2.09 points in the partition and TopMetal1 +2.29 points at the top | sign-off drc with the density deck, make report-density, run 69 |
+| Spare cells | a few percent of the logic cells, on a grid, every logic cell near one | 378 in the partition (21 clusters), 612 at the top (34 clusters, east end included); farthest logic cell 177 um (limit 182) and 225 um (limit 250) | make check-spare-reach, run 69 |
+| Hand-off views | timing views per corner, fast below slow | every arc ordered fast < typ < slow; the committed views equal those rebuilt | make check-view-corners, sign-off rebuilt, run 69 |
+| Coverage | 90% lines and branches | 100% / 97.9% (partition), 99.8% / 98.6% (top) | sign-off coverage, run 69 |
+| Mutants | 26 of 30 and 14 of 20 control | 27 of 30 and 19 of 20 (partition); **25 of 30** and 18 of 20 (top) | sign-off mutants, run 69 |
 
 ## Status
 
-Closed: the specification with its section 9 on metal revision 02 and the review record (findings E1 to E5), the reference model, the RTL of both levels (frozen at commit 4337c3b, with revision 02 as eco/rtl.patch), the testbench and its revision 02 patch, constraints by mode, synthesis, scan, placement with spare cells, clock trees, routing, repair on the routed layout, metal fill, the metal ECO on spares, GDS of both levels, the hand-off views of release 1.3 (`make handoff`) and 1.4 (`make eco-handoff`), and the project's own checks. `make` still rebuilds release 1.3 to the checksums of its MANIFEST (run 49). One `make signoff` with `--record` in a clean checkout of 09d6faf (run 57, 1 h 43 min) built release 1.3 and the ECO and gave all three verdicts: SIGNOFF PASS on the partition, and SIGNOFF OPEN on the frozen top and the changed top on their mutant rows alone; the changed top passed every one of its 31 other checks, [frozen] and the goals of no cell added, removed, moved or resized and at most 59 rerouted nets included, and every project check and negative case passed. In the same checkout `signoff run --release` gave SIGNOFF PASS on the partition (run 58) and SIGNOFF FAIL on the changed top on its mutant row alone (run 59), since a release admits no open item. Both levels meet the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner.
+Closed: the specification with its section 9 on function revision 02 (ID now names the function and register map) and the review record (findings P1 to P5 of release 2.0), the reference model, the RTL of both levels with revision 02 folded in, the locked testbench, constraints by mode, synthesis with inferred clock gates and their equivalence proof, scan with the gates' test enables on scan_en, placement with spare cells, clock trees through the gates, routing, repair on the routed layout, metal fill, GDS of both levels, the hand-off views (`make handoff`), and the project's own checks. Releases 1.3 and 1.4 were rebuilt from their release commits to their manifests (runs 60 and 61). One `make signoff` with `--record` in a clean checkout of d32b4be (run 69, 1 h 25 min) gave SIGNOFF PASS on the partition and SIGNOFF OPEN on the top on its mutant row alone; the top passed every one of its 29 other checks, the goals of power and die area included. Both levels meet every other target and goal of the table. Both meet the aim of +0.10 ns setup in every mode and corner, and the aim of +0.03 ns hold at the partition; the top's least hold is +0.029 ns (shift, fast), 1 ps under the aim.
 
-Release 1.4 is made as it would be after tape-out (runs/metal_eco.rst). The change is mapped at its smallest point onto 27 spares of the two west clusters beside the register file, with taps on existing terms of the register file proved over their sources before the stage runs. The changed nets are routed with every other net held as fixed shapes, and their wiring goes into release 1.3's database; two notches of one net are patched, and fill on Metal1 to Metal3 is drawn again around the change. The stage compares the result with release 1.3's DEF, and `make eco-mask-diff` XORs the two GDS files: only Metal1, Via1, Metal2, Via2 and Metal3 differ. The post-cancellation meter's last stages lie in the west column, so no wire runs from the east end, which is 620 um from the nearest spare.
+Release 2.0 recovers power by clock gating alone (runs/power_baseline.rst, runs/clock_gating.rst, runs/release_2_0.rst). The breakdown of release 1.4 by group, unit and register bank, with every bank's load duty in the workload run, set the plan (doc/plan.rst, section 5.1). Synthesis turns the load condition of every bank of 3 bits or more into a gate of at most 8 bits; the gate's clock energy and area against the multiplexers it removes set those bounds (section 4.1). The tree is built on the partition's clock net and counts the time behind each gate, so the gates sit higher in the tree, and the core skew over both levels fell from 0.719 to 0.446 ns. No RTL was changed for power: operand isolation at the multipliers was not needed.
 
 Open:
-- The top's mutant bar: 25 of 30 caught at both tops in run 57 (24 of 30 at release 1.3's top in earlier runs), 26 needed. Five survivors (2, 4, 6, 17, 22) in the partition and the SRAM wrappers are left undecided by the sign-off's own proofs at their CPU limits, which patience does not raise; they change no port of the top, and a new run of the check gave the same (run 52); in the whole runs 56 and 57 the check proved survivor 4 equivalent and left the other four, at both tops in run 57. The project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part, and their negative cases fail as they must. They stand in for the check in a 'tool:' row of signoff/pending for each configuration. Survivor 26 inverts clk_ref at the PLL and stays a miss, since the specification fixes clk_axi_out to clk_ref only to within one core period (runs/mutants.rst).
-- `make signoff` fails, as it must, because the tops are not SIGNOFF PASS, and `signoff run --release` fails on the changed top (run 59) for the same mutant row.
-- The extraction reads no fill, so the hand-off SPEF leaves it out. Floating fill was not modelled, only its grounded bound, and the partition's timing views, on which the top's bound rests, are written without fill.
+- The top's mutant bar: 25 of 30 caught in run 69, 26 needed, with the same survivors as in release 1.4. Four survivors (2, 6, 17, 22) in the partition and the SRAM wrappers are left undecided by the sign-off's own proofs at their CPU limits, which patience does not raise, and survivor 4 was proved equivalent. The project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part, and their negative cases fail as they must; they stand in for the check in the 'tool:' row of signoff/pending. Survivor 26 inverts clk_ref at the PLL and stays a miss, since the specification fixes clk_axi_out to clk_ref only to within one core period (runs/mutants.rst).
+- `make signoff` fails, as it must, because the top is not SIGNOFF PASS. In run 69 it also failed `make check-floorplan`, whose own bound of 52.0% counted the spares, where the sizing and `make check-utilization` leave them out; the check was mended at e0f01be and passes on run 69's layouts (runs/release_2_0.rst).
+- The top has no inferred clock gate. Synthesis offers only the egress words on clk_mdms (65 bits, about 0.05 mW), and the equivalence checker leaves the RTL proof of those gates undecided, so they are excepted too; the top's FIFO memories, meters and spine words, which the plan expected to gate, stay on the ungated tree (runs/clock_gating.rst). The block meets its power goal without them.
+- The extraction reads no fill, so the hand-off SPEF leaves it out; `make check-fill-bound` holds every slack positive with the fill as grounded wires (top shift hold at fast +0.052 ns, run 69).
 
-Weaknesses: the top's clock slew at registers rose from 72 to 103 ps at the typical corner (limit 150 ps), on the new flip-flops up to 157 um from their leaf buffers. The top's spare grid reaches the east end only over about 620 um, and 56% of the top's logic cells lie more than 150 um from a cluster (doc/plan.rst, section 8); a change there needs Metal5 or a spine cluster's buffer, and the next change of base layers should add clusters. The core skew over both levels is 0.719 ns against its limit of 0.8 ns. Metal2 of the partition lies 0.6 points above the kit's 35% minimum. The top carries 692 hold cells, against 476 in release 1.2, since its repair also holds the fill bound. On port paths whose budget counts from a reference register the flow's timer reads slack up to 0.16 ns short of the sign-off, so its own figures there are pessimistic. The revision 02 bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state, and the phase of each latch is not visible at the ports. doc/design_review.rst lists the review findings and what covers them, and doc/release.rst the release's views and open items.
+Weaknesses: the partition's global route reports 121 tracks of overflow on Metal2 east of the estimate pair, where the nets between the bands turn round the pair and the east column is 23 um narrower than in release 1.4; detailed routing leaves no violation, and a trial with a partial placement blockage there only brought it to 95 (runs/release_2_0.rst). The load duties are lower bounds, since a load of an equal value is not seen, and the least bank of 3 bits was set before they were measured. The top's 612 spares are 4.4% of its logic cells. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. doc/design_review.rst lists the review findings and what covers them, and doc/release.rst the release's views and open items.
 
 ## Use
 
@@ -51,33 +56,32 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (793 s at 8c93f5f): model self-test and vectors of both releases, lock, design, testbench, coverage and mutants of the partition, the frozen top and the changed top side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
+| `make ci` | the test command (CI_TIME): model self-test and vectors, lock, design, testbench, coverage and mutants of both levels side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
-| `make sic_stage-finish`, `make monowai_sic-finish` | a level of release 1.3 from RTL to GDS in build/ (synthesis, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
-| `make eco-sources`, `eco-synth`, `eco-layout`, `eco-finish` | revision 02: the patched sources in build/eco/src, their synthesis as the equivalence reference, the metal ECO on release 1.3's top, and its GDS, parasitics, timing and views in build/monowai_sic_eco |
-| `make eco-bench`, `eco-model`, `eco-four-state` | the revision 02 testbench on the patched RTL, its model and cases, and its four-state run on the changed netlist; `eco-bench-negative` and `eco-bench-netlist-negative` show it failing on release 1.3 |
-| `make eco-checks` | the project's checks on the changed top, with the GDS comparison (`eco-mask-diff`) and the fill bound |
-| `make eco-spares-table`, `eco-spare-map`, `eco-hop-budget`, `eco-spare-reach` | spares free and used by region, the changed modules mapped whole onto the spare masters, slew estimates of the change's hops, and the spare grid's reach |
-| `make signoff` | both levels to GDS with their hand-off views, the metal ECO, the sign-off command on the partition, the frozen top and the changed top, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 57, from a clean checkout of 09d6faf, 1 h 43 min) |
-| `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state`, `check-fill-bound`, `check-view-corners` | one project check on the routed levels of release 1.3 in build/ (the last on the hand-off timing views of both releases); `make report-density` gives the density figures |
-| `make LEVEL=... corner-latency` | clock arrivals and hold by group at the fast corner of a routed level, read with slow and fast loaded and with fast alone (runs/metal_eco.rst, section 7) |
+| `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis with clock gating, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
+| `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst); `make handoff-commit` copies the views that the repository holds into handoff/views |
+| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each level, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 69) |
+| `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state`, `check-fill-bound`, `check-view-corners`, `check-gate-placement`, `check-spare-reach` | one project check on the routed levels in build/; `make report-density` gives the density margins |
+| `make report-power`, `report-load-duty`, `report-clock-gates`, `report-hold-cells` | power by group, unit and register bank from a sign-off record, the load duty of every register bank in the workload run, the inferred gates and their banks, and the top's hold cells by cause |
+| `make LEVEL=... equivalence` | the synthesized netlist proved against the RTL with the synthesis hints, and the placed netlist against the synthesized one |
+| `make LEVEL=... corner-latency` | clock arrivals and hold by group at the fast corner of a routed level, read with slow and fast loaded and with fast alone |
 | `make spares-near`, `make spares-table` | the free spare cells of a type nearest a point or an instance, and the spares by type and region (doc/integration.rst, section 11) |
 | `make check-mutants-standin`, `check-mutants-standin-sram` | the stand-in proofs of the top's undecided mutant survivors |
-| `make handoff`, `make eco-handoff` | the block's views for chip integration in build/handoff/ (release 1.3) and build/handoff_eco/ (release 1.4) (doc/integration.rst) |
-| `signoff run signoff/LEVEL.toml` | the sign-off of a level: sic_stage, monowai_sic (release 1.3) or monowai_sic_eco (release 1.4) |
+| `signoff run signoff/LEVEL.toml` | the sign-off of a level: sic_stage or monowai_sic |
+
+Releases 1.3 and 1.4 are rebuilt from their release commits (1ca802d and 3c18f62), whose own README gives the commands. Their hand-off views are kept in handoff/records/ (doc/release.rst, section 3).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| doc/ | specification (interface.rst), plan, constraints, integration notes, design review |
+| doc/ | specification (interface.rst), plan, constraints, integration notes, design review, release notes of 2.0, 1.4 and 1.3 |
 | rtl/ | SystemVerilog of the partition (stage/), the top (top/), wrappers (common/) and the PLL model (models/) |
-| tb/, tests/ | testbench, model vectors (tests/cases/, generated by model/gen_cases.py; tests/cases/revision02 by the patched generator) and the partition's unit harness |
+| tb/, tests/ | testbench (the locked copy of release 1.4's), model vectors (tests/cases/, generated by model/gen_cases.py, with the cases of function revision 02 in tests/cases/revision02) and the partition's unit harness |
 | model/ | the bit-exact reference model |
 | constraints/, views/ | SDC by level and mode; the PLL's LEF and Liberty |
-| flow/, tools/ | layout scripts and settings; the tool include and synthesis script |
-| eco/ | metal revision 02: patches of the RTL, testbench, model and four-state bench, its design description and make rules |
-| handoff/ | scripts of the hand-off views, and the views the repository holds (handoff/views for release 1.3, refreshed by `make handoff-commit`; handoff/revision02 for release 1.4, by `make eco-handoff-commit`) |
-| checks/ | the project's own checks: flat timing, clocks, utilization, PLL, scan shift, four-state simulation, fill bound, density figures, hold cells by class, mutant stand-ins, timing views against their corners |
-| signoff/, designs/, design.json | sign-off configuration, the specification's limits and pending items |
+| flow/, tools/ | layout scripts and settings; the tool include, synthesis script and tool options |
+| handoff/ | scripts of the hand-off views, the views of release 2.0 that the repository holds (handoff/views, refreshed by `make handoff-commit`), and those of releases 1.3 and 1.4 as records (handoff/records) |
+| checks/ | the project's own checks: flat timing, clocks, utilization, gate placement, clock gates, power and load duty, spare reach, PLL, scan shift, four-state simulation, fill bound, density figures, hold cells by cause, mutant stand-ins, timing views against their corners |
+| signoff/, designs/, design.json | sign-off configuration, the specification's limits, release 2.0's goals and pending items |
 | runs/ | run table and run records |
