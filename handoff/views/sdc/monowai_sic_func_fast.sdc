@@ -10,8 +10,8 @@
 # clock        reference pin                                                      early     late
 # clk_mdmn     u_estimate_fifo.memory[3][11]$_DFFE_PP0P_/CLK                     0.5069   0.5610
 # clk_mdms     u_residual_egress.u_residual_fifo.read_count[0]$_DFFE_PP0P_/CLK   1.0415   1.1520
-# clk_core     u_meter_pre.slot_data[15]$_DFFE_PP0P_/CLK                         1.7475   1.9325
-# clk_axi      u_register_file.cfg_data_hi[1]$_DFFE_PP0P_/CLK                    0.2077   0.2305
+# clk_core     u_meter_pre.slot_data[15]$_DFFE_PP0P_/CLK                         1.7475   1.9326
+# clk_axi      u_register_file.axi_rdata[10]$_DFFE_PP0P_/CLK                     0.2080   0.2308
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -115,15 +115,15 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.1715 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -max 6.1716 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
 set_input_delay -clock clk_core -min 1.7475 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.3065 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -max 2.3064 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay -clock clk_core -min -1.7475 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.7075 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.2077 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.2465 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.2077 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.7078 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.208 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.2462 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.208 [get_ports {scan_out[1]}]
 
 set_input_delay -clock clk_mdmn -max 13.277 [get_ports {scan_in[2]}]
 set_input_delay -clock clk_mdmn -min 0.5069 [get_ports {scan_in[2]}]

@@ -8,10 +8,10 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                                                      early     late
-# clk_mdmn     u_estimate_fifo.memory[4][70]$_DFFE_PP0P_/CLK                     1.1752   1.3000
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[3][22]$_DFFE_PP0P_/CLK         1.1752   1.3000
 # clk_mdms     u_residual_egress.u_residual_fifo.read_count[1]$_DFFE_PP0P_/CLK   2.4142   2.6696
-# clk_core     u_south_spine.u_symbol_fifo.memory[6][19]$_DFFE_PP0P_/CLK         3.9750   4.3942
-# clk_axi      u_register_file.push_data[21]$_DFFE_PP0P_/CLK                     0.4948   0.5475
+# clk_core     u_south_spine.u_symbol_fifo.memory[6][7]$_DFFE_PP0P_/CLK          3.9752   4.3943
+# clk_axi      u_register_file.push_data[48]$_DFFE_PP0P_/CLK                     0.4955   0.5483
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -115,15 +115,15 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 8.6332 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 3.975 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max -0.1552 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -3.975 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 8.6333 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 3.9752 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max -0.1553 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -3.9752 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 9.0245 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.4948 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 7.9295 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.4948 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 9.0253 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.4955 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 7.9287 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.4955 [get_ports {scan_out[1]}]
 
 set_input_delay -clock clk_mdmn -max 14.016 [get_ports {scan_in[2]}]
 set_input_delay -clock clk_mdmn -min 1.1752 [get_ports {scan_in[2]}]

@@ -10,8 +10,8 @@
 # clock        reference pin                                                early     late
 # clk_mdmn     u_sample_path.u_sample_fifo.memory[4][16]$_DFFE_PP0P_/CLK   0.7455   0.8255
 # clk_mdms     u_residual_egress.res_data[59]$_DFFE_PP0P_/CLK              1.5398   1.7035
-# clk_core     u_south_spine.south_data[3]$_DFF_PP0_/CLK                   2.5569   2.8284
-# clk_axi      u_register_file.noise_post[10]$_DFFE_PP0P_/CLK              0.3123   0.3469
+# clk_core     u_south_spine.u_symbol_fifo.memory[0][12]$_DFFE_PP0P_/CLK   2.5571   2.8286
+# clk_axi      u_register_file.noise_post[8]$_DFFE_PP0P_/CLK               0.3127   0.3474
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -115,15 +115,15 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 7.0674 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 2.5569 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.4106 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.5569 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 7.0676 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 2.5571 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 1.4104 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.5571 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.8239 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.3123 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.1301 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.3123 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.8244 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.3127 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.1296 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.3127 [get_ports {scan_out[1]}]
 
 set_input_delay -clock clk_mdmn -max 13.5415 [get_ports {scan_in[2]}]
 set_input_delay -clock clk_mdmn -min 0.7455 [get_ports {scan_in[2]}]

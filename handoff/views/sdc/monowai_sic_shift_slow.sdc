@@ -8,7 +8,7 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                                                      early     late
-# clk_scan     u_residual_egress.u_residual_fifo.write_gray[1]$_DFFE_PP0P_/CLK   4.4718   4.9432
+# clk_scan     u_residual_egress.u_residual_fifo.write_gray[1]$_DFFE_PP0P_/CLK   4.4718   4.9433
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -66,9 +66,9 @@ set_load 0.02 [all_outputs]
 # strobes outputs 40% of the period before the next one. The functional
 # ports toggle during shift as well and take the same budget.
 
-set_input_delay -clock clk_scan -max 20.9432 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_input_delay -clock clk_scan -max 20.9433 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
 set_input_delay -clock clk_scan -min 4.4718 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_output_delay -clock clk_scan -max 11.0568 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_output_delay -clock clk_scan -max 11.0567 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
 set_output_delay -clock clk_scan -min -4.4718 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
 
 # ----------------------------------------------------------------------------
