@@ -22,9 +22,12 @@ The layouts and views were built by ``make handoff`` in a clean checkout of
 commit 557e60b (run 68, 529 s), and built again with the same cell areas by
 ``make signoff`` in a clean checkout of d32b4be (run 69), which signed off
 the partition (SIGNOFF PASS) and left the top SIGNOFF OPEN on its mutant bar
-alone (section 13). Every figure below comes from run 68, from the flow's
-own reports or from a project check run afterwards on the same build
-folder, and names its check; those of the sign-off name run 69.
+alone (section 13). The top's repair then kept more hold margin, and the
+hand-off of record was built in a clean checkout of 042b1c6 (run 70), whose
+partition equals run 69's byte for byte and whose top differs from run 68's
+in the hold cells of that repair alone. Outline, pins, scan, spares and
+density come from run 68 and hold for run 70. Each figure names its run and
+check.
 
 2 Hand-off views
 ================
@@ -78,10 +81,10 @@ level to be ordered fast < typ < slow. On the views of run 68 the fast
 view's smallest delays are 0.39 to 0.53 of the slow view's. ``make
 check-flat-signoff`` compares flat timing on the hand-off netlist,
 parasitics and SDCs with the sign-off's slack in every mode and corner. In
-run 69 they agree within 7.8 ps, against a limit of 20 ps.
+run 70 they agree within 7.7 ps, against a limit of 20 ps.
 
 The LEF, Liberty and SDC files of release 2.0 and their manifest, as built
-in run 68, are committed in handoff/views/ (``make handoff-commit``
+in run 70, are committed in handoff/views/ (``make handoff-commit``
 refreshes them), and the sign-off's rebuilt check compares each LEF, Liberty
 and SDC with the one just built. The views of releases 1.3 and 1.4 are kept
 as records in handoff/records/, whose README names the commit and command
@@ -178,7 +181,7 @@ straps end in pins of 2.2 x 10 um at the north and south edges. The chip's
 ring must join at least the TopMetal2 pins at the east and west edges, which
 the sign-off's static drop assumes. The drop may reach 1% at the top and 2%
 inside the partition. The sign-off's static drop at the workload's power
-is 0.386% at the top and 0.038% in the partition (run 69). The flow's own
+is 0.386% at the top (run 70) and 0.038% in the partition (run 69). The flow's own
 estimate after placement, with default activity and an ideal clock, reads
 0.70% (VDD) and 0.80% (VSS) at the top and 0.12% and 0.13% in the partition
 (placement reports of run 68).
@@ -236,13 +239,13 @@ Flat timing writes the worst enable checks at the gate cells apart
 (``build/checks/timing/flat/*_gates.txt``). Over the 1,393 gate cells of the
 flat netlist (four times 348, and the core clock gate) the worst enable
 setup is +2.144 ns at the slow corner and the worst hold +0.292 ns at the
-fast corner (``make check-flat-timing`` on run 68).
+fast corner (``make check-flat-timing`` on runs 68 and 70).
 
 clk_axi_out is the AXI clock taken at the leaf level of its tree. The host
 times the AXI port from clk_axi_out at the pin, and the block holds
 clk_axi_out within 0.34 ns of its 212 AXI port registers, which synthesis
-leaves ungated. The figure is 0.175 ns at slow and 0.074 ns at fast
-(``make check-clocks`` on run 68).
+leaves ungated. The figure is 0.178 ns at slow and 0.075 ns at fast
+(``make check-clocks`` on run 70).
 
 clk_mdmn and clk_mdms are asynchronous to the core and to each other. Each
 may run up to 1% above or below its nominal frequency, independently of the
@@ -332,8 +335,8 @@ The reasons for each budget, and the partition's own budgets, are in the
 timing constraints, sections 4 and 5.
 
 ``make check-flat-timing`` on the hand-off netlist, parasitics and SDCs of
-run 68 meets every budget in both modes and at every corner. Its least
-interface slacks are +3.983 ns setup (AXI inputs, func, slow) and +0.029 ns
+run 70 meets every budget in both modes and at every corner. Its least
+interface slacks are +3.981 ns setup (AXI inputs, func, slow) and +0.057 ns
 hold (AXI inputs, shift, fast), and its least slack on any path is +0.469 ns
 setup (func, slow).
 
@@ -342,7 +345,7 @@ setup (func, slow).
 
 The router's antenna repair left no antenna net at either level of run 68
 (route and repair reports of both levels), and the sign-off's antenna
-check passes at both levels (run 69). The stricter copy of the kit's
+check passes at both levels (runs 69 and 70). The stricter copy of the kit's
 antenna deck was not run on release 2.0.
 
 10 Metal fill and density
@@ -390,7 +393,7 @@ TopMetal2, which it does not draw. Its least margin is Metal2 at 37.09%,
 +2.09 points (same report). Activ and GatPoly take no fill, and the chip's
 own front-end fill cannot enter the block. The sign-off's DRC runs the
 kit's density deck, which reads them, on the top merged with its four
-partitions, and it passes (run 69). On a build of the same spare and fill
+partitions, and it passes (runs 69 and 70). On a build of the same spare and fill
 changes at commit 0acdc20, at a slightly larger outline, the deck alone
 read Activ 36.67% (+1.67 points over 35%) and GatPoly 23.83% on the top
 (runs/spares_and_fill_2_0.rst).
@@ -400,7 +403,7 @@ parasitics handed over leave it out. The routed repair of both levels also
 times the layout with the fill extracted as metal tied to ground, a
 pessimistic bound on the floating fill. ``make check-fill-bound`` judges
 both levels with that bound: every slack is positive, and the least is the
-top's shift hold at the fast corner, +0.052 ns (runs 68 and 69). The repair
+top's shift hold at the fast corner, +0.073 ns (run 70). The repair
 on the routed top reads that bound and mends the hold misses that it shows
 before the repair (-0.063 ns).
 
@@ -490,10 +493,10 @@ lines and the integration notes differed (handoff/records/README.rst).
 
 The items below are open at hand-off.
 
-- The top is not signed off: ``make signoff`` in run 69 gave SIGNOFF OPEN
-  on its mutant bar alone. The partition is signed off (SIGNOFF PASS).
+- The top is not signed off: its sign-off in runs 69 and 70 gave SIGNOFF
+  OPEN on its mutant bar alone. The partition is signed off (SIGNOFF PASS).
 - The top's mutant bar stands at 25 of 30 caught against 26, on its
-  'tool:' row in signoff/pending, in run 69 as in run 57 on release
+  'tool:' row in signoff/pending, in runs 69 and 70 as in run 57 on release
   1.4's top, whose RTL release 2.0 keeps. The survivors that the
   sign-off's proofs leave undecided are proved equal by the project's own
   stand-ins, and one survivor, which inverts clk_ref at the PLL, is a miss

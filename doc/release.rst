@@ -62,20 +62,33 @@ Level             Run  Commit   Verdict         Open
 ================  ===  =======  ==============  ===========================================
 sic_stage         69   d32b4be  SIGNOFF PASS    nothing
 monowai_sic       69   d32b4be  SIGNOFF OPEN    mutants, 25 of 30 caught against 26
+monowai_sic       70   042b1c6  SIGNOFF OPEN    mutants, 25 of 30 caught against 26
 ================  ===  =======  ==============  ===========================================
 
 Every project check and negative case passed but ``make check-floorplan``,
 whose bound of 52.0% counted the partition's spares (0.526). The sizing and
 ``make check-utilization`` leave them out, so the check was mended at
 e0f01be to do the same with the window's upper bound of 52.5%, and it passes
-on run 69's layouts (0.519). The rebuilt views equal those committed in
-handoff/views from run 68.
+on run 69's layouts (0.519). The case of ``make report-clock-gates-negative``
+failed too, because the top has no inferred gate to put an AXI register
+behind, and was mended at 0b4c44c. The rebuilt views equal those committed
+in handoff/views from run 68.
+
+The top's least hold slack in run 69 was +0.029 ns, 1 ps under the aim of
++0.03 ns, because the nets that its repair routes again lose hold against
+the repair's own estimate. Its repair now keeps 0.08 ns (ff3e61a). The top
+was built again in a clean checkout and signed off with ``--record`` (run
+70, 1,662 s); the partition of that build equals run 69's in DEF and GDS.
+Every project check and negative case passed on that build but the mutant
+stand-ins, which read the RTL alone and passed in run 69, and the top's
+views are committed from it.
 
 5 Figures
 =========
 
-The figures below are those of run 69 that release 2.0 was built to
-change, beside release 1.4's from run 57.
+The figures below are those of run 69, or of run 70 for the top where
+marked, that release 2.0 was built to change, beside release 1.4's from
+run 57.
 
 ==================================  ==========================  ==========================
 Figure                              Release 1.4 (run 57)        Release 2.0 (run 69)
@@ -88,12 +101,12 @@ Partition utilization               50.7%                       52.05%
 Partition logic cells               27,783                      24,989
 Gated flip-flops of the partition   0 of 4,678                  2,396 of 4,678
 Core insertion, skew (slow)         4.478 ns, 0.719 ns          4.656 ns, 0.446 ns
-clk_axi_out to AXI registers        0.231 ns                    0.175 ns
-Setup slack, partition and top      +1.226 ns, +0.297 ns        +1.292 ns, +0.465 ns
-Hold slack, partition and top       +0.092 ns, +0.054 ns        +0.092 ns, +0.029 ns
+clk_axi_out to AXI registers        0.231 ns                    0.178 ns (70)
+Setup slack, partition and top      +1.226 ns, +0.297 ns        +1.292 ns, +0.465 ns (70)
+Hold slack, partition and top       +0.092 ns, +0.054 ns        +0.092 ns, +0.058 ns (70)
 Top clock slew at typical           103 ps                      55.1 ps
 Top spares, farthest logic cell     288, 979 um                 612, 225 um
-Top hold cells                      692                         588
+Top hold cells                      692                         617 (70)
 ==================================  ==========================  ==========================
 
 The hand-off holds the files that ``make handoff`` writes into build/handoff
@@ -111,6 +124,5 @@ built again with the same cell areas.
 - The top has no inferred clock gate (plan, section 5.1).
 - The partition's global route reports 121 tracks of overflow on Metal2
   east of the estimate pair, which detailed routing clears.
-- The top's least hold slack is +0.029 ns, 1 ps under the aim of +0.03 ns.
 - The hand-off SPEF leaves the fill out; the fill bound holds every slack
   positive.

@@ -161,3 +161,39 @@ other                181    clk_mdms to its ports in shift
 
 Most of them hold paths between clocks in shift, where every clock is
 clk_scan and the launch and capture trees differ by up to 0.44 ns.
+
+6 The top's hold margin
+=======================
+
+The top's least hold slack in run 69, +0.029 ns in shift at the fast corner
+(u_register_file.cfg_data_lo[14]), lay 1 ps under the aim of +0.03 ns. The
+repair on the routed layout reads the sign-off's parasitics and repaired the
+top to its margin of 0.05 ns, but the nets that it routes again came out
+slower in hold than its estimate. At a margin of 0.08 ns (ff3e61a) the
+repair changes 118 cells where it changed 61. ``signoff run --only slack``
+in a clean checkout then read +0.058 ns with setup unchanged.
+
+Run 70 built both levels in a clean checkout of 042b1c6 (``make handoff``,
+455 s) and signed off the top with ``--record`` (1,662 s). The partition's
+DEF and GDS equal run 69's byte for byte. The top gave SIGNOFF OPEN on its
+mutant bar alone, with the same survivors, and these figures.
+
+==============================  =========  =========
+Figure                          Run 69     Run 70
+==============================  =========  =========
+Setup, slow (ns)                +0.465     +0.465
+Hold, shift at fast (ns)        +0.029     +0.058
+Hold, func at fast (ns)         +0.069     +0.085
+Cell area (um2)                 423,989    424,466
+Hold cells                      588        617
+Block power (mW)                121.94     121.94
+Fill bound, least hold (ns)     +0.052     +0.073
+==============================  =========  =========
+
+The project's checks and negative cases were run again on run 70's build
+(the partition's sign-off record taken from run 69), and all passed; the
+mutant stand-ins read the RTL alone and were not run again. The first run
+of ``make report-load-duty`` failed, because it ran before the sign-off had
+written the clock slew that it reads, and passed once the sign-off had
+ended. ``make report-hold-cells`` classes the 617 hold cells as AXI to core
+36, scan shift 12, synchronizers 53, other crossings 333 and other 183.

@@ -1,18 +1,18 @@
 name,figure,value
 monowai_sic,bench_cycles_per_chip,96
-monowai_sic,cell_area_um2,423989
+monowai_sic,cell_area_um2,424466
 monowai_sic,core_area_um2,7.65899e+06
 monowai_sic,die_area_um2,7.81316e+06
 monowai_sic,excepted_endpoints,568
 monowai_sic,exceptions,20
-monowai_sic,hold_slack_ns,0.028869
+monowai_sic,hold_slack_ns,0.05793
 monowai_sic,max_delays_ns,8.477
 monowai_sic,period_ns,50.862
 monowai_sic,power_mw,121.942
 monowai_sic,setup_slack_ns,0.464581
 monowai_sic,synth_cells,14983
 monowai_sic,timed_endpoints,19437
-monowai_sic,wire_length_um,1.96304e+06
+monowai_sic,wire_length_um,1.96368e+06
 monowai_sic_eco,bench_cycles_per_chip,96
 monowai_sic_eco,cell_area_um2,421095
 monowai_sic_eco,core_area_um2,7.97056e+06
