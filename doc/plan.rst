@@ -455,19 +455,20 @@ keep-out, eleven along each spine and a column of four in the east end
 logic cell of the top within 250 um of a complete cluster and every cell of
 the partition within 182 um.
 
-Release 1.3's grid reached as follows, on its layouts. In the partition the median logic cell lies
-91 um from the nearest cluster and the farthest 182 um. The top's grid is
+Release 1.3's grid reached as follows, on its layouts. In the partition the
+median logic cell lies 91 um from the nearest cluster and the farthest 182 um. The top's grid is
 much coarser. Its spine clusters stand 1,241 um apart and the grid stops at
 x = 5,563 um, so the east end, about 125 um wide with the egress FIFOs and the
 front of the post-cancellation meter, lies about 620 um from the nearest
 cluster. The farthest top cell, an output buffer at the east edge, lies
 979 um from one, and 56% of the top's logic cells lie more than 150 um away.
 A change at the east end must therefore reach a spine cluster over a long
-wire (section 10). The next change of base layers should add clusters to the
-east column and halve the spine pitch. This gives
-378 spare cells in the partition, 1.4% of its 27,783 logic cells, and 288 in
-the top, 2.1% of its 13,726. The spares and their ties are counted apart in
-every size figure, and no size target is judged with them.
+wire (section 10). Release 2.0 therefore adds the east end's clusters and
+brings the spine pitch to 443 um, which leaves the farthest logic cell of
+the top 225 um from a cluster and of the partition 177 um (run 70). This
+gives 378 spare cells in the partition, 1.5% of its 24,989 logic cells, and
+612 in the top, 4.4% of its 13,768. The spares and their ties are counted
+apart in every size figure, and no size target is judged with them.
 
 9 Metal fill
 ============
@@ -487,7 +488,10 @@ end needs no fill, since the cells, decap and SRAMs give 36.8% Activ and
 
 Release 1.4 changes the metal of the top alone, on its spares, to add the
 NEW flag of ROT_PRE and ROT_POST and the new ID (interface specification,
-section 9). The partition and every base layer stay as in release 1.3.
+section 9). The partition and every base layer stay as in release 1.3. This
+section records that change. Release 2.0 builds the same function from the
+mainline RTL, and the make targets named below run at the release commit of
+1.4 (3c18f62).
 
 10.1 Mapping
 ------------
