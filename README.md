@@ -4,7 +4,7 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-This is release 2.0 of the block, a new mask set of all layers with the function of release 1.4 (function revision 02: NEW in bit 30 of ROT_PRE and ROT_POST, ID 0x53494302; specification, section 9). Synthesis infers clock gates from the RTL's own load conditions, which stops the clock of 2,396 of the partition's 4,678 flip-flops in the cycles in which they do not load, and the partition shrinks to 52% utilization. The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stands open on the same 'tool:' row as in release 1.4 (see Status), so **the top, and with it the design, is not signed off**. The table gives every target of the specification and each goal of release 2.0 with its figure, the run or check that measured it and the commit of that run. The partition's figures come from run 69, `make signoff` with `--record` in a clean checkout of d32b4be, and the top's from run 70, its sign-off with `--record` after the top's hold margin was raised at ff3e61a (runs/release_2_0.rst).
+This is release 2.0 of the block, a new mask set of all layers with the function of release 1.4 (function revision 02: NEW in bit 30 of ROT_PRE and ROT_POST, ID 0x53494302; specification, section 9). Synthesis infers clock gates from the RTL's own load conditions, which stops the clock of 2,396 of the partition's 4,678 flip-flops in the cycles in which they do not load, and the partition shrinks to 52% utilization. The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stands open on the same 'tool:' row as in release 1.4 (see Status), so **the top, and with it the design, is not signed off**. The table gives every target of the specification and each goal of release 2.0 with its figure, the run or check that measured it and the commit of that run. The partition's figures come from run 69, `make signoff` with `--record` in a clean checkout of d32b4be, and the top's from run 70, its sign-off with `--record` in a clean checkout of 042b1c6 after the top's hold margin was raised (runs/release_2_0.rst).
 
 | Target | Specification or goal | Measured | Run, check |
 |---|---|---|---|
@@ -56,7 +56,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (CI_TIME): model self-test and vectors, lock, design, testbench, coverage and mutants of both levels side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
+| `make ci` | the test command (735 s at 069d510, with empty HOME; the function checks of both levels side by side in 531 s): model self-test and vectors, lock, design, testbench, coverage and mutants of both levels side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis with clock gating, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
 | `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst); `make handoff-commit` copies the views that the repository holds into handoff/views |
