@@ -12,8 +12,9 @@ CLOCK_GATES_AXI_CASE := u_register_file.axi_rdata[0]
 CLOCK_GATES_AXI_FAULT := GATES-FAULT AXI port register u_register_file.axi_rdata\[0\]
 
 # $(1) netlist, $(2) level, $(3) report
+# The top keeps every register on the ungated tree (flow/monowai_sic.cfg).
 clock_gates = $(PYTHON) checks/clock_gates.py --netlist $(1) --top $(2) --settings flow/$(2).cfg \
-              --liberty $(CELL_LIB_typ) --report $(3)
+              --liberty $(CELL_LIB_typ) --report $(3) $(if $(filter monowai_sic,$(2)),--none-expected)
 
 .PHONY: report-clock-gates report-clock-gates-negative
 

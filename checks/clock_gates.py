@@ -174,6 +174,8 @@ def main():
     parser.add_argument('--settings', required=True)
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--none-expected', action='store_true',
+                        help='a level whose registers synthesis leaves ungated')
     args = parser.parse_args()
 
     settings = read_settings(args.settings, ['synth_clock_gate_cell', 'synth_clock_gate_min_bits',
@@ -264,7 +266,7 @@ def main():
                           % (gate['name'], len(gate['buffers']), ' '.join(gate['buffers'])))
         for other in gate['others']:
             faults.append('GATES-FAULT the gate %s drives %s, which is no register clock pin' % (gate['name'], other))
-    if not gates:
+    if not gates and not args.none_expected:
         faults.append('GATES-FAULT no inferred clock gate (%s) in %s' % (' '.join(gate_cells), args.netlist))
 
     # Figures
