@@ -111,8 +111,8 @@ Top hold cells                      692                         617 (70)
 
 The hand-off holds the files that ``make handoff`` writes into build/handoff
 (doc/integration.rst, section 2). The LEF, Liberty and SDC views are
-committed in handoff/views with the MANIFEST of run 68, whose layouts run 69
-built again with the same cell areas.
+committed in handoff/views with the MANIFEST of run 70, whose partition
+equals those of runs 68 and 69.
 
 6 Open items
 ============
