@@ -153,3 +153,14 @@ measured. Scan insertion, which has to join each gate's SCE to scan_en, and
 the layout's buffer after each gate are outside this change. The sign-off
 runs here checked equiv and rtl only; timing, power and every other check of
 the gated layouts are not run.
+
+5 Outcome
+=========
+
+The top's egress words were then named as exceptions too (e820551), so the
+top has no inferred gate and its RTL proof stands as in release 1.4. The
+partition's gates were taken through scan, the clock tree and sign-off in
+runs 63 to 70 (runs/release_2_0.rst): each gate's test enable is joined to
+scan_en at scan insertion, each drives one leaf buffer, and the partition
+passes the sign-off, its equiv and rtl checks included, at 25.53 mW. The
+block meets its power goal at 121.94 mW without gates at the top.
