@@ -154,3 +154,13 @@ percent of the plan, and the plan's section on spares still gives release
 no macro, an empty region) stop the placement stage but have no negative
 case.
 The distance is taken from each cell's origin, not its centre.
+
+6 Outcome
+=========
+
+The layouts of release 2.0 (runs 69 and 70) were signed off with this grid
+and fill: the sign-off's DRC with the density deck passes on the top, ``make
+check-spare-reach`` reads 225 um at the top and 177 um in the partition, and
+``make report-density`` a least margin of +2.09 points (partition, Metal2)
+and +2.29 points (top, TopMetal1). The top's setup closed at +0.465 ns on
+the final outline. The plan's section on spares was brought up to this grid.
