@@ -63,6 +63,7 @@ Level             Run  Commit   Verdict         Open
 sic_stage         69   d32b4be  SIGNOFF PASS    nothing
 monowai_sic       69   d32b4be  SIGNOFF OPEN    mutants, 25 of 30 caught against 26
 monowai_sic       70   042b1c6  SIGNOFF OPEN    mutants, 25 of 30 caught against 26
+sic_stage         71   042b1c6  SIGNOFF PASS    nothing (``--release``, 1,776 s)
 ================  ===  =======  ==============  ===========================================
 
 Every project check and negative case passed but ``make check-floorplan``,

@@ -197,3 +197,13 @@ of ``make report-load-duty`` failed, because it ran before the sign-off had
 written the clock slew that it reads, and passed once the sign-off had
 ended. ``make report-hold-cells`` classes the 617 hold cells as AXI to core
 36, scan shift 12, synchronizers 53, other crossings 333 and other 183.
+
+7 Release run and CI
+====================
+
+``signoff run signoff/sic_stage.toml --release`` in the checkout of run 70
+gave SIGNOFF PASS on the partition, 30 checks passed (run 71, 1,776 s). The
+top's release run was not made: a release admits no open item, and the
+top's mutant row is open. CI passed at 069d510 in 735 s with an empty HOME,
+the function checks of both levels side by side in 531 s, and again at
+a7e0f40 in 960 s, beside run 71.

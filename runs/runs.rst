@@ -90,4 +90,5 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 69     sic_stage            d32b4be        sign-off PASS     +1.292  0.000   +0.092  121       0      569,290     release_2_0.rst
 69     monowai_sic          d32b4be        sign-off OPEN     +0.465  0.000   +0.029  0         0      423,989     release_2_0.rst
 70     monowai_sic          042b1c6        sign-off OPEN     +0.465  0.000   +0.058  0         0      424,466     release_2_0.rst
+71     sic_stage            042b1c6        release PASS      +1.292  0.000   +0.092  121       0      569,290     release_2_0.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

@@ -38,7 +38,7 @@ This is release 2.0 of the block, a new mask set of all layers with the function
 
 ## Status
 
-Closed: the specification with its section 9 on function revision 02 (ID now names the function and register map) and the review record (findings P1 to P5 of release 2.0), the reference model, the RTL of both levels with revision 02 folded in, the locked testbench, constraints by mode, synthesis with inferred clock gates and their equivalence proof, scan with the gates' test enables on scan_en, placement with spare cells, clock trees through the gates, routing, repair on the routed layout, metal fill, GDS of both levels, the hand-off views (`make handoff`), and the project's own checks. Releases 1.3 and 1.4 were rebuilt from their release commits to their manifests (runs 60 and 61). One `make signoff` with `--record` in a clean checkout of d32b4be (run 69, 1 h 25 min) gave SIGNOFF PASS on the partition and SIGNOFF OPEN on the top on its mutant row alone. The top's least hold there was +0.029 ns, 1 ps under the aim of +0.03 ns, so its repair on the routed layout now keeps 0.08 ns (ff3e61a). The top was built again in a clean checkout and signed off with `--record` (run 70, 28 min): SIGNOFF OPEN on its mutant row alone, every one of its 29 other checks passed, the goals of power and die area included, and every project check and negative case passed again on that build but the mutant stand-ins, which read the RTL alone and passed in run 69. Both levels meet every other target and goal of the table, and the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner.
+Closed: the specification with its section 9 on function revision 02 (ID now names the function and register map) and the review record (findings P1 to P5 of release 2.0), the reference model, the RTL of both levels with revision 02 folded in, the locked testbench, constraints by mode, synthesis with inferred clock gates and their equivalence proof, scan with the gates' test enables on scan_en, placement with spare cells, clock trees through the gates, routing, repair on the routed layout, metal fill, GDS of both levels, the hand-off views (`make handoff`), and the project's own checks. Releases 1.3 and 1.4 were rebuilt from their release commits to their manifests (runs 60 and 61). One `make signoff` with `--record` in a clean checkout of d32b4be (run 69, 1 h 25 min) gave SIGNOFF PASS on the partition and SIGNOFF OPEN on the top on its mutant row alone. The top's least hold there was +0.029 ns, 1 ps under the aim of +0.03 ns, so its repair on the routed layout now keeps 0.08 ns (ff3e61a). The top was built again in a clean checkout and signed off with `--record` (run 70, 28 min): SIGNOFF OPEN on its mutant row alone, every one of its 29 other checks passed, the goals of power and die area included, and every project check and negative case passed again on that build but the mutant stand-ins, which read the RTL alone and passed in run 69. In the same checkout `signoff run --release` gave SIGNOFF PASS on the partition (run 71, 30 passed); the top's release run was not made, since a release admits no open item. Both levels meet every other target and goal of the table, and the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner.
 
 Release 2.0 recovers power by clock gating alone (runs/power_baseline.rst, runs/clock_gating.rst, runs/release_2_0.rst). The breakdown of release 1.4 by group, unit and register bank, with every bank's load duty in the workload run, set the plan (doc/plan.rst, section 5.1). Synthesis turns the load condition of every bank of 3 bits or more into a gate of at most 8 bits; the gate's clock energy and area against the multiplexers it removes set those bounds (section 4.1). The tree is built on the partition's clock net and counts the time behind each gate, so the gates sit higher in the tree, and the core skew over both levels fell from 0.719 to 0.446 ns. No RTL was changed for power: operand isolation at the multipliers was not needed.
 
@@ -56,7 +56,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (735 s at 069d510, with empty HOME; the function checks of both levels side by side in 531 s): model self-test and vectors, lock, design, testbench, coverage and mutants of both levels side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
+| `make ci` | the test command (735 s at 069d510 with empty HOME, the function checks of both levels side by side in 531 s; 960 s at a7e0f40 beside a sign-off run): model self-test and vectors, lock, design, testbench, coverage and mutants of both levels side by side, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | regenerates the testbench's vectors in tests/cases/ |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis with clock gating, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
 | `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst); `make handoff-commit` copies the views that the repository holds into handoff/views |
