@@ -330,9 +330,11 @@ class Stage:
         if ((tag >> 7) & 3) != self.stage_id:
             return
 
-        # A word before the count passes C + 256 would overwrite a bank in use
+        # A word before the count passes C + 256 would overwrite a bank in use.
+        # A commit for a chip before -255 is in force at once before the sync.
         if self.release is not None:
-            if self.count is not None and self.count >= self.release:
+            if (self.count is None and self.release <= 0) or \
+               (self.count is not None and self.count >= self.release):
                 self.release = None
             else:
                 raise ValueError("stage %d: spine word 0x%03x while a commit is pending"
@@ -357,9 +359,9 @@ class Stage:
     def commit_chip(self, chip):
         """Chip C as a count from this stage's first sync."""
 
-        # Before the first sync, C counts from the stage's own chip 0
+        # Before the first sync, C is a signed 15-bit chip of the coming count
         if self.count is None:
-            return chip
+            return chip - PN_CHIPS if chip >= PN_CHIPS // 2 else chip
         despread = self.count - DESPREAD_LAG
         return despread + (chip - despread) % PN_CHIPS
 
@@ -677,7 +679,7 @@ class Top:
     def write(self, address, value, strobe=0xF):
         value &= 0xFFFFFFFF
         if address == STATUS_ADDRESS:
-            self.sticky &= ~(merge_bytes(0, value, strobe) & STICKY_BITS)
+            self.sticky &= ~(value & STICKY_BITS)
         elif address == CFG_DATA_LO_ADDRESS:
             self.config_low = merge_bytes(self.config_low, value, strobe)
         elif address == CFG_DATA_HI_ADDRESS:
