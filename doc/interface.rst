@@ -81,8 +81,14 @@ partitions shift whether or not the PLL runs or reports lock.
 ----------
 
 Every reset is active low, asserted asynchronously and released through a
-synchronizer of two flops (four for the AXI domain) in the domain it resets. The table gives what a reset of
-one domain alone does and its minimum length.
+synchronizer of two flops in the domain it resets. The AXI reset is the
+exception, and its synchronizer has four flops on the core clock ahead of the
+lock gate. The sample port takes words from the fourth rising edge of clk_mdmn
+after rst_mdmn_n or rst_core_n is released and drops those at the first three.
+The AXI slave raises ARREADY at the second or third rising edge of clk_axi_out
+after rst_axi_n is released, and at the third after clk_axi_out starts again
+after rst_pll_n. The table gives what a reset of one domain alone does and its
+minimum length.
 
 ============  ==========  ===================================================================
 Reset         Minimum     Effect of this reset alone
@@ -91,8 +97,9 @@ rst_pll_n     210 ns      PLL restarts and loses lock; the clock gate shuts, so 
                           clk_axi stop and the core and AXI domains are held in reset until
                           lock returns (32 clk_ref cycles after release in the PLL model)
 rst_core_n    110 ns      core domain and all four stages reset; each FIFO with a core side
-                          is flushed on both sides; AXI registers keep their values, and
-                          clk_axi and clk_axi_out keep running
+                          is flushed on both sides; AXI registers keep their values, but a
+                          word waiting in CFG_PUSH is dropped, and its tag kept; clk_axi
+                          and clk_axi_out keep running
 rst_axi_n     110 ns      AXI slave and register file reset; core traffic continues
 rst_mdmn_n    110 ns      sample and estimate FIFOs flushed on both sides; the core domain
                           and the stages are reset as by rst_core_n, because the stages'
@@ -129,9 +136,9 @@ from the testbench run test=rate, which holds clk_mdmn 1% fast and clk_mdms
 Clock      End    Behaviour
 =========  =====  ==========================================================
 clk_mdmn   +1%    the sample FIFO level stays at the top of its band and most
-                  periods last 95 cycles (95.06 on average), no word dropped
-clk_mdmn   -1%    the level stays at the bottom of its band and the periods
-                  last 97 cycles (97.01 on average), no zero word sent
+                  periods last 95 cycles (95.05 on average), no word dropped
+clk_mdmn   -1%    the level stays at the bottom of its band and most periods
+                  last 97 cycles (96.97 on average), no zero word sent
 clk_mdms   +1%    res_valid and sym_valid pulse as the words arrive, with
                   more idle clk_mdms cycles between them
 clk_mdms   -1%    the symbol FIFO holds up to a few words during the south
@@ -275,7 +282,8 @@ Bits     Field      Meaning
 8:7      stage      target stage, 0 to 3
 6:5      type       0 estimate, 1 delay, 2 user settings, 3 commit
 4:0      index      finger f (types 0 and 1) or user u (type 2, bits 2:0);
-                    a word for a finger or user beyond the stage's own is ignored
+                    bits 4:3 are ignored for type 2; a word for a finger or user
+                    beyond the stage's own is ignored
 =======  =========  =============================================================
 
 The data of each type is defined below. Unlisted bits are ignored.
@@ -305,17 +313,17 @@ Every estimate, delay and settings entry of a stage exists twice (banks 0 and
 1). After reset bank 0 is in force for every entry, every settings entry reads
 0 (users disabled) and every delay reads 0. A word of type 0, 1 or 2 writes the
 entry's bank that is not in force and marks the entry as written. An
-estimate that was never written reads 0.
+estimate not written since the last reset reads 0.
 
 A commit at chip C makes every entry written since the previous commit change
 banks, and leaves every other entry in the bank it was in. The change applies
 by chip: despreading, spreading and regeneration of a chip c < C use the old
 set, and of a chip c >= C the new set. Entries that were not rewritten keep
-their values for every chip. C should be a multiple of 64 chips, so that no
-symbol spans the change. A user with E(u) = 0 is still despread and decided,
-and only its soft symbols are not sent. A stage keeps three bank selects per entry (for
-despreading, spreading and regeneration), and they swap at chip counts
-n = C + 64, C + 128 and C + 256 (section 5).
+their values for every chip. Where a commit changes a user's spreading
+factor, C must be a multiple of 64. A user with E(u) = 0 is still despread
+and decided, and only its soft symbols are not sent. A stage keeps three bank
+selects per entry (for despreading, spreading and regeneration), and they swap
+at chip counts n = C + 64, C + 128 and C + 256 (section 5).
 
 The top forwards spine words only while its chip count runs. It forwards no
 spine word for a stage from the commit until that stage's chip count n has
@@ -510,8 +518,9 @@ residual clk_core                   clk_mdms     64 data, sync       full: word 
 symbol             clk_core         clk_mdms     22 data             full: word dropped, SYM_OVERFLOW
 =================  ===============  ===========  ==================  ===================================
 
-The residual and symbol FIFOs send a word as soon as they hold one, at most
-one per clk_mdms cycle.
+Words flushed by a reset set neither RES_OVERFLOW nor SYM_OVERFLOW. The
+residual and symbol FIFOs send a word as soon as they hold one, at most one
+per clk_mdms cycle.
 
 7.2 Sample path and chip strobe
 -------------------------------
@@ -531,13 +540,13 @@ if L <= 2, 95 if L >= 6, and 96 otherwise.
 
 The spine forwards at most one word per period, with the strobe, to all four
 partitions. It takes the word from the estimate FIFO or from the AXI
-configuration register, alternating when both have a word that may go, and
-the estimate FIFO first after reset. The AXI word's data and tag are taken at
-the CFG_PUSH write. A
-word whose stage has a commit pending waits at the head of its source. A word
-leaves the FIFO's read register at edge 0 and is registered at spine register A
-(edge 1) and B (edge 2), and at the partition's north port (edge 3); the
-estimate copies are written at edge 4.
+configuration register. When both have a word that may go, the source not
+served last goes first (the estimate FIFO after reset). The AXI word's data
+and tag are taken at the CFG_PUSH write. A word whose stage has a commit
+pending waits at the head of its source. A word leaves the FIFO's read
+register at edge 0 and is registered at spine register A (edge 1) and B
+(edge 2), and at the partition's north port (edge 3); the estimate copies are
+written at edge 4.
 
 7.4 South spine
 ---------------
@@ -596,21 +605,22 @@ Bit    Name           Kind    Set by
 0      PLL_LOCK       live    synchronized PLL lock
 1      SMP_OVERFLOW   sticky  sample word dropped at a full FIFO
 2      SMP_UNDERFLOW  sticky  fewer than 2 sample words at a period
-3      RES_OVERFLOW   sticky  residual word dropped
-4      SYM_OVERFLOW   sticky  soft symbol dropped
+3      RES_OVERFLOW   sticky  residual word dropped at a full FIFO
+4      SYM_OVERFLOW   sticky  soft symbol dropped at a full FIFO
 5      COMMIT_LATE    sticky  commit chip replaced (section 4.3)
 6      SYNC_ERROR     sticky  sync word off position 0 mod 65,536
 8      RUNNING        live    chip count running
 =====  =============  ======  ===============================================
 
 AWREADY and WREADY rise together for one cycle, in the cycle after the slave
-sees both AWVALID and WVALID high with no write response waiting, and the
-write is accepted in that cycle. BVALID follows in the next cycle until
+sees both AWVALID and WVALID high with no write response waiting (BVALID low),
+and the write is accepted in that cycle. BVALID follows in the next cycle until
 BREADY. ARREADY is high whenever no read data is waiting, so a read is
 accepted in the first cycle of ARVALID, and RVALID follows in the next cycle
-until RREADY. No AXI output depends on an AXI input within the same cycle. When a write and a read of the same register are accepted
-in the same cycle, the read returns the value before the write. Writes and
-reads to different registers do not interact.
+until RREADY. No AXI output depends on an AXI input within the same cycle.
+When a write and a read of the same register are accepted in the same cycle,
+the read returns the value before the write. Writes and reads to different
+registers do not interact.
 
 9 Function revision 02
 ======================
@@ -690,7 +700,8 @@ rst_mdms_n    none                                              as before the re
 ============  ================================================  ============================================
 
 Any combination of resets acts as the union of its rows, and a core reset
-with rst_axi_n leaves NEW = 0 with bit 31.
+with rst_axi_n leaves NEW = 0 with bit 31. POWER_PRE and POWER_POST keep their
+values over rst_axi_n and are cleared with the meters by a core reset.
 
 9.4 POWER and ROT of one window
 -------------------------------
