@@ -107,6 +107,7 @@ module sic_stage #(
     .nsp_tag          (nsp_tag),
     .nsp_data         (nsp_data),
     .step             (step),
+    .started          (started),
     .chip_count       (chip_count),
     .fetch_finger     (cycle[4:0]),
     .strobe           (strobe),

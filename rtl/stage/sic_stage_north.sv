@@ -13,6 +13,7 @@ module sic_stage_north #(
   input  logic [8:0]             nsp_tag,
   input  logic [63:0]            nsp_data,
   input  logic                   step,
+  input  logic                   started,
   input  logic [14:0]            chip_count,
   input  logic [4:0]             fetch_finger,
   output logic                   strobe,
@@ -107,13 +108,22 @@ module sic_stage_north #(
 
   logic [14:0] commit_chip;
   logic        pending;
+  logic [14:0] count_distance;
+  logic        early_set;
   logic [14:0] relative_chip;
   logic        swap_due;
+  logic        swap;
   logic        despread_swapped;
   logic        spread_swapped;
 
-  assign relative_chip = chip_count - commit_chip;
-  assign swap_due      = pending && (relative_chip == 15'd255);
+  // Before the sync the count stands at 0 while the top reckons it negative.
+  // A set for a chip at or before -255 is put in force at once, since the top
+  // may forward the next set's words before this stage's count starts.
+  assign count_distance = chip_count - commit_chip;
+  assign early_set      = !started && commit_chip[14] && (count_distance >= 15'd255);
+  assign relative_chip  = early_set ? 15'd255 : count_distance;
+  assign swap_due       = pending && (relative_chip == 15'd255);
+  assign swap           = swap_due && (step || !started);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,7 +132,7 @@ module sic_stage_north #(
     end else if (commit_write) begin
       commit_chip <= word_data[14:0];
       pending     <= 1'b1;
-    end else if (step && swap_due) begin
+    end else if (swap) begin
       pending     <= 1'b0;
     end
   end
@@ -172,7 +182,7 @@ module sic_stage_north #(
       estimate_data                                     <= word_data;
       estimate_marked[finger]                           <= 1'b1;
       estimate_valid[~estimate_current[finger]][finger] <= 1'b1;
-    end else if (step && swap_due) begin
+    end else if (swap) begin
       estimate_current <= estimate_current ^ estimate_marked;
       estimate_marked  <= '0;
     end
@@ -186,7 +196,7 @@ module sic_stage_north #(
     end else if (delay_write) begin
       delay_marked[finger]                       <= 1'b1;
       delay_bank[~delay_current[finger]][finger] <= word_data[6:0];
-    end else if (step && swap_due) begin
+    end else if (swap) begin
       delay_current <= delay_current ^ delay_marked;
       delay_marked  <= '0;
     end
@@ -200,7 +210,7 @@ module sic_stage_north #(
     end else if (settings_write) begin
       settings_marked[user]                        <= 1'b1;
       settings_bank[~settings_current[user]][user] <= word_data[SETTINGS_WIDTH-1:0];
-    end else if (step && swap_due) begin
+    end else if (swap) begin
       settings_current <= settings_current ^ settings_marked;
       settings_marked  <= '0;
     end
