@@ -21,6 +21,7 @@ module sic_clock_reset (
   output logic clk_mdmn_root,
   output logic clk_mdms_root,
   output logic lock,
+  output logic lock_reset_n,
 
   output logic core_reset_n,
   output logic axi_reset_n,
@@ -32,7 +33,8 @@ module sic_clock_reset (
 
   logic clk_core_ungated;
   logic lock_clear_n;
-  logic root_reset_n;
+  logic gate_enable;
+  logic divider_run;
   logic axi_divider;
   logic core_raw_n;
   logic axi_raw_n;
@@ -63,9 +65,13 @@ module sic_clock_reset (
     .q       (lock)
   );
 
+  // The gate stays open while the divider is high, so that clk_axi ends its
+  // high phase on the next clk_core edge before the clock stops.
+  assign gate_enable = lock | axi_divider;
+
   sic_clock_gate u_core_gate (
     .clk         (clk_core_ungated),
-    .enable      (lock),
+    .enable      (gate_enable),
     .test_enable (test_mode),
     .gated_clk   (clk_core)
   );
@@ -74,16 +80,16 @@ module sic_clock_reset (
   // AXI clock: divide by two, scan mux, forwarded copy
   // ---------------------------------------------------------------------------
 
-  // The divider follows lock only, so a core reset keeps clk_axi running
-  assign root_reset_n = lock | test_mode;
-
-  always_ff @(posedge clk_core or negedge root_reset_n) begin
-    if (!root_reset_n) begin
-      axi_divider <= 1'b0;
-    end else begin
-      axi_divider <= ~axi_divider;
-    end
+  // The divider has no asynchronous clear, which would cut a phase of
+  // clk_axi_out short. It follows lock through a register of its own clock,
+  // so a core reset keeps clk_axi running and a late fall of lock is never
+  // sampled by the divider itself.
+  always_ff @(posedge clk_core) begin
+    divider_run <= lock | test_mode;
+    axi_divider <= ~axi_divider & divider_run;
   end
+
+  assign lock_reset_n = lock | test_mode;
 
   sic_clock_mux u_axi_mux (
     .clk0    (axi_divider),
