@@ -66,6 +66,7 @@ module monowai_sic (
   logic clk_mdmn_root;
   logic clk_mdms_root;
   logic lock;
+  logic lock_reset_n;
   logic core_reset_n;
   logic axi_reset_n;
   logic north_core_reset_n;
@@ -98,6 +99,7 @@ module monowai_sic (
     .clk_mdmn_root      (clk_mdmn_root),
     .clk_mdms_root      (clk_mdms_root),
     .lock               (lock),
+    .lock_reset_n       (lock_reset_n),
     .core_reset_n       (core_reset_n),
     .axi_reset_n        (axi_reset_n),
     .north_core_reset_n (north_core_reset_n),
@@ -414,6 +416,8 @@ module monowai_sic (
   sic_register_file u_register_file (
     .clk              (clk_axi),
     .reset_n          (axi_reset_n),
+    .lock_reset_n     (lock_reset_n),
+    .core_reset_n     (core_reset_n),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),

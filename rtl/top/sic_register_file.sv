@@ -5,6 +5,8 @@
 module sic_register_file (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        lock_reset_n,
+  input  logic        core_reset_n,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -71,6 +73,8 @@ module sic_register_file (
 
   logic        active;
   logic        core_ready_synced;
+  logic        reset_seen_n;
+  logic        core_clear_n;
   logic [31:0] cfg_data_lo;
   logic [31:0] cfg_data_hi;
   logic [12:0] noise_pre_next;
@@ -87,6 +91,7 @@ module sic_register_file (
   logic [9:0]  write_index;
   logic        write_error;
   logic        write_done;
+  logic        push_write;
   logic        read_accept;
   logic [9:0]  read_index;
   logic        read_error;
@@ -103,12 +108,26 @@ module sic_register_file (
     return result;
   endfunction
 
-  // Core reset asserts asynchronously to clk_axi
+  // A core reset clears the ready flag at once, so that a push accepted at
+  // any later clk_axi edge is refused. Its release still passes two flops.
+  assign core_clear_n = reset_n & core_reset_n;
+
   sic_sync2 u_core_ready_sync (
     .clk     (clk),
-    .reset_n (reset_n),
+    .reset_n (core_clear_n),
     .d       (core_ready),
     .q       (core_ready_synced)
+  );
+
+  // The registers that the core reads are cleared by the AXI reset only at a
+  // clk_axi edge, through this synchronizer, so that an asynchronous assertion
+  // of rst_axi_n never reaches a core register. A loss of lock clears them at
+  // once, and the core with them.
+  sic_sync2 u_reset_seen_sync (
+    .clk     (clk),
+    .reset_n (lock_reset_n),
+    .d       (reset_n),
+    .q       (reset_seen_n)
   );
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -156,12 +175,13 @@ module sic_register_file (
   end
 
   assign write_done       = write_accept & ~write_error;
+  assign push_write       = write_done & (write_index == INDEX_CFG_PUSH);
   assign cfg_data_lo_next = merge_bytes(cfg_data_lo, axi_wdata, axi_wstrb);
   assign cfg_data_hi_next = merge_bytes(cfg_data_hi, axi_wdata, axi_wstrb);
   assign noise_pre_next   = 13'(merge_bytes({19'd0, noise_pre}, axi_wdata, axi_wstrb));
   assign noise_post_next  = 13'(merge_bytes({19'd0, noise_post}, axi_wdata, axi_wstrb));
-  assign push_tag_next    = 9'(merge_bytes({23'd0, push_tag}, axi_wdata, axi_wstrb));
-  assign sticky_clear     = (write_done & (write_index == INDEX_STATUS) & axi_wstrb[0]) ? axi_wdata[6:1] : '0;
+  assign push_tag_next    = axi_wdata[8:0];
+  assign sticky_clear     = (write_done & (write_index == INDEX_STATUS)) ? axi_wdata[6:1] : '0;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -169,8 +189,6 @@ module sic_register_file (
       axi_bresp   <= RESPONSE_OKAY;
       cfg_data_lo <= '0;
       cfg_data_hi <= '0;
-      noise_pre   <= '0;
-      noise_post  <= '0;
       sticky      <= '0;
     end else begin
       if (write_accept) begin
@@ -184,8 +202,6 @@ module sic_register_file (
         case (write_index)
           INDEX_CFG_DATA_LO: cfg_data_lo <= cfg_data_lo_next;
           INDEX_CFG_DATA_HI: cfg_data_hi <= cfg_data_hi_next;
-          INDEX_NOISE_PRE:   noise_pre   <= noise_pre_next;
-          INDEX_NOISE_POST:  noise_post  <= noise_post_next;
           default:           ;
         endcase
       end
@@ -196,21 +212,42 @@ module sic_register_file (
   end
 
   // ---------------------------------------------------------------------------
-  // Configuration push
+  // Registers read by the core
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // A write in the last cycles of the synchronized clear goes first, since the
+  // slave accepts none while reset_n is low.
+  always_ff @(posedge clk or negedge lock_reset_n) begin
+    if (!lock_reset_n) begin
       push_request <= 1'b0;
       push_tag     <= '0;
       push_data    <= '0;
+      noise_pre    <= '0;
+      noise_post   <= '0;
     end else begin
-      if (write_done & (write_index == INDEX_CFG_PUSH)) begin
+      if (push_write) begin
         push_request <= 1'b1;
         push_tag     <= push_tag_next;
         push_data    <= {cfg_data_hi, cfg_data_lo};
-      end else if (push_acknowledge | ~core_ready_synced) begin
-        push_request <= 1'b0;
+      end else begin
+        if (push_acknowledge | ~core_ready_synced | ~reset_seen_n) begin
+          push_request <= 1'b0;
+        end
+        if (~reset_seen_n) begin
+          push_tag <= '0;
+        end
+      end
+
+      if (write_done & (write_index == INDEX_NOISE_PRE)) begin
+        noise_pre <= noise_pre_next;
+      end else if (~reset_seen_n) begin
+        noise_pre <= '0;
+      end
+
+      if (write_done & (write_index == INDEX_NOISE_POST)) begin
+        noise_post <= noise_post_next;
+      end else if (~reset_seen_n) begin
+        noise_post <= '0;
       end
     end
   end
