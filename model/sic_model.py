@@ -27,14 +27,19 @@ SLVERR = 2
 # Codes
 # ----------------------------------------------------------------------------
 
-SHORT_I_TAPS = (0, 5, 7, 8, 9, 13)
-SHORT_Q_TAPS = (0, 3, 4, 5, 9, 10, 11, 12)
-LONG_TAPS    = (0, 1, 2, 3, 5, 6, 7, 10, 16, 17, 18, 19, 21, 22, 25, 26, 27,
-                31, 33, 35)
+SHORT_I_TAPS  = (0, 5, 7, 8, 9, 13)
+SHORT_Q_TAPS  = (0, 3, 4, 5, 6, 10, 11, 12)
+SHORT_I_START = 0x5C95
+SHORT_Q_START = 0x5D79
+LONG_TAPS     = (0, 1, 2, 3, 5, 6, 7, 10, 16, 17, 18, 19, 21, 22, 25, 26, 27,
+                 31, 33, 35)
+LONG_START    = 1
+LONG_STEPS    = 1 << 20
 
 
-def short_pn(taps):
-    sequence = [1] + [0] * 14
+def short_pn(taps, start):
+    """One PN period from the window of chip 0 (bit j is chip j)."""
+    sequence = [(start >> j) & 1 for j in range(15)]
     while len(sequence) < PN_CHIPS - 1:
         j = len(sequence) - 15
         bit = 0
@@ -42,43 +47,70 @@ def short_pn(taps):
             bit ^= sequence[j + tap]
         sequence.append(bit)
 
-    # Zero inserted at the end of the period
+    # Zero inserted after the run of 14
     sequence.append(0)
     return sequence
 
 
-def long_code_states():
-    sequence = [1] + [0] * 41
-    while len(sequence) < PN_CHIPS + 41:
-        j = len(sequence) - 42
-        bit = 0
-        for tap in LONG_TAPS:
-            bit ^= sequence[j + tap]
-        sequence.append(bit)
+SHORT_I = short_pn(SHORT_I_TAPS, SHORT_I_START)
+SHORT_Q = short_pn(SHORT_Q_TAPS, SHORT_Q_START)
 
-    states = []
-    state = 0
-    for j in range(42):
-        state |= sequence[j] << j
-    for k in range(PN_CHIPS):
-        states.append(state)
-        if k + 42 < len(sequence):
-            state = (state >> 1) | (sequence[k + 42] << 41)
-    return states
-
-
-SHORT_I    = short_pn(SHORT_I_TAPS)
-SHORT_Q    = short_pn(SHORT_Q_TAPS)
-LONG_STATE = long_code_states()
+LONG_FEEDBACK   = sum(1 << tap for tap in LONG_TAPS)
+LONG_POLYNOMIAL = 1 << 42 | LONG_FEEDBACK
+LONG_STATES     = [LONG_START]
 
 
 def parity(value):
     return value.bit_count() & 1
 
 
+def long_multiply(left, right):
+    """Product modulo the long-code polynomial, over GF(2)."""
+    product = 0
+    while right:
+        if right & 1:
+            product ^= left
+        right >>= 1
+        left <<= 1
+        if left >> 42:
+            left ^= LONG_POLYNOMIAL
+    return product
+
+
+def long_jump(chip):
+    """S(chip) without stepping, since l(n) is the constant term of x^n mod p(x)."""
+    power = 1
+    base = 2
+    exponent = chip
+    while exponent:
+        if exponent & 1:
+            power = long_multiply(power, base)
+        base = long_multiply(base, base)
+        exponent >>= 1
+
+    state = 0
+    for j in range(42):
+        state |= (power & 1) << j
+        power = long_multiply(power, 2)
+    return state
+
+
+def long_state(chip):
+    """Window S(c) of the long code at chip c counted from the sync."""
+    if chip < 0:
+        raise ValueError("no long code before the sync (chip %d)" % chip)
+    if chip >= len(LONG_STATES) + LONG_STEPS:
+        return long_jump(chip)
+    state = LONG_STATES[-1]
+    while len(LONG_STATES) <= chip:
+        state = (state >> 1) | parity(state & LONG_FEEDBACK) << 41
+        LONG_STATES.append(state)
+    return LONG_STATES[chip]
+
+
 def chip_signs(chip, mask):
     k = chip % PN_CHIPS
-    long_bit = parity(LONG_STATE[k] & mask)
+    long_bit = parity(long_state(chip) & mask)
     return SHORT_I[k] ^ long_bit, SHORT_Q[k] ^ long_bit
 
 

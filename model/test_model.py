@@ -29,37 +29,156 @@ def configure(stage, users, rng, factor=16, delays=None, estimate=None):
 # Codes
 # ----------------------------------------------------------------------------
 
-def extend(sequence, taps, order, length):
-    sequence = list(sequence)
-    while len(sequence) < length:
-        j = len(sequence) - order
+# Polynomials as the cdma2000 physical layer gives them, by exponent
+P_I    = (15, 13, 9, 8, 7, 5, 0)
+P_Q    = (15, 12, 11, 10, 6, 5, 4, 3, 0)
+P_LONG = (42, 35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1, 0)
+
+
+def standard_short_pn(polynomial):
+    """Zero-offset sequence, with s(n) the XOR of s(n - 15 + k) over the terms x^k below x^15."""
+    lags = [15 - exponent for exponent in polynomial if exponent < 15]
+    sequence = [0] * 14 + [1]
+    while len(sequence) < 2 * 32767 + 15:
+        n = len(sequence)
         bit = 0
-        for tap in taps:
-            bit ^= sequence[j + tap]
+        for lag in lags:
+            bit ^= sequence[n - lag]
         sequence.append(bit)
-    return sequence
+
+    # One period, from the 1 after the only run of 14 zeros
+    period = sequence[15:15 + 32767]
+    doubled = period + period
+    runs = [n for n in range(32767) if not any(doubled[n:n + 14])]
+    assert len(runs) == 1
+    first = (runs[0] + 14) % 32767
+    return period[first:] + period[:first] + [0]
 
 
 def test_short_pn():
-    for sequence, taps in ((model.SHORT_I, model.SHORT_I_TAPS),
-                           (model.SHORT_Q, model.SHORT_Q_TAPS)):
-        assert sequence[:15] == [1] + [0] * 14
-        assert sequence[15] == 1
-        assert len(sequence) == model.PN_CHIPS
-        assert sequence[model.PN_CHIPS - 1] == 0
-        assert sum(sequence) == 16384
+    for name, sequence, polynomial in (("I", model.SHORT_I, P_I), ("Q", model.SHORT_Q, P_Q)):
+        assert len(sequence) == model.PN_CHIPS, name
+        assert sequence == standard_short_pn(polynomial), name
+        assert sequence[32753:32768] == [0] * 15, name
+        assert sequence[0] == 1, name
+        assert sum(sequence) == 16384, name
 
-        # The recursion repeats after 32,767 chips
-        longer = extend(sequence[:model.PN_CHIPS - 1], taps, 15, model.PN_CHIPS - 1 + 15)
-        assert longer[model.PN_CHIPS - 1:] == sequence[:15]
+
+def gf2_multiply(left, right):
+    """Product of two 42 x 42 matrices over GF(2), rows as integers."""
+    product = []
+    for row in left:
+        total = 0
+        column = 0
+        while row:
+            if row & 1:
+                total ^= right[column]
+            row >>= 1
+            column += 1
+        product.append(total)
+    return product
+
+
+def gf2_apply(matrix, vector):
+    return sum((bin(row & vector).count("1") & 1) << i for i, row in enumerate(matrix))
+
+
+class StandardLongCode:
+    """Modular long-code generator of the standard's polynomial, jumped by matrix powers."""
+
+    def __init__(self, state):
+        self.state = state
+        self.feedback = sum(1 << exponent for exponent in P_LONG if exponent < 42)
+
+        # One step multiplies the state by x modulo the polynomial
+        self.step_matrix = []
+        for i in range(42):
+            row = 1 << (i - 1) if i else 0
+            if self.feedback >> i & 1:
+                row |= 1 << 41
+            self.step_matrix.append(row)
+
+    def jump(self, chips):
+        power = [1 << i for i in range(42)]
+        square = self.step_matrix
+        while chips:
+            if chips & 1:
+                power = gf2_multiply(square, power)
+            square = gf2_multiply(square, square)
+            chips >>= 1
+        self.state = gf2_apply(power, self.state)
+
+    def step(self):
+        carry = self.state >> 41 & 1
+        self.state = (self.state << 1) & ((1 << 42) - 1)
+        if carry:
+            self.state ^= self.feedback
+
+    def chips(self, mask, count):
+        output = []
+        for _ in range(count):
+            output.append(bin(self.state & mask).count("1") & 1)
+            self.step()
+        return output
+
+
+def design_windows():
+    """S(0..41) from the specification's l, with l(0) = 1 and l(1..41) = 0."""
+    taps = [exponent for exponent in P_LONG if exponent < 42]
+    sequence = [1] + [0] * 41
+    while len(sequence) < 84:
+        j = len(sequence) - 42
+        sequence.append(sum(sequence[j + tap] for tap in taps) & 1)
+    return [sum(sequence[j + i] << i for i in range(42)) for j in range(42)]
+
+
+def mask_from_standard(chips):
+    """M(u) with parity(S(j) and M(u)) = y(T + j), by back-substitution."""
+    windows = design_windows()
+    mask = chips[0]
+    for j in range(1, 42):
+        # S(j) has its lowest set bit at 42 - j
+        bit = 42 - j
+        assert windows[j] & ((1 << (bit + 1)) - 1) == 1 << bit
+        rest = bin(windows[j] & mask).count("1") & 1
+        mask |= (chips[j] ^ rest) << bit
+    return mask
 
 
 def test_long_code():
-    assert model.LONG_STATE[0] == 1
-    assert model.LONG_STATE[1] == 1 << 41
-    assert model.LONG_STATE[2] == 1 << 40
-    assert model.chip_signs(0, 1) == (0, 0)
-    assert model.chip_signs(model.PN_CHIPS, 1) == model.chip_signs(0, 1)
+    assert model.long_state(0) == 1
+    assert model.long_state(1) == 1 << 41
+    assert model.long_state(2) == 1 << 40
+
+    # The long code runs on across the PN period and beyond the stepped range
+    assert model.long_state(model.PN_CHIPS) != model.long_state(0)
+    for chip in (0, 41, 42, 32767, 32768, 40001, 70000):
+        assert model.long_jump(chip) == model.long_state(chip), chip
+
+
+def test_long_code_mask():
+    rng = random.Random(42)
+    standard_i = standard_short_pn(P_I)
+    standard_q = standard_short_pn(P_Q)
+    origin = rng.getrandbits(42) | 1
+    standard_mask = rng.getrandbits(42) | 1 << 41
+    sync_time = rng.randrange(1 << 27) * model.PN_CHIPS
+
+    generator = StandardLongCode(origin)
+    generator.jump(sync_time)
+    at_sync = generator.state
+    mask = mask_from_standard(generator.chips(standard_mask, 42))
+
+    # Chips from the sync, around the first PN periods and far beyond
+    for first, count in ((0, 1500), (model.PN_CHIPS - 700, 1500), (3 * 10 ** 11, 300)):
+        generator = StandardLongCode(at_sync)
+        generator.jump(first)
+        expected = generator.chips(standard_mask, count)
+        for offset in range(count):
+            chip = first + offset
+            k = chip % model.PN_CHIPS
+            signs = (standard_i[k] ^ expected[offset], standard_q[k] ^ expected[offset])
+            assert model.chip_signs(chip, mask) == signs, chip
 
 
 def test_walsh():
