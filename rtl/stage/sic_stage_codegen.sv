@@ -18,19 +18,21 @@ module sic_stage_codegen #(
   output logic [USERS-1:0]       walsh
 );
 
-  localparam logic [14:0] SHORT_I_TAPS = 15'h23A1;
-  localparam logic [14:0] SHORT_Q_TAPS = 15'h1E39;
-  localparam logic [41:0] LONG_TAPS    = 42'h0A8E6F04EF;
-  localparam logic [14:0] SHORT_START  = 15'd1;
-  localparam logic [41:0] LONG_START   = 42'd1;
+  localparam logic [14:0] SHORT_I_TAPS  = 15'h23A1;
+  localparam logic [14:0] SHORT_Q_TAPS  = 15'h1C79;
+  localparam logic [41:0] LONG_TAPS     = 42'h0A8E6F04EF;
+  localparam logic [14:0] SHORT_I_START = 15'h5C95;
+  localparam logic [14:0] SHORT_Q_START = 15'h5D79;
+  localparam logic [41:0] LONG_START    = 42'd1;
 
   // The chip n-OFFSET is 32,767 (the inserted zero) exactly when the next
-  // step restarts every sequence at chip 0.
-  localparam logic [14:0] FINAL_COUNT  = 15'(OFFSET - 1);
+  // step starts the short PN again at chip 0.
+  localparam logic [14:0] FINAL_COUNT   = 15'(OFFSET - 1);
 
   logic [14:0] short_i;
   logic [14:0] short_q;
   logic [41:0] long_state;
+  logic        long_aligned;
   logic        final_chip;
   logic        in_phase;
   logic        quadrature;
@@ -45,17 +47,28 @@ module sic_stage_codegen #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      short_i    <= SHORT_START;
-      short_q    <= SHORT_START;
-      long_state <= LONG_START;
+      short_i <= SHORT_I_START;
+      short_q <= SHORT_Q_START;
     end else if (step && final_chip) begin
-      short_i    <= SHORT_START;
-      short_q    <= SHORT_START;
-      long_state <= LONG_START;
+      short_i <= SHORT_I_START;
+      short_q <= SHORT_Q_START;
     end else if (step) begin
-      short_i    <= {^(short_i & SHORT_I_TAPS), short_i[14:1]};
-      short_q    <= {^(short_q & SHORT_Q_TAPS), short_q[14:1]};
-      long_state <= {^(long_state & LONG_TAPS), long_state[41:1]};
+      short_i <= {^(short_i & SHORT_I_TAPS), short_i[14:1]};
+      short_q <= {^(short_q & SHORT_Q_TAPS), short_q[14:1]};
+    end
+  end
+
+  // The long code is loaded at the first chip 0 after the sync only, and
+  // then runs on across every PN period.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      long_state   <= LONG_START;
+      long_aligned <= 1'b0;
+    end else if (step && final_chip && !long_aligned) begin
+      long_state   <= LONG_START;
+      long_aligned <= 1'b1;
+    end else if (step) begin
+      long_state   <= {^(long_state & LONG_TAPS), long_state[41:1]};
     end
   end
 
