@@ -16,6 +16,12 @@ SLOTS_PERIOD  = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.
 SLOTS_SPINE   := rtl/common/sic_sync2.sv rtl/top/sic_async_fifo.sv rtl/top/sic_south_spine.sv tb/sic_south_spine_slots.sv
 SLOTS_TOP     = $(SIM_MODELS) $(SLOTS_RTL) $(SIM_PLL) tb/sic_south_spine_slots.sv tb/sic_south_spine_bind.sv
 
+# The estimate slot check follows every estimate word of the workload run,
+# whose only reset comes before its first word.
+SLOTS_ESTIMATE     := tb/sic_estimate_slot.sv tb/sic_estimate_slot_bind.sv
+SLOTS_ESTIMATE_RUN := +test=workload
+SLOTS_ESTIMATE_LOG  = $(SLOTS_OUT)/$(subst +,,$(SLOTS_ESTIMATE_RUN))/sim.log
+
 # $(1) folder, $(2) sources, $(3) testbench, $(4) top, $(5) plusargs
 define bench_sim
 mkdir -p $(1)
@@ -27,6 +33,15 @@ endef
 slots_passed = test "$$(cat $(1)/sim.log.status)" = 0 && grep -q -- '$(2)' $(1)/sim.log \
                && ! grep -q 'slot_collision' $(1)/sim.log && echo "passed: $(notdir $(1))" \
                || { echo "SLOTS-FAULT $(notdir $(1)): status $$(cat $(1)/sim.log.status), see $(1)/sim.log"; false; }
+
+# The check prints a fault as estimate_slot and a summary as estimate slot.
+# Stage 3, the farthest, must have words, each within 5 edges.
+# $(1) folder
+estimate_passed = ! grep -q 'estimate_slot' $(1)/sim.log \
+                  && grep -q '^estimate slot: .*, 0 faults$$' $(1)/sim.log \
+                  && grep -Eq '^estimate slot: [1-9][0-9]* words, at most [0-5] edges at stage 3$$' $(1)/sim.log \
+                  && echo "passed: estimate slot of $(notdir $(1))" \
+                  || { echo "SLOTS-FAULT estimate slot of $(notdir $(1)), see $(1)/sim.log"; false; }
 
 # ----------------------------------------------------------------------------
 # Vector cases of the spine and every testbench run with the assertion bound
@@ -43,16 +58,35 @@ check-bench-slots:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-bench-slots: failed:$$failed"; exit 1; fi; \
 	echo "check-bench-slots: every case and run passed"
+	@grep '^estimate slot: ' $(SLOTS_ESTIMATE_LOG)
 
 .PHONY: slots-bench-run
 slots-bench-run:
-	$(call bench_sim,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),$(SLOTS_TOP),tb/monowai_sic_tb.sv,monowai_sic_tb,$(subst $(comma), ,$(SLOTS_RUN)) +period_ns=$(SLOTS_PERIOD))
+	$(call bench_sim,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),$(SLOTS_TOP) $(if $(filter $(SLOTS_ESTIMATE_RUN),$(SLOTS_RUN)),$(SLOTS_ESTIMATE)),tb/monowai_sic_tb.sv,monowai_sic_tb,$(subst $(comma), ,$(SLOTS_RUN)) +period_ns=$(SLOTS_PERIOD))
 	@$(call slots_passed,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN)),^BENCH PASS)
+	$(if $(filter $(SLOTS_ESTIMATE_RUN),$(SLOTS_RUN)),@$(call estimate_passed,$(SLOTS_OUT)/$(subst +,,$(SLOTS_RUN))))
 
 # ----------------------------------------------------------------------------
-# The assertion once on a bad input
+# Both checks once on bad inputs
 # ----------------------------------------------------------------------------
 SLOTS_NEGATIVE := $(SLOTS_OUT)_negative
+
+# Two registers on every spine output put stage 3's writes 6 edges after the
+# read register. One register on the word but not the strobe loses every
+# word. One register on every output reaches the limit of 5 and passes,
+# although the shifted strobe fails the testbench's own checks.
+ESTIMATE_SOURCE := rtl/top/sic_north_spine.sv
+ESTIMATE_SCRIPT := tests/cases/bench_slots/extra_spine_register.py
+ESTIMATE_LATE   := estimate_slot: stage 3 u_est[01] written 6 edges after .* limit 5
+ESTIMATE_LOST   := estimate_slot: stage 3 u_est[01] never written with
+ESTIMATE_LIMIT  := estimate slot: [1-9][0-9]* words, at most 5 edges at stage 3
+
+# $(1) case, $(2) options of the script
+define estimate_negative
+mkdir -p $(dir $(SLOTS_NEGATIVE)/$(1)/$(ESTIMATE_SOURCE))
+$(PYTHON) $(ESTIMATE_SCRIPT) --source $(ESTIMATE_SOURCE) --out $(SLOTS_NEGATIVE)/$(1)/$(ESTIMATE_SOURCE) $(2)
+$(call bench_sim,$(SLOTS_NEGATIVE)/$(1),$(SIM_MODELS) $(patsubst $(ESTIMATE_SOURCE),$(SLOTS_NEGATIVE)/$(1)/$(ESTIMATE_SOURCE),$(SLOTS_RTL)) $(SIM_PLL) $(SLOTS_ESTIMATE),tb/monowai_sic_tb.sv,monowai_sic_tb,$(SLOTS_ESTIMATE_RUN) +period_ns=$(SLOTS_PERIOD))
+endef
 
 .PHONY: check-bench-slots-negative
 check-bench-slots-negative:
@@ -61,6 +95,18 @@ check-bench-slots-negative:
 	test "$$(cat $(SLOTS_NEGATIVE)/func_collision/sim.log.status)" != 0
 	grep -q 'slot_collision: south port valids 0011' $(SLOTS_NEGATIVE)/func_collision/sim.log
 	@echo "failed as expected: func_collision: slot_collision: south port valids 0011"
+	$(call estimate_negative,two_registers,--registers 2)
+	test "$$(cat $(SLOTS_NEGATIVE)/two_registers/sim.log.status)" != 0
+	grep -Eq '$(ESTIMATE_LATE)' $(SLOTS_NEGATIVE)/two_registers/sim.log
+	@echo "failed as expected: two_registers: $$(grep -Eo -m 1 '$(ESTIMATE_LATE).*' $(SLOTS_NEGATIVE)/two_registers/sim.log)"
+	$(call estimate_negative,word_register,--registers 1 --outputs nsp_valid$(comma)nsp_tag$(comma)nsp_data)
+	test "$$(cat $(SLOTS_NEGATIVE)/word_register/sim.log.status)" != 0
+	grep -Eq '$(ESTIMATE_LOST)' $(SLOTS_NEGATIVE)/word_register/sim.log
+	@echo "failed as expected: word_register: $$(grep -Eo -m 1 '$(ESTIMATE_LOST).*' $(SLOTS_NEGATIVE)/word_register/sim.log)"
+	$(call estimate_negative,one_register,--registers 1)
+	! grep -q 'estimate_slot' $(SLOTS_NEGATIVE)/one_register/sim.log
+	grep -Eq '$(ESTIMATE_LIMIT)' $(SLOTS_NEGATIVE)/one_register/sim.log
+	@echo "within the limit as expected: one_register: $$(grep -Eo -m 1 '$(ESTIMATE_LIMIT)' $(SLOTS_NEGATIVE)/one_register/sim.log)"
 
 # ----------------------------------------------------------------------------
 # clk_axi_out phase check on the core clock inverted at its mux
