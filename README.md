@@ -24,7 +24,7 @@ This is release 2.0 of the block, a new mask set of all layers with the function
 | clk_axi_out | within 0.34 ns of the AXI port registers | 0.178 ns (slow), 0.075 ns (fast) | make check-clocks, run 70 |
 | Clock slew | 150 ps at the typical corner | 98.5 ps (partition), 55.1 ps (top) | sign-off electrical, runs 69 and 70 |
 | Throughput | 96 core cycles per chip, residual delayed by exactly 192 chips | 96 cycles per chip; 192 chips at every stage | sign-off bench, run 69 |
-| Estimate slot | an estimate word reaches the farthest partition's SRAMs within 5 cycles | within its slot at every stage | make check-bench-slots, run 69 |
+| Estimate slot | an estimate word reaches the farthest partition's SRAMs within 5 cycles | at most 4 core clock edges from the FIFO's read register to the writes of both estimate copies at every stage, stage 3 included (24 words a stage in the workload run) | make check-bench-slots, this check's own run on commit 46ae35d |
 | Partition size | 17,000 cells estimated, at most 34,000 | 24,989 logic cells, buffers, ties and spares aside | sign-off size, run 69 |
 | Top size | 13,000 cells estimated, at most 26,000 | 13,768 logic cells | sign-off size, run 70 |
 | Routing layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1 in the partition, TopMetal1 and TopMetal2 at the top | 0 router violations; DRC, antenna and LVS pass at both levels | sign-off routing, drc, antenna, lvs, runs 69 and 70 |
