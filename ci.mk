@@ -7,8 +7,8 @@ CI_SIGNOFF := $(CI_OUT)/signoff
 CI_CHECK   := $(CI_OUT)/floorplan_check
 CHECK_LEFS  = $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
-.PHONY: ci ci-model ci-function ci-equivalence ci-floorplan ci-early
-ci: ci-model ci-function ci-place ci-equivalence ci-floorplan ci-early
+.PHONY: ci ci-model ci-function ci-equivalence ci-floorplan ci-early ci-reset-crossing
+ci: ci-model ci-reset-crossing ci-function ci-place ci-equivalence ci-floorplan ci-early
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -25,6 +25,11 @@ ci-model:
 	  diff -r $$committed $$folder || exit 1; \
 	done
 	@echo "vectors: the committed cases equal the generator's output"
+
+# ----------------------------------------------------------------------------
+# Reset crossings into the core, and the check once on a bad copy
+# ----------------------------------------------------------------------------
+ci-reset-crossing: check-reset-crossing check-reset-crossing-negative
 
 # ----------------------------------------------------------------------------
 # Lock, design, testbench and mutants of both levels

@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+# ============================================================================
+# reset_crossing.py  Asynchronous reset crossings into the core
+# ============================================================================
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+FLOPS_ASYNC = {"$adff": "ARST", "$adffe": "ARST", "$aldff": "ALOAD", "$aldffe": "ALOAD"}
+FLOPS_PLAIN = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
+DATA_PINS = {"D", "EN", "SRST"}
+
+
+def fault(message):
+    print("RDC-FAULT " + message)
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Stubs and elaboration
+# ----------------------------------------------------------------------------
+
+def stub_modules(names, sources):
+    """Empty modules with the port directions of the kit's models."""
+    text = "\n".join(Path(source).read_text(errors="replace") for source in sources)
+    stubs = []
+    for name in names:
+        match = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule" % re.escape(name), text, re.S)
+        if match is None:
+            fault("no model of %s in the kit's files" % name)
+        body = match.group(1)
+        header = re.match(r"\s*(#\s*\(.*?\))?\s*\((.*?)\)\s*;", body, re.S)
+        if header is None:
+            fault("cannot read the ports of %s" % name)
+        ports = [port.strip() for port in header.group(2).split(",") if port.strip()]
+        lines = []
+        for port in ports:
+            declared = re.search(r"\b(input|output|inout)\b\s*(?:wire|reg)?\s*(\[[^\]]+\])?\s*[^;]*\b%s\b" % re.escape(port), body)
+            if declared is None:
+                fault("no direction for %s.%s" % (name, port))
+            lines.append("  %s %s %s;" % (declared.group(1), declared.group(2) or "", port))
+        stubs.append("module %s (%s);\n%s\nendmodule\n" % (name, ", ".join(ports), "\n".join(lines)))
+    return "\n".join(stubs)
+
+
+def elaborate(args, work):
+    stubs = work / "stubs.v"
+    stubs.write_text(stub_modules(args.blackbox, args.models))
+    netlist = work / "design.json"
+    script = work / "elaborate.ys"
+    script.write_text("\n".join([
+        "read_slang --empty-blackboxes --top %s %s %s" % (args.top, stubs, " ".join(args.files)),
+        "hierarchy -top %s" % args.top,
+        "proc",
+        "flatten",
+        "opt_clean",
+        "write_json %s" % netlist,
+    ]) + "\n")
+    log = work / "elaborate.log"
+    result = subprocess.run(["yosys", "-q", "-s", str(script), "-l", str(log)],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not netlist.exists():
+        fault("elaboration ended with status %d (%s)" % (result.returncode, log))
+    return json.loads(netlist.read_text())
+
+
+# ----------------------------------------------------------------------------
+# Netlist graph
+# ----------------------------------------------------------------------------
+
+class Design:
+    def __init__(self, data, top):
+        if top not in data.get("modules", {}):
+            fault("no module %s after elaboration" % top)
+        module = data["modules"][top]
+        self.cells = module["cells"]
+        self.names = {}
+        for name, net in module["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int) and (bit not in self.names or name.count(".") < self.names[bit].count(".")):
+                    self.names[bit] = name
+        self.ports = {}
+        for name, port in module["ports"].items():
+            for bit in port["bits"]:
+                if port["direction"] == "input" and isinstance(bit, int):
+                    self.ports[bit] = name
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for cell_name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for pin, bits in cell["connections"].items():
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if directions.get(pin) == "output":
+                        self.driver[bit] = (cell_name, pin)
+                    else:
+                        self.loads[bit].append((cell_name, pin))
+
+    def kind(self, cell_name):
+        cell_type = self.cells[cell_name]["type"]
+        if cell_type in FLOPS_ASYNC:
+            return "async"
+        if cell_type in FLOPS_PLAIN:
+            return "plain"
+        if cell_type.startswith("$") and "dff" not in cell_type and "latch" not in cell_type:
+            return "logic"
+        return "other"
+
+    def reset_pin(self, cell_name):
+        return FLOPS_ASYNC[self.cells[cell_name]["type"]]
+
+    def pin(self, cell_name, pin):
+        return [bit for bit in self.cells[cell_name]["connections"].get(pin, []) if isinstance(bit, int)]
+
+    def cone(self, bits):
+        """Registers, ports and other cells that drive bits through logic."""
+        sources = set()
+        seen = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in self.ports:
+                sources.add(("port", self.ports[bit]))
+                continue
+            if bit not in self.driver:
+                continue
+            cell_name, pin = self.driver[bit]
+            if self.kind(cell_name) == "logic":
+                for input_pin, input_bits in self.cells[cell_name]["connections"].items():
+                    if self.cells[cell_name]["port_directions"].get(input_pin) != "output":
+                        stack.extend(b for b in input_bits if isinstance(b, int))
+            else:
+                sources.add(("cell", cell_name))
+        return sources
+
+
+# ----------------------------------------------------------------------------
+# Reset sets
+# ----------------------------------------------------------------------------
+
+def reset_sets(design, ignore_ports):
+    """Reset ports that assert each register's reset asynchronously."""
+    memo = {}
+
+    def events_of(source, depth):
+        kind, name = source
+        if kind == "port":
+            return set() if name in ignore_ports else {name}
+        if (kind, name) in memo:
+            return memo[(kind, name)]
+        if depth > 40:
+            fault("reset tree deeper than 40 registers at %s" % name)
+        memo[(kind, name)] = set()
+        # An event that reaches a register only through its D input is seen at
+        # that register's clock edge, so it asserts nothing asynchronously.
+        result = set()
+        if design.kind(name) == "async":
+            for inner in design.cone(design.pin(name, design.reset_pin(name))):
+                result |= events_of(inner, depth + 1)
+        memo[(kind, name)] = result
+        return result
+
+    sets = {}
+    for cell_name in design.cells:
+        if design.kind(cell_name) == "async":
+            events = set()
+            for source in design.cone(design.pin(cell_name, design.reset_pin(cell_name))):
+                events |= events_of(source, 0)
+            sets[cell_name] = frozenset(events)
+    return sets
+
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+def register_name(cell_name):
+    return re.sub(r"^\$driver\$", "", cell_name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Finds asynchronous reset crossings into a clock domain.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--files", nargs="+", required=True)
+    parser.add_argument("--models", nargs="+", required=True, help="kit files that hold the black boxes' ports")
+    parser.add_argument("--blackbox", nargs="+", required=True)
+    parser.add_argument("--clock", required=True, help="net of the domain whose registers are checked")
+    parser.add_argument("--ignore-port", nargs="*", default=[], help="ports that only release resets")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    for path in args.files + args.models:
+        if not Path(path).is_file():
+            fault("missing input %s" % path)
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    design = Design(elaborate(args, work), args.top)
+    sets = reset_sets(design, set(args.ignore_port))
+
+    clock_bits = None
+    for bit, name in design.names.items():
+        if name == args.clock:
+            clock_bits = bit
+    if clock_bits is None:
+        fault("no net %s in %s" % (args.clock, args.top))
+
+    registers = [name for name in design.cells if design.kind(name) in ("async", "plain")]
+    domain = [name for name in registers if design.pin(name, "CLK") == [clock_bits]]
+    if not domain:
+        fault("no register on %s" % args.clock)
+
+    # A register without a reset holds data that the domain's reset qualifies
+    common = Counter(sets[name] for name in domain if name in sets)
+    if not common:
+        fault("no register with an asynchronous reset on %s" % args.clock)
+    domain_set = common.most_common(1)[0][0]
+
+    crossings = []
+    for target in domain:
+        target_set = sets.get(target, domain_set)
+        if re.search(r"_sync\b|_sync\.", target):
+            continue
+        bits = []
+        for pin in DATA_PINS:
+            bits.extend(design.pin(target, pin))
+        for kind, source in design.cone(bits):
+            if kind != "cell" or source not in sets:
+                continue
+            extra = sets[source] - target_set
+            if extra:
+                crossings.append((target, source, sorted(extra)))
+
+    lines = ["clock %s: %d registers, domain reset by %s" % (args.clock, len(domain), ", ".join(sorted(domain_set)))]
+    pairs = defaultdict(set)
+    for target, source, extra in crossings:
+        pairs[(register_name(source), ", ".join(extra))].add(register_name(target))
+    for (source, extra), targets in sorted(pairs.items()):
+        lines.append("CROSSING %s (reset also by %s) -> %s" % (source, extra, ", ".join(sorted(targets)[:6])
+                                                                + (" and %d more" % (len(targets) - 6) if len(targets) > 6 else "")))
+    lines.append("reset crossings into %s: %d source registers, %d pairs" % (args.clock, len(pairs), len(crossings)))
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if crossings else 0)
+
+
+if __name__ == "__main__":
+    main()
