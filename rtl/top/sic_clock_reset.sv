@@ -39,7 +39,9 @@ module sic_clock_reset (
   logic core_raw_n;
   logic axi_raw_n;
   logic north_raw_n;
-  logic south_raw_n;
+  logic mdms_seen_n;
+  logic south_core_raw_n;
+  logic south_mdms_raw_n;
 
   // ---------------------------------------------------------------------------
   // Core clock: scan mux, lock synchronizer, lock gate
@@ -132,7 +134,18 @@ module sic_clock_reset (
   assign core_raw_n  = rst_core_n & rst_mdmn_n & lock;
   assign axi_raw_n   = rst_axi_n & lock;
   assign north_raw_n = core_raw_n & rst_mdmn_n;
-  assign south_raw_n = core_raw_n & rst_mdms_n;
+
+  // rst_mdms_n alone reaches the core side of the south FIFOs only at a core
+  // clock edge, because the core reads their flags while it runs on.
+  sic_sync2 u_mdms_seen_sync (
+    .clk     (clk_core_ungated),
+    .reset_n (core_raw_n | test_mode),
+    .d       (rst_mdms_n),
+    .q       (mdms_seen_n)
+  );
+
+  assign south_core_raw_n = core_raw_n & mdms_seen_n;
+  assign south_mdms_raw_n = core_raw_n & rst_mdms_n;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
@@ -174,14 +187,14 @@ module sic_clock_reset (
 
   sic_reset_sync u_south_core_reset_sync (
     .clk          (clk_core_ungated),
-    .reset_n      (south_raw_n),
+    .reset_n      (south_core_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (south_core_reset_n)
   );
 
   sic_reset_sync u_south_mdms_reset_sync (
     .clk          (clk_mdms_root),
-    .reset_n      (south_raw_n),
+    .reset_n      (south_mdms_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (south_mdms_reset_n)
   );
