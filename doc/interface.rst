@@ -55,7 +55,14 @@ clk_scan      port clk_scan                   40.0         shift   every registe
 ============  ==============================  ===========  ======  ========================================
 
 The PLL multiplies clk_ref by 6. Its output is passed by a glitch-free clock
-gate only while the PLL reports lock, synchronized on the PLL's own clock.
+gate while the PLL reports lock, synchronized on the PLL's own clock, and
+while clk_axi is high. The divider follows lock through a register of
+clk_core, so clk_axi rises on the second clk_core edge after the gate opens,
+and when lock falls clk_axi ends a high phase on the next clk_core edge and
+stops low. Every phase of clk_axi and clk_axi_out therefore lasts at least
+one clk_core period. A PLL whose output stops at the instant of its reset (as
+the PLL model does) leaves clk_axi and clk_axi_out in the phase they are in,
+and the PLL's first edge after the reset ends a high phase.
 
 The PLL is phase-locked to the rising edge of clk_ref, and its pin CLK rises
 together with each rising edge of clk_ref. clk_core, clk_axi and clk_axi_out
@@ -83,7 +90,13 @@ partitions shift whether or not the PLL runs or reports lock.
 Every reset is active low, asserted asynchronously and released through a
 synchronizer of two flops in the domain it resets. The AXI reset is the
 exception, and its synchronizer has four flops on the core clock ahead of the
-lock gate. The sample port takes words from the fourth rising edge of clk_mdmn
+lock gate. A reset reaches registers that another domain reads while it runs
+only at a clock edge, through a synchronizer of two flops. rst_axi_n clears
+the waiting CFG_PUSH word, its tag, NOISE_PRE and NOISE_POST, which the core
+reads, at the second clk_axi edge after it is asserted, and rst_mdms_n
+flushes the core side of the residual and symbol FIFOs at the second
+clk_core edge. A core reset refuses a CFG_PUSH write from the first clk_axi
+edge after it is asserted. The sample port takes words from the fourth rising edge of clk_mdmn
 after rst_mdmn_n or rst_core_n is released and drops those at the first three.
 The AXI slave raises ARREADY at the second or third rising edge of clk_axi_out
 after rst_axi_n is released, and at the third after clk_axi_out starts again
@@ -94,8 +107,9 @@ minimum length.
 Reset         Minimum     Effect of this reset alone
 ============  ==========  ===================================================================
 rst_pll_n     210 ns      PLL restarts and loses lock; the clock gate shuts, so clk_core and
-                          clk_axi stop and the core and AXI domains are held in reset until
-                          lock returns (32 clk_ref cycles after release in the PLL model)
+                          clk_axi stop with whole phases (section 2.1) and the core and AXI
+                          domains are held in reset until lock returns (32 clk_ref cycles
+                          after release in the PLL model)
 rst_core_n    110 ns      core domain and all four stages reset; each FIFO with a core side
                           is flushed on both sides; AXI registers keep their values, but a
                           word waiting in CFG_PUSH is dropped, and its tag kept; clk_axi
@@ -368,6 +382,12 @@ in the period. The count starts at 0 in the period in which the word flagged
 by res_in_sync is written, and increases by one each period, modulo 32,768.
 Later sync flags are not used by the stages. Stage k's count is 192k behind
 the top's count n0 of the chip that it sends into stage 0 in the same period.
+Before its sync a stage's count stands at 0, while the top reckons it as
+n0 - 192k for commits (section 4.3), which is negative. A commit that arrives
+then with C at or below -255, C read as a signed 15-bit number, puts its set
+in force at once, so that the set applies from chip 0 and words that arrive
+later belong to the next commit. A commit with any other C takes effect at
+the counts of section 4.3 once the count runs.
 In a period with count n a stage:
 
 - writes chip n into its input buffer,
