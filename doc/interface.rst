@@ -564,9 +564,9 @@ configuration register. When both have a word that may go, the source not
 served last goes first (the estimate FIFO after reset). The AXI word's data
 and tag are taken at the CFG_PUSH write. A word whose stage has a commit
 pending waits at the head of its source. A word leaves the FIFO's read
-register at edge 0 and is registered at spine register A (edge 1) and B
-(edge 2), and at the partition's north port (edge 3); the estimate copies are
-written at edge 4.
+register for spine register A at edge 0 and is registered at spine register B
+(edge 1), at the partition's north port (edge 2) and in the partition's
+estimate write register (edge 3); the estimate copies are written at edge 4.
 
 7.4 South spine
 ---------------
