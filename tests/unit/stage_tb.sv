@@ -1,5 +1,5 @@
 // ============================================================================
-// stage_tb.sv  Period testbench of sic_stage against the model
+// stage_tb.sv  Period testbench of sic_stage against its vectors
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -9,8 +9,13 @@ module stage_tb #(
 );
 
   localparam int MAX_PERIODS = 40000;
-  localparam int MAX_SYMBOLS = 16384;
+  localparam int MAX_SYMBOLS = 32768;
   localparam int MAX_REPORTS = 12;
+
+  // Cases that check the decisions leave residual data and soft values to
+  // the model's cases, and compare flags, slots, hard bits and soft signs
+  localparam int CHECK_MODEL     = 0;
+  localparam int CHECK_DECISIONS = 1;
 
   // --------------------------------------------------------------------------
   // Partition
@@ -64,16 +69,18 @@ module stage_tb #(
 
   // stimulus: {spine valid, tag, data, words valid, sync 0, word 0, sync 1,
   // word 1, period length}; results: {valid, sync 0, word 0, sync 1, word 1};
-  // symbols: {period, 2'b0, sym_data}
+  // symbols: {period, 2'b0, sym_data}; counts: {periods, symbols, stage,
+  // users, checks}
   logic [215:0] stimulus [MAX_PERIODS];
   logic [131:0] results  [MAX_PERIODS];
   logic [47:0]  symbols  [MAX_SYMBOLS];
-  logic [31:0]  counts   [4];
+  logic [31:0]  counts   [5];
 
   string  folder;
   string  name;
   int     periods;
   int     symbol_count;
+  int     checks;
   int     next_symbol;
   int     passed;
   int     failed;
@@ -104,7 +111,15 @@ module stage_tb #(
     if ((cycle == 80) || (cycle == 82)) begin
       half = (cycle == 82) ? 1 : 0;
       if (expected[130] !== res_out_valid) begin
-        fail($sformatf("period %0d cycle %0d: res_out_valid %b, model %b", period, cycle, res_out_valid, expected[130]));
+        fail($sformatf("period %0d cycle %0d: res_out_valid %b, expected %b", period, cycle, res_out_valid, expected[130]));
+      end else if (res_out_valid && (checks == CHECK_DECISIONS)) begin
+        if (res_out_sync !== ((half == 0) ? expected[129] : expected[64])) begin
+          fail($sformatf("period %0d half %0d: res_out_sync %b, expected %b", period, half, res_out_sync, (half == 0) ? expected[129] : expected[64]));
+        end else if ($isunknown(res_out_data)) begin
+          fail($sformatf("period %0d half %0d: X in res_out_data", period, half));
+        end else begin
+          passed++;
+        end
       end else if (res_out_valid) begin
         if ((half == 0) && ({res_out_sync, res_out_data} !== expected[129:65])) begin
           fail($sformatf("period %0d half 0: %b %016h, model %b %016h", period, res_out_sync, res_out_data, expected[129], expected[128:65]));
@@ -121,13 +136,15 @@ module stage_tb #(
     // South port
     if (sym_valid) begin
       if (next_symbol >= symbol_count) begin
-        fail($sformatf("period %0d cycle %0d: symbol %06h beyond the model's list", period, cycle, sym_data));
+        fail($sformatf("period %0d cycle %0d: symbol %06h beyond the expected list", period, cycle, sym_data));
       end else begin
         symbol = symbols[next_symbol];
         next_symbol++;
         slot = 1 + 3 * (8 * int'(symbol[21:20]) + int'(symbol[19:17]));
-        if ((int'(symbol[47:24]) != period) || (slot != cycle) || (symbol[21:0] !== sym_data)) begin
-          fail($sformatf("period %0d cycle %0d: symbol %06h, model %06h in period %0d cycle %0d", period, cycle, sym_data, symbol[21:0], symbol[47:24], slot));
+        if ((int'(symbol[47:24]) != period) || (slot != cycle)
+            || ((checks == CHECK_MODEL) && (symbol[21:0] !== sym_data))
+            || ((checks == CHECK_DECISIONS) && ($isunknown(sym_data) || (symbol[21:16] !== sym_data[21:16]) || (sym_data[15] !== sym_data[16])))) begin
+          fail($sformatf("period %0d cycle %0d: symbol %06h, expected %06h in period %0d cycle %0d", period, cycle, sym_data, symbol[21:0], symbol[47:24], slot));
         end else begin
           passed++;
         end
@@ -136,6 +153,62 @@ module stage_tb #(
       fail($sformatf("period %0d: symbol %06h of period %0d never sent", period, symbols[next_symbol][21:0], symbols[next_symbol][47:24]));
       next_symbol++;
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Vector files
+  // --------------------------------------------------------------------------
+
+  // A file that is missing or short leaves X behind, which would otherwise
+  // run as an empty case
+  task automatic require(input string file);
+    int handle;
+    handle = $fopen({folder, "/", file}, "r");
+    if (handle == 0) begin
+      $fatal(1, "stage_tb: %s: missing vector file %s/%s", name, folder, file);
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic read_vectors();
+    foreach (counts[index]) counts[index] = 'x;
+    require("counts.mem");
+    require("stimulus.mem");
+    require("results.mem");
+    require("symbols.mem");
+    $readmemh({folder, "/counts.mem"}, counts);
+    if ($isunknown({counts[0], counts[1], counts[2], counts[3], counts[4]})) begin
+      $fatal(1, "stage_tb: %s: counts.mem holds fewer than 5 words", name);
+    end
+    periods      = int'(counts[0]);
+    symbol_count = int'(counts[1]);
+    checks       = int'(counts[4]);
+    if ((periods < 1) || (periods > MAX_PERIODS) || (symbol_count > MAX_SYMBOLS)) begin
+      $fatal(1, "stage_tb: %s: %0d periods and %0d symbols exceed the testbench", name, periods, symbol_count);
+    end
+    if ((checks != CHECK_MODEL) && (checks != CHECK_DECISIONS)) begin
+      $fatal(1, "stage_tb: %s: no check mode %0d", name, checks);
+    end
+    if (int'(counts[3]) != USERS) begin
+      $fatal(1, "stage_tb: case has %0d users, testbench %0d", counts[3], USERS);
+    end
+
+    $readmemh({folder, "/stimulus.mem"}, stimulus);
+    $readmemh({folder, "/results.mem"}, results);
+    if (symbol_count > 0) begin
+      $readmemh({folder, "/symbols.mem"}, symbols);
+    end
+    for (int period = 0; period < periods; period++) begin
+      if ($isunknown(stimulus[period]) || $isunknown(results[period])) begin
+        $fatal(1, "stage_tb: %s: vector files end before period %0d of %0d", name, period, periods);
+      end
+    end
+    for (int index = 0; index < symbol_count; index++) begin
+      if ($isunknown(symbols[index])) begin
+        $fatal(1, "stage_tb: %s: symbols.mem ends before symbol %0d of %0d", name, index, symbol_count);
+      end
+    end
+    stage_id = counts[2][1:0];
   endtask
 
   // --------------------------------------------------------------------------
@@ -166,19 +239,10 @@ module stage_tb #(
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "stage_tb: no +case=FOLDER");
     end
-    name = folder;
-    $readmemh({folder, "/counts.mem"}, counts);
-    $readmemh({folder, "/stimulus.mem"}, stimulus);
-    $readmemh({folder, "/results.mem"}, results);
-    periods      = int'(counts[0]);
-    symbol_count = int'(counts[1]);
-    if (symbol_count > 0) begin
-      $readmemh({folder, "/symbols.mem"}, symbols);
+    if (!$value$plusargs("name=%s", name)) begin
+      name = folder;
     end
-    if (int'(counts[3]) != USERS) begin
-      $fatal(1, "stage_tb: case has %0d users, testbench %0d", counts[3], USERS);
-    end
-    stage_id    = counts[2][1:0];
+    read_vectors();
     next_symbol = 0;
     passed      = 0;
     failed      = 0;
