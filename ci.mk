@@ -8,7 +8,7 @@ CI_CHECK   := $(CI_OUT)/floorplan_check
 CHECK_LEFS  = $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 .PHONY: ci ci-model ci-function ci-equivalence ci-floorplan ci-early ci-reset-crossing
-ci: ci-model ci-reset-crossing ci-function ci-place ci-equivalence ci-floorplan ci-early
+ci: ci-model ci-reset-crossing check-unit check-unit-negative ci-function ci-place ci-equivalence ci-floorplan ci-early
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
