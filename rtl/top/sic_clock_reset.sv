@@ -136,11 +136,12 @@ module sic_clock_reset (
   assign north_raw_n = core_raw_n & rst_mdmn_n;
 
   // rst_mdms_n alone reaches the core side of the south FIFOs only at a core
-  // clock edge, because the core reads their flags while it runs on.
+  // clock edge, because the core reads their flags while it runs on. The
+  // synchronizer takes the mdms side's reset, which follows the port at once.
   sic_sync2 u_mdms_seen_sync (
     .clk     (clk_core_ungated),
     .reset_n (core_raw_n | test_mode),
-    .d       (rst_mdms_n),
+    .d       (south_mdms_reset_n),
     .q       (mdms_seen_n)
   );
 
