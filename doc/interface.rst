@@ -308,7 +308,7 @@ Type   Word         Bits     Field
 0      estimate     63:0     h(f, a) for antennas a = 0..3, laid out as a sample word
                              (signed 8-bit I and Q of antenna a at bits 16a+15:16a)
 1      delay        6:0      D(f), finger delay in half-chips, 0 to 127
-2      settings     41:0     long-code mask M(u)
+2      settings     41:0     long-code mask M(u) (section 6.1)
 2      settings     47:42    Walsh index W(u)
 2      settings     49:48    spreading factor: 0 for 16, 1 for 32, 2 and 3 for 64
 2      settings     53:50    pilot gain Gp(u), unsigned
@@ -448,26 +448,44 @@ saturation is stated. ``sat(x, w)`` limits x to the signed w-bit range.
 ---------
 
 Sign bits stand for values: bit 0 for +1 and bit 1 for -1, so a product of
-signs is the XOR of their bits. For chip c, let k = c mod 32,768.
+signs is the XOR of their bits. Chip c counts from the stage's first sync
+word (c = 0), and k = c mod 32,768.
 
-Short PN. I(k) and Q(k) come from 15-bit sequences with
+Short PN. I(k) and Q(k) are the zero-offset short PN sequences of cdma2000,
+whose characteristic polynomials are
+P_I(x) = x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
+P_Q(x) = x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1. They follow
 i(j+15) = i(j) xor i(j+5) xor i(j+7) xor i(j+8) xor i(j+9) xor i(j+13) and
-q(j+15) = q(j) xor q(j+3) xor q(j+4) xor q(j+5) xor q(j+9) xor q(j+10)
-xor q(j+11) xor q(j+12), each with i(0) = q(0) = 1 and i(1..14) = q(1..14)
-= 0. I(k) = i(k) and Q(k) = q(k) for k up to 32,766, and I(32,767) =
-Q(32,767) = 0.
+q(j+15) = q(j) xor q(j+3) xor q(j+4) xor q(j+5) xor q(j+6) xor q(j+10)
+xor q(j+11) xor q(j+12), started from the windows sum of i(j) * 2^j = 0x5C95
+and sum of q(j) * 2^j = 0x5D79 for j = 0..14. I(k) = i(k) and Q(k) = q(k)
+for k up to 32,766, and I(32,767) = Q(32,767) = 0. Chips 32,753 to 32,766
+are then the run of 14 zeros of each sequence, the zero inserted at 32,767
+completes 15 zeros, and chip 0 is the 1 that follows them.
 
-Long code. A 42-bit sequence l with l(j+42) equal to the XOR of l(j+e) for
+Long code. A sequence l with l(j+42) equal to the XOR of l(j+e) for
 e in {0, 1, 2, 3, 5, 6, 7, 10, 16, 17, 18, 19, 21, 22, 25, 26, 27, 31, 33, 35},
-with l(0) = 1 and l(1..41) = 0, restarted at k = 0. The state at chip c is
-S(k) = sum of l(k+j) * 2^j for j = 0..41, and user u's long-code bit is
-L(u, c) = parity(S(k) and M(u)).
+which is the cdma2000 long-code polynomial, with l(0) = 1 and l(1..41) = 0.
+l is never restarted, so it runs on across every PN period. The state at
+chip c is S(c) = sum of l(c+j) * 2^j for j = 0..41, and user u's long-code
+bit is L(u, c) = parity(S(c) and M(u)).
 
 Walsh. For spreading factor F and index W, w(u, c) = parity((W mod F) and
 (c mod F)).
 
 User u's chip signs are a(u, c) = I(k) xor L(u, c) and b(u, c) = Q(k) xor
 L(u, c), written A = (-1)^a and B = (-1)^b.
+
+Long-code mask. The sync word marks a system time T, which is a multiple of
+32,768 chips because the short PN is the zero-offset sequence. Let y(t) be
+the long-code chip of a mobile at system time t, as its own generator and
+long-code mask give it. M(u) for that mobile is the unique 42-bit value with
+parity(S(j) and M(u)) = y(T + j) for j = 0..41. L(u, c) = y(T + c) then
+holds for every chip c, because both sides obey the recurrence of the same
+polynomial. The host computes y(T) to y(T + 41) and solves for M(u) by
+back-substitution. S(0) = 1, and for j = 1..41 the lowest set bit of S(j) is
+bit 42 - j, so bit 0 of M(u) is y(T), bit 41 follows from y(T + 1), bit 40
+from y(T + 2) and the bits found before it, and so on down to bit 1.
 
 6.2 Despreading
 ---------------
