@@ -67,6 +67,7 @@ module monowai_sic (
   logic clk_mdms_root;
   logic lock;
   logic lock_reset_n;
+  logic register_core_reset_n;
   logic core_reset_n;
   logic axi_reset_n;
   logic north_core_reset_n;
@@ -82,30 +83,31 @@ module monowai_sic (
   );
 
   sic_clock_reset u_clock_reset (
-    .pll_clk            (pll_clk),
-    .pll_lock           (pll_lock),
-    .clk_scan           (clk_scan),
-    .clk_mdmn           (clk_mdmn),
-    .clk_mdms           (clk_mdms),
-    .rst_pll_n          (rst_pll_n),
-    .rst_core_n         (rst_core_n),
-    .rst_axi_n          (rst_axi_n),
-    .rst_mdmn_n         (rst_mdmn_n),
-    .rst_mdms_n         (rst_mdms_n),
-    .test_mode          (test_mode),
-    .clk_core           (clk_core),
-    .clk_axi            (clk_axi),
-    .clk_axi_out        (clk_axi_out),
-    .clk_mdmn_root      (clk_mdmn_root),
-    .clk_mdms_root      (clk_mdms_root),
-    .lock               (lock),
-    .lock_reset_n       (lock_reset_n),
-    .core_reset_n       (core_reset_n),
-    .axi_reset_n        (axi_reset_n),
-    .north_core_reset_n (north_core_reset_n),
-    .north_mdmn_reset_n (north_mdmn_reset_n),
-    .south_core_reset_n (south_core_reset_n),
-    .south_mdms_reset_n (south_mdms_reset_n)
+    .pll_clk               (pll_clk),
+    .pll_lock              (pll_lock),
+    .clk_scan              (clk_scan),
+    .clk_mdmn              (clk_mdmn),
+    .clk_mdms              (clk_mdms),
+    .rst_pll_n             (rst_pll_n),
+    .rst_core_n            (rst_core_n),
+    .rst_axi_n             (rst_axi_n),
+    .rst_mdmn_n            (rst_mdmn_n),
+    .rst_mdms_n            (rst_mdms_n),
+    .test_mode             (test_mode),
+    .clk_core              (clk_core),
+    .clk_axi               (clk_axi),
+    .clk_axi_out           (clk_axi_out),
+    .clk_mdmn_root         (clk_mdmn_root),
+    .clk_mdms_root         (clk_mdms_root),
+    .lock                  (lock),
+    .lock_reset_n          (lock_reset_n),
+    .register_core_reset_n (register_core_reset_n),
+    .core_reset_n          (core_reset_n),
+    .axi_reset_n           (axi_reset_n),
+    .north_core_reset_n    (north_core_reset_n),
+    .north_mdmn_reset_n    (north_mdmn_reset_n),
+    .south_core_reset_n    (south_core_reset_n),
+    .south_mdms_reset_n    (south_mdms_reset_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -417,7 +419,7 @@ module monowai_sic (
     .clk              (clk_axi),
     .reset_n          (axi_reset_n),
     .lock_reset_n     (lock_reset_n),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (register_core_reset_n),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),

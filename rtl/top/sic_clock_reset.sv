@@ -24,6 +24,7 @@ module sic_clock_reset (
   output logic lock_reset_n,
 
   output logic core_reset_n,
+  output logic register_core_reset_n,
   output logic axi_reset_n,
   output logic north_core_reset_n,
   output logic north_mdmn_reset_n,
@@ -161,6 +162,15 @@ module sic_clock_reset (
     .reset_n      (core_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (core_reset_n)
+  );
+
+  // A copy for the register file, whose push check must see a core reset at
+  // once, so that the core's tree keeps no load at the west end of the die
+  sic_reset_sync u_register_core_reset_sync (
+    .clk          (clk_core_ungated),
+    .reset_n      (core_raw_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (register_core_reset_n)
   );
 
   sic_reset_sync #(
