@@ -576,4 +576,5 @@ handoff-commit:
 	@echo "copied $(words $(HANDOFF_KEPT)) views into $(HANDOFF_VIEWS); commit them with the layout they came from"
 
 include ci.mk
+include model/model.mk
 include $(wildcard checks/*.mk)
