@@ -27,6 +27,7 @@ AXI_OFFSETS   = (-4, 0, 4)
 EARLIEST_OFFER = 8
 OP_WRITE       = 1
 OP_READ        = 2
+TIMED          = 1 << 15
 USERS          = 6
 NOISE_SIGMA    = 1.0
 
@@ -73,31 +74,34 @@ class Case:
                                    settings.pilot_gain, settings.data_gain, settings.enable)
         self.spine(offer, model.spine_tag(stage, model.TYPE_SETTINGS, user), data, push)
 
-    def commit(self, offer, stage, chip, push=False):
-        self.spine(offer, model.spine_tag(stage, model.TYPE_COMMIT, 0), chip, push)
+    def commit(self, offer, stage, chip, push=False, period=None):
+        self.spine(offer, model.spine_tag(stage, model.TYPE_COMMIT, 0), chip, push, period)
 
-    def spine(self, offer, tag, data, push):
+    def spine(self, offer, tag, data, push, period=None):
         if push:
-            self.push(offer, tag, data)
+            self.push(offer, tag, data, period)
         else:
             self.send(offer, tag, data)
 
     # AXI operations
 
-    def write(self, offer, address, data, expect=model.OKAY):
-        self.operations.append(dict(offer=offer, op=OP_WRITE, address=address,
-                                    data=data, mask=0, expect=expect))
+    # An operation with a period is accepted in the middle of period n0 =
+    # period, which the bench finds by reading CHIP, and not by its offer.
 
-    def read(self, offer, address, mask=0xFFFFFFFF, expect=None, check=None):
+    def write(self, offer, address, data, expect=model.OKAY, period=None):
+        self.operations.append(dict(offer=offer, op=OP_WRITE, address=address,
+                                    data=data, mask=0, expect=expect, period=period))
+
+    def read(self, offer, address, mask=0xFFFFFFFF, expect=None, check=None, period=None):
         """The bench compares the bits of mask, the generator those of check."""
         self.operations.append(dict(offer=offer, op=OP_READ, address=address,
                                     data=0, mask=mask, expect=expect,
-                                    check=mask if check is None else check))
+                                    check=mask if check is None else check, period=period))
 
-    def push(self, offer, tag, data):
+    def push(self, offer, tag, data, period=None):
         self.write(offer, model.CFG_DATA_LO_ADDRESS, data & 0xFFFFFFFF)
         self.write(offer, model.CFG_DATA_HI_ADDRESS, data >> 32)
-        self.write(offer, model.CFG_PUSH_ADDRESS, tag)
+        self.write(offer, model.CFG_PUSH_ADDRESS, tag, period=period)
 
     # Random entries
 
@@ -390,9 +394,40 @@ def case_rot_flag():
     return case
 
 
+def case_presync_commit():
+    case = Case("presync_commit", chips=1000, seed=1010)
+    case.read(8, model.ID_ADDRESS, expect=model.DESIGN_ID)
+
+    # One user of stage 3 over AXI, long before its sync at n0 = 576
+    case.configure(8, 3, (0,), factor=16, push=True, spacing=4)
+
+    # Commit pushed in period 38 for the despreading chip of period 39
+    # (-601 as a signed 15-bit chip), which leaves it 0 chips ahead where 2
+    # are needed. The top forwards -576 and holds stage 3 up to n0 = 256,
+    # and the stage puts the set in force at once.
+    case.read(60, model.PENDING_ADDRESS, 0xF, 0x0, period=37)
+    case.commit(60, 3, model.PN_CHIPS - 601, push=True, period=38)
+    case.read(60, model.STATUS_ADDRESS, STATUS_MASK, STATUS_IDLE | model.COMMIT_LATE, period=40)
+    case.read(60, model.PENDING_ADDRESS, 0xF, 0x8, period=40)
+    case.read(60, model.PENDING_ADDRESS, 0xF, 0x8, period=240)
+    case.read(60, model.PENDING_ADDRESS, 0xF, 0x8, period=256)
+    case.read(60, model.PENDING_ADDRESS, 0xF, 0x0, period=257)
+    case.write(520, model.STATUS_ADDRESS, model.COMMIT_LATE)
+
+    # Words after the release still come before the sync, and go to the
+    # set of the next commit
+    last = case.configure(530, 3, (0,), factor=16, push=True, spacing=4)
+    case.commit(last, 3, 128, push=True)
+    case.read(last + 20, model.STATUS_ADDRESS, STATUS_MASK, STATUS_IDLE)
+    case.read(last + 20, model.PENDING_ADDRESS, 0xF, 0x8)
+    case.read(1960, model.PENDING_ADDRESS, 0xF, 0x0)
+    case.read(1960, model.STATUS_ADDRESS, STATUS_MASK, STATUS_IDLE)
+    return case
+
+
 CASES = (case_workload, case_delay_extremes, case_commit, case_delay_jump,
          case_partial_update, case_late_commit, case_axi, case_early_commit,
-         case_rot_flag)
+         case_rot_flag, case_presync_commit)
 
 
 # ----------------------------------------------------------------------------
@@ -418,7 +453,7 @@ class Run:
             while estimates and 2 * count >= estimates[0][0] + margin:
                 offer, tag, data = estimates.pop(0)
                 self.top.estimate(tag, data)
-            while operations and 2 * count >= operations[0]["offer"] + axi_margin:
+            while operations and self.due(operations[0], count, axi_margin):
                 self.results.append(self.execute(operations.pop(0)))
 
             words = None
@@ -436,6 +471,15 @@ class Run:
                     self.east[stage].extend(self.top.east[stage])
 
         self.unsent = len(estimates) + len(operations)
+
+    @staticmethod
+    def due(operation, count, axi_margin):
+        """A timed read returns the registers at the start of its period, and
+        a timed write acts from the next period."""
+        period = operation.get("period")
+        if period is None:
+            return 2 * count >= operation["offer"] + axi_margin
+        return count >= period + (operation["op"] == OP_WRITE)
 
     def execute(self, operation):
         address = operation["address"]
@@ -470,6 +514,16 @@ def compare_margins(case, nominal):
                                      % (case.name, "read" if operation["op"] == OP_READ
                                         else "write", operation["address"], operation["offer"],
                                         label))
+
+
+def check_timed_reads(case, run):
+    """A timed read must not fall in a period that forwards a word, since the
+    design reads after the forward and the model before it."""
+    forwarded = {count for count, _, _ in run.top.forwarded}
+    for operation in case.operations:
+        if operation["op"] == OP_READ and operation.get("period") in forwarded:
+            raise SystemExit("%s: timed read of 0x%03x in period %d, which forwards a word"
+                             % (case.name, operation["address"], operation["period"]))
 
 
 def check_commit_chips(case, run):
@@ -627,8 +681,11 @@ def write_case(case, run, samples, folder):
             data, mask = operation["data"], 0
         else:
             mask = operation["mask"]
+        period = operation.get("period")
+        timing = 0 if period is None else TIMED | period
         axi.append(operation["offer"] << 112 | operation["op"] << 104 | resp << 96
-                   | operation["address"] << 80 | (data & 0xFFFFFFFF) << 48 | mask << 16)
+                   | operation["address"] << 80 | (data & 0xFFFFFFFF) << 48 | mask << 16
+                   | timing)
     res = [sync << 64 | data for sync, data in run.residual]
     counts = [len(smp), len(est), len(axi), len(res), len(run.symbols), len(samples)]
 
@@ -650,6 +707,16 @@ def check_case(case):
     if min(every) < EARLIEST_OFFER or max(every) + max(CHECK_MARGINS) + 2 > 2 * case.chips:
         raise SystemExit("%s: an offer lies outside the run" % case.name)
 
+    # The bench starts to read CHIP at the offer, two periods ahead at least
+    periods = [op["period"] for op in case.operations if op.get("period") is not None]
+    if periods != sorted(periods):
+        raise SystemExit("%s: timed operations must not go back in period" % case.name)
+    for operation in case.operations:
+        period = operation.get("period")
+        if period is not None and operation["offer"] + max(CHECK_MARGINS) > 2 * (period - 2):
+            raise SystemExit("%s: offer %d is too late for period %d"
+                             % (case.name, operation["offer"], period))
+
 
 def generate(case, folder):
     check_case(case)
@@ -657,6 +724,7 @@ def generate(case, folder):
     # Sets per chip come from the spine alone, so the samples can follow them
     nominal = Run(case, FORWARD_MARGIN)
     compare_margins(case, nominal)
+    check_timed_reads(case, nominal)
     check_commit_chips(case, nominal)
     logs = nominal.set_logs()
 
