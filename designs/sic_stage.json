@@ -63,7 +63,7 @@
       "+test=commit",
       "+test=delay_jump",
       "+test=partial_update",
-      "+test=late_commit",
+      "+test=late_commit+presync_commit",
       "+test=axi+rot_flag+revision_id",
       "+test=resets_alone+rot_resets",
       "+test=reset_edges+rot_resets_together",
