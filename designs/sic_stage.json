@@ -61,14 +61,14 @@
       "+test=workload",
       "+test=delay_extremes",
       "+test=commit",
-      "+test=delay_jump",
+      "+test=delay_jump+push_strobes",
       "+test=partial_update",
       "+test=late_commit+presync_commit",
       "+test=axi+rot_flag+revision_id",
       "+test=resets_alone+rot_resets",
       "+test=reset_edges+rot_resets_together",
-      "+test=reset_sweep",
-      "+test=shift",
+      "+test=reset_sweep+push_in_reset",
+      "+test=shift+clock_stop",
       "+test=rate+rot_latch+rot_pair"
     ]
   },
