@@ -104,6 +104,12 @@ from   = ["rst_pll_n", "rst_core_n", "rst_axi_n", "rst_mdmn_n", "rst_mdms_n", "u
 reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in its domain; the core and AXI resets also follow the synchronized PLL lock"
 
 [[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_clock_reset.u_south_mdms_reset_sync.stages[1]"]
+reason = "the mdms side's synchronized reset passes a two-flop synchronizer on the core clock, so that rst_mdms_n alone flushes the core side of the residual and symbol FIFOs only at a core clock edge, while the core reads their flags"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_sample_path.u_sample_fifo.write_gray", "u_sample_path.u_sample_fifo.read_gray",
           "u_estimate_fifo.write_gray", "u_estimate_fifo.read_gray",
