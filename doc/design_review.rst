@@ -134,6 +134,36 @@ P5     Keeping ID 0x53494302 while ID's low byte is the metal       medium    Se
                                                                               the mask set
 =====  ===========================================================  ========  ==========================================================  ===========================================
 
+Release 2.1 repairs faults of the design against the cdma2000 standard that
+it claims and against this specification, found after release 2.0. Each
+repair has a test that fails on the RTL of release 2.0 and passes on release
+2.1, or, where a simulation cannot show the fault, a check of its own.
+
+=====  ===========================================================  ========  ==========================================================  ===========================================
+Id     Failing case                                                 Severity  Fix                                                         Covered by
+=====  ===========================================================  ========  ==========================================================  ===========================================
+F1     The short PN sequences were not cdma2000's: the Q taps were  high      The standard Q taps (0, 3, 4, 5, 6, 10, 11, 12) and the     make check-unit (short_pn: every decision
+       the reciprocal of P_Q, and chip 0 was not the 1 after the              zero-offset windows 0x5C95 and 0x5D79 in the model, the     equals the bit of an independent standard
+       15 zeros, so a real mobile was despread to noise                       code generator and section 6.1                              transmitter); model self-test
+F2     The long code restarted at every PN period, so a mobile's    high      The long register is loaded once, at chip 0 after the       make check-unit (long_code across the
+       code was matched for one period at most                                sync, and runs on; section 6.1 gives M(u) from the          count's wrap, and wrap); model self-test
+                                                                              mobile's chips at the sync                                  against an independent generator
+F3     A commit that reached a stage before its sync with C at or   high      Before the sync a commit with C at or below -255 puts its   test=presync_commit; make check-unit
+       below -256 waited for the count to wrap, and later words               set in force at once; section 5.1 says so                   (early_commit, early_commit_255,
+       joined its set                                                                                                                     commit_twice)
+F4     Byte strobes acted on CFG_PUSH and STATUS writes             medium    The push tag and the sticky clear take the whole word       test=push_strobes
+F5     rst_pll_n cut the high phase of clk_axi_out short            high      The divider has no asynchronous clear and follows lock      test=clock_stop, and the bench's phase
+                                                                              through a clk_core register; the gate stays open while      check of clk_axi_out on every run
+                                                                              clk_axi is high
+F6     rst_axi_n reached core registers through the push word and   high      The registers that the core reads take rst_axi_n at a       make check-reset-crossing and its negative
+       NOISE_PRE and NOISE_POST, and rst_mdms_n through the south             clk_axi edge, and the south FIFOs' core side takes          case; sign-off crossings
+       FIFOs' flags, each asynchronously                                      rst_mdms_n at a core edge, each through a synchronizer
+F7     A push in the first two clk_axi cycles of a core reset got   medium    The core-ready flag is cleared at once by a reset           test=push_in_reset
+       OKAY and was dropped                                                   synchronizer of its own
+F8     The estimate slot of 5 cycles had no check                   medium    A checker bound into the top counts the edges of every      make check-bench-slots (4 edges at every
+                                                                              estimate word to both SRAM writes in its stage              stage) and its negative cases
+=====  ===========================================================  ========  ==========================================================  ===========================================
+
 2 Budgets recomputed
 ====================
 
