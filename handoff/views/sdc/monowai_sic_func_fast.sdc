@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                                      early     late
-# clk_mdmn     u_estimate_fifo.memory[3][11]$_DFFE_PP0P_/CLK                     0.5069   0.5610
-# clk_mdms     u_residual_egress.u_residual_fifo.read_count[0]$_DFFE_PP0P_/CLK   1.0415   1.1520
-# clk_core     u_meter_pre.slot_data[15]$_DFFE_PP0P_/CLK                         1.7475   1.9326
-# clk_axi      u_register_file.axi_rdata[10]$_DFFE_PP0P_/CLK                     0.2080   0.2308
+# clock        reference pin                                                early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[0][48]$_DFFE_PP0P_/CLK   0.4903   0.5441
+# clk_mdms     u_residual_egress.res_data[36]$_DFFE_PP0P_/CLK              1.5120   1.6733
+# clk_core     u_south_spine.south_data[28]$_DFF_PP0_/CLK                  1.7732   1.9616
+# clk_axi      u_register_file.sticky[6]$_DFF_PP0_/CLK                     0.2553   0.2845
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 10.761 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.5069 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.261 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.5069 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 12.139 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.5069 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.7441 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.4903 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.2441 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.4903 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 12.1559 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.4903 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 10.248 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.0415 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.7267 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.512 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.1716 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 1.7475 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.3064 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.7475 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.2006 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 1.7732 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 2.2774 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.7732 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.7078 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.208 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.2462 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.208 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.7615 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.2553 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.1925 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.2553 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.277 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.5069 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 12.155 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.5069 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.2601 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.4903 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 12.1719 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.4903 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 13.868 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.0415 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 11.564 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.0415 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.3893 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.512 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 11.0427 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.512 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

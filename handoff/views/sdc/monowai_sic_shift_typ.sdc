@@ -7,8 +7,8 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                   early     late
-# clk_scan     u_register_file.axi_rresp[0]$_DFFE_PP0P_/CLK   2.8161   3.1143
+# clock        reference pin                                 early     late
+# clk_scan     u_meter_post.slot_data[83]$_DFFE_PP0P_/CLK   2.7211   3.0113
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -66,10 +66,10 @@ set_load 0.02 [all_outputs]
 # strobes outputs 40% of the period before the next one. The functional
 # ports toggle during shift as well and take the same budget.
 
-set_input_delay -clock clk_scan -max 19.1143 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_input_delay -clock clk_scan -min 2.8161 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_output_delay -clock clk_scan -max 12.8857 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
-set_output_delay -clock clk_scan -min -2.8161 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_input_delay -clock clk_scan -max 19.0113 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_input_delay -clock clk_scan -min 2.7211 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_output_delay -clock clk_scan -max 12.9887 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_output_delay -clock clk_scan -min -2.7211 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -7,8 +7,8 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                            early     late
-# clk_core     u_regen.stage_finger[2]$_DFF_PN0_/CLK   0.7678   0.8486
+# clock        reference pin                                  early     late
+# clk_core     u_east.residual[0][2][0][3]$_DFFE_PN0P_/CLK   0.7603   0.8404
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -59,7 +59,7 @@ set_load 0.02 [all_outputs]
 # must leave by 35%. The 10% between them covers the top's wire and the skew
 # between partitions.
 
-set_input_delay -clock clk_core -max 4.6632 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_input_delay -clock clk_core -min 0.7678 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_output_delay -clock clk_core -max 4.6615 [get_ports {res_out_* sym_* scan_out*}]
-set_output_delay -clock clk_core -min -0.7678 [get_ports {res_out_* sym_* scan_out*}]
+set_input_delay -clock clk_core -max 4.655 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_input_delay -clock clk_core -min 0.7603 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_output_delay -clock clk_core -max 4.6697 [get_ports {res_out_* sym_* scan_out*}]
+set_output_delay -clock clk_core -min -0.7603 [get_ports {res_out_* sym_* scan_out*}]

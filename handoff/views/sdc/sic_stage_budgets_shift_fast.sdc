@@ -8,7 +8,7 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                                early     late
-# clk_scan     u_north.settings_bank[11]$_DFFE_PN0P_/CLK   0.5089   0.5625
+# clk_scan     u_north.estimate_data[28]$_DFFE_PN0P_/CLK   0.5083   0.5618
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -59,7 +59,7 @@ set_load 0.02 [all_outputs]
 # must leave by 35%. The 10% between them covers the top's wire and the skew
 # between partitions.
 
-set_input_delay -clock clk_scan -max 18.5625 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_input_delay -clock clk_scan -min 0.5089 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_output_delay -clock clk_scan -max 25.4375 [get_ports {res_out_* sym_* scan_out*}]
-set_output_delay -clock clk_scan -min -0.5089 [get_ports {res_out_* sym_* scan_out*}]
+set_input_delay -clock clk_scan -max 18.5618 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_input_delay -clock clk_scan -min 0.5083 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_output_delay -clock clk_scan -max 25.4382 [get_ports {res_out_* sym_* scan_out*}]
+set_output_delay -clock clk_scan -min -0.5083 [get_ports {res_out_* sym_* scan_out*}]

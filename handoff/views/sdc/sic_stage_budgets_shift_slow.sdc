@@ -8,7 +8,7 @@
 # and counted from the clock at its source.
 #
 # clock        reference pin                              early     late
-# clk_scan     u_north.delay_bank[247]$_DFFE_PN0P_/CLK   1.2236   1.3524
+# clk_scan     u_north.delay_current[15]$_DFF_PN0_/CLK   1.2060   1.3330
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -59,7 +59,7 @@ set_load 0.02 [all_outputs]
 # must leave by 35%. The 10% between them covers the top's wire and the skew
 # between partitions.
 
-set_input_delay -clock clk_scan -max 19.3524 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_input_delay -clock clk_scan -min 1.2236 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
-set_output_delay -clock clk_scan -max 24.6476 [get_ports {res_out_* sym_* scan_out*}]
-set_output_delay -clock clk_scan -min -1.2236 [get_ports {res_out_* sym_* scan_out*}]
+set_input_delay -clock clk_scan -max 19.333 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_input_delay -clock clk_scan -min 1.206 [get_ports {rst_n stage_id* nsp_* res_in_* scan_in*}]
+set_output_delay -clock clk_scan -max 24.667 [get_ports {res_out_* sym_* scan_out*}]
+set_output_delay -clock clk_scan -min -1.206 [get_ports {res_out_* sym_* scan_out*}]
