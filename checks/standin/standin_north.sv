@@ -13,6 +13,7 @@ module standin_north #(
   input logic [8:0] nsp_tag,
   input logic [63:0] nsp_data,
   input logic step,
+  input logic started,
   input logic [14:0] chip_count,
   input logic [4:0] fetch_finger
 );
