@@ -118,6 +118,25 @@ proc reread_modes {} {
 }
 
 # ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# A net that the functional constraints hold constant by case analysis (the
+# mode port test_mode) has no slew that repair can see. Those ports are freed
+# for the electrical repair alone, because timing repair would then see the
+# scan clock through every clock mux.
+proc repair_electrical {args} {
+  set ports {}
+  if {[llength $::repair_mode_ports]} {
+    set ports [get_ports $::repair_mode_ports]
+    unset_case_analysis $ports
+  }
+  repair_design {*}$args
+  if {[llength $ports]} {
+    set_case_analysis 0 $ports
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrivals at the first corner of the session
 # ----------------------------------------------------------------------------
 proc rise_arrival {pin} {

@@ -160,7 +160,7 @@ note_slack "clock tree"
 set start [clock seconds]
 set enable_port [get_ports $scan_enable]
 unset_case_analysis $enable_port
-repair_design
+repair_electrical
 repair_timing -setup {*}$repair_setup_flags -setup_margin $cts_setup_margin
 if {$cts_repair_hold} {
   repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_flags

@@ -62,7 +62,7 @@ foreach net [$block getNets] {
 # The global routes that the routing stage repaired on run longer once
 # detailed, so slew and load are repaired again ahead of the slack.
 unset_case_analysis $enable_port
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_electrical -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup {*}$repair_setup_flags -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_flags
 set_case_analysis 0 $enable_port

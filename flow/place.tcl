@@ -127,7 +127,7 @@ unset_case_analysis $enable_port
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 
-repair_design
+repair_electrical
 set_case_analysis 0 $enable_port
 timing_note "global placement" global
 

@@ -37,7 +37,7 @@ note_slack "global route"
 
 set start [clock seconds]
 unset_case_analysis $enable_port
-repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
+repair_electrical -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 repair_timing -setup {*}$repair_setup_flags -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_flags
 set_case_analysis 0 $enable_port
