@@ -37,8 +37,31 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/check_macros.tcl
 
-# The keep-out is closed to routing on every layer but for a corridor from
-# the PLL's signal pins, on the side that they face, to the keep-out's edge.
+# The keep-out is closed to routing on every layer but for one lane from each
+# of the PLL's signal pins, on the side that it faces, to the keep-out's
+# edge. A lane is open on the pin's own layer alone and is as tall as the pin
+# and its margin, so no other net can turn inside it.
+proc subtract_box {boxes cut} {
+  lassign $cut cx0 cy0 cx1 cy1
+  set result {}
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$cx0 >= $bx1 || $cx1 <= $bx0 || $cy0 >= $by1 || $cy1 <= $by0} {
+      lappend result $box
+      continue
+    }
+    foreach piece [list [list $bx0 $by0 $bx1 $cy0] [list $bx0 $cy1 $bx1 $by1] \
+                        [list $bx0 [expr {max($by0, $cy0)}] $cx0 [expr {min($by1, $cy1)}]] \
+                        [list $cx1 [expr {max($by0, $cy0)}] $bx1 [expr {min($by1, $cy1)}]]] {
+      lassign $piece px0 py0 px1 py1
+      if {$px1 > $px0 && $py1 > $py0} {
+        lappend result $piece
+      }
+    }
+  }
+  return $result
+}
+
 if {[info exists pll_keepout]} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $pll_keepout {expr {round($value * $dbu)}}] x0 y0 x1 y1
@@ -46,32 +69,39 @@ if {[info exists pll_keepout]} {
 
   set pll [$block findInst [lindex $fp_macro_pll 0]]
   set pll_box [$pll getBBox]
-  set pins [odb::Rect]
-  $pins mergeInit
+  set margin [expr {round($fp_keepout_corridor * $dbu)}]
+  set lanes [dict create]
   foreach iterm [$pll getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} {
-      $pins merge [$iterm getBBox]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [[$shape getTechLayer] getName]
+        set pin [$iterm getBBox]
+        if {[$pin xMax] == [$pll_box xMax]} {
+          set lane [list [$pin xMin] [expr {[$pin yMin] - $margin}] $x1 [expr {[$pin yMax] + $margin}]]
+        } elseif {[$pin xMin] == [$pll_box xMin]} {
+          set lane [list $x0 [expr {[$pin yMin] - $margin}] [$pin xMax] [expr {[$pin yMax] + $margin}]]
+        } elseif {[$pin yMax] == [$pll_box yMax]} {
+          set lane [list [expr {[$pin xMin] - $margin}] [$pin yMin] [expr {[$pin xMax] + $margin}] $y1]
+        } else {
+          set lane [list [expr {[$pin xMin] - $margin}] $y0 [expr {[$pin xMax] + $margin}] [$pin yMax]]
+        }
+        dict lappend lanes $layer $lane
+      }
     }
   }
-  set margin [expr {round($fp_keepout_corridor * $dbu)}]
-  if {[$pins xMax] == [$pll_box xMax]} {
-    set corridor [list [$pins xMin] [expr {[$pins yMin] - $margin}] $x1 [expr {[$pins yMax] + $margin}]]
-  } elseif {[$pins xMin] == [$pll_box xMin]} {
-    set corridor [list $x0 [expr {[$pins yMin] - $margin}] [$pins xMax] [expr {[$pins yMax] + $margin}]]
-  } elseif {[$pins yMax] == [$pll_box yMax]} {
-    set corridor [list [expr {[$pins xMin] - $margin}] [$pins yMin] [expr {[$pins xMax] + $margin}] $y1]
-  } else {
-    set corridor [list [expr {[$pins xMin] - $margin}] $y0 [expr {[$pins xMax] + $margin}] [$pins yMax]]
-  }
-  lassign $corridor cx0 cy0 cx1 cy1
-  set pieces [list [list $x0 $y0 $x1 $cy0] [list $x0 $cy1 $x1 $y1] [list $x0 $cy0 $cx0 $cy1] [list $cx1 $cy0 $x1 $cy1]]
   foreach name $fp_keepout_layers {
+    set pieces [list [list $x0 $y0 $x1 $y1]]
+    if {[dict exists $lanes $name]} {
+      foreach lane [dict get $lanes $name] {
+        set pieces [subtract_box $pieces $lane]
+      }
+    }
     set layer [[ord::get_db_tech] findLayer $name]
     foreach piece $pieces {
-      lassign $piece px0 py0 px1 py1
-      if {$px1 > $px0 && $py1 > $py0} {
-        odb::dbObstruction_create $block $layer $px0 $py0 $px1 $py1
-      }
+      odb::dbObstruction_create $block $layer {*}$piece
     }
   }
 }
