@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                      early     late
-# clk_mdmn     u_estimate_fifo.memory[5][44]$_DFFE_PP0P_/CLK     0.7792   0.8626
-# clk_mdms     u_residual_egress.res_data[8]$_DFFE_PP0P_/CLK     2.0165   2.2307
-# clk_core     u_south_spine.south_data[72]$_DFF_PP0_/CLK        2.3681   2.6195
-# clk_axi      u_register_file.cfg_data_lo[26]$_DFFE_PP0P_/CLK   0.3441   0.3820
+# clock        reference pin                                                early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[1][39]$_DFFE_PP0P_/CLK   0.6751   0.7477
+# clk_mdms     u_residual_egress.res_data[5]$_DFFE_PP0P_/CLK               2.2398   2.4773
+# clk_core     u_north_spine.release_chip[30]$_DFFE_PP0P_/CLK              2.2106   2.4454
+# clk_axi      u_register_file.push_data[60]$_DFFE_PP0P_/CLK               0.3611   0.4007
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.0626 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.7792 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.5626 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.7792 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.8374 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.7792 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.9477 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.6751 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.4477 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.6751 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.9523 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.6751 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.1693 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -2.0165 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 8.9227 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -2.2398 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.8585 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 2.3681 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.6195 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.3681 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.6844 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 2.2106 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 1.7936 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.2106 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.859 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.3441 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.095 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.3441 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.8777 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.3611 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.0763 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.3611 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.5786 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.7792 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.8534 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.7792 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.4637 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.6751 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.9683 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.6751 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.9467 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 2.0165 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 10.4853 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -2.0165 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 15.1933 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 2.2398 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 10.2387 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -2.2398 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
