@@ -56,8 +56,8 @@ clk_scan      port clk_scan                   40.0         shift   every registe
 
 The PLL multiplies clk_ref by 6. Its output is passed by a glitch-free clock
 gate while the PLL reports lock, synchronized on the PLL's own clock, and
-while clk_axi is high. The divider follows lock through a register of
-clk_core, so clk_axi rises on the first or second clk_core edge after the
+while clk_axi is high. The divider follows lock through a register
+ahead of the gate, so clk_axi rises on the second clk_core edge after the
 gate opens, and when lock falls clk_axi ends a high phase on the next
 clk_core edge and stops low. Every phase of clk_axi and clk_axi_out therefore lasts at least
 one clk_core period. A PLL whose output stops at the instant of its reset (as
@@ -99,8 +99,8 @@ A core reset refuses a CFG_PUSH write from the first clk_axi edge after it is
 asserted. The sample port takes words from the fourth rising edge of clk_mdmn
 after rst_mdmn_n or rst_core_n is released and drops those at the first three.
 The AXI slave raises ARREADY at the second or third rising edge of clk_axi_out
-after rst_axi_n is released, and at the third or fourth after clk_axi_out
-starts again after rst_pll_n. The table gives what a reset of one domain alone
+after rst_axi_n is released, and at the third after clk_axi_out starts
+again after rst_pll_n. The table gives what a reset of one domain alone
 does and its minimum length.
 
 ============  ==========  ===================================================================

@@ -84,11 +84,15 @@ module sic_clock_reset (
   // ---------------------------------------------------------------------------
 
   // The divider has no asynchronous clear, which would cut a phase of
-  // clk_axi_out short. It follows lock through a register of its own clock,
-  // so a core reset keeps clk_axi running and a late fall of lock is never
-  // sampled by the divider itself.
-  always_ff @(posedge clk_core) begin
+  // clk_axi_out short. It follows lock through a register ahead of the gate,
+  // which runs before lock, so the divider is cleared at the first edge that
+  // the gate passes, comes out of an unknown state in simulation, and never
+  // samples a late fall of lock itself. A core reset keeps clk_axi running.
+  always_ff @(posedge clk_core_ungated) begin
     divider_run <= lock | test_mode;
+  end
+
+  always_ff @(posedge clk_core) begin
     axi_divider <= ~axi_divider & divider_run;
   end
 
