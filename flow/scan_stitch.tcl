@@ -167,6 +167,9 @@ proc clock_tree {inst} {
 
 # A lockup latch opens while the upstream clock is low, which holds the
 # shifted bit over the downstream edge whatever the skew between the trees.
+# Inside a level it stands beside the upstream flop: its data pin is then
+# reached at once, and the wire to the downstream flop starts at the latch,
+# where only the scan data pin takes it, whose checks hold with scan_en high.
 proc lockup {net clock name near} {
   set inst [odb::dbInst_create $::block $::latch "scan_lockup_$name"]
   place_beside $inst $near
@@ -263,7 +266,7 @@ foreach domain $scan_domains {
     set previous ""
     foreach inst $chain {
       if {$previous ne "" && [clock_tree $inst] ne [clock_tree $previous]} {
-        set net [lockup $net [[$previous findITerm CLK] getNet] "${stitched}_[string map {[ _ ] _ . _} $scan_in]" $inst]
+        set net [lockup $net [[$previous findITerm CLK] getNet] "${stitched}_[string map {[ _ ] _ . _} $scan_in]" $previous]
       }
       set previous $inst
       set pin [$inst findITerm SCD]
