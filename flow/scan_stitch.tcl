@@ -168,8 +168,8 @@ proc clock_tree {inst} {
 # A lockup latch opens while the upstream clock is low, which holds the
 # shifted bit over the downstream edge whatever the skew between the trees.
 # Inside a level it stands beside the upstream flop: its data pin is then
-# reached at once, and the wire to the downstream flop starts at the latch,
-# where only the scan data pin takes it, whose checks hold with scan_en high.
+# reached at once, and the wire to the downstream flop's scan data pin starts
+# at the latch's output, which changes from the opening edge on.
 proc lockup {net clock name near} {
   set inst [odb::dbInst_create $::block $::latch "scan_lockup_$name"]
   place_beside $inst $near
