@@ -136,10 +136,12 @@ def read_register_record(path):
         source, fate, instance = fields[:3]
         if fate != "kept":
             continue
-        kind = re.search(r"\$_(DFFE?)_", instance)
+        # A flop with a synchronous set or reset (\$_SDFF_, \$_SDFFE_, \$_SDFFCE_)
+        # loads as its plain twin does: every cycle, or where enabled.
+        kind = re.search(r"\$_S?DFF(C?E)?_", instance)
         if not kind:
             fault("%s:%d: cannot tell the register type of %s" % (path, number, instance))
-        registers.append((source, kind.group(1), instance))
+        registers.append((source, "DFFE" if kind.group(1) else "DFF", instance))
     if not registers:
         fault("%s lists no kept register" % path)
     return registers
