@@ -11,23 +11,18 @@ channel decoder to the south. Each copy is the top level ``monowai_sic`` with
 the PLL black box ``u_pll`` (cell ``sic_pll``) and four instances
 ``u_stage0`` to ``u_stage3`` of the hardened partition ``sic_stage``.
 
-These notes describe release 2.0, a new mask set of all layers at both
-levels with the function of release 1.4 (function revision 02, ID
-0x53494302, interface specification, section 9). Synthesis now infers clock
-gates in the partition, and the partition and the top have new, smaller
-outlines, so every layer differs from release 1.4, and so do most pin
-positions and the spare grid (section 12).
+These notes describe release 2.1, a new mask set of all layers at both
+levels. It repairs seven faults of release 2.0 against the cdma2000 standard
+and the interface specification (doc/release.rst, section 2), with ID
+0x53494302 and the register map of function revision 02. Both levels were
+laid out again from the repaired RTL with the flow of release 2.0. The
+outlines shrank slightly, so pin positions, the spare grid and every layer
+differ from release 2.0 (section 12).
 
-The layouts and views were built by ``make handoff`` in a clean checkout of
-commit 557e60b (run 68, 529 s), and built again with the same cell areas by
-``make signoff`` in a clean checkout of d32b4be (run 69), which signed off
-the partition (SIGNOFF PASS) and left the top SIGNOFF OPEN on its mutant bar
-alone (section 13). The top's repair then kept more hold margin, and the
-hand-off of record was built in a clean checkout of 042b1c6 (run 70), whose
-partition equals run 69's byte for byte and whose top differs from run 68's
-in the hold cells of that repair alone. Outline, pins, scan, spares and
-density come from run 68 and hold for run 70. Each figure names its run and
-check.
+The layouts and views were built and signed off by ``make signoff`` with
+``--record`` in a clean checkout of commit 196eb23 (run 86), which signed
+off the partition (SIGNOFF PASS) and left the top SIGNOFF OPEN on its
+mutant bar alone (section 13). Each figure names its run and check.
 
 2 Hand-off views
 ================
@@ -77,31 +72,31 @@ A view written with several corners loaded could carry the slow corner's
 delays in its fast view and hide hold misses at the level that reads it, so
 each view is written in a session of its own (flow/views.tcl). ``make
 check-view-corners`` requires every delay arc of the three views of each
-level to be ordered fast < typ < slow. On the views of run 68 the fast
-view's smallest delays are 0.39 to 0.53 of the slow view's. ``make
+level to be ordered fast < typ < slow. On the views of run 86 the fast
+view's smallest delays are 0.39 to 0.52 of the slow view's. ``make
 check-flat-signoff`` compares flat timing on the hand-off netlist,
 parasitics and SDCs with the sign-off's slack in every mode and corner. In
-run 70 they agree within 7.7 ps, against a limit of 20 ps.
+run 86 they agree within 3.6 ps, against a limit of 20 ps.
 
-The LEF, Liberty and SDC files of release 2.0 and their manifest, as built
-in run 70, are committed in handoff/views/ (``make handoff-commit``
+The LEF, Liberty and SDC files of release 2.1 and their manifest, as built
+in run 85, are committed in handoff/views/ (``make handoff-commit``
 refreshes them), and the sign-off's rebuilt check compares each LEF, Liberty
-and SDC with the one just built. The views of releases 1.3 and 1.4 are kept
+and SDC with the one just built; in run 86 all equal those committed. The views of releases 1.3 and 1.4 are kept
 as records in handoff/records/, whose README names the commit and command
 that rebuild each (section 12). The netlists, GDS and SPEF are never
 committed. They are checked by their manifest entry only, with ``sha256sum
 -c MANIFEST`` in build/handoff/. The manifest changes with every build,
-because it names the commit. The manifest of run 68 names commit 557e60b.
-Its entry for doc/integration.rst is that of the earlier edition, which
-described releases 1.3 and 1.4, because these notes were rewritten after
-that build.
+because it names the commit. The manifest of run 86 names commit 196eb23.
+Its entry for doc/integration.rst is that of the edition at that commit,
+which still described release 2.0 in places, because these notes were
+brought to release 2.1's figures after that build.
 
 3 Outline and pins
 ==================
 
-The die is 5571.36 x 1402.38 um (3.97:1), and each partition 1192.80 x
-1198.26 um. The partitions stand in one row at y = 102.06 um, the first at
-x = 600.00 um and the others at a pitch of 1217.76 um, which leaves channels
+The die is 5552.16 x 1394.82 um (3.98:1), and each partition 1188.00 x
+1190.70 um. The partitions stand in one row at y = 102.06 um, the first at
+x = 600.00 um and the others at a pitch of 1212.96 um, which leaves channels
 of 24.96 um between them and an east end of 125.28 um. The west edge holds
 the PLL and the sample, AXI, reset, test and reference pins, the north edge
 the estimate port at its west end, the east edge the residual port and the
@@ -109,13 +104,13 @@ south edge the soft symbols at its east end.
 
 The pins by edge are listed below, with their span along the edge (x on the
 north and south edges, y on the east and west edges, from the die origin).
-The table is generated by handoff/pin_table.py from the routed DEF of run 68
+The table is generated by handoff/pin_table.py from the routed DEF of run 86
 (build/monowai_sic/final.def) and is given here as the script printed it.
 
 =====  =========  ===========  ======  =====  ==================  ===========================
 Edge   Layer      Pins         Dir     Count  Span (um)           Bit order
 =====  =========  ===========  ======  =====  ==================  ===========================
-north  TopMetal1  VSS          inout   74     23.68 to 5542.48    -
+north  TopMetal1  VSS          inout   73     23.68 to 5466.88    -
 north  Metal4     clk_mdmn     input   1      39.84 to 39.84      -
 north  Metal4     est_valid    input   1      47.04 to 47.04      -
 north  Metal4     est_ready    output  1      54.24 to 54.24      -
@@ -123,51 +118,51 @@ north  Metal4     est_tag      input   9      61.44 to 119.04     [0] to [8], we
 north  TopMetal1  VDD          inout   73     61.48 to 5504.68    -
 north  Metal4     est_data     input   64     126.24 to 579.84    [0] to [63], west to east
 east   TopMetal2  VSS          inout   18     31.34 to 1316.54    -
-east   Metal3     res_valid    output  1      32.34 to 32.34      -
-east   Metal3     res_sync     output  1      52.92 to 52.92      -
+east   Metal3     res_valid    output  1      42.00 to 42.00      -
+east   Metal3     res_sync     output  1      62.16 to 62.16      -
 east   TopMetal2  VDD          inout   18     69.14 to 1354.34    -
-east   Metal3     res_data     output  64     73.50 to 1370.04    [0] to [63], south to north
-south  TopMetal1  VSS          inout   74     23.68 to 5542.48    -
+east   Metal3     res_data     output  64     82.32 to 1352.40    [0] to [63], south to north
+south  TopMetal1  VSS          inout   73     23.68 to 5466.88    -
 south  TopMetal1  VDD          inout   73     61.48 to 5504.68    -
-south  Metal4     clk_mdms     input   1      5448.96 to 5448.96  -
-south  Metal4     sym_valid    output  1      5453.28 to 5453.28  -
-south  Metal4     sym_data     output  22     5457.60 to 5548.32  [0] to [21], west to east
-west   Metal3     clk_ref      input   1      22.26 to 22.26      -
-west   Metal3     clk_scan     input   1      25.20 to 25.20      -
-west   Metal3     clk_axi_out  output  1      28.14 to 28.14      -
-west   Metal3     rst_pll_n    input   1      31.08 to 31.08      -
+south  Metal4     clk_mdms     input   1      5429.76 to 5429.76  -
+south  Metal4     sym_valid    output  1      5434.08 to 5434.08  -
+south  Metal4     sym_data     output  22     5438.40 to 5529.12  [0] to [21], west to east
 west   TopMetal2  VSS          inout   15     31.34 to 1316.54    -
-west   Metal3     rst_core_n   input   1      34.02 to 34.02      -
-west   Metal3     rst_axi_n    input   1      36.96 to 36.96      -
-west   Metal3     rst_mdmn_n   input   1      39.90 to 39.90      -
-west   Metal3     rst_mdms_n   input   1      42.84 to 42.84      -
-west   Metal3     test_mode    input   1      45.78 to 45.78      -
-west   Metal3     scan_en      input   1      48.72 to 48.72      -
-west   Metal3     scan_in      input   8      51.66 to 72.24      [0] to [7], south to north
+west   Metal3     clk_ref      input   1      61.74 to 61.74      -
+west   Metal3     clk_scan     input   1      64.26 to 64.26      -
+west   Metal3     clk_axi_out  output  1      66.78 to 66.78      -
 west   TopMetal2  VDD          inout   15     69.14 to 1354.34    -
-west   Metal3     scan_out     output  8      75.18 to 95.76      [0] to [7], south to north
-west   Metal3     smp_valid    input   1      98.70 to 98.70      -
-west   Metal3     smp_sync     input   1      101.64 to 101.64    -
-west   Metal3     smp_data     input   64     104.58 to 289.80    [0] to [63], south to north
-west   Metal3     axi_awvalid  input   1      292.74 to 292.74    -
-west   Metal3     axi_awready  output  1      295.68 to 295.68    -
-west   Metal3     axi_awaddr   input   12     298.62 to 330.96    [0] to [11], south to north
-west   Metal3     axi_wvalid   input   1      333.90 to 333.90    -
-west   Metal3     axi_wready   output  1      336.84 to 336.84    -
-west   Metal3     axi_wdata    input   32     339.78 to 430.92    [0] to [31], south to north
-west   Metal3     axi_wstrb    input   4      433.86 to 442.68    [0] to [3], south to north
-west   Metal3     axi_bvalid   output  1      445.62 to 445.62    -
-west   Metal3     axi_bready   input   1      448.56 to 448.56    -
-west   Metal3     axi_bresp    output  2      451.50 to 454.44    [0] to [1], south to north
-west   Metal3     axi_arvalid  input   1      457.38 to 457.38    -
-west   Metal3     axi_arready  output  1      460.32 to 460.32    -
-west   Metal3     axi_araddr   input   12     463.26 to 495.60    [0] to [11], south to north
-west   Metal3     axi_rvalid   output  1      498.54 to 498.54    -
-west   Metal3     axi_rready   input   1      501.48 to 501.48    -
-west   Metal3     axi_rdata    output  32     504.42 to 595.56    [0] to [31], south to north
-west   Metal3     axi_rresp    output  2      598.50 to 601.44    [0] to [1], south to north
-west   TopMetal1  VSSPLL       inout   1      663.70 to 663.70    -
-west   TopMetal1  VDDPLL       inout   1      733.70 to 733.70    -
+west   Metal3     rst_pll_n    input   1      69.30 to 69.30      -
+west   Metal3     rst_core_n   input   1      71.82 to 71.82      -
+west   Metal3     rst_axi_n    input   1      74.34 to 74.34      -
+west   Metal3     rst_mdmn_n   input   1      76.86 to 76.86      -
+west   Metal3     rst_mdms_n   input   1      79.38 to 79.38      -
+west   Metal3     test_mode    input   1      81.90 to 81.90      -
+west   Metal3     scan_en      input   1      84.42 to 84.42      -
+west   Metal3     scan_in      input   8      86.94 to 104.58     [0] to [7], south to north
+west   Metal3     scan_out     output  8      107.10 to 124.74    [0] to [7], south to north
+west   Metal3     smp_valid    input   1      127.26 to 127.26    -
+west   Metal3     smp_sync     input   1      129.78 to 129.78    -
+west   Metal3     smp_data     input   64     132.30 to 291.06    [0] to [63], south to north
+west   Metal3     axi_awvalid  input   1      293.58 to 293.58    -
+west   Metal3     axi_awready  output  1      296.10 to 296.10    -
+west   Metal3     axi_awaddr   input   12     298.62 to 326.34    [0] to [11], south to north
+west   Metal3     axi_wvalid   input   1      328.86 to 328.86    -
+west   Metal3     axi_wready   output  1      331.38 to 331.38    -
+west   Metal3     axi_wdata    input   32     333.90 to 412.02    [0] to [31], south to north
+west   Metal3     axi_wstrb    input   4      414.54 to 422.10    [0] to [3], south to north
+west   Metal3     axi_bvalid   output  1      424.62 to 424.62    -
+west   Metal3     axi_bready   input   1      427.14 to 427.14    -
+west   Metal3     axi_bresp    output  2      429.66 to 432.18    [0] to [1], south to north
+west   Metal3     axi_arvalid  input   1      434.70 to 434.70    -
+west   Metal3     axi_arready  output  1      437.22 to 437.22    -
+west   Metal3     axi_araddr   input   12     439.74 to 467.46    [0] to [11], south to north
+west   Metal3     axi_rvalid   output  1      469.98 to 469.98    -
+west   Metal3     axi_rready   input   1      472.50 to 472.50    -
+west   Metal3     axi_rdata    output  32     475.02 to 553.14    [0] to [31], south to north
+west   Metal3     axi_rresp    output  2      555.66 to 558.18    [0] to [1], south to north
+west   TopMetal1  VSSPLL       inout   1      659.92 to 659.92    -
+west   TopMetal1  VDDPLL       inout   1      729.92 to 729.92    -
 =====  =========  ===========  ======  =====  ==================  ===========================
 
 4 Power
@@ -181,19 +176,19 @@ straps end in pins of 2.2 x 10 um at the north and south edges. The chip's
 ring must join at least the TopMetal2 pins at the east and west edges, which
 the sign-off's static drop assumes. The drop may reach 1% at the top and 2%
 inside the partition. The sign-off's static drop at the workload's power
-is 0.386% at the top (run 70) and 0.038% in the partition (run 69). The flow's own
+is 0.382% at the top and 0.044% in the partition (run 86). The flow's own
 estimate after placement, with default activity and an ideal clock, reads
-0.70% (VDD) and 0.80% (VSS) at the top and 0.12% and 0.13% in the partition
-(placement reports of run 68).
+1.84% (VDD) and 0.99% (VSS) at the top and 0.15% and 0.16% in the partition
+(placement reports of run 86).
 
 VDDPLL and VSSPLL are the PLL's own supply, on TopMetal1 pins of 6 x 6 um at
 the west edge next to the PLL. The PLL draws 4 mA from them. They must be
 joined to the analog supply only and never to the core grid. Their drop is
 0.028% on each net against the PLL's own limit of 2% (``make check-pll`` on
-run 68). Within 20 um of the PLL the block holds no cell and no wiring but
-the PLL's supply straps and the four nets to its signal pins, which leave
-through a 2 um corridor on its east side, and the same check found no cell
-and no core net shape in that keep-out. The PLL stands 20.16 um from the
+run 86). Within 20 um of the PLL the block holds no cell and no wiring but
+the PLL's supply straps and the four nets to its signal pins, each of which
+leaves through a lane of its own on the pin's layer (Metal3), and the same
+check found no cell and no core net shape in that keep-out. The PLL stands 20.16 um from the
 west edge, so the keep-out ends inside the die, and the chip's own cells and
 wiring must stay outside the die there.
 
@@ -216,19 +211,19 @@ The PLL multiplies clk_ref by 6 to the core clock of 8.477 ns. Its output CLK
 drives at most 40 fF (its Liberty limit) and reaches only the clock mux
 beside it. clk_ref must be running before rst_pll_n is released.
 
-The core clock reaches 20,852 register and SRAM clock pins of both levels:
-2,124 at the top, 18,712 in the four partitions and 16 at the SRAMs. Measured
-flat at the slow corner from the
-PLL pin, its insertion is 4.656 ns against the limit of 5.1 ns and its skew
-0.446 ns against 0.8 ns (``make check-clocks`` on the hand-off netlist and
-parasitics of run 68).
+The core clock reaches 20,865 register and SRAM clock pins of both levels:
+2,129 at the top, 18,720 in the four partitions and 16 at the SRAMs.
+Measured flat at the slow corner from the PLL pin, its insertion is 4.600 ns
+against the limit of 5.1 ns and its skew 0.601 ns against 0.8 ns (``make
+check-clocks`` on the hand-off netlist and parasitics of run 86).
 
 In the partition, synthesis turns the load condition of each register bank
 into a latch clock gate of the kit (sg13g2_slgcp_1, instances
-``clockgate$_N``), one gate for at most 8 bits. The partition holds 348
-gates for 2,396 of its 4,678 flip-flops. Each gate drives one sg13g2_buf_4
-leaf buffer, which drives its bank's clock pins alone, and both stand within
-27.9 um of the bank's centre (``make check-gate-placement``, limit 60 um).
+``clockgate$_N``), one gate for at most 8 bits. The partition holds 350
+gates for 2,396 of its 4,680 flip-flops (``make report-clock-gates`` on run
+86). Each gate drives one leaf buffer, which drives its bank's clock pins
+alone, and both stand within 49.1 um of the bank's centre (``make
+check-gate-placement`` on run 86, limit 60 um).
 The clock tree balances the gated banks with the ungated ones. Scan
 insertion joins the test enable (SCE) of every gate to scan_en, so every
 gated bank is clocked while scan_en is asserted. The top has no inferred
@@ -236,16 +231,16 @@ gate, and its one gate cell is the core clock gate, whose test enable is
 test_mode.
 
 Flat timing writes the worst enable checks at the gate cells apart
-(``build/checks/timing/flat/*_gates.txt``). Over the 1,393 gate cells of the
-flat netlist (four times 348, and the core clock gate) the worst enable
-setup is +2.144 ns at the slow corner and the worst hold +0.292 ns at the
-fast corner (``make check-flat-timing`` on runs 68 and 70).
+(``build/checks/timing/flat/*_gates.txt``). Over the 1,401 gate cells of the
+flat netlist (four times 350, and the core clock gate) the worst enable
+setup is +2.063 ns at the slow corner and the worst hold +0.325 ns at the
+fast corner (``make check-flat-timing`` on run 86).
 
 clk_axi_out is the AXI clock taken at the leaf level of its tree. The host
 times the AXI port from clk_axi_out at the pin, and the block holds
 clk_axi_out within 0.34 ns of its 212 AXI port registers, which synthesis
-leaves ungated. The figure is 0.178 ns at slow and 0.075 ns at fast
-(``make check-clocks`` on run 70).
+leaves ungated. The figure is 0.282 ns at slow and 0.104 ns at fast
+(``make check-clocks`` on run 86).
 
 clk_mdmn and clk_mdms are asynchronous to the core and to each other. Each
 may run up to 1% above or below its nominal frequency, independently of the
@@ -263,7 +258,8 @@ least its minimum length below.
 Reset         Minimum  Effect alone
 ============  =======  ============================================================
 rst_pll_n     210 ns   PLL restarts and loses lock, and the core and AXI domains are
-                       held in reset until lock returns
+                       held in reset until lock returns; clk_axi_out stops with whole
+                       phases
 rst_core_n    110 ns   core domain and all four stages, FIFOs with a core side flushed
 rst_axi_n     110 ns   AXI slave and register file
 rst_mdmn_n    110 ns   sample and estimate FIFOs, and the core domain as by rst_core_n
@@ -271,28 +267,33 @@ rst_mdms_n    110 ns   residual and symbol FIFOs
 ============  =======  ============================================================
 
 The core and AXI domains leave reset by themselves once the PLL reports lock.
-The interface specification, section 2.3, gives the effect of each reset in
-full.
+clk_axi_out never has a phase shorter than one core period. When rst_pll_n
+is asserted it ends a high phase on the next core edge and stops low, or,
+where the PLL's output stops at once, holds its level until the PLL runs
+again. The registers that the core reads take rst_axi_n, and the core side of
+the residual and symbol FIFOs rst_mdms_n, only at a clock edge, so neither
+reset disturbs the core when it is asserted alone. The interface
+specification, section 2.3, gives the effect of each reset in full.
 
 7 Scan
 ======
 
 The block has eight scan chains. Shift mode is set by test_mode = 1 and
 scan_en = 1, in which every clock mux selects clk_scan. The chains are listed
-below, with their lengths from the scan stitching of run 68
+below, with their lengths from the scan stitching of run 86
 (build/monowai_sic/scan_chains.txt and build/sic_stage/scan_chains.txt).
 
 =====  ===========  ============  =========  ==============================================
 Chain  Input        Output        Length     Content
 =====  ===========  ============  =========  ==============================================
-0      scan_in[0]   scan_out[0]   2,125      top, clk_core domain
-1      scan_in[1]   scan_out[1]   214        top, clk_axi domain
+0      scan_in[0]   scan_out[0]   2,130      top, clk_core domain
+1      scan_in[1]   scan_out[1]   216        top, clk_axi domain
 2      scan_in[2]   scan_out[2]   1,142      top, clk_mdmn domain
 3      scan_in[3]   scan_out[3]   123        top, clk_mdms domain
 4      scan_in[4]   scan_out[4]   4 x 1,170  chain 0 of u_stage0 to u_stage3 in turn
 5      scan_in[5]   scan_out[5]   4 x 1,170  chain 1 of u_stage0 to u_stage3 in turn
 6      scan_in[6]   scan_out[6]   4 x 1,170  chain 2 of u_stage0 to u_stage3 in turn
-7      scan_in[7]   scan_out[7]   4 x 1,168  chain 3 of u_stage0 to u_stage3 in turn
+7      scan_in[7]   scan_out[7]   4 x 1,170  chain 3 of u_stage0 to u_stage3 in turn
 =====  ===========  ============  =========  ==============================================
 
 The chains shift through the gated branches of the partition without lockup
@@ -300,11 +301,11 @@ latches, because each inferred gate is open while scan_en is asserted and
 its branch is balanced into the tree that feeds it. A lockup latch is placed
 only where a chain passes to another branch behind a clock mux or the core
 clock gate. The block has one, in chain 0, between the reset synchronizers
-ahead of the core clock gate and the registers behind it. The simulator
-shifted every chain of the routed netlists of both levels, with all 4,678
-flip-flops of the partition and 3,604 of the top in their chains and no
-spare flip-flop, and every chain passed (``make check-scan-shift`` on run
-68). In func the scan ports still toggle, and each is held to the budget of
+ahead of the core clock gate and the registers behind it, placed beside the
+last synchronizer. The simulator shifted every chain of the routed netlists
+of both levels, with all 4,680 flip-flops of the partition and 3,611 of the
+top in their chains and no spare flip-flop, and every chain passed (``make
+check-scan-shift`` on run 86). In func the scan ports still toggle, and each is held to the budget of
 its domain (section 8).
 
 8 Port budgets
@@ -335,18 +336,18 @@ The reasons for each budget, and the partition's own budgets, are in the
 timing constraints, sections 4 and 5.
 
 ``make check-flat-timing`` on the hand-off netlist, parasitics and SDCs of
-run 70 meets every budget in both modes and at every corner. Its least
-interface slacks are +3.981 ns setup (AXI inputs, func, slow) and +0.057 ns
-hold (AXI inputs, shift, fast), and its least slack on any path is +0.469 ns
+run 86 meets every budget in both modes and at every corner. Its least
+interface slacks are +4.340 ns setup (AXI inputs, func, slow) and +0.075 ns
+hold (samples, shift, fast), and its least slack on any path is +0.168 ns
 setup (func, slow).
 
 9 Antennas
 ==========
 
-The router's antenna repair left no antenna net at either level of run 68
+The router's antenna repair left no antenna net at either level of run 86
 (route and repair reports of both levels), and the sign-off's antenna
-check passes at both levels (runs 69 and 70). The stricter copy of the kit's
-antenna deck was not run on release 2.0.
+check passes at both levels (run 86). The stricter copy of the kit's
+antenna deck was not run on release 2.1.
 
 10 Metal fill and density
 =========================
@@ -371,29 +372,29 @@ the layers above and below, so that it loads the clock trunks less
 (runs/fill_and_spares.rst).
 
 The metal density of the block is given below, from ``make report-density``
-on the top's GDS of run 68, which holds the four partitions with their
+on the top's GDS of run 86, which holds the four partitions with their
 fill. The windows are 800 x 800 um at a step of 400 um, 39 in all.
 
 ==========  ======  ==========  ==========  ============  ============
 Layer       Die     Window min  Window max  Global limit  Window limit
 ==========  ======  ==========  ==========  ============  ============
-Metal1      43.28%  41.08%      44.17%      35 to 60%     25 to 75%
-Metal2      40.11%  33.89%      42.02%      35 to 60%     25 to 75%
-Metal3      39.86%  33.95%      42.56%      35 to 60%     25 to 75%
-Metal4      38.43%  31.96%      42.64%      35 to 60%     25 to 75%
-Metal5      41.83%  36.03%      46.23%      35 to 60%     25 to 75%
-TopMetal1   27.29%  24.78%      30.03%      25 to 70%     none
-TopMetal2   51.24%  47.75%      52.00%      25 to 70%     none
+Metal1      43.31%  41.06%      44.33%      35 to 60%     25 to 75%
+Metal2      39.98%  33.38%      42.06%      35 to 60%     25 to 75%
+Metal3      39.75%  33.75%      43.26%      35 to 60%     25 to 75%
+Metal4      38.48%  32.17%      41.71%      35 to 60%     25 to 75%
+Metal5      42.54%  37.78%      46.40%      35 to 60%     25 to 75%
+TopMetal1   27.75%  25.42%      30.72%      25 to 70%     none
+TopMetal2   51.22%  48.03%      52.00%      25 to 70%     none
 ==========  ======  ==========  ==========  ============  ============
 
 Every metal meets the kit's limits over the die and in every window. The
-least margin over the die is TopMetal1 at +2.29 points and in a window
-Metal4 at +6.96 points. The partition alone meets every limit but that of
-TopMetal2, which it does not draw. Its least margin is Metal2 at 37.09%,
-+2.09 points (same report). Activ and GatPoly take no fill, and the chip's
+least margin over the die is TopMetal1 at +2.75 points and in a window
+Metal4 at +7.17 points. The partition alone meets every limit but that of
+TopMetal2, which it does not draw. Its least margin is Metal2 at 36.93%,
++1.93 points (same report). Activ and GatPoly take no fill, and the chip's
 own front-end fill cannot enter the block. The sign-off's DRC runs the
 kit's density deck, which reads them, on the top merged with its four
-partitions, and it passes (runs 69 and 70). On a build of the same spare and fill
+partitions, and it passes (run 86). On a build of the same spare and fill
 changes at commit 0acdc20, at a slightly larger outline, the deck alone
 read Activ 36.67% (+1.67 points over 35%) and GatPoly 23.83% on the top
 (runs/spares_and_fill_2_0.rst).
@@ -402,10 +403,11 @@ The extraction of the flow and of the sign-off reads no fill, so the
 parasitics handed over leave it out. The routed repair of both levels also
 times the layout with the fill extracted as metal tied to ground, a
 pessimistic bound on the floating fill. ``make check-fill-bound`` judges
-both levels with that bound: every slack is positive, and the least is the
-top's shift hold at the fast corner, +0.073 ns (run 70). The repair
-on the routed top reads that bound and mends the hold misses that it shows
-before the repair (-0.063 ns).
+both levels with that bound: every slack is positive, and the least are the
+top's hold at the fast corner, +0.082 ns in shift and +0.083 ns in func, and
+its setup at slow, +0.129 ns (run 86). The repair on the routed top reads
+that bound and mends the hold misses that it shows before the repair
+(-0.092 ns in shift at fast, eco report of run 86).
 
 11 Spare cells
 ==============
@@ -423,7 +425,7 @@ the grid follows the outline. The top's north and south regions lie in the
 channels along the spines, with eleven clusters each, and its east region
 covers the east end. The spares of each level are listed by type and region
 below (``make spares-table LEVEL=sic_stage`` and ``LEVEL=monowai_sic`` on
-run 68).
+run 86).
 
 =================  =======  =======  =======  =======  =======  =======  =======  =======
 Cell               Band A   Band B   East     North    West     North    South    East
@@ -443,15 +445,15 @@ clusters           6        6        8        1        8        11       11     
 
 The partition holds 378 spares in 21 clusters, so the block holds 1,512 in
 its four partitions, and the top 612 in 34 clusters, with 105 and 170 tie
-cells. Every spare of release 2.0 is free. ``make check-spare-reach``
+cells. Every spare of release 2.1 is free. ``make check-spare-reach``
 requires every logic cell of a routed level to lie within a limit of a
-cluster that holds every type. Its figures on run 68 are given below.
+cluster that holds every type. Its figures on run 86 are given below.
 
 ===========  ========  ===============  =============  ======  ================
 Level        Clusters  Median distance  Farthest cell  Limit   Cells over limit
 ===========  ========  ===============  =============  ======  ================
-sic_stage    21        84 um            177 um         182 um  0
-monowai_sic  34        111 um           225 um         250 um  0
+sic_stage    21        88 um            174 um         182 um  0
+monowai_sic  34        114 um           225 um         250 um  0
 ===========  ========  ===============  =============  ======  ================
 
 ``make spares-near LEVEL=... SPARE_MASTER=... SPARE_AT=...`` lists the free
@@ -472,7 +474,8 @@ Release  Mask set                              ID          Views                
 1.4      metal revision 02 of the 1.3 set,     0x53494302  handoff/records/release_1_4  3c18f62   ``make handoff eco-handoff``,
          the top's Metal1, Via1, Metal2, Via2                                                     run 61
          and Metal3
-2.0      new set, all layers of both levels    0x53494302  handoff/views                557e60b   ``make handoff``, run 68
+2.0      new set, all layers of both levels    0x53494302  handoff/records/release_2_0  756f5ad   ``make handoff``, run 72
+2.1      new set, all layers of both levels    0x53494302  handoff/views                196eb23   ``make handoff``, run 86
 =======  ====================================  ==========  ===========================  ========  ============================
 
 Release 1.4 added the NEW flag to bit 30 of ROT_PRE and ROT_POST and raised
@@ -483,24 +486,35 @@ levels. Its outline, most pin positions, partitions and fill are new, so
 the chip's floorplan, its wiring to the block and its own fill must be made
 again from release 2.0's views, and no view of release 1.3 or 1.4 fits it.
 
-Releases 1.3 and 1.4 are rebuilt from their own commits in a clean
-checkout, not from this tree. In runs 60 and 61 every GDS, netlist, LEF,
-Liberty and SDC file of each matched its manifest, and only the SPEF date
-lines and the integration notes differed (handoff/records/README.rst).
+Release 2.1 repairs the function of release 2.0 where it departed from the
+cdma2000 standard (short PN and long code) and from the specification
+(commits before a stage's sync, byte strobes on CFG_PUSH and STATUS,
+clk_axi_out at rst_pll_n, reset crossings into the core, a push during a
+core reset). A host must set M(u) as the specification, section 6.1, now
+gives it. ID is unchanged, since the register map and the function revision
+of the specification are. The new netlists gave slightly smaller outlines by
+the sizing rule of release 2.0, so the chip's floorplan, its wiring to the
+block and its own fill must be made again from release 2.1's views, and no
+view of an earlier release fits it.
+
+Releases 1.3, 1.4 and 2.0 are rebuilt from their own commits in a clean
+checkout, not from this tree. In runs 60, 61 and 72 every GDS, netlist, LEF,
+Liberty and SDC file of each matched its manifest (handoff/records/README.rst).
 
 13 Open items
 =============
 
 The items below are open at hand-off.
 
-- The top is not signed off: its sign-off in runs 69 and 70 gave SIGNOFF
-  OPEN on its mutant bar alone. The partition is signed off (SIGNOFF PASS).
-- The top's mutant bar stands at 25 of 30 caught against 26, on its
-  'tool:' row in signoff/pending, in runs 69 and 70 as in run 57 on release
-  1.4's top, whose RTL release 2.0 keeps. The survivors that the
-  sign-off's proofs leave undecided are proved equal by the project's own
-  stand-ins, and one survivor, which inverts clk_ref at the PLL, is a miss
-  that the specification allows (runs/mutants.rst). ``make signoff`` fails
-  while that row is open.
+- The top is not signed off: its sign-off in run 86 gave SIGNOFF OPEN on
+  its mutant bar alone. The partition is signed off (SIGNOFF PASS).
+- The top's mutant bar stands at 24 of 30 caught against 26, on its
+  'tool:' row in signoff/pending (run 86, as in run 79). The survivors that
+  the sign-off's proofs leave undecided (2, 4, 6, 17 and 22) are proved
+  equal by the project's own stand-ins, and one survivor, which inverts
+  clk_ref at the PLL, is a miss that the specification allows
+  (runs/mutants.rst). ``make signoff`` fails while that row is open.
 - The extraction reads no fill, so the hand-off parasitics leave it out.
   The fill bound holds every slack positive (section 10).
+- The stricter copy of the kit's antenna deck was not run on release 2.1
+  (section 9).

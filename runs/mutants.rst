@@ -569,3 +569,21 @@ give its verdicts from before this check, with 25 as a survivor. The
 gate-level simulation of the sign-off, which runs the same testbench on the
 synthesized and routed netlists, was not run with the new check either. The
 negative target is not yet part of the negative checks of ``make signoff``.
+
+8 Release 2.1
+=============
+
+Run 86 (``make signoff`` with ``--record`` at 196eb23) ran the check again
+on release 2.1's RTL, in 1,428 s. Over all modules it caught 24 of 30, with
+survivors 2, 4, 6, 17, 22 and 26, whose changes are those of section 1. Unlike run 69
+on release 2.0's RTL, it proved none of them equivalent, so 4, in the
+repaired north commit logic of the partition, is now a survivor too. In
+control logic it caught 18 of 20, with survivors 101 (spine_extra_valid
+stuck at 1) and 103 (spine_b_strobe never reset) in the north spine, which
+were not worked on; that draw passes its bar. The stand-ins of sections 3
+and 6 read the partition's north unit with its input ``started``
+(checks/standin/standin_north.sv), and in run 86 every stand-in, the lemma
+and every negative case gave the verdict of section 3.2.
+``make check-bench-phase-negative``, the negative case of section 7, is now
+one of the negative checks of ``make signoff``, and in run 86 it failed as
+it must.

@@ -91,4 +91,23 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 69     monowai_sic          d32b4be        sign-off OPEN     +0.465  0.000   +0.029  0         0      423,989     release_2_0.rst
 70     monowai_sic          042b1c6        sign-off OPEN     +0.465  0.000   +0.058  0         0      424,466     release_2_0.rst
 71     sic_stage            042b1c6        release PASS      +1.292  0.000   +0.092  121       0      569,290     release_2_0.rst
+72     sic_stage            756f5ad        hand-off          +1.291  0.000   +0.092  121       0      569,290     repairs_2_1.rst
+72     monowai_sic          756f5ad        hand-off          +0.463  0.000   +0.058  0         0      -           repairs_2_1.rst
+73     sic_stage            8b71156        hand-off          +1.214  0.000   +0.087  18        0      563,404     repairs_2_1.rst
+73     monowai_sic          8b71156        placement         -       -       -       -         -      -           repairs_2_1.rst
+74     monowai_sic          d568672        hand-off          -5.837  -       +0.074  -         -      -           repairs_2_1.rst
+75     monowai_sic          3dcee6d        crossings         +0.272  0.000   +0.082  -         -      -           repairs_2_1.rst
+76     sic_stage            3dcee6d        sign-off (part)   +1.214  0.000   +0.087  18        -      563,404     repairs_2_1.rst
+77     sic_stage            2541c5e        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     repairs_2_1.rst
+77     monowai_sic          2541c5e        electrical FAIL   -       -       -       0         -      -           repairs_2_1.rst
+78     monowai_sic          3332cab        slack, clocks     +0.325  0.000   +0.075  -         -      -           repairs_2_1.rst
+79     sic_stage            e9dd81f        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     repairs_2_1.rst
+79     monowai_sic          e9dd81f        sign-off OPEN     +0.325  0.000   +0.075  0         0      425,790     repairs_2_1.rst
+80     monowai_sic          8cedd1c        PLL keep-out      +0.644  0.000   +0.083  -         -      -           repairs_2_1.rst
+82     monowai_sic          75f364e        four-state        +0.024  0.000   +0.074  3         -      -           repairs_2_1.rst
+83     both                 9ce19e1        stopped           -       -       -       -         -      -           repairs_2_1.rst
+84     sic_stage            03a0fa8        sign-off (part)   +1.214  0.000   +0.087  18        -      563,404     repairs_2_1.rst
+85     monowai_sic          e5c9bff        hand-off          +0.168  0.000   +0.076  2         -      -           repairs_2_1.rst
+86     sic_stage            196eb23        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     repairs_2_1.rst
+86     monowai_sic          196eb23        sign-off OPEN     +0.170  0.000   +0.076  2         0      429,142     repairs_2_1.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

@@ -1,18 +1,18 @@
 name,figure,value
 monowai_sic,bench_cycles_per_chip,96
-monowai_sic,cell_area_um2,424466
-monowai_sic,core_area_um2,7.65899e+06
-monowai_sic,die_area_um2,7.81316e+06
-monowai_sic,excepted_endpoints,568
+monowai_sic,cell_area_um2,429142
+monowai_sic,core_area_um2,7.59068e+06
+monowai_sic,die_area_um2,7.74426e+06
+monowai_sic,excepted_endpoints,578
 monowai_sic,exceptions,20
-monowai_sic,hold_slack_ns,0.05793
+monowai_sic,hold_slack_ns,0.075762
 monowai_sic,max_delays_ns,8.477
 monowai_sic,period_ns,50.862
-monowai_sic,power_mw,121.942
-monowai_sic,setup_slack_ns,0.464581
-monowai_sic,synth_cells,14983
-monowai_sic,timed_endpoints,19437
-monowai_sic,wire_length_um,1.96368e+06
+monowai_sic,power_mw,121.348
+monowai_sic,setup_slack_ns,0.170118
+monowai_sic,synth_cells,15020
+monowai_sic,timed_endpoints,19465
+monowai_sic,wire_length_um,2.00727e+06
 monowai_sic_eco,bench_cycles_per_chip,96
 monowai_sic_eco,cell_area_um2,421095
 monowai_sic_eco,core_area_um2,7.97056e+06
@@ -28,15 +28,15 @@ monowai_sic_eco,synth_cells,15000
 monowai_sic_eco,timed_endpoints,19426
 monowai_sic_eco,wire_length_um,1.98185e+06
 sic_stage,bench_cycles_per_chip,96
-sic_stage,cell_area_um2,569290
-sic_stage,core_area_um2,1.37853e+06
-sic_stage,die_area_um2,1.42928e+06
+sic_stage,cell_area_um2,563404
+sic_stage,core_area_um2,1.36406e+06
+sic_stage,die_area_um2,1.41455e+06
 sic_stage,excepted_endpoints,0
 sic_stage,exceptions,2
-sic_stage,hold_slack_ns,0.091703
+sic_stage,hold_slack_ns,0.087112
 sic_stage,period_ns,8.477
-sic_stage,power_mw,25.5318
-sic_stage,setup_slack_ns,1.29177
-sic_stage,synth_cells,26024
-sic_stage,timed_endpoints,29460
-sic_stage,wire_length_um,1.45488e+06
+sic_stage,power_mw,25.1625
+sic_stage,setup_slack_ns,1.2144
+sic_stage,synth_cells,24983
+sic_stage,timed_endpoints,29476
+sic_stage,wire_length_um,1.44081e+06
