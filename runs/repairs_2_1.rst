@@ -252,12 +252,13 @@ the top; 154 banks, 4,680 of the partition) and its negative case failed as
 it must. The other checks' figures on run 86 are those of the README's
 table and the integration notes.
 
-4 Not run or open
-=================
+4 CI, not run and open
+======================
 
 - The top is not signed off: its mutant bar stays at 24 of 30 on its
   'tool:' row (signoff/pending). The stand-in proofs pass on run 86.
 - A release run (``signoff run --release``) was not made at either level.
 - The stricter antenna deck was not run.
-- The CI run of this release and its time are given in the README's table
-  of commands.
+- ``.ci/run`` at a3a0f9b, in a clean checkout with an empty HOME and
+  nothing else running, passed in 1,042 s, with the function checks of both
+  levels side by side in 697 s.
