@@ -48,6 +48,8 @@ Run  Commit     Command                            Result
                                                    mutants; report-load-duty failed
 -    a3a0f9b    ``make report-load-duty``,         both pass on run 86's build
                 ``report-load-duty-negative``
+87   4696df3    ``make handoff``                   both levels' DEF and the top's GDS equal run
+                                                   86's byte for byte, every view the committed
 ===  =========  =================================  ===============================================
 
 The figures of runs 72 to 75 are those of the flow's own timing of the
@@ -251,6 +253,13 @@ reads such a register as its plain twin (a3a0f9b). At that commit, on run
 the top; 154 banks, 4,680 of the partition) and its negative case failed as
 it must. The other checks' figures on run 86 are those of the README's
 table and the integration notes.
+
+After 196eb23 only a comment of flow/scan_stitch.tcl (fe9a087), the load
+duty check and documents changed. Since a stage is redone when the content
+of its inputs changes, run 87 built the hand-off again in a clean checkout
+of 4696df3 on an empty build folder (``make handoff``): the final DEF of
+both levels and the top's GDS equal run 86's byte for byte, and every LEF,
+Liberty and SDC view equals the one committed.
 
 4 CI, not run and open
 ======================

@@ -110,4 +110,5 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 85     monowai_sic          e5c9bff        hand-off          +0.168  0.000   +0.076  2         -      -           repairs_2_1.rst
 86     sic_stage            196eb23        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     repairs_2_1.rst
 86     monowai_sic          196eb23        sign-off OPEN     +0.170  0.000   +0.076  2         0      429,142     repairs_2_1.rst
+87     both                 4696df3        hand-off          +0.168  0.000   +0.076  -         -      -           repairs_2_1.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================
