@@ -347,7 +347,10 @@ setup (func, slow).
 The router's antenna repair left no antenna net at either level of run 86
 (route and repair reports of both levels), and the sign-off's antenna
 check passes at both levels (run 86). The stricter copy of the kit's
-antenna deck was not run on release 2.1.
+antenna deck, in which a diode no longer excuses a gate, was run by hand on
+the top's merged GDS of run 86 (build/handoff/gds/monowai_sic.gds) and gave
+no marker in 2,017 s. That copy was not seen to fail on a bad input, and
+the run is not kept in the tree.
 
 10 Metal fill and density
 =========================
@@ -516,5 +519,3 @@ The items below are open at hand-off.
   (runs/mutants.rst). ``make signoff`` fails while that row is open.
 - The extraction reads no fill, so the hand-off parasitics leave it out.
   The fill bound holds every slack positive (section 10).
-- The stricter copy of the kit's antenna deck was not run on release 2.1
-  (section 9).

@@ -109,7 +109,6 @@ The README's table gives every target with its check.
   allows (runs/mutants.rst).
 - The hand-off SPEF leaves the metal fill out; the fill bound holds every
   slack positive (doc/integration.rst, section 10).
-- The stricter antenna deck was not run on release 2.1.
 - ID was not raised, although the function changed where it departed from
   the standard and the specification; a host cannot tell release 2.0 from
   2.1 by ID.

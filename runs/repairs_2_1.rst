@@ -267,7 +267,10 @@ Liberty and SDC view equals the one committed.
 - The top is not signed off: its mutant bar stays at 24 of 30 on its
   'tool:' row (signoff/pending). The stand-in proofs pass on run 86.
 - A release run (``signoff run --release``) was not made at either level.
-- The stricter antenna deck was not run.
+- The stricter copy of the kit's antenna deck, run by hand with KLayout on
+  the top's merged GDS of run 86, gave no marker in 2,017 s. It was not seen
+  to fail on a bad input, and neither the copy nor its run is kept in the
+  tree.
 - ``.ci/run`` at a3a0f9b, in a clean checkout with an empty HOME and
   nothing else running, passed in 1,042 s, with the function checks of both
   levels side by side in 697 s.

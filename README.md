@@ -45,9 +45,8 @@ Open:
 - `make signoff` fails, as it must, because the top is not SIGNOFF PASS.
 - The top has no inferred clock gate. Synthesis offers only the egress words on clk_mdms (65 bits, about 0.05 mW), and the equivalence checker leaves the RTL proof of those gates undecided, so they are excepted too (runs/clock_gating.rst). The block meets its power goal without them.
 - The extraction reads no fill, so the hand-off SPEF leaves it out; `make check-fill-bound` holds every slack positive with the fill as grounded wires (top setup at slow +0.129 ns, hold at fast +0.082 ns).
-- The stricter antenna deck was not run on release 2.1.
 
-Weaknesses: the reset crossing check looks only at asynchronous resets of other domains that reach core registers; the core reset's own path into the AXI read data is not checked in that direction. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The top's core skew is 0.601 ns against the aim of 0.75 ns and the limit of 0.8 ns, up from 0.446 ns in release 2.0, and the flow's own drop estimate after placement reads 1.84% on VDD at the top, against 0.382% in the sign-off. The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.5% of its logic cells. The partition's global route reports 18 tracks of overflow and the top's 2, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. The table of the sample FIFO in the specification, section 7.1, is laid out unevenly, and ID was not raised for the repaired function. doc/release.rst gives the release's views and open items.
+Weaknesses: the reset crossing check looks only at asynchronous resets of other domains that reach core registers; the core reset's own path into the AXI read data is not checked in that direction. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The top's core skew is 0.601 ns against the aim of 0.75 ns and the limit of 0.8 ns, up from 0.446 ns in release 2.0, and the flow's own drop estimate after placement reads 1.84% on VDD at the top, against 0.382% in the sign-off. The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.5% of its logic cells. The partition's global route reports 18 tracks of overflow and the top's 2, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. Antennas: the stricter copy of the kit's antenna deck (the kit's deck with a diode no longer excusing a gate, as the sign-off command's help gives it) was run by hand on the top's merged GDS of run 86 and gave 0 markers in 2,017 s; it was not seen to fail on a bad input here, and the run is not kept in the tree. The table of the sample FIFO in the specification, section 7.1, is laid out unevenly, and ID was not raised for the repaired function. doc/release.rst gives the release's views and open items.
 
 ## Use
 
