@@ -22,6 +22,7 @@
     "rtl/top/sic_pll_stub.sv",
     "rtl/top/sic_async_fifo.sv",
     "rtl/top/sic_chip_timer.sv",
+    "rtl/top/sic_reset_edge.sv",
     "rtl/top/sic_clock_reset.sv",
     "rtl/top/sic_event_stretch.sv",
     "rtl/top/sic_north_spine.sv",

@@ -39,6 +39,7 @@
       "rtl/models/sic_pll_model.sv",
       "rtl/top/sic_async_fifo.sv",
       "rtl/top/sic_chip_timer.sv",
+      "rtl/top/sic_reset_edge.sv",
       "rtl/top/sic_clock_reset.sv",
       "rtl/top/sic_event_stretch.sv",
       "rtl/top/sic_north_spine.sv",

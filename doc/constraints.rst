@@ -246,8 +246,8 @@ func   max 8.477 ns, no hold, clk_core to clk_mdms     write pointers, words and
                                                        residual and symbol FIFOs
 func   max 8.477 ns, no hold, clk_mdms to clk_core     read pointers of the residual and symbol FIFOs
 func   max 8.477 ns, no hold, clk_ref to clk_core      PLL lock flag into the lock synchronizer
-func   max 8.477 ns, no hold, from rst_pll_n,          resets asserted asynchronously and released
-       rst_core_n, rst_axi_n, rst_mdmn_n, rst_mdms_n   through synchronizers
+func   max 8.477 ns, no hold, from rst_pll_n,          reset ports into the first flop of each
+       rst_core_n, rst_axi_n, rst_mdmn_n, rst_mdms_n   synchronizer
 shift  test_mode = 1, scan_en = 1                      shift mode
 shift  max 8.477 ns, no hold, clk_ref to clk_scan      PLL lock flag into the lock synchronizer
 shift  max 8.477 ns, no hold, from rst_pll_n           the PLL reset pin is not held by test_mode

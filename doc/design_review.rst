@@ -135,9 +135,10 @@ P5     Keeping ID 0x53494302 while ID's low byte is the metal       medium    Se
 =====  ===========================================================  ========  ==========================================================  ===========================================
 
 Release 2.1 repairs faults of the design against the cdma2000 standard that
-it claims and against this specification, found after release 2.0. Each
-repair has a test that fails on the RTL of release 2.0 and passes on release
-2.1, or, where a simulation cannot show the fault, a check of its own.
+it claims and against this specification, found after release 2.0, and
+release 2.2 repairs F9, found after release 2.1. Each repair has a test that
+fails on the RTL of the release before and passes on the repaired one, or,
+where a simulation cannot show the fault, a check of its own.
 
 =====  ===========================================================  ========  ==========================================================  ===========================================
 Id     Failing case                                                 Severity  Fix                                                         Covered by
@@ -155,13 +156,23 @@ F4     Byte strobes acted on CFG_PUSH and STATUS writes             medium    Th
 F5     rst_pll_n cut the high phase of clk_axi_out short            high      The divider has no asynchronous clear and follows lock      test=clock_stop, and the bench's phase
                                                                               through a clk_core register; the gate stays open while      check of clk_axi_out on every run
                                                                               clk_axi is high
-F6     rst_axi_n reached core registers through the push word and   high      The registers that the core reads take rst_axi_n at a       make check-reset-crossing and its negative
-       NOISE_PRE and NOISE_POST, and rst_mdms_n through the south             clk_axi edge, and the south FIFOs' core side takes          case; sign-off crossings
-       FIFOs' flags, each asynchronously                                      rst_mdms_n at a core edge, each through a synchronizer
-F7     A push in the first two clk_axi cycles of a core reset got   medium    The core-ready flag is cleared at once by a reset           test=push_in_reset
-       OKAY and was dropped                                                   synchronizer of its own
+F6     rst_axi_n reached core registers through the push word and   high      The push word and NOISE registers take rst_axi_n through    make check-reset-crossing and its negative
+       NOISE_PRE and NOISE_POST, and rst_mdms_n through the south             their data at the third clk_axi edge, and the south FIFOs'  case; sign-off crossings
+       FIFOs' flags, each asynchronously                                      core side takes rst_mdms_n at a core edge, each through a
+                                                                              synchronizer
+F7     A push in the first two clk_axi cycles of a core reset got   medium    The core-ready flag has a reset synchronizer of its own     test=push_in_reset
+       OKAY and was dropped                                                   and falls at the clk_core edge at which the core reset
+                                                                              acts, so a push from the second clk_axi edge gets SLVERR;
+                                                                              one at the first is taken before the reset acts and
+                                                                              dropped with the waiting word
 F8     The estimate slot of 5 cycles had no check                   medium    A checker bound into the top counts the edges of every      make check-bench-slots (4 edges at every
                                                                               estimate word to both SRAM writes in its stage              stage) and its negative cases
+F9     rst_axi_n reached the push word through the write handshake  high      The core and AXI resets pass synchronizers on the core      make check-reset-crossing, which judges
+       and the core-ready synchronizer, and the core reset reached            clock when asserted as when released, and only a loss of    every register on the PLL's clocks, and its
+       the AXI read data and STATUS, each asynchronously                      lock resets both domains at once. The register file reads   negative case, a copy whose core and AXI
+                                                                              the core's status through registers beside it on its own    synchronizers clear at once; make
+                                                                              copy of the reset, and the core side's reset clears the     check-reset-assertion, which times the
+                                                                              words of the sample and estimate FIFOs                      paths through the clears
 =====  ===========================================================  ========  ==========================================================  ===========================================
 
 2 Budgets recomputed

@@ -250,9 +250,12 @@ its band for good (interface specification, section 2.4).
 6 Resets
 ========
 
-Every reset is active low and asserted asynchronously. Each reset may be
-asserted at any time, alone or while others are asserted, and must last at
-least its minimum length below.
+Every reset is active low and may be asserted at any time, alone or while
+others are asserted, and must last at least its minimum length below. The
+modem sides are reset at once. The core and AXI domains take their resets
+through synchronizers on the core clock, when asserted as when released, so
+a core reset acts from the second core clock edge and the AXI slave from the
+third. Only a loss of lock resets them at once.
 
 ============  =======  ============================================================
 Reset         Minimum  Effect alone
@@ -270,9 +273,9 @@ The core and AXI domains leave reset by themselves once the PLL reports lock.
 clk_axi_out never has a phase shorter than one core period. When rst_pll_n
 is asserted it ends a high phase on the next core edge and stops low, or,
 where the PLL's output stops at once, holds its level until the PLL runs
-again. The registers that the core reads take rst_axi_n, and the core side of
-the residual and symbol FIFOs rst_mdms_n, only at a clock edge, so neither
-reset disturbs the core when it is asserted alone. The interface
+again. A reset reaches the registers that another domain reads only at a
+clock edge, so no reset asserted alone disturbs a domain that runs on, and a
+read returns a value from before the reset or after it. The interface
 specification, section 2.3, gives the effect of each reset in full.
 
 7 Scan

@@ -87,21 +87,26 @@ partitions shift whether or not the PLL runs or reports lock.
 2.3 Resets
 ----------
 
-Every reset is active low, asserted asynchronously and released through a
-synchronizer of two flops in the domain it resets. The AXI reset is the
-exception, and its synchronizer has four flops on the core clock ahead of the
-lock gate. A reset reaches registers that another domain reads while it runs
-only at a clock edge, through a synchronizer of two flops. rst_axi_n clears
+Every reset is active low. A reset reaches registers that another domain reads
+while it runs only at a clock edge, through a synchronizer of two flops. The
+modem sides are reset at once and released through a synchronizer of two flops
+in their domain. The core and AXI domains read each other's registers, so
+their resets pass synchronizers on the core clock ahead of the lock gate when
+asserted as when released. Only a loss of lock, as after rst_pll_n, resets
+both domains at once. A core reset acts from the second clk_core edge after it
+is asserted and ends at the third after it is released, and it refuses a
+CFG_PUSH write from the second clk_axi edge. The AXI slave is reset from the
+third clk_core edge after rst_axi_n is asserted, so that its readies and
+valids are low from the third rising edge of clk_axi_out at the latest, and
 the waiting CFG_PUSH word, its tag, NOISE_PRE and NOISE_POST, which the core
-reads, at the third clk_axi edge after it is asserted, and rst_mdms_n flushes
-the core side of the residual and symbol FIFOs after the second clk_core edge.
-A core reset refuses a CFG_PUSH write from the first clk_axi edge after it is
-asserted. The sample port takes words from the fourth rising edge of clk_mdmn
-after rst_mdmn_n or rst_core_n is released and drops those at the first three.
-The AXI slave raises ARREADY at the second or third rising edge of clk_axi_out
-after rst_axi_n is released, and at the second after clk_axi_out starts
-after rst_pll_n. The table gives what a reset of one domain alone
-does and its minimum length.
+reads, are cleared at the third clk_axi edge. rst_mdms_n flushes the core side
+of the residual and symbol FIFOs after the second clk_core edge. The sample
+port takes words from the fourth rising edge of clk_mdmn after rst_mdmn_n or
+rst_core_n is released and drops those at the first three. The AXI slave
+raises ARREADY at the second or third rising edge of clk_axi_out after
+rst_axi_n is released, and at the second after clk_axi_out starts after
+rst_pll_n. The table gives what a reset of one domain alone does and its
+minimum length.
 
 ============  ==========  ===================================================================
 Reset         Minimum     Effect of this reset alone

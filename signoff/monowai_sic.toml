@@ -101,13 +101,20 @@ reason = "the PLL's own reset pin is a macro pin with recovery and removal check
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_pll_n", "rst_core_n", "rst_axi_n", "rst_mdmn_n", "rst_mdms_n", "u_clock_reset.u_lock_sync.q"]
-reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in its domain; the core and AXI resets also follow the synchronized PLL lock"
+reason = "each reset port clears only the first flop of a synchronizer in the domain it resets; the modem sides also follow the synchronized PLL lock, and the core and AXI chains sample their first flop, so that their resets assert as they release, at a clock edge"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["u_clock_reset.u_south_mdms_reset_sync.stages[1]"]
 reason = "the mdms side's synchronized reset passes a two-flop synchronizer on the core clock, so that rst_mdms_n alone flushes the core side of the residual and symbol FIFOs only at a core clock edge, while the core reads their flags"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["u_clock_reset.u_north_core_reset_sync.stages[1]"]
+to     = ["u_estimate_fifo.memory", "u_sample_path.u_sample_fifo.memory"]
+reason = "the core side's reset clears the words of the sample and estimate FIFOs; it asserts only while their clk_mdmn side is already in reset, and it is released at the third clk_core edge after the reset ports, well before the fourth clk_mdmn edge, at which that side can first write a word"
 
 [[crossing]]
 scheme = "synchroniser"

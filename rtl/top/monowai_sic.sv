@@ -70,6 +70,7 @@ module monowai_sic (
   logic register_core_reset_n;
   logic core_reset_n;
   logic axi_reset_n;
+  logic axi_word_reset_n;
   logic north_core_reset_n;
   logic north_mdmn_reset_n;
   logic south_core_reset_n;
@@ -104,6 +105,7 @@ module monowai_sic (
     .register_core_reset_n (register_core_reset_n),
     .core_reset_n          (core_reset_n),
     .axi_reset_n           (axi_reset_n),
+    .axi_word_reset_n      (axi_word_reset_n),
     .north_core_reset_n    (north_core_reset_n),
     .north_mdmn_reset_n    (north_mdmn_reset_n),
     .south_core_reset_n    (south_core_reset_n),
@@ -178,7 +180,8 @@ module monowai_sic (
   logic [3:0][63:0] nsp_data;
 
   sic_async_fifo #(
-    .WIDTH (73)
+    .WIDTH         (73),
+    .READER_CLEARS (1'b1)
   ) u_estimate_fifo (
     .write_clk     (clk_mdmn_root),
     .write_reset_n (north_mdmn_reset_n),
@@ -402,7 +405,7 @@ module monowai_sic (
   // ---------------------------------------------------------------------------
 
   logic [5:0] core_events;
-  logic [5:0] status_events;
+  logic [5:0] stretched_events;
 
   assign core_events = {sync_error, commit_late, sym_overflow, res_overflow, smp_underflow, smp_overflow};
 
@@ -412,12 +415,65 @@ module monowai_sic (
     .clk       (clk_core),
     .reset_n   (core_reset_n),
     .events    (core_events),
-    .stretched (status_events)
+    .stretched (stretched_events)
   );
+
+  // ---------------------------------------------------------------------------
+  // Core status held for the register file
+  // ---------------------------------------------------------------------------
+
+  // The core reset reaches the far end of the die several nanoseconds after
+  // its synchronizer's edge, too late for the next clk_axi edge. These
+  // registers beside the register file take the register file's own copy of
+  // the reset, so a read sees the core's status from before the reset or the
+  // cleared one, never a value in between.
+  logic        status_running;
+  logic [14:0] status_chip;
+  logic [3:0]  status_pending;
+  logic [28:0] status_power_pre;
+  logic [15:0] status_rot_pre;
+  logic        status_window_pre;
+  logic        status_rot_changed_pre;
+  logic [28:0] status_power_post;
+  logic [15:0] status_rot_post;
+  logic        status_window_post;
+  logic        status_rot_changed_post;
+  logic [5:0]  status_events;
+
+  always_ff @(posedge clk_core or negedge register_core_reset_n) begin
+    if (!register_core_reset_n) begin
+      status_running          <= 1'b0;
+      status_chip             <= '0;
+      status_pending          <= '0;
+      status_power_pre        <= '0;
+      status_rot_pre          <= '0;
+      status_window_pre       <= 1'b0;
+      status_rot_changed_pre  <= 1'b0;
+      status_power_post       <= '0;
+      status_rot_post         <= '0;
+      status_window_post      <= 1'b0;
+      status_rot_changed_post <= 1'b0;
+      status_events           <= '0;
+    end else begin
+      status_running          <= running;
+      status_chip             <= chip;
+      status_pending          <= pending;
+      status_power_pre        <= power_pre;
+      status_rot_pre          <= rot_pre;
+      status_window_pre       <= window_pre;
+      status_rot_changed_pre  <= rot_changed_pre;
+      status_power_post       <= power_post;
+      status_rot_post         <= rot_post;
+      status_window_post      <= window_post;
+      status_rot_changed_post <= rot_changed_post;
+      status_events           <= stretched_events;
+    end
+  end
 
   sic_register_file u_register_file (
     .clk              (clk_axi),
     .reset_n          (axi_reset_n),
+    .word_reset_n     (axi_word_reset_n),
     .lock_reset_n     (lock_reset_n),
     .core_reset_n     (register_core_reset_n),
     .axi_awvalid      (axi_awvalid),
@@ -439,17 +495,17 @@ module monowai_sic (
     .axi_rresp        (axi_rresp),
     .pll_lock         (lock),
     .core_ready       (core_ready),
-    .running          (running),
-    .chip             (chip),
-    .pending          (pending),
-    .power_pre        (power_pre),
-    .rot_pre          (rot_pre),
-    .window_pre       (window_pre),
-    .rot_changed_pre  (rot_changed_pre),
-    .power_post       (power_post),
-    .rot_post         (rot_post),
-    .window_post      (window_post),
-    .rot_changed_post (rot_changed_post),
+    .running          (status_running),
+    .chip             (status_chip),
+    .pending          (status_pending),
+    .power_pre        (status_power_pre),
+    .rot_pre          (status_rot_pre),
+    .window_pre       (status_window_pre),
+    .rot_changed_pre  (status_rot_changed_pre),
+    .power_post       (status_power_post),
+    .rot_post         (status_rot_post),
+    .window_post      (status_window_post),
+    .rot_changed_post (status_rot_changed_post),
     .events           (status_events),
     .push_acknowledge (push_acknowledge),
     .push_request     (push_request),

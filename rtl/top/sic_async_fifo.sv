@@ -3,7 +3,8 @@
 // ============================================================================
 
 module sic_async_fifo #(
-  parameter int WIDTH = 64
+  parameter int WIDTH         = 64,
+  parameter bit READER_CLEARS = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_reset_n,
@@ -30,6 +31,7 @@ module sic_async_fifo #(
   logic [3:0]       read_gray_synced;
   logic             push;
   logic             pop;
+  logic             memory_reset_n;
 
   function automatic logic [3:0] binary_to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
@@ -65,8 +67,14 @@ module sic_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  // Where the reader's reset asserts at a clock edge while the writer's
+  // asserts at once, the reader's reset clears the words, so that no word
+  // changes while the reader may still take it. The writer is then already
+  // in reset, and it writes no word until well after the reader's release.
+  assign memory_reset_n = READER_CLEARS ? read_reset_n : write_reset_n;
+
+  always_ff @(posedge write_clk or negedge memory_reset_n) begin
+    if (!memory_reset_n) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         memory[entry] <= '0;
       end

@@ -26,6 +26,7 @@ module sic_clock_reset (
   output logic core_reset_n,
   output logic register_core_reset_n,
   output logic axi_reset_n,
+  output logic axi_word_reset_n,
   output logic north_core_reset_n,
   output logic north_mdmn_reset_n,
   output logic south_core_reset_n,
@@ -37,11 +38,10 @@ module sic_clock_reset (
   logic gate_enable;
   logic divider_run;
   logic axi_divider;
-  logic core_raw_n;
-  logic axi_raw_n;
-  logic north_raw_n;
+  logic core_ports_n;
+  logic modem_raw_n;
   logic mdms_seen_n;
-  logic south_core_raw_n;
+  logic south_core_clear_n;
   logic south_mdms_raw_n;
 
   // ---------------------------------------------------------------------------
@@ -136,22 +136,26 @@ module sic_clock_reset (
   // takes the AND of both of its sides, so either reset flushes both. A
   // sample-side reset also restarts the core, because the chip counts of the
   // stages must start again from the next sync word.
-  assign core_raw_n  = rst_core_n & rst_mdmn_n & lock;
-  assign axi_raw_n   = rst_axi_n & lock;
-  assign north_raw_n = core_raw_n & rst_mdmn_n;
+  //
+  // The core and AXI domains read each other's registers while either runs,
+  // so their resets are sampled: they assert and release at clk_core edges,
+  // and only a loss of lock clears them at once, together. The modem sides
+  // are asserted at once.
+  assign core_ports_n     = rst_core_n & rst_mdmn_n;
+  assign modem_raw_n      = core_ports_n & lock;
+  assign south_mdms_raw_n = modem_raw_n & rst_mdms_n;
 
   // rst_mdms_n alone reaches the core side of the south FIFOs only at a core
   // clock edge, because the core reads their flags while it runs on. The
   // synchronizer takes the mdms side's reset, which follows the port at once.
   sic_sync2 u_mdms_seen_sync (
     .clk     (clk_core_ungated),
-    .reset_n (core_raw_n | test_mode),
+    .reset_n (lock_reset_n),
     .d       (south_mdms_reset_n),
     .q       (mdms_seen_n)
   );
 
-  assign south_core_raw_n = core_raw_n & mdms_seen_n;
-  assign south_mdms_raw_n = core_raw_n & rst_mdms_n;
+  assign south_core_clear_n = lock & mdms_seen_n;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
@@ -159,50 +163,67 @@ module sic_clock_reset (
 
   // The synchronizers of the core-derived domains run on the clock ahead of
   // the lock gate, which runs while they are held in reset, so they reach
-  // their reset state before the gate opens. The AXI one holds two more
-  // cycles so that the first edges of clk_axi still see it.
-  sic_reset_sync u_core_reset_sync (
+  // their reset state before the gate opens. The AXI one releases one edge
+  // later so that the first edges of clk_axi still see it.
+  sic_reset_edge u_core_reset_sync (
     .clk          (clk_core_ungated),
-    .reset_n      (core_raw_n),
+    .clear_n      (lock),
+    .reset_n      (core_ports_n),
     .test_mode    (test_mode),
     .reset_sync_n (core_reset_n)
   );
 
   // A copy for the register file, whose push check must see a core reset at
-  // once, so that the core's tree keeps no load at the west end of the die
-  sic_reset_sync u_register_core_reset_sync (
+  // the edge at which it asserts, so that the core's tree keeps no load at
+  // the west end of the die
+  sic_reset_edge u_register_core_reset_sync (
     .clk          (clk_core_ungated),
-    .reset_n      (core_raw_n),
+    .clear_n      (lock),
+    .reset_n      (core_ports_n),
     .test_mode    (test_mode),
     .reset_sync_n (register_core_reset_n)
   );
 
-  sic_reset_sync #(
-    .STAGES (4)
+  sic_reset_edge #(
+    .STAGES (3)
   ) u_axi_reset_sync (
     .clk          (clk_core_ungated),
-    .reset_n      (axi_raw_n),
+    .clear_n      (lock),
+    .reset_n      (rst_axi_n),
     .test_mode    (test_mode),
     .reset_sync_n (axi_reset_n)
   );
 
-  sic_reset_sync u_north_core_reset_sync (
+  // The registers that the core reads are cleared one clk_core edge after the
+  // slave, so at the third clk_axi edge after rst_axi_n in either phase of
+  // clk_axi.
+  always_ff @(posedge clk_core_ungated or negedge lock_reset_n) begin
+    if (!lock_reset_n) begin
+      axi_word_reset_n <= 1'b0;
+    end else begin
+      axi_word_reset_n <= axi_reset_n;
+    end
+  end
+
+  sic_reset_edge u_north_core_reset_sync (
     .clk          (clk_core_ungated),
-    .reset_n      (north_raw_n),
+    .clear_n      (lock),
+    .reset_n      (core_ports_n),
     .test_mode    (test_mode),
     .reset_sync_n (north_core_reset_n)
   );
 
   sic_reset_sync u_north_mdmn_reset_sync (
     .clk          (clk_mdmn_root),
-    .reset_n      (north_raw_n),
+    .reset_n      (modem_raw_n),
     .test_mode    (test_mode),
     .reset_sync_n (north_mdmn_reset_n)
   );
 
-  sic_reset_sync u_south_core_reset_sync (
+  sic_reset_edge u_south_core_reset_sync (
     .clk          (clk_core_ungated),
-    .reset_n      (south_core_raw_n),
+    .clear_n      (south_core_clear_n),
+    .reset_n      (core_ports_n),
     .test_mode    (test_mode),
     .reset_sync_n (south_core_reset_n)
   );

@@ -5,6 +5,7 @@
 module sic_register_file (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        word_reset_n,
   input  logic        lock_reset_n,
   input  logic        core_reset_n,
 
@@ -73,7 +74,6 @@ module sic_register_file (
 
   logic        active;
   logic        core_ready_synced;
-  logic        reset_seen_n;
   logic        core_clear_n;
   logic [31:0] cfg_data_lo;
   logic [31:0] cfg_data_hi;
@@ -108,8 +108,9 @@ module sic_register_file (
     return result;
   endfunction
 
-  // A core reset clears the ready flag at once, so that a push accepted at
-  // any later clk_axi edge is refused. Its release still passes two flops.
+  // A core reset clears the ready flag at the clk_core edge at which it
+  // asserts, so that a push accepted at any later clk_axi edge is refused.
+  // Its release still passes two flops.
   assign core_clear_n = reset_n & core_reset_n;
 
   sic_sync2 u_core_ready_sync (
@@ -117,17 +118,6 @@ module sic_register_file (
     .reset_n (core_clear_n),
     .d       (core_ready),
     .q       (core_ready_synced)
-  );
-
-  // The registers that the core reads are cleared by the AXI reset only at a
-  // clk_axi edge, through this synchronizer, so that an asynchronous assertion
-  // of rst_axi_n never reaches a core register. A loss of lock clears them at
-  // once, and the core with them.
-  sic_sync2 u_reset_seen_sync (
-    .clk     (clk),
-    .reset_n (lock_reset_n),
-    .d       (reset_n),
-    .q       (reset_seen_n)
   );
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -215,8 +205,10 @@ module sic_register_file (
   // Registers read by the core
   // ---------------------------------------------------------------------------
 
-  // A write in the last cycles of the synchronized clear goes first, since the
-  // slave accepts none while reset_n is low.
+  // The AXI reset reaches these registers through their data, so the core
+  // sees them change only at clock edges. A loss of lock clears them at
+  // once, and the core with them. word_reset_n follows reset_n by one
+  // clk_core edge, and the slave accepts no write while reset_n is low.
   always_ff @(posedge clk or negedge lock_reset_n) begin
     if (!lock_reset_n) begin
       push_request <= 1'b0;
@@ -224,30 +216,26 @@ module sic_register_file (
       push_data    <= '0;
       noise_pre    <= '0;
       noise_post   <= '0;
+    end else if (!word_reset_n) begin
+      push_request <= 1'b0;
+      push_tag     <= '0;
+      noise_pre    <= '0;
+      noise_post   <= '0;
     end else begin
       if (push_write) begin
         push_request <= 1'b1;
         push_tag     <= push_tag_next;
         push_data    <= {cfg_data_hi, cfg_data_lo};
-      end else begin
-        if (push_acknowledge | ~core_ready_synced | ~reset_seen_n) begin
-          push_request <= 1'b0;
-        end
-        if (~reset_seen_n) begin
-          push_tag <= '0;
-        end
+      end else if (push_acknowledge | ~core_ready_synced) begin
+        push_request <= 1'b0;
       end
 
       if (write_done & (write_index == INDEX_NOISE_PRE)) begin
         noise_pre <= noise_pre_next;
-      end else if (~reset_seen_n) begin
-        noise_pre <= '0;
       end
 
       if (write_done & (write_index == INDEX_NOISE_POST)) begin
         noise_post <= noise_post_next;
-      end else if (~reset_seen_n) begin
-        noise_post <= '0;
       end
     end
   end

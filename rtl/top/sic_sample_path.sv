@@ -65,7 +65,8 @@ module sic_sample_path (
   end
 
   sic_async_fifo #(
-    .WIDTH (65)
+    .WIDTH         (65),
+    .READER_CLEARS (1'b1)
   ) u_sample_fifo (
     .write_clk     (clk_mdmn),
     .write_reset_n (mdmn_reset_n),
