@@ -448,14 +448,14 @@ SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-flat-timing check-flat-signoff check-clocks check-utilization check-floorplan check-pll check-scan-shift check-four-state \
                   report-density check-fill-bound check-bench-slots check-mutants-standin check-mutants-standin-sram \
                   check-view-corners report-clock-gates check-gate-placement \
-                  report-power report-load-duty check-spare-reach check-reset-crossing
+                  report-power report-load-duty check-spare-reach check-reset-crossing check-reset-assertion
 # Each check once on bad inputs, where it must fail
 NEGATIVE_CHECKS := check-timing-negative check-utilization-negative check-pll-negative \
                    check-scan-shift-negative check-four-state-negative report-density-negative check-fill-bound-negative \
                    check-bench-slots-negative check-mutants-standin-negative \
                    check-mutants-standin-sram-negative check-bench-phase-negative check-view-corners-negative report-clock-gates-negative \
                    check-gate-placement-negative report-power-negative report-load-duty-negative check-spare-reach-negative \
-                   check-reset-crossing-negative
+                   check-reset-crossing-negative check-reset-assertion-negative
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 

@@ -27,7 +27,7 @@ ci-model:
 	@echo "vectors: the committed cases equal the generator's output"
 
 # ----------------------------------------------------------------------------
-# Reset crossings into the core, and the check once on a bad copy
+# Reset crossings among the PLL's clocks, and the check once on a bad copy
 # ----------------------------------------------------------------------------
 ci-reset-crossing: check-reset-crossing check-reset-crossing-negative
 

@@ -1,7 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# reset_crossing.py  Asynchronous reset crossings into the core
+# reset_crossing.py  Asynchronous reset crossings inside a clock family
 # ============================================================================
+#
+# Every register on a clock derived from the root net (through the clock
+# cells' clock pins and through dividers, registers whose output reaches such
+# a pin) is a target. A target crosses a reset if a register in the logic
+# cone of its data, enable or synchronous reset is asserted asynchronously by
+# a reset port that does not also assert the target. Reset events that reach
+# a register only through its data are seen at its clock edge and assert
+# nothing. Targets named as synchronizers are left out, since they sample
+# foreign signals by design.
 
 import argparse
 import json
@@ -183,17 +192,62 @@ def reset_sets(design, ignore_ports):
 # Crossings
 # ----------------------------------------------------------------------------
 
+def derived_clocks(design, root, clock_pins):
+    """Nets reached from the root through clock pins of clock cells, buffers
+    and inverters, and through registers whose output reaches a clock pin."""
+    clocks = set()
+    stack = list(root)
+    while stack:
+        bit = stack.pop()
+        if bit in clocks:
+            continue
+        clocks.add(bit)
+        for cell_name, pin in design.loads.get(bit, []):
+            cell = design.cells[cell_name]
+            outputs = [b for out, bits in cell["connections"].items()
+                       if cell.get("port_directions", {}).get(out) == "output" for b in bits if isinstance(b, int)]
+            if pin in clock_pins.get(cell["type"], ()) or cell["type"] in ("$not", "$buf", "$_NOT_", "$_BUF_"):
+                stack.extend(outputs)
+            elif pin == "CLK" and design.kind(cell_name) in ("async", "plain"):
+                # a divider: its output is a clock if it reaches a clock pin
+                for out in design.pin(cell_name, "Q"):
+                    if divides(design, out, clock_pins):
+                        stack.append(out)
+    return clocks
+
+
+def divides(design, bit, clock_pins):
+    """Whether a register output reaches a clock pin of a clock cell."""
+    seen = set()
+    stack = [bit]
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for cell_name, pin in design.loads.get(bit, []):
+            cell = design.cells[cell_name]
+            if pin in clock_pins.get(cell["type"], ()):
+                return True
+            if design.kind(cell_name) == "logic":
+                stack.extend(b for out, bits in cell["connections"].items()
+                             if cell["port_directions"].get(out) == "output" for b in bits if isinstance(b, int))
+    return False
+
+
 def register_name(cell_name):
     return re.sub(r"^\$driver\$", "", cell_name)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Finds asynchronous reset crossings into a clock domain.")
+    parser = argparse.ArgumentParser(description="Finds asynchronous reset crossings among the registers of a clock family.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--files", nargs="+", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="kit files that hold the black boxes' ports")
     parser.add_argument("--blackbox", nargs="+", required=True)
-    parser.add_argument("--clock", required=True, help="net of the domain whose registers are checked")
+    parser.add_argument("--clock", required=True, help="root net of the clocks whose registers are checked")
+    parser.add_argument("--clock-pin", nargs="+", required=True, metavar="CELL:PIN",
+                        help="clock inputs of the black-box clock cells, through which clocks are derived")
     parser.add_argument("--ignore-port", nargs="*", default=[], help="ports that only release resets")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
@@ -207,27 +261,39 @@ def main():
     design = Design(elaborate(args, work), args.top)
     sets = reset_sets(design, set(args.ignore_port))
 
-    clock_bits = None
-    for bit, name in design.names.items():
-        if name == args.clock:
-            clock_bits = bit
-    if clock_bits is None:
+    root = [bit for bit, name in design.names.items() if name == args.clock]
+    if not root:
         fault("no net %s in %s" % (args.clock, args.top))
+    clock_pins = defaultdict(set)
+    for item in args.clock_pin:
+        cell_type, _, pin = item.partition(":")
+        if not pin:
+            fault("clock pin %s is not CELL:PIN" % item)
+        clock_pins[cell_type].add(pin)
+    clocks = derived_clocks(design, root, clock_pins)
 
     registers = [name for name in design.cells if design.kind(name) in ("async", "plain")]
-    domain = [name for name in registers if design.pin(name, "CLK") == [clock_bits]]
+    domain = [name for name in registers if len(design.pin(name, "CLK")) == 1 and design.pin(name, "CLK")[0] in clocks]
     if not domain:
-        fault("no register on %s" % args.clock)
+        fault("no register on a clock derived from %s" % args.clock)
 
-    # A register without a reset holds data that the domain's reset qualifies
-    common = Counter(sets[name] for name in domain if name in sets)
-    if not common:
-        fault("no register with an asynchronous reset on %s" % args.clock)
-    domain_set = common.most_common(1)[0][0]
+    # A register without a reset holds data that the reset of its own clock
+    # qualifies: the set that most registers with a reset on that clock have.
+    by_clock = defaultdict(Counter)
+    for name in domain:
+        if name in sets:
+            by_clock[design.pin(name, "CLK")[0]][sets[name]] += 1
+    if not by_clock:
+        fault("no register with an asynchronous reset on a clock derived from %s" % args.clock)
+    clock_set = {bit: counts.most_common(1)[0][0] for bit, counts in by_clock.items()}
 
     crossings = []
     for target in domain:
-        target_set = sets.get(target, domain_set)
+        clock_bit = design.pin(target, "CLK")[0]
+        if target not in sets and clock_bit not in clock_set:
+            fault("register %s has no reset, nor any register with a reset on its clock %s"
+                  % (register_name(target), design.names.get(clock_bit, clock_bit)))
+        target_set = sets.get(target, clock_set.get(clock_bit))
         if re.search(r"_sync\b|_sync\.", target):
             continue
         bits = []
@@ -240,14 +306,20 @@ def main():
             if extra:
                 crossings.append((target, source, sorted(extra)))
 
-    lines = ["clock %s: %d registers, domain reset by %s" % (args.clock, len(domain), ", ".join(sorted(domain_set)))]
+    lines = []
+    for bit in sorted(clocks, key=lambda b: design.names.get(b, str(b))):
+        count = sum(1 for name in domain if design.pin(name, "CLK")[0] == bit)
+        if count:
+            lines.append("clock %s: %d registers, most reset by %s" % (
+                design.names.get(bit, bit), count, ", ".join(sorted(clock_set.get(bit, ()))) or "no reset"))
     pairs = defaultdict(set)
     for target, source, extra in crossings:
         pairs[(register_name(source), ", ".join(extra))].add(register_name(target))
     for (source, extra), targets in sorted(pairs.items()):
         lines.append("CROSSING %s (reset also by %s) -> %s" % (source, extra, ", ".join(sorted(targets)[:6])
                                                                 + (" and %d more" % (len(targets) - 6) if len(targets) > 6 else "")))
-    lines.append("reset crossings into %s: %d source registers, %d pairs" % (args.clock, len(pairs), len(crossings)))
+    lines.append("reset crossings on the clocks of %s: %d registers checked, %d source registers, %d pairs"
+                 % (args.clock, len(domain), len(pairs), len(crossings)))
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(1 if crossings else 0)

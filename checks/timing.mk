@@ -191,3 +191,45 @@ check-timing-negative:
 	  && grep -q '^func   fast   hold .* FAIL$$' $(TIMING_NEGATIVE)/signoff.log \
 	  && echo "failed as expected, signoff: func hold at fast off the sign-off's" \
 	  || { echo "did not fail as expected, signoff"; tail -20 $(TIMING_NEGATIVE)/signoff.log; false; }
+
+# ----------------------------------------------------------------------------
+# Core and AXI resets as they assert
+# ----------------------------------------------------------------------------
+RESET_TIMING_OUT := $(TIMING_OUT)/reset
+RESET_CORNERS    ?= slow fast
+RESET_SOURCES    ?= u_clock_reset.u_core_reset_sync.stages*/Q u_clock_reset.u_register_core_reset_sync.stages*/Q \
+                    u_clock_reset.u_north_core_reset_sync.stages*/Q u_clock_reset.u_south_core_reset_sync.stages*/Q \
+                    u_clock_reset.u_axi_reset_sync.stages*/Q u_clock_reset.axi_word_reset_n*/Q \
+                    u_clock_reset.u_mdms_seen_sync.q*/Q
+RESET_CLEARS     ?= status_*/RESET_B u_north_spine.core_ready*/RESET_B u_register_file.write_ready*/RESET_B
+RESET_TARGETS    ?= u_register_file.*/D
+
+.PHONY: check-reset-assertion
+check-reset-assertion: override THREADS := $(TIMING_THREADS)
+check-reset-assertion: LAYOUT_TOOL := timeout $(TIMING_TIME_OUT) $(LAYOUT_TOOL)
+check-reset-assertion:
+	@rm -rf $(RESET_TIMING_OUT) && mkdir -p $(RESET_TIMING_OUT)
+	@status=0; \
+	$(foreach corner,$(RESET_CORNERS),RESET_SOURCES='$(RESET_SOURCES)' RESET_CLEARS='$(RESET_CLEARS)' \
+	  RESET_TARGETS='$(RESET_TARGETS)' $(call flat_session,checks/reset_assertion.tcl,func,$(corner),$(RESET_TIMING_OUT)) || status=1;) \
+	printf '%-6s %-5s %-5s %8s %8s  %s\n' mode corner check "slack" result "worst endpoint"; \
+	$(foreach corner,$(RESET_CORNERS),\
+	  $(call flat_rows,$(RESET_TIMING_OUT)/reset_func_$(corner).txt,1,$(RESET_TIMING_OUT)/reset_assertion_func_$(corner).log)) \
+	echo "slack in ns through the clear pins, limit 0; paths in $(RESET_TIMING_OUT)"; \
+	exit $$status
+
+# A clock period that the paths through the clears cannot meet, and clear pins
+# that reach no register of the register file
+.PHONY: check-reset-assertion-negative
+check-reset-assertion-negative:
+	@rm -rf $(RESET_TIMING_OUT)_negative && mkdir -p $(RESET_TIMING_OUT)_negative
+	@sed '/create_clock -name clk_core/s/-period 8.477/-period 4.0/' $(FLAT_SDC_func_slow) > $(RESET_TIMING_OUT)_negative/short_period.sdc
+	@! cmp -s $(FLAT_SDC_func_slow) $(RESET_TIMING_OUT)_negative/short_period.sdc
+	@( ! $(MAKE) --no-print-directory check-reset-assertion RESET_CORNERS=slow TIMING_OUT=$(RESET_TIMING_OUT)_negative/period \
+	    FLAT_SDC_func_slow=$(RESET_TIMING_OUT)_negative/short_period.sdc ) > $(RESET_TIMING_OUT)_negative/period.log 2>&1
+	@grep -q 'FLAT-FAULT negative slack in func at slow from the reset sources' $(RESET_TIMING_OUT)_negative/period.log
+	@echo "failed as expected: period: negative slack through the clears"
+	@( ! $(MAKE) --no-print-directory check-reset-assertion RESET_CORNERS=slow TIMING_OUT=$(RESET_TIMING_OUT)_negative/clears \
+	    RESET_CLEARS='u_stage0/*/RESET_B' ) > $(RESET_TIMING_OUT)_negative/clears.log 2>&1
+	@grep -q 'FLAT-FAULT no path from the reset sources through a clear pin into the register file' $(RESET_TIMING_OUT)_negative/clears.log
+	@echo "failed as expected: clears: no path through a clear pin"
