@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                     early     late
-# clk_mdmn     u_estimate_fifo.memory[0][44]$_DFFE_PP0P_/CLK    0.4617   0.5111
-# clk_mdms     u_residual_egress.res_data[44]$_DFFE_PP0P_/CLK   1.4686   1.6242
-# clk_core     u_meter_post.square_q[7]$_DFF_PP0_/CLK           1.6851   1.8637
-# clk_axi      u_register_file.push_data[10]$_DFFE_PP0P_/CLK    0.2511   0.2785
+# clock        reference pin                                                early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[1][49]$_DFFE_PP0P_/CLK   0.4828   0.5345
+# clk_mdms     u_residual_egress.res_data[61]$_DFFE_PP0P_/CLK              1.2288   1.3594
+# clk_core     u_meter_post.square_q[4]$_DFF_PP0_/CLK                      1.6692   1.8460
+# clk_axi      u_register_file.push_data[18]$_DFFE_PP0P_/CLK               0.2721   0.3019
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 10.7111 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.4617 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.2111 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.4617 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 12.1889 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.4617 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.7345 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.4828 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.2345 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.4828 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 12.1655 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.4828 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.7758 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -1.4686 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 10.0406 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.2288 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.1027 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 1.6851 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 2.3753 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.6851 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.085 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 1.6692 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 2.393 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.6692 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.7555 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.2511 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.1985 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.2511 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.7789 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.2721 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.1751 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.2721 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.2271 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.4617 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 12.2049 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.4617 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.2505 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.4828 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 12.1815 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.4828 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 14.3402 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 1.4686 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 11.0918 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -1.4686 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.0754 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.2288 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 11.3566 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.2288 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                    early     late
-# clk_mdmn     u_estimate_fifo.memory[2][4]$_DFFE_PP0P_/CLK    1.0741   1.1900
-# clk_mdms     u_residual_egress.res_data[3]$_DFFE_PP0P_/CLK   3.1688   3.5029
-# clk_core     u_south_spine.south_data[29]$_DFF_PP0_/CLK      3.9121   4.3267
-# clk_axi      u_register_file.noise_post[6]$_DFFE_PP0P_/CLK   0.5926   0.6575
+# clock        reference pin                                                early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[6][57]$_DFFE_PP0P_/CLK   1.1286   1.2498
+# clk_mdms     u_residual_egress.res_data[61]$_DFFE_PP0P_/CLK              2.8523   3.1530
+# clk_core     u_residual_egress.egress_data[29]$_DFFE_PP0P_/CLK           3.7773   4.1782
+# clk_axi      u_register_file.sticky[3]$_DFF_PP0_/CLK                     0.6311   0.7026
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 11.39 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 1.0741 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.89 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 1.0741 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.51 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -1.0741 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 11.4498 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 1.1286 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.9498 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 1.1286 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.4502 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -1.1286 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 7.8971 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -3.1688 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 8.247 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -2.8523 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 8.5657 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 3.9121 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max -0.0877 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -3.9121 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 8.4172 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 3.7773 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 0.0608 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -3.7773 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 9.1345 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.5926 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 7.8195 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.5926 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 9.1796 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.6311 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 7.7744 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.6311 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.906 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 1.0741 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.526 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -1.0741 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.9658 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 1.1286 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.4662 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -1.1286 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 16.2189 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 3.1688 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 9.2131 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -3.1688 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 15.869 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 2.8523 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 9.563 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -2.8523 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -7,11 +7,11 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                     early     late
-# clk_mdmn     u_estimate_fifo.memory[3][12]$_DFFE_PP0P_/CLK    0.6819   0.7555
-# clk_mdms     u_south_spine.sym_data[12]$_DFFE_PP0P_/CLK       2.0873   2.3085
-# clk_core     u_meter_pre.leading[2]$_DFFE_PP0P_/CLK           2.4866   2.7509
-# clk_axi      u_register_file.cfg_data_lo[7]$_DFFE_PP0P_/CLK   0.3750   0.4163
+# clock        reference pin                                                early     late
+# clk_mdmn     u_sample_path.u_sample_fifo.memory[3][10]$_DFFE_PP0P_/CLK   0.7149   0.7919
+# clk_mdms     u_residual_egress.res_data[61]$_DFFE_PP0P_/CLK              1.8190   2.0122
+# clk_core     u_south_spine.u_symbol_fifo.memory[3][13]$_DFFE_PP0P_/CLK   2.4299   2.6879
+# clk_axi      u_register_file.cfg_data_hi[22]$_DFFE_PP0P_/CLK             0.4005   0.4451
 
 # ----------------------------------------------------------------------------
 # Core and AXI clocks
@@ -81,19 +81,19 @@ set_load 0.02 [all_outputs]
 # clk_mdmn ports
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_mdmn -max 10.9555 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -min 0.6819 [get_ports smp_*]
-set_input_delay -clock clk_mdmn -max 13.4555 [get_ports {est_valid est_tag* est_data*}]
-set_input_delay -clock clk_mdmn -min 0.6819 [get_ports {est_valid est_tag* est_data*}]
-set_output_delay -clock clk_mdmn -max 11.9445 [get_ports est_ready]
-set_output_delay -clock clk_mdmn -min -0.6819 [get_ports est_ready]
+set_input_delay -clock clk_mdmn -max 10.9919 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -min 0.7149 [get_ports smp_*]
+set_input_delay -clock clk_mdmn -max 13.4919 [get_ports {est_valid est_tag* est_data*}]
+set_input_delay -clock clk_mdmn -min 0.7149 [get_ports {est_valid est_tag* est_data*}]
+set_output_delay -clock clk_mdmn -max 11.9081 [get_ports est_ready]
+set_output_delay -clock clk_mdmn -min -0.7149 [get_ports est_ready]
 
 # ----------------------------------------------------------------------------
 # clk_mdms ports
 # ----------------------------------------------------------------------------
 
-set_output_delay -clock clk_mdms -max 9.0915 [get_ports {res_* sym_*}]
-set_output_delay -clock clk_mdms -min -2.0873 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -max 9.3878 [get_ports {res_* sym_*}]
+set_output_delay -clock clk_mdms -min -1.819 [get_ports {res_* sym_*}]
 
 # ----------------------------------------------------------------------------
 # AXI ports
@@ -115,25 +115,25 @@ set_output_delay -clock clk_axi_out -min 0 [get_ports -filter {direction == outp
 # scan_en low the scan inputs of the flops are still timing endpoints. They
 # are held to half the period of that domain's clock.
 
-set_input_delay -clock clk_core -max 6.9899 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_input_delay -clock clk_core -min 2.4866 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
-set_output_delay -clock clk_core -max 1.4881 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.4866 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 6.9269 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_input_delay -clock clk_core -min 2.4299 [get_ports {scan_in[0]  scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]}]
+set_output_delay -clock clk_core -max 1.5511 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.4299 [get_ports {scan_out[0] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay -clock clk_axi -max 8.8933 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_axi -min 0.375 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_axi -max 8.0607 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_axi -min -0.375 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_axi -max 8.9221 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_axi -min 0.4005 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_axi -max 8.0319 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_axi -min -0.4005 [get_ports {scan_out[1]}]
 
-set_input_delay -clock clk_mdmn -max 13.4715 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_mdmn -min 0.6819 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_mdmn -max 11.9605 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_mdmn -min -0.6819 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_mdmn -max 13.5079 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_mdmn -min 0.7149 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_mdmn -max 11.9241 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_mdmn -min -0.7149 [get_ports {scan_out[2]}]
 
-set_input_delay -clock clk_mdms -max 15.0245 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_mdms -min 2.0873 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_mdms -max 10.4075 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_mdms -min -2.0873 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_mdms -max 14.7282 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_mdms -min 1.819 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_mdms -max 10.7038 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_mdms -min -1.819 [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

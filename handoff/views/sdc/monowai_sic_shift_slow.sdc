@@ -7,8 +7,8 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                                      early     late
-# clk_scan     u_residual_egress.u_residual_fifo.memory[2][49]$_DFFE_PP0P_/CLK   4.1957   4.6402
+# clock        reference pin                                                early     late
+# clk_scan     u_south_spine.u_symbol_fifo.memory[1][11]$_DFFE_PP0P_/CLK   4.2483   4.6989
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -66,10 +66,10 @@ set_load 0.02 [all_outputs]
 # strobes outputs 40% of the period before the next one. The functional
 # ports toggle during shift as well and take the same budget.
 
-set_input_delay -clock clk_scan -max 20.6402 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_input_delay -clock clk_scan -min 4.1957 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_output_delay -clock clk_scan -max 11.3598 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
-set_output_delay -clock clk_scan -min -4.1957 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_input_delay -clock clk_scan -max 20.6989 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_input_delay -clock clk_scan -min 4.2483 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_output_delay -clock clk_scan -max 11.3011 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_output_delay -clock clk_scan -min -4.2483 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -7,8 +7,8 @@
 # the register nearest that mean, measured on the routed layout in this corner
 # and counted from the clock at its source.
 #
-# clock        reference pin                                                      early     late
-# clk_scan     u_residual_egress.u_residual_fifo.memory[0][48]$_DFFE_PP0P_/CLK   2.6440   2.9249
+# clock        reference pin                                   early     late
+# clk_scan     u_sample_path.stage_data[10]$_DFFE_PP0P_/CLK   2.6873   2.9724
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -66,10 +66,10 @@ set_load 0.02 [all_outputs]
 # strobes outputs 40% of the period before the next one. The functional
 # ports toggle during shift as well and take the same budget.
 
-set_input_delay -clock clk_scan -max 18.9249 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_input_delay -clock clk_scan -min 2.644 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
-set_output_delay -clock clk_scan -max 13.0751 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
-set_output_delay -clock clk_scan -min -2.644 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_input_delay -clock clk_scan -max 18.9724 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_input_delay -clock clk_scan -min 2.6873 [concat [get_ports {scan_in* smp_* est_valid est_tag* est_data*}] [get_ports -filter {direction == input} axi_*]]
+set_output_delay -clock clk_scan -max 13.0276 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
+set_output_delay -clock clk_scan -min -2.6873 [concat [get_ports {scan_out* est_ready res_* sym_*}] [get_ports -filter {direction == output} axi_*]]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
