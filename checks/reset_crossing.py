@@ -127,6 +127,12 @@ class Design:
     def pin(self, cell_name, pin):
         return [bit for bit in self.cells[cell_name]["connections"].get(pin, []) if isinstance(bit, int)]
 
+    def outputs(self, cell_name):
+        cell = self.cells[cell_name]
+        directions = cell.get("port_directions", {})
+        return [bit for pin, bits in cell["connections"].items() if directions.get(pin) == "output"
+                for bit in bits if isinstance(bit, int)]
+
     def cone(self, bits):
         """Registers, ports and other cells that drive bits through logic."""
         sources = set()
@@ -204,10 +210,8 @@ def derived_clocks(design, root, clock_pins):
         clocks.add(bit)
         for cell_name, pin in design.loads.get(bit, []):
             cell = design.cells[cell_name]
-            outputs = [b for out, bits in cell["connections"].items()
-                       if cell.get("port_directions", {}).get(out) == "output" for b in bits if isinstance(b, int)]
             if pin in clock_pins.get(cell["type"], ()) or cell["type"] in ("$not", "$buf", "$_NOT_", "$_BUF_"):
-                stack.extend(outputs)
+                stack.extend(design.outputs(cell_name))
             elif pin == "CLK" and design.kind(cell_name) in ("async", "plain"):
                 # a divider: its output is a clock if it reaches a clock pin
                 for out in design.pin(cell_name, "Q"):
@@ -230,8 +234,7 @@ def divides(design, bit, clock_pins):
             if pin in clock_pins.get(cell["type"], ()):
                 return True
             if design.kind(cell_name) == "logic":
-                stack.extend(b for out, bits in cell["connections"].items()
-                             if cell["port_directions"].get(out) == "output" for b in bits if isinstance(b, int))
+                stack.extend(design.outputs(cell_name))
     return False
 
 
