@@ -210,13 +210,20 @@ def read_banks(path):
 # ----------------------------------------------------------------------------
 # Monitor
 # ----------------------------------------------------------------------------
-def bank_expression(bank):
+def upward(name, scope):
+    """A name of the bound module's own scope is reached through the module's
+    name, since only a dotted name is looked up outside the monitor."""
+    return name if "." in name else "%s.%s" % (scope, name)
+
+
+def bank_expression(bank, scope):
+    name = upward(bank["bank"], scope)
     if bank["elements"] in ("-", ""):
-        return bank["bank"]
+        return name
     parts = []
     for element in bank["elements"].split(";"):
         indices = "".join("[%s]" % index for index in element.split(",") if index != "")
-        parts.append(bank["bank"] + indices)
+        parts.append(name + indices)
     return "{" + ", ".join(parts) + "}" if len(parts) > 1 else parts[0]
 
 
@@ -244,18 +251,18 @@ def command_monitor(arguments):
     for number, bank in enumerate(banks):
         emit("  logic [%d:0] bank_%d, held_%d;" % (bank["width"] - 1, number, number))
         emit("  longint loads_%d = 0, load_first_%d = -1, load_last_%d = -1;" % (number, number, number))
-        emit("  assign bank_%d = %s;" % (number, bank_expression(bank)))
+        emit("  assign bank_%d = %s;" % (number, bank_expression(bank, arguments.scope)))
     emit("")
     emit("  // Widths against the register record")
     emit("  initial begin")
     for number, bank in enumerate(banks):
         emit("    if ($bits(%s) != %d) $fatal(1, \"LOAD-FAULT width of %s\");"
-             % (bank_expression(bank), bank["width"], bank["bank"]))
+             % (bank_expression(bank, arguments.scope), bank["width"], bank["bank"]))
     emit("  end")
     for clock, index in clocks.items():
         emit("")
         emit("  // Banks on %s" % clock)
-        emit("  always @(posedge %s) begin" % clock)
+        emit("  always @(posedge %s) begin" % upward(clock, arguments.scope))
         emit("    if (first_%d < 0.0) first_%d = $realtime;" % (index, index))
         emit("    last_%d = $realtime;" % index)
         for number, bank in enumerate(banks):
