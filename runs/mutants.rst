@@ -587,3 +587,48 @@ and every negative case gave the verdict of section 3.2.
 ``make check-bench-phase-negative``, the negative case of section 7, is now
 one of the negative checks of ``make signoff``, and in run 86 it failed as
 it must.
+
+9 Release 2.2
+=============
+
+Run 95 (``make signoff`` with ``--record`` at 4e16d27) ran the check on
+release 2.2's RTL, in 1,322 s. The top's RTL changed, so the draw changed
+with it. Over all modules it caught 24 of 30, with these survivors:
+
+=========  ================================================================  =============================
+Survivor   Change                                                            Standing
+=========  ================================================================  =============================
+2          u_stage0.u_input.late_word[21] inverted                           as 2 of run 86, stand-in
+5          u_stage2.u_north.window_last never reset                          as 4 of run 86, stand-in
+7          u_stage3.u_east.res_out_valid never reset                         as 6 of run 86, stand-in
+17         u_stage0.u_hist A_REN held high                                   as 17 of run 86, stand-in
+21         u_stage2.u_ib A_REN held high                                     as 22 of run 86, stand-in
+23         status_rot_post never reset                                       new, a miss
+=========  ================================================================  =============================
+
+The first five are the changes of section 1 under new numbers. The check
+proved none of them equivalent, and in run 95 the stand-ins of sections 3
+and 6, the lemma and every negative case gave the verdict of section 3.2.
+In control logic it caught 18 of 20, with survivors 97 (spine_extra_valid
+stuck at 1) and 99 (spine_b_strobe never reset) in the north spine, which
+were not worked on; that draw passes its bar.
+
+Survivor 23 removes the reset of one of the registers through which the
+register file reads the core's status. The register is then cleared one core
+clock edge later than the others, at the edge after the core reset acts, by
+loading the meter's cleared ROT. A read accepted between the two edges would
+return the window bit cleared with the old ROT, which section 2.3 forbids.
+In the simulator, clk_axi comes from a register on clk_core, so every
+clk_axi edge samples the core's registers after their update on the same
+edge, and no AXI read can fall between the two. A testbench sweep of reads
+of CHIP, PENDING, STATUS, POWER and ROT accepted two clk_axi edges before,
+at and after the edge where rst_core_n or rst_mdmn_n acts (84 resets, each
+lead 0.59 ns or more from a clk_core edge) passed on copies of the RTL with
+status_rot_post, status_chip or status_power_pre never reset in the
+simulator, and on the first of them in Verilator. Only a check inside the
+design, that the register file's status inputs are zero while its copy of
+the core reset is asserted, failed on all three. The sign-off's testbench
+may not reach inside the design, so that check was not kept. The sweep was
+not kept either, since it caught none of the three and took the group's
+Verilator run from 1.7 to 19.7 s, against 40 s for all twelve runs together.
+Survivor 23 stays a miss.

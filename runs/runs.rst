@@ -111,4 +111,13 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 86     sic_stage            196eb23        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     repairs_2_1.rst
 86     monowai_sic          196eb23        sign-off OPEN     +0.170  0.000   +0.076  2         0      429,142     repairs_2_1.rst
 87     both                 4696df3        hand-off          +0.168  0.000   +0.076  -         -      -           repairs_2_1.rst
+88     monowai_sic          405c4f4        reset crossings   -       -       -       -         -      -           repairs_2_2.rst
+89     monowai_sic          -              placement         -       -       -       -         -      -           repairs_2_2.rst
+90     monowai_sic          -              hand-off          +0.301  0.000   +0.066  -         -      -           repairs_2_2.rst
+91     monowai_sic          -              hand-off          -0.396  -       +0.073  -         -      -           repairs_2_2.rst
+92     monowai_sic          -              hand-off          -0.331  -       +0.060  -         -      -           repairs_2_2.rst
+93     monowai_sic          08a44b9        hand-off          +0.334  0.000   +0.073  0         -      -           repairs_2_2.rst
+94     monowai_sic          63233c0        bench             -       -       -       -         -      -           repairs_2_2.rst
+95     sic_stage            4e16d27        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     repairs_2_2.rst
+95     monowai_sic          4e16d27        sign-off OPEN     +0.336  0.000   +0.073  0         0      428,971     repairs_2_2.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

@@ -1,18 +1,18 @@
 name,figure,value
 monowai_sic,bench_cycles_per_chip,96
-monowai_sic,cell_area_um2,429142
+monowai_sic,cell_area_um2,428971
 monowai_sic,core_area_um2,7.59068e+06
 monowai_sic,die_area_um2,7.74426e+06
-monowai_sic,excepted_endpoints,578
+monowai_sic,excepted_endpoints,2768
 monowai_sic,exceptions,20
-monowai_sic,hold_slack_ns,0.075762
+monowai_sic,hold_slack_ns,0.072813
 monowai_sic,max_delays_ns,8.477
 monowai_sic,period_ns,50.862
-monowai_sic,power_mw,121.348
-monowai_sic,setup_slack_ns,0.170118
-monowai_sic,synth_cells,15020
-monowai_sic,timed_endpoints,19465
-monowai_sic,wire_length_um,2.00727e+06
+monowai_sic,power_mw,121.396
+monowai_sic,setup_slack_ns,0.335818
+monowai_sic,synth_cells,15043
+monowai_sic,timed_endpoints,20080
+monowai_sic,wire_length_um,1.99336e+06
 monowai_sic_eco,bench_cycles_per_chip,96
 monowai_sic_eco,cell_area_um2,421095
 monowai_sic_eco,core_area_um2,7.97056e+06
