@@ -7,8 +7,8 @@ CI_SIGNOFF := $(CI_OUT)/signoff
 CI_CHECK   := $(CI_OUT)/floorplan_check
 CHECK_LEFS  = $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
-.PHONY: ci ci-model ci-function ci-equivalence ci-floorplan ci-early ci-reset-crossing
-ci: ci-model ci-reset-crossing check-unit check-unit-negative ci-function ci-place ci-equivalence ci-floorplan ci-early
+.PHONY: ci ci-model ci-function ci-equivalence ci-floorplan ci-early ci-reset-crossing ci-side-by-side
+ci: ci-model check-unit check-unit-negative ci-side-by-side ci-place ci-equivalence ci-floorplan ci-early
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -30,6 +30,11 @@ ci-model:
 # Reset crossings among the PLL's clocks, and the check once on a bad copy
 # ----------------------------------------------------------------------------
 ci-reset-crossing: check-reset-crossing check-reset-crossing-negative
+
+# The two reset crossing runs elaborate the whole design on one core each, so
+# they go side by side with the function checks of both levels.
+ci-side-by-side:
+	$(MAKE) --no-print-directory -j3 -Otarget ci-function check-reset-crossing check-reset-crossing-negative
 
 # ----------------------------------------------------------------------------
 # Lock, design, testbench and mutants of both levels
