@@ -104,8 +104,8 @@ of the residual and symbol FIFOs after the second clk_core edge. The sample
 port takes words from the fourth rising edge of clk_mdmn after rst_mdmn_n or
 rst_core_n is released and drops those at the first three. The AXI slave
 raises ARREADY at the second or third rising edge of clk_axi_out after
-rst_axi_n is released, and at the second after clk_axi_out starts after
-rst_pll_n. The table gives what a reset of one domain alone does and its
+rst_axi_n is released or clk_axi_out starts after rst_pll_n, whichever is
+later. The table gives what a reset of one domain alone does and its
 minimum length.
 
 ============  ==========  ===================================================================
