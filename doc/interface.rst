@@ -556,8 +556,8 @@ flushed on both sides while either side is in reset.
 FIFO               From             To           Word                Full or empty
 =================  ===============  ===========  ==================  ===================================
 sample             clk_mdmn         clk_core     64 data, sync       full: word dropped, SMP_OVERFLOW
-estimate clk_mdmn                   clk_core     64 data, 9 tag      est_ready low while full
-residual clk_core                   clk_mdms     64 data, sync       full: word dropped, RES_OVERFLOW
+estimate           clk_mdmn         clk_core     64 data, 9 tag      est_ready low while full
+residual           clk_core         clk_mdms     64 data, sync       full: word dropped, RES_OVERFLOW
 symbol             clk_core         clk_mdms     22 data             full: word dropped, SYM_OVERFLOW
 =================  ===============  ===========  ==================  ===================================
 

@@ -15,29 +15,29 @@ so it saw none of this. Release 2.2 mends the cause and extends the check.
 Only the top changed. The partition's RTL, layout and views are those of
 release 2.1.
 
-===  =========  =================================  ===============================================
-Run  Commit     Command                            Result
-===  =========  =================================  ===============================================
-88   405c4f4    ``make check-reset-crossing``,     fails on release 2.1's RTL: 37 pairs from 24
-                extended check                     source registers
-89   -          ``make monowai_sic-place``         reset ports at the chains' data pins: placement
-                                                   stopped on 5 unconstrained endpoints
-90   -          ``make monowai_sic-finish``,       entry flops: setup +0.301 ns, hold +0.066 ns;
-                ``signoff run --only ...``         crossings, slack, electrical pass; the FIFO
-                                                   words cross, and the clears into the register
-                                                   file read -0.960 ns
-91   -          ``make monowai_sic-finish``        status registers, FIFO words without reset:
-                                                   setup -0.396 ns
-92   -          ``make monowai_sic-finish``        entry flops beside the ports: setup -0.331 ns
-93   08a44b9    ``make monowai_sic-finish``,       FIFO words cleared by the reader: setup +0.334
-                checks, ``signoff run --only ...`` ns, hold +0.073 ns; the clears +0.410 ns; slack,
-                                                   clocks, electrical and crossings pass
-94   63233c0    every testbench group              all 12 pass
-95   4e16d27    ``make signoff --record``          partition SIGNOFF PASS, top SIGNOFF OPEN on
-                                                   mutants; report-load-duty failed
--    a890dfa    ``make report-load-duty``,         both pass on run 95's build
+===  =========  ==================================  ===============================================
+Run  Commit     Command                             Result
+===  =========  ==================================  ===============================================
+88   405c4f4    ``make check-reset-crossing``,      fails on release 2.1's RTL: 37 pairs from 24
+                extended check                      source registers
+89   -          ``make monowai_sic-place``          reset ports at the chains' data pins: placement
+                                                    stopped on 5 unconstrained endpoints
+90   -          ``make monowai_sic-finish``,        entry flops: setup +0.301 ns, hold +0.066 ns;
+                ``signoff run --only ...``          crossings, slack, electrical pass; the FIFO
+                                                    words cross, and the clears into the register
+                                                    file read -0.960 ns
+91   -          ``make monowai_sic-finish``         status registers, FIFO words without reset:
+                                                    setup -0.396 ns
+92   -          ``make monowai_sic-finish``         entry flops beside the ports: setup -0.331 ns
+93   08a44b9    ``make monowai_sic-finish``,        FIFO words cleared by the reader: setup +0.334
+                checks, ``signoff run --only ...``  ns, hold +0.073 ns; the clears +0.410 ns; slack,
+                                                    clocks, electrical and crossings pass
+94   63233c0    every testbench group               all 12 pass
+95   4e16d27    ``make signoff --record``           partition SIGNOFF PASS, top SIGNOFF OPEN on
+                                                    mutants; report-load-duty failed
+-    a890dfa    ``make report-load-duty``,          both pass on run 95's build
                 ``report-load-duty-negative``
-===  =========  =================================  ===============================================
+===  =========  ==================================  ===============================================
 
 Runs 89 to 93 were made in the working checkout on the partition of run 87,
 and their figures are the flow's own timing of the routed top

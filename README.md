@@ -47,7 +47,7 @@ Open:
 - The top has no inferred clock gate. Synthesis offers only the egress words on clk_mdms (65 bits, about 0.05 mW), and the equivalence checker leaves the RTL proof of those gates undecided, so they are excepted too (runs/clock_gating.rst). The block meets its power goal without them.
 - The extraction reads no fill, so the hand-off SPEF leaves it out; `make check-fill-bound` holds every slack positive with the fill as grounded wires (top setup at slow +0.215 ns, hold at fast +0.075 ns).
 
-Weaknesses: a push at the first clk_axi edge after a core reset is asserted is taken and then dropped with the reset, as section 2.3 now says, since refusing it there would need the reset to reach the AXI registers at once. The sign-off takes the core side's clear of the sample and estimate FIFOs' words on its reason (a crossing of scheme other), and the margin from that clear's release to the first word written is reasoned from the synchronizers' lengths, not simulated at the limits of the modem clock. The sign-off does not time paths through clear pins; `make check-reset-assertion` does so only for the paths into the register file. The testbench judges the AXI slave's readies from the third core edge after rst_axi_n falls but does not catch a slave that is reset one core edge early, nor judge the edge at which CFG_PUSH and NOISE are cleared or when a core reset ends. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The flow's own drop estimate after placement reads more than the sign-off at the top (doc/integration.rst, section 4). The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.4% of its logic cells. The partition's global route reports 18 tracks of overflow, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. Antennas: the stricter copy of the kit's antenna deck (the kit's deck with a diode no longer excusing a gate, as the sign-off command's help gives it) was run by hand on the top's merged GDS of run 95 and gave 0 markers in 2,152 s; it was not seen to fail on a bad input here, and the run is not kept in the tree. The table of the sample FIFO in the specification, section 7.1, is laid out unevenly, and ID was raised neither for release 2.1's repaired function nor for release 2.2's reset timing. doc/release.rst gives the release's views and open items.
+Weaknesses: a push at the first clk_axi edge after a core reset is asserted is taken and then dropped with the reset, as section 2.3 now says, since refusing it there would need the reset to reach the AXI registers at once. The sign-off takes the core side's clear of the sample and estimate FIFOs' words on its reason (a crossing of scheme other), and the margin from that clear's release to the first word written is reasoned from the synchronizers' lengths, not simulated at the limits of the modem clock. The sign-off does not time paths through clear pins; `make check-reset-assertion` does so only for the paths into the register file. The testbench judges the AXI slave's readies from the third core edge after rst_axi_n falls but does not catch a slave that is reset one core edge early, nor judge the edge at which CFG_PUSH and NOISE are cleared or when a core reset ends. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The flow's own drop estimate after placement reads more than the sign-off at the top (doc/integration.rst, section 4). The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.4% of its logic cells. The partition's global route reports 18 tracks of overflow, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. Antennas: the stricter copy of the kit's antenna deck (the kit's deck with a diode no longer excusing a gate, as the sign-off command's help gives it) was run by hand on the top's merged GDS of run 95 and gave 0 markers in 2,152 s; it was not seen to fail on a bad input here, and the run is not kept in the tree. ID was raised neither for release 2.1's repaired function nor for release 2.2's reset timing. doc/release.rst gives the release's views and open items.
 
 ## Use
 
