@@ -94,19 +94,20 @@ in their domain. The core and AXI domains read each other's registers, so
 their resets pass synchronizers on the core clock ahead of the lock gate when
 asserted as when released. Only a loss of lock, as after rst_pll_n, resets
 both domains at once. A core reset acts from the second clk_core edge after it
-is asserted and ends at the third after it is released, and it refuses a
-CFG_PUSH write from the second clk_axi edge. The AXI slave is reset from the
-third clk_core edge after rst_axi_n is asserted, so that its readies and
-valids are low from the third rising edge of clk_axi_out at the latest, and
-the waiting CFG_PUSH word, its tag, NOISE_PRE and NOISE_POST, which the core
-reads, are cleared at the third clk_axi edge. rst_mdms_n flushes the core side
-of the residual and symbol FIFOs after the second clk_core edge. The sample
-port takes words from the fourth rising edge of clk_mdmn after rst_mdmn_n or
-rst_core_n is released and drops those at the first three. The AXI slave
-raises ARREADY at the second or third rising edge of clk_axi_out after
-rst_axi_n is released or clk_axi_out starts after rst_pll_n, whichever is
-later. The table gives what a reset of one domain alone does and its
-minimum length.
+is asserted and ends at the third after it is released. CFG_PUSH refuses a
+write from the second clk_axi edge after rst_core_n is asserted and takes one
+again from the fourth or fifth clk_axi edge after it is released. The AXI
+slave is reset from the third clk_core edge after rst_axi_n is asserted, so
+that its readies and valids are low from the third rising edge of clk_axi_out
+at the latest, and the waiting CFG_PUSH word, its tag, NOISE_PRE and
+NOISE_POST, which the core reads, are cleared at the third clk_axi edge.
+rst_mdms_n flushes the core side of the residual and symbol FIFOs after the
+second clk_core edge. The sample port takes words from the fourth rising edge
+of clk_mdmn after rst_mdmn_n or rst_core_n is released and drops those at the
+first three. The AXI slave raises ARREADY at the second or third rising edge
+of clk_axi_out after rst_axi_n is released or clk_axi_out starts after
+rst_pll_n, whichever is later. The table gives what a reset of one domain
+alone does and its minimum length.
 
 ============  ==========  ===================================================================
 Reset         Minimum     Effect of this reset alone
@@ -614,11 +615,11 @@ the 8 bits below it (zero-filled where e < 8). Lg(0) = 0. ROT is a signed
 
 The AXI4-Lite slave decodes 12-bit byte addresses with 32-bit data. An access
 to an unmapped address, a write to a read-only register and a push to CFG_PUSH
-while the previous word is still waiting or while the core is in reset get
-SLVERR (2'b10) and change nothing; reads of unmapped addresses return 0.
-Addresses that are not a multiple of 4 are unmapped. Byte strobes apply to
-read-write registers, and a write to STATUS or CFG_PUSH acts on the whole
-word. Unused register bits read as 0.
+while the previous word is still waiting or while the core is in reset or
+leaving it (section 2.3) get SLVERR (2'b10) and change nothing; reads of
+unmapped addresses return 0. Addresses that are not a multiple of 4 are
+unmapped. Byte strobes apply to read-write registers, and a write to STATUS or
+CFG_PUSH acts on the whole word. Unused register bits read as 0.
 
 =======  ============  ======  ==========  ==================================================
 Offset   Register      Access  Reset       Content
