@@ -43,12 +43,11 @@ Closed: the reset crossings of release 2.1, mended in the RTL of the top (reset 
 
 Open:
 - The top's mutant bar: 24 of 30 caught in run 95, 26 needed. The RTL of the top changed, so the draw changed too: the survivors are 2, 5, 7, 17, 21 and 23. The sign-off's own proofs leave 2, 5, 7, 17 and 21, in the partition and the SRAM wrappers, undecided at their CPU limits and prove none of them equivalent; they are the changes that run 86 drew as 2, 4, 6, 17 and 22, and the project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part and passed in run 95, with their negative cases. They stand in for the check in the 'tool:' row of signoff/pending, which was tried again in run 95 with the same result. Survivor 23 (status_rot_post never reset) stays a miss: it differs from the design only in the core clock cycle after a core reset acts, which an AXI read sees only with real delays; a sweep of reads around that edge did not catch it in the simulator, and the sign-off's testbench may not reach inside the design (runs/mutants.rst, section 9).
-- The testbench fails on the design in test=reset_sweep+push_in_reset. A push to CFG_PUSH accepted one to four core clock periods after the third core edge after rst_core_n rises gets SLVERR, where the specification (sections 2.3 and 8) gives OKAY once the core reset has ended. A push gets OKAY from the fifth period on, because the north spine's ready flag leaves reset one core edge after the core reset ends and reaches the push check through a two-flop synchronizer on clk_axi. The judgment stays, and the RTL or section 2.3 must change (runs/bench_reset_timing.rst, section 2). Until then the sign-off's bench and coverage checks fail on that run, and the mutant and gate-level checks, which need every run to pass, were not run.
 - `make signoff` fails, as it must, because the top is not SIGNOFF PASS.
 - The top has no inferred clock gate. Synthesis offers only the egress words on clk_mdms (65 bits, about 0.05 mW), and the equivalence checker leaves the RTL proof of those gates undecided, so they are excepted too (runs/clock_gating.rst). The block meets its power goal without them.
 - The extraction reads no fill, so the hand-off SPEF leaves it out; `make check-fill-bound` holds every slack positive with the fill as grounded wires (top setup at slow +0.215 ns, hold at fast +0.075 ns).
 
-Weaknesses: a push at the first clk_axi edge after a core reset is asserted is taken and then dropped with the reset, as section 2.3 now says, since refusing it there would need the reset to reach the AXI registers at once. The sign-off takes the core side's clear of the sample and estimate FIFOs' words on its reason (a crossing of scheme other), and the margin from that clear's release to the first word written is reasoned from the synchronizers' lengths, not simulated at the limits of the modem clock. The sign-off does not time paths through clear pins; `make check-reset-assertion` does so only for the paths into the register file. The testbench judges ARREADY before the AXI reset acts and after every AXI or PLL reset ends, and the response to pushes around the end of a core reset, but not the edge at which CFG_PUSH's waiting word, its tag and NOISE are cleared, which cannot be seen at the ports, nor a push accepted at the third core edge after the release, which the simulator's order of events decides (runs/bench_reset_timing.rst). Its check that ARREADY is high by the fourth edge of clk_axi_out after a reset lets a slave one core edge slower than the design pass. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The flow's own drop estimate after placement reads more than the sign-off at the top (doc/integration.rst, section 4). The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.4% of its logic cells. The partition's global route reports 18 tracks of overflow, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. Antennas: the stricter copy of the kit's antenna deck (the kit's deck with a diode no longer excusing a gate, as the sign-off command's help gives it) was run by hand on the top's merged GDS of run 95 and gave 0 markers in 2,152 s; it was not seen to fail on a bad input here, and the run is not kept in the tree. ID was raised neither for release 2.1's repaired function nor for release 2.2's reset timing. doc/release.rst gives the release's views and open items.
+Weaknesses: a push at the first clk_axi edge after a core reset is asserted is taken and then dropped with the reset, as section 2.3 now says, since refusing it there would need the reset to reach the AXI registers at once. The sign-off takes the core side's clear of the sample and estimate FIFOs' words on its reason (a crossing of scheme other), and the margin from that clear's release to the first word written is reasoned from the synchronizers' lengths, not simulated at the limits of the modem clock. The sign-off does not time paths through clear pins; `make check-reset-assertion` does so only for the paths into the register file. The testbench judges ARREADY before the AXI reset acts and after every AXI or PLL reset ends, and the response to pushes accepted at the first to third and the fifth to seventh clk_axi edges after rst_core_n rises, with the release in either phase of clk_axi_out. It leaves out the edge at which CFG_PUSH's waiting word, its tag and NOISE are cleared, which cannot be seen at the ports, and a push at the fourth edge, where section 2.3 allows either answer, so a core ready path one core edge slower or faster than the design's passes (runs/bench_reset_timing.rst). Its check that ARREADY is high by the fourth edge of clk_axi_out after a reset lets a slave one core edge slower than the design pass. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The flow's own drop estimate after placement reads more than the sign-off at the top (doc/integration.rst, section 4). The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.4% of its logic cells. The partition's global route reports 18 tracks of overflow, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. Antennas: the stricter copy of the kit's antenna deck (the kit's deck with a diode no longer excusing a gate, as the sign-off command's help gives it) was run by hand on the top's merged GDS of run 95 and gave 0 markers in 2,152 s; it was not seen to fail on a bad input here, and the run is not kept in the tree. ID was raised neither for release 2.1's repaired function nor for release 2.2's reset timing. doc/release.rst gives the release's views and open items.
 
 ## Use
 
