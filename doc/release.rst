@@ -114,3 +114,19 @@ The README's table gives every target with its check.
   slack positive (doc/integration.rst, section 10).
 - ID was not raised, although the reset timing of the core and AXI domains
   changed; a host cannot tell release 2.1 from 2.2 by ID.
+
+7 Corrections after the release
+================================
+
+The design, its layout and its views are those of release 2.2. Two
+sentences of the specification's reset timing were corrected to the
+design's behaviour: ARREADY after rst_pll_n is counted from the later of
+the release of rst_axi_n and the start of clk_axi_out (section 2.3), and
+CFG_PUSH takes a write again from the fourth or fifth clk_axi edge after
+rst_core_n is released (sections 2.3 and 8). The testbench now judges
+ARREADY before the AXI reset acts and after every AXI or PLL reset, and the
+response to pushes around the end of a core reset
+(runs/bench_reset_timing.rst). ``make signoff`` with ``--record`` in a
+clean checkout of 561d04f (run 98, 2 h 34 min) built the same layout and
+views, gave the same verdicts and figures as run 95, and passed every
+project check and negative case (runs/corrections_2_2.rst).

@@ -120,4 +120,8 @@ Run    Level                Commit         Stage reached     WNS     TNS     Hol
 94     monowai_sic          63233c0        bench             -       -       -       -         -      -           repairs_2_2.rst
 95     sic_stage            4e16d27        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     repairs_2_2.rst
 95     monowai_sic          4e16d27        sign-off OPEN     +0.336  0.000   +0.073  0         0      428,971     repairs_2_2.rst
+96     monowai_sic          0d5d25b        mutants           -       -       -       -         -      -           corrections_2_2.rst
+97     both                 1266ed9        bench, coverage   -       -       -       -         -      -           bench_reset_timing.rst
+98     sic_stage            561d04f        sign-off PASS     +1.214  0.000   +0.087  18        0      563,404     corrections_2_2.rst
+98     monowai_sic          561d04f        sign-off OPEN     +0.336  0.000   +0.073  0         0      428,971     corrections_2_2.rst
 =====  ===================  =============  ================  ======  ======  ======  ========  =====  ==========  ===============================

@@ -4,7 +4,7 @@ monowai-sic is a four-stage successive interference canceller for the reverse li
 
 ![Routed top level: the PLL at the west edge, four partitions in a row](doc/images/monowai_sic_final.png)
 
-This is release 2.2 of the block. It mends the reset crossings that release 2.1 left: the AXI reset reached the push word through the write handshake, and the core reset reached the AXI read data and STATUS, each as soon as it was asserted. The core and AXI resets now pass synchronizers on the core clock when asserted as when released, so a reset reaches the registers that another domain reads only at a clock edge, in both directions (doc/release.rst, section 2). Only the top changed and was laid out again; the partitions are release 2.1's, unchanged in RTL, layout and views. ID stays 0x53494302. **The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stays open on its 'tool:' row (see Status), so the top, and with it the design, is not signed off.** Every figure below comes from run 95, `make signoff` with `--record` in a clean checkout of commit 4e16d27 (runs/repairs_2_2.rst), except where a row names another run or commit.
+This is release 2.2 of the block. It mends the reset crossings that release 2.1 left: the AXI reset reached the push word through the write handshake, and the core reset reached the AXI read data and STATUS, each as soon as it was asserted. The core and AXI resets now pass synchronizers on the core clock when asserted as when released, so a reset reaches the registers that another domain reads only at a clock edge, in both directions (doc/release.rst, section 2). Only the top changed and was laid out again; the partitions are release 2.1's, unchanged in RTL, layout and views. ID stays 0x53494302. **The partition is signed off (SIGNOFF PASS). The top passes every check of the sign-off but the mutant bar, which stays open on its 'tool:' row (see Status), so the top, and with it the design, is not signed off.** After the release, two sentences of the specification's reset timing (sections 2.3 and 8) were corrected to the design's behaviour, and the testbench now judges that timing at the ports; the design, layout and views are unchanged (doc/release.rst, section 7). Every figure below comes from run 98, `make signoff` with `--record` in a clean checkout of commit 561d04f (runs/corrections_2_2.rst), except where a row names another run or commit. Run 98 built the same layout as run 95 at 4e16d27, byte for byte, and every figure that the sign-off records is equal.
 
 | Target | Specification or goal | Measured | Run, check |
 |---|---|---|---|
@@ -39,15 +39,15 @@ This is release 2.2 of the block. It mends the reset crossings that release 2.1 
 
 ## Status
 
-Closed: the reset crossings of release 2.1, mended in the RTL of the top (reset synchronizers that assert at a clock edge, the register file's status registers and the FIFO words' clear), the specification (section 2.3), a testbench that follows it, the project's reset crossing check extended to every register on the PLL's clocks (`make check-reset-crossing`, which fails on release 2.1's RTL with 37 crossings, and on its negative case), a timing check of the paths through the clear pins into the register file (`make check-reset-assertion`), and the top laid out again, signed off and handed over from one clean `make signoff` with `--record` at 4e16d27 (run 95). In that run the partition gave SIGNOFF PASS (30 passed, with its layout byte for byte that of release 2.1), the top SIGNOFF OPEN on its mutant row alone (30 passed), the views rebuilt equal to those committed, and every project check and negative case passed but `make report-load-duty`, which could not name the top's new status registers; the check was mended (a890dfa), and it and its negative case pass on run 95's build (runs/repairs_2_2.rst). The top meets every other target and goal of the table, and the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner. doc/design_review.rst lists the review findings (F9 for this release) and the test or run that covers each.
+Closed: the reset crossings of release 2.1, mended in the RTL of the top (reset synchronizers that assert at a clock edge, the register file's status registers and the FIFO words' clear), the specification (section 2.3), a testbench that follows it, the project's reset crossing check extended to every register on the PLL's clocks (`make check-reset-crossing`, which fails on release 2.1's RTL with 37 crossings, and on its negative case), a timing check of the paths through the clear pins into the register file (`make check-reset-assertion`), and the top laid out again, signed off and handed over from one clean `make signoff` with `--record` at 4e16d27 (run 95). In that run the partition gave SIGNOFF PASS (30 passed, with its layout byte for byte that of release 2.1), the top SIGNOFF OPEN on its mutant row alone (30 passed), the views rebuilt equal to those committed, and every project check and negative case passed but `make report-load-duty`, which could not name the top's new status registers; the check was mended (a890dfa), and it and its negative case pass on run 95's build (runs/repairs_2_2.rst). After the release, section 2.3 was corrected where it gave ARREADY at the second clk_axi_out edge after the clock starts, which is the third where rst_axi_n is released just before that edge, and sections 2.3 and 8 where they gave CFG_PUSH refused only while the core is in reset, when the design refuses it up to the fourth clk_axi edge after rst_core_n is released; a new testbench sweep found the second. The testbench judges ARREADY before the AXI reset acts and after every AXI or PLL reset, and pushes around the end of a core reset, each seen to fail on copies of the RTL with the fault it is for (runs/bench_reset_timing.rst). Run 98, `make signoff` with `--record` at 561d04f, gave the same verdicts and figures as run 95, and every project check and negative case passed, `make report-load-duty` included (runs/corrections_2_2.rst). The top meets every other target and goal of the table, and the aims of +0.10 ns setup and +0.03 ns hold in every mode and corner. doc/design_review.rst lists the review findings (F9 for this release) and the test or run that covers each.
 
 Open:
-- The top's mutant bar: 24 of 30 caught in run 95, 26 needed. The RTL of the top changed, so the draw changed too: the survivors are 2, 5, 7, 17, 21 and 23. The sign-off's own proofs leave 2, 5, 7, 17 and 21, in the partition and the SRAM wrappers, undecided at their CPU limits and prove none of them equivalent; they are the changes that run 86 drew as 2, 4, 6, 17 and 22, and the project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part and passed in run 95, with their negative cases. They stand in for the check in the 'tool:' row of signoff/pending, which was tried again in run 95 with the same result. Survivor 23 (status_rot_post never reset) stays a miss: it differs from the design only in the core clock cycle after a core reset acts, which an AXI read sees only with real delays; a sweep of reads around that edge did not catch it in the simulator, and the sign-off's testbench may not reach inside the design (runs/mutants.rst, section 9).
+- The top's mutant bar: 24 of 30 caught in runs 95, 96 and 98, 26 needed. The RTL of the top changed, so the draw changed too: the survivors are 2, 5, 7, 17, 21 and 23. The sign-off's own proofs leave 2, 5, 7, 17 and 21, in the partition and the SRAM wrappers, undecided at their CPU limits and prove none of them equivalent; they are the changes that run 86 drew as 2, 4, 6, 17 and 22, and the project's stand-in proofs (`make check-mutants-standin`, `make check-mutants-standin-sram`) prove each equal to the RTL at the ports of its module or part and passed in run 98, with their negative cases. They stand in for the check in the 'tool:' row of signoff/pending, which was tried again in runs 96 and 98 with the same result. Survivor 23 (status_rot_post never reset) stays a miss: it differs from the design only in the core clock cycle after a core reset acts, which an AXI read sees only with real delays; a sweep of reads around that edge did not catch it in the simulator, and the sign-off's testbench may not reach inside the design (runs/mutants.rst, section 9).
 - `make signoff` fails, as it must, because the top is not SIGNOFF PASS.
 - The top has no inferred clock gate. Synthesis offers only the egress words on clk_mdms (65 bits, about 0.05 mW), and the equivalence checker leaves the RTL proof of those gates undecided, so they are excepted too (runs/clock_gating.rst). The block meets its power goal without them.
 - The extraction reads no fill, so the hand-off SPEF leaves it out; `make check-fill-bound` holds every slack positive with the fill as grounded wires (top setup at slow +0.215 ns, hold at fast +0.075 ns).
 
-Weaknesses: a push at the first clk_axi edge after a core reset is asserted is taken and then dropped with the reset, as section 2.3 now says, since refusing it there would need the reset to reach the AXI registers at once. The sign-off takes the core side's clear of the sample and estimate FIFOs' words on its reason (a crossing of scheme other), and the margin from that clear's release to the first word written is reasoned from the synchronizers' lengths, not simulated at the limits of the modem clock. The sign-off does not time paths through clear pins; `make check-reset-assertion` does so only for the paths into the register file. The testbench judges ARREADY before the AXI reset acts and after every AXI or PLL reset ends, and the response to pushes accepted at the first to third and the fifth to seventh clk_axi edges after rst_core_n rises, with the release in either phase of clk_axi_out. It leaves out the edge at which CFG_PUSH's waiting word, its tag and NOISE are cleared, which cannot be seen at the ports, and a push at the fourth edge, where section 2.3 allows either answer, so a core ready path one core edge slower or faster than the design's passes (runs/bench_reset_timing.rst). Its check that ARREADY is high by the fourth edge of clk_axi_out after a reset lets a slave one core edge slower than the design pass. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The flow's own drop estimate after placement reads more than the sign-off at the top (doc/integration.rst, section 4). The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.4% of its logic cells. The partition's global route reports 18 tracks of overflow, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. Antennas: the stricter copy of the kit's antenna deck (the kit's deck with a diode no longer excusing a gate, as the sign-off command's help gives it) was run by hand on the top's merged GDS of run 95 and gave 0 markers in 2,152 s; it was not seen to fail on a bad input here, and the run is not kept in the tree. ID was raised neither for release 2.1's repaired function nor for release 2.2's reset timing. doc/release.rst gives the release's views and open items.
+Weaknesses: a push at the first clk_axi edge after a core reset is asserted is taken and then dropped with the reset, as section 2.3 now says, since refusing it there would need the reset to reach the AXI registers at once. The sign-off takes the core side's clear of the sample and estimate FIFOs' words on its reason (a crossing of scheme other), and the margin from that clear's release to the first word written is reasoned from the synchronizers' lengths, not simulated at the limits of the modem clock. The sign-off does not time paths through clear pins; `make check-reset-assertion` does so only for the paths into the register file. The testbench judges ARREADY before the AXI reset acts and after every AXI or PLL reset ends, and the response to pushes accepted at the first to third and the fifth to seventh clk_axi edges after rst_core_n rises, with the release in either phase of clk_axi_out. It leaves out the edge at which CFG_PUSH's waiting word, its tag and NOISE are cleared, which cannot be seen at the ports, and a push at the fourth edge, where section 2.3 allows either answer, so a core ready path one core edge slower or faster than the design's passes (runs/bench_reset_timing.rst). Its check that ARREADY is high by the fourth edge of clk_axi_out after a reset lets a slave one core edge slower than the design pass. In the RTL simulation a clk_axi edge that falls on a clk_core edge samples the core's registers after that edge's update, since clk_axi is a register's output, where silicon samples them before it; a value that crosses from the core to the AXI domain at such an edge arrives there one core edge early (runs/corrections_2_2.rst, section 2), which section 2.3's 'fourth or fifth' edge for CFG_PUSH allows for. The reverse link's HPSK spreading of a real mobile is not modelled: the cases spread each user's symbols by long-code-masked I/Q PN as the specification, section 6.4, describes, and the unit cases judge the short PN and long code by the signs of the decisions only. The estimate slot is met with one edge to spare (4 of 5). The flow's own drop estimate after placement reads more than the sign-off at the top (doc/integration.rst, section 4). The load duties are lower bounds, since a load of an equal value is not seen. The top's 612 spares are 4.4% of its logic cells. The partition's global route reports 18 tracks of overflow, which detailed routing clears. The SPEF files carry date lines, so rebuilt hand-offs match their manifests but for those lines. The bench places its reads around each meter's latch from its own word times, with bounds of 1.5 to 4.5 chips that the specification does not state. Antennas: the stricter copy of the kit's antenna deck (the kit's deck with a diode no longer excusing a gate, as the sign-off command's help gives it) was run by hand on the top's merged GDS of run 95 and gave 0 markers in 2,152 s; it was not seen to fail on a bad input here, and the run is not kept in the tree. ID was raised neither for release 2.1's repaired function nor for release 2.2's reset timing. doc/release.rst gives the release's views and open items.
 
 ## Use
 
@@ -59,7 +59,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 | `make model` | the model's self-test, and the testbench's vectors written again into tests/cases/revision02 and tests/cases |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis with clock gating, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
 | `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst); `make handoff-commit` copies the views that the repository holds into handoff/views |
-| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each level, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 95, 2 h 12 min on an empty build folder) |
+| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each level, then every project check and its negative cases; fails unless every level gives SIGNOFF PASS (run 98, 2 h 34 min on an empty build folder) |
 | `make check-flat-timing`, `check-clocks`, `check-utilization`, `check-floorplan`, `check-pll`, `check-scan-shift`, `check-four-state`, `check-fill-bound`, `check-view-corners`, `check-gate-placement`, `check-spare-reach`, `check-reset-assertion` | one project check on the routed levels in build/; `make report-density` gives the density margins |
 | `make check-unit`, `check-reset-crossing`, `check-bench-slots` | the partition's unit cases against the RTL (the standard short PN and long code from an independent transmitter, commits before the sync, and the model's cases); asynchronous reset crossings among the registers on the PLL's clocks, on the RTL; the south spine's slots and the estimate slot in the testbench |
 | `make report-power`, `report-load-duty`, `report-clock-gates`, `report-hold-cells` | power by group, unit and register bank from a sign-off record, the load duty of every register bank in the workload run, the inferred gates and their banks, and the top's hold cells by cause |
