@@ -55,7 +55,7 @@ The project needs the installed tools listed in tools/README.rst and the sign-of
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (1,041 s at 4d88730 with an empty HOME, alone on the machine; the function checks of both levels and the reset crossing check with its negative case side by side in 738 s): model self-test and vectors, the partition's unit cases, lock, design, testbench, coverage and mutants of both levels, the reset crossing check, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
+| `make ci` | the test command (1,114 s at 5c34c2f with an empty HOME, alone on the machine; the function checks of both levels and the reset crossing check with its negative case side by side in 783 s): model self-test and vectors, the partition's unit cases, lock, design, testbench, coverage and mutants of both levels, the reset crossing check, the partition through global placement, its equivalence with the RTL, the floorplan checks and the early sign-off of both levels |
 | `make model` | the model's self-test, and the testbench's vectors written again into tests/cases/revision02 and tests/cases |
 | `make sic_stage-finish`, `make monowai_sic-finish` | a level from RTL to GDS in build/ (synthesis with clock gating, floorplan, grid, spares, scan, placement, clock tree, routing, repair, fill) |
 | `make handoff` | the block's views for chip integration in build/handoff/ (doc/integration.rst); `make handoff-commit` copies the views that the repository holds into handoff/views |
